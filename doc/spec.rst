@@ -1,0 +1,590 @@
+Mudbank-VTT specification
+=========================
+
+Mudbank-VTT is the visual target tracker of the rover manipulation
+processor. After each arm or rover move the host writes a predicted affine
+pose and the template's inverse Hessian for each pyramid level, then streams
+a 96x96 8-bit image window. The block builds a three-level pyramid, finds the
+coarse match by NCC search at level 2, refines the pose by
+inverse-compositional Lucas-Kanade (LK) at levels 2, 1 and 0, and sends a
+result record with an interrupt.
+
+It is one flat block in IHP SG13G2 with ten 512x64 single-port SRAMs, clocked
+at 120 MHz and signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and
+for hold at the fast corner as well. The ports, registers, packets and the
+result record are given in the interface specification (doc/interface.rst).
+This document gives the function, the arithmetic, the pipelines, the memories,
+clocks, resets and test, and the floorplan.
+
+Normal operation
+----------------
+
+We expect the host to work as follows.
+
+1. At target selection it issues a template load command and sends one
+   template packet: the 32x32 level-0 template, then the 16x16 level-1 and the
+   8x8 level-2 templates, each entry with its x and y gradients.
+2. After each move it writes the predicted pose, the three inverse Hessians,
+   the iteration limits and the thresholds, and issues a start command.
+3. It sends one window packet of 96x96 pixels.
+4. The block loads the window and builds levels 1 and 2, runs the NCC search
+   at level 2, then LK at levels 2, 1 and 0, and sends the 11-word result
+   record on ``res_``. The done interrupt is raised once the last record word
+   has been taken.
+
+The template stays valid across any number of runs until a core reset, a new
+template load command or a bad template packet.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - LK lanes (``vtt_pkg::LANES``)
+     - 2 (2 or 3 accepted after the trial placements)
+   * - window, level 0 / 1 / 2
+     - 96x96, 48x48, 24x24 pixels (``W_l = 96 >> l``)
+   * - template, level 0 / 1 / 2
+     - 32x32, 16x16, 8x8 entries (``T_l = 32 >> l``)
+   * - SRAM
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, five per lane
+   * - clocks
+     - ``clk_core`` 120 MHz, ``clk_cfg`` 60 MHz (divided by 2 at chip level)
+
+Arithmetic
+----------
+
+All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity). ``sat32`` clamps to the signed
+32-bit range. Every rule below is followed bit for bit by the reference model
+(model/vtt_model.py).
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - raw width
+   * - pose matrix ``a, b, c, d``
+     - Q3.29 (value = raw / 2^29)
+     - 32, signed
+   * - pose translation ``tx, ty``
+     - Q8.24, level-0 pixels, window coordinates
+     - 32, signed
+   * - inverse Hessian entry
+     - value = raw x 2^-40
+     - 32, signed
+   * - template pixel
+     - unsigned integer
+     - 8
+   * - template gradient ``gx, gy``
+     - Q9.3, intensity per pixel of the entry's level
+     - 12, signed
+   * - sample position
+     - Q11.29, pixels of the current level
+     - 40, signed
+   * - bilinear weight
+     - 8 fraction bits
+     - 8 (9 for ``256 - f``)
+   * - warped intensity ``I4``
+     - Q8.4
+     - 12, unsigned
+   * - error ``e``
+     - Q9.4
+     - 13, signed
+   * - steepest-descent sums
+     - raw LSB 2^-7 (times pixels for the four matrix terms)
+     - 40 per lane, signed
+   * - convergence thresholds
+     - ``thr_a`` as Q3.29, ``thr_t`` as Q8.24
+     - 32, unsigned
+
+Window coordinates put pixel (0, 0) at the first pixel of the window packet,
+with x to the right and y down. The warp maps a template coordinate ``(u, v)``
+to ``x = a*u + b*v + tx`` and ``y = c*u + d*v + ty``.
+
+Pyramid
+~~~~~~~
+
+A pixel of level ``l+1`` is the rounded mean of a 2x2 block of level ``l``::
+
+    P[l+1](x, y) = (P[l](2x, 2y) + P[l](2x+1, 2y) + P[l](2x, 2y+1) + P[l](2x+1, 2y+1) + 2) >> 2
+
+Template coordinates
+~~~~~~~~~~~~~~~~~~~~
+
+Entry ``k`` of row ``r`` of the level-``l`` template has the centred
+coordinates ``u = k - T_l/2`` and ``v = r - T_l/2`` (-16 to 15 at level 0, -8
+to 7 at level 1, -4 to 3 at level 2). The pose is kept in level-0 pixels. At
+level ``l`` the template point ``(u, v)`` of that level is sampled at::
+
+    X = a*u + b*v + ((tx << 5) >>> l)        (Q11.29, level-l pixels)
+    Y = c*u + d*v + ((ty << 5) >>> l)
+
+The products are exact (``a*u`` is the raw ``a`` times the integer ``u``). A
+lane forms the first position of each row from its lane constants by shift and
+add, and then steps by ``(a, c)`` along the row, which gives the same values.
+
+Bilinear sample
+~~~~~~~~~~~~~~~
+
+::
+
+    xi = X >>> 29            fx = X[28:21]
+    yi = Y >>> 29            fy = Y[28:21]
+
+The sample is inside level ``l`` when ``0 <= xi <= W_l - 2`` and
+``0 <= yi <= W_l - 2``, so that its whole 2x2 neighbourhood lies in the level.
+A sample outside is dropped: it adds nothing to the six sums, its SRAM reads
+are not issued, and the lane's dropped count goes up by one. Inside::
+
+    top = p00 * (256 - fx) + p01 * fx          p00 = P[l](xi, yi),   p01 = P[l](xi+1, yi)
+    bot = p10 * (256 - fx) + p11 * fx          p10 = P[l](xi, yi+1), p11 = P[l](xi+1, yi+1)
+    S   = top * (256 - fy) + bot * fy          (24 bits)
+    I4  = (S + 2048) >> 12                     (Q8.4, at most 4080)
+    e   = I4 - (T << 4)                        (Q9.4)
+
+Steepest-descent sums
+~~~~~~~~~~~~~~~~~~~~~
+
+For each sample that is inside, with the template entry's ``T``, ``gx`` and
+``gy``::
+
+    ex = gx * e            ey = gy * e         (25 bits, LSB 2^-7)
+    s0 += ex * u           s1 += ex * v
+    s2 += ey * u           s3 += ey * v
+    s4 += ex               s5 += ey
+
+The six accumulators are 40 bits wide in each lane. Their magnitude is below
+2^37 over a whole level-0 iteration, so they never wrap. The update unit adds
+the lanes' sums into 41-bit values ``b0`` to ``b5``.
+
+Parameter update
+~~~~~~~~~~~~~~~~
+
+The parameter vector at level ``l`` is ``(a, b, c, d, tx_l, ty_l)``, with the
+translation in pixels of level ``l``. The host computes the Hessian of level
+``l`` from the real-valued steepest-descent rows ``[gx*u, gx*v, gy*u, gy*v,
+gx, gy]`` (gradients per level-``l`` pixel, ``u`` and ``v`` in level-``l``
+pixels) and writes its inverse ``H`` as 21 words: the upper triangle, row by
+row (``H00, H01 .. H05, H11 .. H15, .. H55``). ``H`` is symmetric, so
+``Hjk = Hkj``.
+
+::
+
+    Sj  = sum over k of Hjk * bk                       (76 bits, LSB 2^-47)
+    da  = sat32(S0 >>> 18)      db = sat32(S1 >>> 18)   (Q3.29)
+    dc  = sat32(S2 >>> 18)      dd = sat32(S3 >>> 18)
+    dtx = sat32(S4 >>> (23 - l))                        (Q8.24, level-0 pixels)
+    dty = sat32(S5 >>> (23 - l))
+
+The iteration has converged when every one of ``|da|, |db|, |dc|, |dd|`` is
+below ``thr_a`` and both ``|dtx|, |dty|`` are below ``thr_t``, all compared as
+unsigned 33-bit magnitudes with a strict less-than. A threshold of 0 therefore
+never converges.
+
+The warp is then composed with the first-order inverse of the increment,
+``W(p) = W(p) o W(dp)^-1``, whether or not it converged::
+
+    AD11 = (a*da + b*dc) >>> 29      AD12 = (a*db + b*dd) >>> 29
+    AD21 = (c*da + d*dc) >>> 29      AD22 = (c*db + d*dd) >>> 29
+    Ad1  = (a*dtx + b*dty) >>> 29    Ad2  = (c*dtx + d*dty) >>> 29
+
+    a' = sat32(a - AD11)   b' = sat32(b - AD12)
+    c' = sat32(c - AD21)   d' = sat32(d - AD22)
+    tx' = sat32(tx - Ad1)  ty' = sat32(ty - Ad2)
+
+Each sum of two products is formed at full width before the shift.
+
+Level sequence
+~~~~~~~~~~~~~~
+
+LK runs at level 2, then 1, then 0. At each level it iterates until an
+iteration converges or the level's iteration limit is reached. A limit of 0
+skips the level. The record's converged bit is that of the last iteration
+run, and is 0 when no iteration runs. The record counts the iterations run at
+each level and the samples dropped over the whole run, in every lane.
+
+NCC search
+~~~~~~~~~~
+
+The search runs at level 2 before LK. Its template is the 8x8 level-2
+template pixels ``T(u, v)``, ``u, v`` from -4 to 3, warped by the predicted
+pose and sampled at the nearest pixel::
+
+    xn = (X + 2^28) >>> 29       yn = (Y + 2^28) >>> 29     (X, Y as above at level 2)
+
+A candidate offset ``(dx, dy)``, each from -8 to +8, reads ``I = P[2](xn + dx,
+yn + dy)`` for all 64 template points and forms::
+
+    SI  = sum I         SII = sum I*I        SIT = sum I*T       ST = sum T
+    num = 64*SIT - SI*ST                      (signed, 31 bits)
+    var = 64*SII - SI*SI                      (unsigned, 28 bits)
+
+A candidate is valid when all 64 of its points lie inside level 2 (0 to 23 in
+both axes) and ``var > 0``. Candidates are compared in raster order of offsets,
+``dy`` from -8 to +8 and, within each ``dy``, ``dx`` from -8 to +8. A valid
+candidate replaces the best when there is no valid best yet, or when::
+
+    num * |num| * var_best  >  num_best * |num_best| * var
+
+This orders candidates by ``num / sqrt(var)``, the NCC with the constant
+template variance left out, with no divider. A tie keeps the earlier
+candidate. Only negative correlations still give a valid best (the least
+negative). With no valid candidate the record's NCC-valid bit is 0, its
+offset, numerator and variance are 0, and LK starts from the predicted pose.
+With a valid best, LK starts from the predicted pose moved by the peak, in
+level-0 pixels::
+
+    tx0 = sat32(tx + (dx << 26))      ty0 = sat32(ty + (dy << 26))
+
+Memories and bank map
+---------------------
+
+Every memory is RM_IHPSG13_1P_512x64_c2_bm_bist behind ``vtt_sram``. Each lane
+has four window banks and one template bank. The BIST pins are tied off,
+``A_DLY`` is tied to 1 and the bit mask is all ones. ``A_MEN`` is forced low
+while ``scan_en`` is high, and the memory clock is gated off in shift.
+
+Window banks
+~~~~~~~~~~~~
+
+A level-``l`` row of ``W_l`` pixels has ``W_l / 8`` words of eight pixels
+(12, 6 and 3). Pixel ``x`` of a word is byte ``x mod 8`` (bits ``8*(x mod 8)+7``
+down to ``8*(x mod 8)``). Word ``w`` of row ``y`` goes to bank
+``(y mod 2)*2 + (w mod 2)`` at address::
+
+    level 0:         (y >> 1) * 6 + (w >> 1)           0 to 287
+    level 1:   288 + (y >> 1) * 3 + (w >> 1)           288 to 359
+    level 2:   360 + (y >> 1) * 2 + (w >> 1)           360 to 383
+
+Every lane holds its own copy of all three levels, written in the same cycle.
+The pyramid builder writes each word into the same bank and address of every
+lane.
+
+A bilinear sample reads one word from each of the four banks: for row ``yi``
+the banks ``(yi mod 2)*2 + 0`` and ``+ 1``, for row ``yi + 1`` the other two.
+In each row it reads word ``wa = xi >> 3`` from the bank of parity ``wa mod 2``
+and word ``wa + 1`` from the other bank. Placed in x order they hold pixels
+``xi`` and ``xi + 1`` at byte offsets ``xi mod 8`` and ``xi mod 8 + 1`` of the
+16-byte pair. Word ``wa + 1`` is needed only when ``xi mod 8 = 7``, and it
+exists then, because ``xi <= W_l - 2``. When ``wa + 1`` would be past the row's
+last word, that bank's read is not issued, so no address of another row or
+level is ever formed.
+
+Template banks
+~~~~~~~~~~~~~~
+
+The template rows of each level are shared out among the lanes in contiguous
+runs of raster order: lane ``i`` takes rows ``floor(i*T_l/LANES)`` to
+``floor((i+1)*T_l/LANES) - 1``. With two lanes, lane 0 has rows 0 to 15 of
+level 0 and lane 1 rows 16 to 31. Entries are 32 bits, two to a word (the even
+entry in bits 31:0)::
+
+    entry = { gy[11:0], gx[11:0], T[7:0] }       (bits 31:20, 19:8, 7:0)
+
+Within a lane, level 0 starts at address 0, level 1 at 256 and level 2 at
+320, and each level's share is packed in raster order.
+
+Write scheduling
+~~~~~~~~~~~~~~~~
+
+A level-0 word is written in the cycle after its beat is accepted. Level-1 and
+level-2 words are formed from row buffers of horizontal pair sums (48 and 24
+sums of 9 bits) and wait in a short queue of side writes. The queue's head is
+written in any cycle in which its bank takes no level-0 word. Level-0 words of
+one row alternate between the two banks of its parity, so the head waits at
+most one cycle, and the queue drains faster than a continuous stream fills it.
+The stream is never stalled. An assertion in the RTL fails if the queue
+overflows.
+
+Pipelines and cycle budgets
+---------------------------
+
+LK lane
+~~~~~~~
+
+One sample a cycle. The stages, from the first address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - A0
+     - position step, bounds test, bank addresses, template address
+   * - A1
+     - address and enable registers beside the macros (SRAM clocks the address)
+   * - M
+     - SRAM access, clock to output 6.4 to 6.6 ns at the slow corner
+   * - C
+     - read data captured in flops along the macro's pin edge
+   * - B0
+     - byte select into the interpolators
+   * - B1, B2
+     - horizontal then vertical bilinear products
+   * - E
+     - ``I4`` and the error, gradient-error products ``ex``, ``ey``
+   * - P
+     - coordinate products ``ex*u .. ey*v``
+   * - S
+     - 40-bit accumulate, one cycle
+
+The template word is read in step with the window, so ``T``, ``gx``, ``gy``,
+``u`` and ``v`` travel down the pipeline beside the sample. A lane takes
+``R`` rows of ``T_l`` samples, so with two lanes a level-0 iteration issues
+512 addresses in 512 cycles.
+
+Update turnaround
+~~~~~~~~~~~~~~~~~
+
+After the last sample address of an iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles (plan)
+   * - drain the lane pipeline
+     - 10
+   * - add the lanes' sums
+     - 1
+   * - 36 products ``Hjk * bk`` on the shared multiplier, accumulated per row
+     - 36 + 3
+   * - shifts, saturation, convergence test
+     - 2
+   * - 8 products ``A*D`` and 4 products ``A*d`` (they wait for ``dp``)
+     - 12 + 3
+   * - new pose, lanes' start positions by shift and add, first address
+     - 4
+   * - total
+     - about 71
+
+The multiplier is 41 x 32 bits signed with three pipeline stages and one
+product a cycle. The requirement is at most 96 cycles, so a level-0 iteration
+takes at most ``1024 / LANES + 96`` cycles (608 with two lanes).
+
+NCC
+~~~
+
+The four correlator columns score four adjacent ``dx`` offsets in one pass of
+64 template points, one point a cycle. A pass reads the two banks of one row
+parity of lane 0, which hold the four pixels in at most two words. Passes run
+for ``dy`` from -8 to 8 and for first offsets ``dx`` of -8, -4, 0, 4 and 8, so
+85 passes. In the last pass of each row the columns for ``dx`` of 9, 10 and 11
+are masked. A point outside level 2 issues no read and marks its column's
+candidate invalid. The peak picker compares each pass's four candidates in
+order with its own sequential multiplier while the next pass runs. The search
+takes about 85 x 70 cycles.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer's states are idle, template load, window load, NCC, LK and
+result. ``busy`` is high from the accepted start command to the last record
+word's handshake.
+
+Clocks
+------
+
+``clk_core`` runs at 120 MHz (8.333 ns). ``clk_cfg`` is ``clk_core`` divided by
+2 at chip level, with its rising edge up to 0.5 ns after the matching
+``clk_core`` edge. Paths between the domains are timed as synchronous, with
+``clk_cfg`` given a source latency of 0 to 0.5 ns so that both directions are
+timed across that window.
+
+Timing alone does not carry events, because ``clk_cfg`` samples only every
+second ``clk_core`` edge:
+
+* A core event for the cfg side (record done, packet error) is a pulse held
+  exactly two ``clk_core`` cycles, which always spans one ``clk_cfg`` edge.
+* A cfg command for the core (start, template load, abort) is a toggle. The
+  core compares it with its own copy and acts once on a difference.
+* Configuration values are levels, written only while the core is idle.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted low, asynchronously, and each
+has its own two-stage synchronizer in its own domain. Flops whose outputs
+cross into the other domain take their reset synchronously from their own
+domain's synchronized reset, so that they change only on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - core to idle, template-valid cleared, record counter cleared,
+       ``pix_tready`` and ``res_tvalid`` low. Registers keep their values.
+   * - ``rst_cfg_n``
+     - 8 ``clk_core`` cycles (4 ``clk_cfg``)
+     - registers to reset values, AXI4-Lite ready signals low. The core
+       aborts the run (a record already begun is finished) and drops the rest
+       of a packet up to ``pix_tlast``.
+   * - both
+     - 8 ``clk_core`` cycles
+     - everything to its reset state
+
+The minimum length covers the two-stage synchronizers of both domains and the
+one-cycle command resynchronization below.
+
+Command resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone must never create a command. While either domain
+is in reset, and in the first core cycle after both are out of it, the core
+copies the cfg toggles into its own copies with commands suppressed. Only
+then does it compare them. The cfg side sees a core-ready bit, which is low
+until that copy is done, and answers command writes with SLVERR while it is
+low.
+
+Packet checks after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset does not reach the DMA, which may still hold the rest of a
+window packet. Every packet is therefore checked for its exact length (1,152
+beats for a window, 672 for a template). A packet whose ``pix_tlast`` comes
+early, or that runs past its length, is discarded through its ``pix_tlast``:
+a bad template leaves template-valid clear, a bad window leaves the run
+waiting for the next window packet, and either sets the packet-error
+interrupt. A rest that has exactly the expected length cannot be told from a
+new packet. The integration notes require the host to reset the DMA's stream
+whenever it resets the core.
+
+Test
+----
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core`` 120 MHz, ``clk_cfg`` 60 MHz
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` 100 MHz only
+   * - capture
+     - 1
+     - timed as an input
+     - ``clk_core`` 25 MHz only
+
+With ``scan_mode`` high the cfg tree is fed from ``clk_core`` through
+``vtt_clock_mux``, and the reset synchronizers are bypassed so that the reset
+ports act directly.
+
+Shift groups
+~~~~~~~~~~~~
+
+``vtt_scan_groups`` holds a one-hot ring of four non-scan flops on the
+ungated ``clk_core``. The ring holds while ``scan_en`` is low and rotates while
+it is high. Each domain has four group clock gates at the root of its tree,
+and the enable of group gate ``g`` is ``(not scan_en) or ring[g]``. In shift
+each group therefore pulses on every fourth edge (25 MHz), and a quarter of
+the flops switch on any edge. In func and capture every group gate is open.
+Functional clock gates hang below the group gates, with their test enable on
+``scan_en``. Timing treats the group gates as ordinary clock gates on
+``clk_core``, with no generated clocks.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains, four in each group, with lengths within 2% of each other.
+After global placement the scan step gives each gated subtree, whole, to a
+group, so that the groups are equal and each spans the die, and then stitches
+four chains a group by location. A chain that crosses from one domain to the
+other does so through a lockup latch. Reset synchronizer stages and the ring
+are not scanned. The ports stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1, long side east-west, sized for 52%
+starting utilization. Utilization is the standard-cell area over the core
+area less the macro footprints, taken on the netlist that enters placement,
+with its scan flops. With about 0.70 mm2 of cells and 1.50 mm2 of SRAM the
+core is about 2,130 x 1,330 um.
+
+* Lane 0's five banks stand in a column against the west edge and lane 1's
+  against the east edge, both pushed to the south. From the south, each
+  column is the template bank with its pins facing down into a south channel,
+  then window banks 0 and 1 facing each other across a channel, then window
+  banks 2 and 3 the same. The channels are only as wide as their pin-edge
+  logic needs (about 40 um).
+* The spare height of the columns forms a north strip of about 240 um across
+  the die, joined to the spine (about 540 um wide) between the columns. The
+  spine holds the lane datapaths against their columns, the pyramid builder
+  and pixel input toward the west and south, and the NCC search. The north
+  strip holds the registers, the AXI4-Lite and result logic and the update
+  unit.
+* ``pix_`` pins are on the west edge, routed east over lane 0's banks on
+  Metal5. ``cfg_``, ``res_`` and ``irq`` are on the north edge over the spine,
+  ``scan_`` on the south edge, clocks and resets within 100 um of the
+  southwest corner.
+* Signals route on Metal1 to Metal5. The power grid is Metal1 followpins,
+  Metal5 horizontal and TopMetal1 vertical straps, with Metal5 straps over
+  every SRAM to reach its Metal4 supply pins. Nothing is drawn on TopMetal2.
+  Supply enters at five TopMetal1 taps per rail, three on the north edge and
+  two on the south.
+
+Clock tree
+~~~~~~~~~~
+
+The chip's clock spine reaches only the southwest corner. The plan is a
+placed trunk on Metal5 and Metal4 with a non-default rule, buffered about
+every 800 um, from the southwest corner along the south channel to the spine
+centre (0.8 ns), then the mux and two gate levels (0.7 ns), then the tree
+(1.2 ns): 2.7 ns with derate against the 3.0 ns limit. Skew is planned at 0.4
+ns over all sinks of both domains, SRAM clock pins included, against 0.6 ns.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - plan
+   * - ``clk_core`` period, func
+     - 8.333 ns
+     - SRAM read to capture about 7.4 ns with derate and uncertainty
+   * - setup, hold uncertainty
+     - 0.25, 0.05 ns in every mode
+     - in every mode's SDC
+   * - clock insertion delay, slow corner
+     - 3.0 ns
+     - 2.7 ns with derate
+   * - clock skew
+     - 0.6 ns
+     - 0.4 ns
+   * - hold buffers
+     - 8% of cell area
+     - 5%. SRAM input hold binds at the slow corner (``A_DIN`` about 0.99 ns)
+   * - static IR drop per rail
+     - 2% at 1.25x power
+     - 1.6% at 1x power, both lanes at level 0 and shift with random data
+   * - chain lengths
+     - within 2%
+     - equal by construction
+   * - placed instances
+     - about 32,000
+     - LANES chosen by trial placement
