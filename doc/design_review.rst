@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Each row gives the failing case, the fix now in the
+specification, and the bench run or run record that covers it. Rows S1 to S3
+come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A one-cycle core event launched on a ``clk_core`` edge that is also a
+       ``clk_cfg`` edge is gone before the next ``clk_cfg`` edge, so about
+       half the records raise no ``irq``. A one-cycle cfg strobe is seen
+       twice by the core.
+     - Core events are held exactly two ``clk_core`` cycles. Commands are
+       toggles that the core edge-detects.
+     - bench run ``test=phases``: records and packet errors ending on both
+       ``clk_core`` phases, one START acting once
+   * - R2
+     - high
+     - At an NCC offset of +8, or with about 9 degrees of rotation, level-2
+       samples reach word 3 of a three-word row, which the bank map aliases to
+       another row. LK at level 0 near x = 95 reads word 12, which aliases to
+       the next row pair.
+     - Each sample's neighbourhood is tested against its level before the
+       address is formed. LK drops and counts samples outside, NCC never lets
+       a candidate with a point outside win, columns past +8 are masked, and
+       no read outside a level is issued.
+     - bench run ``test=edges`` with the model's edge cases (NCC peak at each
+       edge with rotation and scale, LK poses off each edge of each level)
+   * - R3
+     - high
+     - ``rst_cfg_n`` alone during an update clears the inverse Hessian
+       asynchronously while core flops capture it. ``rst_core_n`` alone
+       clears ``busy`` asynchronously into the write-accept logic.
+     - Cross-domain flops reset synchronously. A cfg reset aborts the run and
+       drops the rest of a packet. A core-ready bit makes the cfg side refuse
+       commands.
+     - bench run ``test=resets``: each reset alone and both, at their
+       minimum length, at random cycles including the update turnaround and
+       an AXI4-Lite write, with an access in the first cycle after release
+   * - R4
+     - high
+     - On the first outline the channels held 45% of the free area but only
+       the capture logic, so the spine was near 100% before the tree and
+       repair.
+     - Channels shrink to their pin-edge logic, the spare column height forms
+       a north strip joined to the spine, and the floorplan check measures
+       density by region.
+     - region densities from the floorplan check on the first placement
+       (runs/)
+   * - R5
+     - high
+     - The die was sized on a netlist without scan flops. The swap adds about
+       0.08 mm2, so the frozen outline would start near 59%.
+     - Starting utilization is taken on the netlist that enters placement,
+       with scan flops.
+     - utilization from the floorplan check on the first placement (runs/)
+   * - R6
+     - medium
+     - ``clk_cfg`` reaches its port up to 0.5 ns after ``clk_core``, but a
+       generated clock with no offset times the crossings as aligned, so a
+       short path passes at the block and fails on the chip.
+     - The SDC gives ``clk_cfg`` a source latency window of 0 to 0.5 ns, and
+       the integration notes require it of the chip.
+     - sign-off timing of both directions at both corners
+   * - R7
+     - medium
+     - A flat first NCC candidate (variance 0, numerator 0) makes every later
+       compare 0 against 0, so the peak never moves. Ties make the winner
+       depend on compare order.
+     - A valid bit on the best, variance 0 never wins, ties keep the earlier
+       candidate in raster order, and no valid candidate is flagged.
+     - model and bench cases: flat first candidate, flat window, a tie within
+       one pass, only negative correlation (``test=ncc``)
+   * - R8
+     - medium
+     - In capture every group gate is open, so every flop is clocked on one
+       edge, four times the per-edge charge of shift.
+     - None in the design: the requirements give the rotation for shift and a
+       single capture clock, whose average current equals shift's. The
+       integration notes give the capture edge's charge.
+     - the shift power run, with the capture charge estimated from it
+       (not yet run)
+   * - R9
+     - medium
+     - From the southwest corner to the northeast sinks is 3.0 to 3.5 mm. A
+       stock tree gives 2.5 to 3.2 ns with derate, against 3.0 ns.
+     - A placed trunk on Metal5 and Metal4 with a non-default rule, buffered
+       about every 800 um, budgeted at 2.7 ns.
+     - insertion delay and skew at every corner and mode on the first clock
+       tree (not yet run)
+   * - R10
+     - medium
+     - Clocking the SRAMs 0.2 to 0.4 ns early spends the skew budget twice,
+       and SRAM input hold binds at the slow corner (``A_DIN`` about 0.99 ns).
+     - SRAM clock pins are balanced inside the 0.4 ns skew budget, and SRAM
+       input hold is budgeted at the slow corner within 5% hold-buffer area.
+     - hold-buffer area and slow-corner hold into the SRAMs on the first
+       routed run (not yet run)
+   * - R11
+     - medium
+     - LANES chosen on the synthesis count can pick wrongly, since tree, hold
+       and repair cells add 15% or more.
+     - Each LANES candidate is compared after a trial placement with repair.
+     - run record of both trial placements (runs/)
+   * - S1
+     - high
+     - After a template load and a start both toggles are 1. ``rst_core_n``
+       alone clears the core's copies, and at release it sees two new
+       commands. ``rst_cfg_n`` alone returns the toggles to 0, which is also
+       an edge.
+     - While either domain is in reset, and in the first core cycle after,
+       the core copies the toggles with commands suppressed. The cfg side
+       answers command writes with SLVERR until the core is ready.
+     - bench run ``test=resets``: a template load and a start, then each
+       reset alone, then check that nothing starts
+   * - S2
+     - high
+     - ``rst_core_n`` alone after 500 beats of a window packet. The DMA still
+       holds 652 beats, which the core takes as the next template after a
+       template load.
+     - Each packet is checked for its exact length and discarded through its
+       ``pix_tlast`` when wrong. A rest of exactly the expected length cannot
+       be told apart, so the integration notes require the DMA to be reset
+       with the core.
+     - bench run ``test=resets``: core reset in mid-window, then a template
+       load, the rest of the window, and a good template
+   * - S3
+     - medium
+     - A cfg reset while the record is being sent, with ``res_tready`` low,
+       drops ``res_tvalid`` without ``res_tlast``, and the receiver joins two
+       records.
+     - Once word 0 has been offered the record is finished, whatever the cfg
+       side does. Only runs whose record has not begun are cancelled.
+     - bench run ``test=resets``: cfg reset and ABORT after word 0 with
+       ``res_tready`` low
