@@ -250,13 +250,13 @@ Each run that is not aborted before its record begins sends 11 words on
    * - 0
      - [0] converged, [1] NCC valid, [15:8] record number (counts records since
        core reset, from 0, wrapping), [23:16] NCC ``dx``, [31:24] NCC ``dy``
-       (signed)
+       (signed, so -8 is 0xF8)
    * - 1
      - iterations run: [7:0] level 2, [15:8] level 1, [23:16] level 0
    * - 2 to 7
      - final pose ``a``, ``b``, ``c``, ``d``, ``tx``, ``ty``
    * - 8
-     - NCC numerator of the peak (signed)
+     - NCC numerator of the peak (31 bits, sign-extended)
    * - 9
      - NCC variance of the peak
    * - 10

@@ -127,7 +127,12 @@ level ``l`` the template point ``(u, v)`` of that level is sampled at::
     X = a*u + b*v + ((tx << 5) >>> l)        (Q11.29, level-l pixels)
     Y = c*u + d*v + ((ty << 5) >>> l)
 
-The products are exact (``a*u`` is the raw ``a`` times the integer ``u``). A
+The products are exact (``a*u`` is the raw ``a`` times the integer ``u``).
+The level-``l`` warp leaves out the half-pixel offset of ``(2^l - 1)/2``
+between pyramid levels. For a template built by the same pyramid rule this
+cancels, and it leaves a small bias at the coarse levels only when the pose
+has scale or rotation (about 0.15 pixel at level 2 for 10% scale), none at
+level 0. A
 lane forms the first position of each row from its lane constants by shift and
 add, and then steps by ``(a, c)`` along the row, which gives the same values.
 
