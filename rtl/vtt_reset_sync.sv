@@ -16,7 +16,13 @@ module vtt_reset_sync (
     end
   end
 
-  // In scan modes the reset port acts directly
-  assign rst_out_n = bypass ? rst_in_n : stage[1];
+  // In scan modes the reset port acts directly. A kit mux is instantiated so
+  // that synthesis cannot merge the raw reset into the logic after it.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_in_n),
+    .S  (bypass),
+    .X  (rst_out_n)
+  );
 
 endmodule
