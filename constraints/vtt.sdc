@@ -1,0 +1,88 @@
+# MODE
+# Sign-off names the mode. Without it the file gives the layout flow's constraints, func timing with scan_en left free,
+# so that repair also sees the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode flow
+}
+set core_period [dict get {func 8.333 flow 8.333 shift 10.0 capture 40.0} $sdc_mode]
+set test_mode [expr {$sdc_mode in {shift capture}}]
+
+# CLOCKS
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_cfg is clk_core divided by 2 at chip level and is declared on its own port in phase with clk_core. Its edge arrives
+# 0 to 0.5 ns after clk_core's, and that window is given as source latency so both crossing directions are timed. A
+# generated clock would not keep the window, because its source latency is measured from the master.
+if {!$test_mode} {
+  create_clock -name clk_cfg -period [expr {2 * $core_period}] [get_ports clk_cfg]
+  set_clock_latency -source -min 0.0 [get_clocks clk_cfg]
+  set_clock_latency -source -max 0.5 [get_clocks clk_cfg]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# TEST CONTROLS
+# scan_mode moves the cfg tree onto clk_core through the clock mux and bypasses both reset synchronizers
+set_case_analysis $test_mode [get_ports scan_mode]
+
+# scan_en is held low in func and high in shift. Capture times it as an input
+if {$sdc_mode in {func shift}} {
+  set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs] ;# pF
+
+# PORT BUDGETS
+# Each budget is the outside delay from the mean clock arrival at the port registers. The flow sources this file again
+# after the tree with ::clock_tree_built set to 1, and the delays then take a reference pin at that mean.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+if {$test_mode} {
+  set cfg_outside $core_outside
+} else {
+  set cfg_outside [at_mean_arrival clk_cfg]
+}
+
+proc port_budget {outside budget inputs outputs} {
+  if {$inputs ne ""} {
+    set_input_delay {*}$outside -min 0.0 [get_ports $inputs]
+    set_input_delay {*}$outside -max $budget [get_ports $inputs]
+  }
+  if {$outputs ne ""} {
+    set_output_delay {*}$outside -min 0.0 [get_ports $outputs]
+    set_output_delay {*}$outside -max $budget [get_ports $outputs]
+  }
+}
+
+# Pixel stream
+port_budget $core_outside 3.3 {pix_tvalid pix_tdata[*] pix_tlast} {pix_tready}
+
+# Result stream
+port_budget $core_outside 4.2 {res_tready} {res_tvalid res_tdata[*] res_tlast}
+
+# Register bus and interrupt. In shift and capture the cfg registers run on clk_core, so the bus is timed against it
+port_budget $cfg_outside 7.5 {cfg_awvalid cfg_awaddr[*] cfg_awprot[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready
+  cfg_arvalid cfg_araddr[*] cfg_arprot[*] cfg_rready} {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready
+  cfg_rvalid cfg_rdata[*] cfg_rresp[*]}
+port_budget $cfg_outside 4.2 {} {irq}
+
+# Scan
+port_budget $core_outside 5.0 {scan_mode scan_en scan_in[*]} {scan_out[*]}
+
+# RESETS
+# Both resets are asserted asynchronously. In func each port reaches the first stages of its synchronizer, and in shift and
+# capture the bypass takes it to every clear of its domain. The path is bounded to one core period. Removal is not
+# checked, because the release is resynchronized in func and set by the tester in shift and capture.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

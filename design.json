@@ -1,0 +1,93 @@
+{
+  "top": "vtt",
+  "files": [
+    "rtl/vtt_pkg.sv",
+    "rtl/vtt.sv",
+    "rtl/vtt_cfg_axil.sv",
+    "rtl/vtt_clock_gate.sv",
+    "rtl/vtt_clock_mux.sv",
+    "rtl/vtt_lk_address.sv",
+    "rtl/vtt_lk_lane.sv",
+    "rtl/vtt_lk_sample.sv",
+    "rtl/vtt_ncc.sv",
+    "rtl/vtt_ncc_picker.sv",
+    "rtl/vtt_pixel_in.sv",
+    "rtl/vtt_pyramid.sv",
+    "rtl/vtt_regs.sv",
+    "rtl/vtt_reset_sync.sv",
+    "rtl/vtt_result_out.sv",
+    "rtl/vtt_scan_groups.sv",
+    "rtl/vtt_sequencer.sv",
+    "rtl/vtt_sram.sv",
+    "rtl/vtt_update.sv",
+    "rtl/vtt_update_multiplier.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vtt_tb",
+    "files": [
+      "tb/vtt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 37,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=shift +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4",
+      "+test=meet +seed=5",
+      "+test=phases +seed=6",
+      "+test=edges +seed=7",
+      "+test=ncc +seed=8",
+      "+test=axil +seed=9",
+      "+test=backpressure +seed=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vtt_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vtt_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,235 @@
+Timing constraints
+==================
+
+Mudbank-VTT has two clock ports and is signed off in three modes. One SDC
+file, constraints/vtt.sdc, serves all of them. Sign-off sets ``SIGNOFF_MODE``
+to ``func``, ``shift`` or ``capture``, and the file picks its clocks, case
+analysis and exceptions from it. When ``SIGNOFF_MODE`` is not set, the file
+gives the layout flow's constraints. The flow reads it as
+constraints/vtt_flow.sdc, which is a link to the same file, because the flow
+copies its SDC into its own folders and a file that sources a neighbour would
+lose it there.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_cfg``
+     - ``scan_mode``
+     - ``scan_en``
+   * - func
+     - 8.333 ns
+     - 16.666 ns, source latency 0 to 0.5 ns
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - no clock
+     - 1
+     - 1
+   * - capture
+     - 40 ns
+     - no clock
+     - 1
+     - timed as an input
+   * - flow
+     - 8.333 ns
+     - 16.666 ns, source latency 0 to 0.5 ns
+     - 0
+     - free, timed as an input
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in every
+mode. Cell and net delays are derated by 5% early and late. With
+``scan_mode`` high the cfg tree runs from ``clk_core`` through the clock mux,
+so shift and capture have ``clk_core`` as their only clock.
+
+The flow leaves ``scan_en`` free so that placement and repair also see the
+shift paths (scan input to scan flop, flop to flop along the chains) and
+give them hold buffers. Sign-off then holds it by case analysis in func and
+shift.
+
+The cfg clock
+-------------
+
+``clk_cfg`` is ``clk_core`` divided by 2 at chip level and reaches its port up
+to 0.5 ns after the matching ``clk_core`` edge. We declare it with
+``create_clock`` on its own port, in phase with ``clk_core`` and at twice its
+period, and give it a source latency of 0 (early) and 0.5 ns (late). A
+generated clock would be the more literal form, but its master never reaches
+the ``clk_cfg`` port inside the block, and a source latency on a generated
+clock replaces the latency measured from its master, which sign-off refuses.
+The sign-off configuration declares the two clocks related, so the crossings
+between them are left to timing.
+
+The window costs each crossing direction once. Paths inside the cfg domain
+lose nothing, because the common source latency is removed as clock
+reconvergence pessimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup window
+     - hold requirement
+   * - ``clk_core`` to ``clk_cfg``
+     - 8.333 - 0.25 = 8.08 ns
+     - 0.5 + 0.05 = 0.55 ns
+   * - ``clk_cfg`` to ``clk_core``
+     - 8.333 - 0.5 - 0.25 = 7.58 ns
+     - 0.05 ns
+   * - inside ``clk_cfg``
+     - 16.666 - 0.25 = 16.42 ns
+     - 0.05 ns
+
+Note that OpenSTA lists the 2,391 cfg flops as clocked by both clocks in
+``check_setup -multiple_clock`` and ``all_registers -clock clk_core``. Its
+clock network search ignores the case analysis on the mux select. The timed
+paths do not, and only ``clk_cfg`` captures at those flops in func.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, for inputs and outputs alike,
+with a minimum of 0. The budgets count from the mean clock arrival at the
+port registers. Before the clock tree is built they are plain
+``-clock`` delays. Once the flow has set ``::clock_tree_built`` to 1 and
+sources the file again, sign-off's ``at_mean_arrival`` procedure gives each
+delay a ``-reference_pin`` at the register nearest the mean arrival, at every
+corner.
+Every input, clocks included, is driven by sg13g2_buf_4, and every output
+carries 0.020 pF (the library's capacitance unit is the picofarad, so this is
+the 20 fF of the specification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - clock in func
+     - clock in shift and capture
+   * - ``pix_``
+     - 3.3 ns
+     - ``clk_core``
+     - ``clk_core``
+   * - ``res_``
+     - 4.2 ns
+     - ``clk_core``
+     - ``clk_core``
+   * - ``irq``
+     - 4.2 ns
+     - ``clk_cfg``
+     - ``clk_core``
+   * - ``cfg_``
+     - 7.5 ns
+     - ``clk_cfg``
+     - ``clk_core``
+   * - ``scan_``
+     - 5.0 ns
+     - ``clk_core``
+     - ``clk_core``
+
+In shift and capture the cfg registers are clocked by ``clk_core`` through
+the mux, so we time ``cfg_`` and ``irq`` against ``clk_core`` there with the
+same budgets. The budgets hold in every mode, so this is the only reading
+that keeps them. Since shift selects the scan input of every flop, the
+functional ``cfg_`` paths are timed there without being used.
+
+The time left inside the block is the period less the budget and the setup
+uncertainty. Derates and the library setup time come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+     - capture
+   * - ``pix_``
+     - 4.78 ns
+     - 6.45 ns
+     - 36.45 ns
+   * - ``res_``
+     - 3.88 ns
+     - 5.55 ns
+     - 35.55 ns
+   * - ``irq``
+     - 12.22 ns
+     - 5.55 ns
+     - 35.55 ns
+   * - ``cfg_``
+     - 8.92 ns, less up to 0.5 ns of edge window
+     - 2.25 ns
+     - 32.25 ns
+   * - ``scan_``
+     - 3.08 ns (flow only)
+     - 4.75 ns
+     - 34.75 ns
+
+Exceptions
+----------
+
+Every exception stands in the SDC with its reason in a comment right above
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``scan_mode``
+     - all
+     - It selects the cfg tree's clock and bypasses the reset synchronizers,
+       so each mode fixes it (0 in func and the flow, 1 in shift and
+       capture).
+   * - ``set_case_analysis`` on ``scan_en``
+     - func, shift
+     - Func holds it at 0 and shift at 1. Capture and the flow time it as an
+       input.
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and
+       ``rst_cfg_n``
+     - all
+     - Both resets are asserted asynchronously. In func each reaches the
+       first stages of its synchronizer, and in shift and capture every clear
+       of its domain, so the path is bounded to one ``clk_core`` period of
+       the mode (8.333, 10 and 40 ns).
+   * - ``set_false_path -hold`` from the same ports
+     - all
+     - The release is resynchronized in func and set by the tester in shift
+       and capture, so removal is not checked.
+
+The resets have no input delay and no budget. The sign-off configuration
+lists them as crossings of the scheme ``reset`` in func, and of the scheme
+``other`` in shift and capture, where the bypass lets the ports reach every
+clear.
+
+Reset bypass in synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bypass in the reset synchronizer is written as a choice between the
+second stage and the port. Synthesis builds that choice of gates with a
+redundant term (second stage and port) to keep it free of glitches. That
+term gives ``rst_core_n`` a structural path to 287 core flops in func, which
+the crossing check reports as a raw reset beside the synchronizer. With the
+bypass placed as one kit mux cell, the case analysis cuts the port's arc and
+the check passes.
+
+Power cases
+-----------
+
+The main power case is the workload run of the testbench at the func period,
+counted between the ``level0_start_ns`` and ``level0_end_ns`` figures that it
+prints. The shift case, with random scan data at 10 ns, uses the same
+configuration with other variables::
+
+    signoff run signoff/vtt.toml --only power,ir --out build/signoff/vtt-shift \
+      -D power_mode=shift -D power_run=test=shift,seed=2 \
+      -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+The shift run of the testbench must print ``FIGURE shift_start_ns`` and
+``FIGURE shift_end_ns`` around its shift cycles for that window, because the
+run also holds a frame at the func period.
