@@ -1,0 +1,95 @@
+// Sends the 11-word result record on the result stream.
+module vtt_result_out
+  import vtt_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // RECORD
+  input  logic             start,
+  input  logic [31:0]      status,
+  input  logic [31:0]      iterations,
+  input  logic [5:0][31:0] pose,
+  input  logic [31:0]      ncc_num,
+  input  logic [31:0]      ncc_var,
+  input  logic [31:0]      dropped,
+  output logic             begun,
+  output logic             done,
+  output logic             done_event,
+
+  // RESULT STREAM
+  output logic             res_tvalid,
+  input  logic             res_tready,
+  output logic [31:0]      res_tdata,
+  output logic             res_tlast
+);
+
+  localparam int LAST_WORD = RECORD_WORDS - 1;
+
+  // WORD SELECT
+  logic [3:0]  word_index;
+  logic [3:0]  next_index;
+  logic [31:0] next_word;
+  logic        taken;
+  logic        last_taken;
+
+  assign taken = res_tvalid && res_tready;
+  assign last_taken = taken && res_tlast;
+  assign next_index = start ? 4'd0 : word_index + 4'd1;
+
+  always_comb begin
+    case (next_index)
+      4'd0:    next_word = status;
+      4'd1:    next_word = iterations;
+      4'd2:    next_word = pose[0];
+      4'd3:    next_word = pose[1];
+      4'd4:    next_word = pose[2];
+      4'd5:    next_word = pose[3];
+      4'd6:    next_word = pose[4];
+      4'd7:    next_word = pose[5];
+      4'd8:    next_word = ncc_num;
+      4'd9:    next_word = ncc_var;
+      default: next_word = dropped;
+    endcase
+  end
+
+  // STREAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tvalid <= 1'b0;
+      res_tlast <= 1'b0;
+      res_tdata <= '0;
+      word_index <= '0;
+      done <= 1'b0;
+    end else begin
+      // Checked once the reset is known, because a simulation starts with it unknown
+      if (rst_n) begin
+        start_when_idle : assert (!(start && res_tvalid));
+      end
+      done <= last_taken;
+      if (start || (taken && !res_tlast)) begin
+        res_tvalid <= 1'b1;
+        res_tlast <= next_index == 4'(LAST_WORD);
+        res_tdata <= next_word;
+        word_index <= next_index;
+      end else if (last_taken) begin
+        res_tvalid <= 1'b0;
+        res_tlast <= 1'b0;
+      end
+    end
+  end
+
+  assign begun = res_tvalid;
+
+  // DONE EVENT
+  // The event crosses to the register clock, so it resets synchronously and is held for
+  // two cycles to span one edge of that clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= last_taken || done;
+    end
+  end
+
+endmodule
