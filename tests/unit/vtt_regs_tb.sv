@@ -540,14 +540,15 @@ module vtt_regs_tb;
     cycles(2);
     check(aborts_seen == 3 && starts_seen == 3, "both commands reached the core");
 
-    // Core reset: commands and config writes refused until the core is ready
+    // Core reset: commands refused until the core is ready, config writes taken
     core_rst_n = 1'b0;
     cycles(2);
     read_expect(ADDR_STATUS, 32'b0100, 1'b0, "STATUS in core reset");
     command(CMD_ABORT, 1'b1, "ABORT in core reset");
     command(CMD_TPL_LOAD, 1'b1, "TPL_LOAD in core reset");
     command(CMD_START, 1'b1, "START in core reset");
-    write_expect(ADDR_ITER_LIMIT, 32'h0, 4'hf, 1'b1, "config write in core reset");
+    write_expect(ADDR_ITER_LIMIT, 32'h0, 4'hf, 1'b0, "config write in core reset");
+    model[5] = 32'h0;
     write_expect(ADDR_IRQ_ENABLE, 32'd3, 4'h1, 1'b0, "IRQ_ENABLE in core reset");
     check_all("core reset");
     core_rst_n = 1'b1;
