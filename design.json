@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 37,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=shift +seed=2",
@@ -67,7 +67,9 @@
       "+test=edges +seed=7",
       "+test=ncc +seed=8",
       "+test=axil +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=backpressure +seed=10",
+      "+test=resets +seed=14",
+      "+test=tracking +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

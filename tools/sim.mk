@@ -1,0 +1,46 @@
+ifndef SIM_MK_INCLUDED
+SIM_MK_INCLUDED := 1
+
+# BENCH_FILES, BENCH_RUNS and BENCH_ARGS_<run> come from tb/bench.mk
+POPPY        ?= poppy
+POPPY_DIR    ?= $(BENCH_DIR)/poppy
+POPPY_FLAGS  := --top $(BENCH_TOP) -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 \
+                --cache $(POPPY_DIR)/cache
+XCHECK_FILES ?= $(BENCH_FILES)
+
+.PHONY: bench-poppy xcheck $(addprefix bench-poppy-,$(BENCH_RUNS))
+
+$(POPPY_DIR)/bench.f: $(BENCH_FILES)
+	mkdir -p $(POPPY_DIR)
+	printf '%s\n' $(BENCH_FILES) > $@
+
+# Seeds follow the run's +seed plusarg
+$(addprefix bench-poppy-,$(BENCH_RUNS)): bench-poppy-%: $(POPPY_DIR)/bench.f
+	@seed=$$(echo '$(BENCH_ARGS_$*)' | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	start=$$(date +%s.%N); \
+	TMPDIR=/tmp $(POPPY) sim -f $(POPPY_DIR)/bench.f $(POPPY_FLAGS) --seed $${seed:-1} \
+	  $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(POPPY_DIR)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s.%N); \
+	seconds=$$(echo "$$end - $$start" | bc); \
+	if [ $$status -eq 0 ] && grep -v '^\s*$$' $(POPPY_DIR)/$*.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	   && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$*.log; \
+	then echo "PASS $* in poppy ($$seconds s)"; \
+	else echo "FAIL $* in poppy ($$seconds s, exit $$status)"; grep 'BENCH FAIL' $(POPPY_DIR)/$*.log | head -20; false; fi
+
+bench-poppy: $(POPPY_DIR)/bench.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench-poppy-$$run || failed=1; \
+	done; exit $$failed
+
+# Four states from X: every output but res_tdata and cfg_rdata must be known once reset ends
+xcheck:
+	mkdir -p $(POPPY_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(POPPY_DIR)/xcheck.f
+	@TMPDIR=/tmp $(POPPY) sim -f $(POPPY_DIR)/xcheck.f $(POPPY_FLAGS) --seed 1 +test=xcheck +seed=1 \
+	  $(BENCH_PERIOD) > $(POPPY_DIR)/xcheck.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -v '^\s*$$' $(POPPY_DIR)/xcheck.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	   && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/xcheck.log; \
+	then echo "PASS xcheck"; \
+	else echo "FAIL xcheck (exit $$status)"; grep 'BENCH FAIL\|unknown' $(POPPY_DIR)/xcheck.log | head -20; false; fi
+
+endif
