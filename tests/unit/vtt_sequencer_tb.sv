@@ -1,0 +1,814 @@
+// Unit bench of the sequencer, with simple models of the units around it.
+module vtt_sequencer_tb;
+  import vtt_pkg::*;
+
+  localparam int UPDATE_CYCLES = 53;
+  localparam int TIMEOUT = 40000;
+  localparam int RANDOM_RUNS = 40;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic [2:0]             cmd_toggle;
+  logic                   cfg_ready;
+  logic [2:0][7:0]        iter_limit = '0;
+  logic [2:0]             cmd_seen;
+  logic                   core_ready;
+  logic                   busy;
+  logic                   tpl_valid;
+  logic                   tpl_wait;
+  logic                   pkt_error_event;
+  pix_mode_t              pix_mode;
+  logic                   pix_drop;
+  logic                   pkt_done = 1'b0;
+  logic                   pkt_good = 1'b0;
+  logic                   pyramid_busy = 1'b0;
+  logic                   ncc_start;
+  logic                   ncc_done = 1'b0;
+  logic                   ncc_valid = 1'b0;
+  logic signed [4:0]      ncc_dx = '0;
+  logic signed [4:0]      ncc_dy = '0;
+  logic [1:0]             level;
+  logic                   lk_start;
+  logic [LANES-1:0]       lane_done = '0;
+  logic [LANES-1:0][10:0] lane_dropped = '0;
+  logic                   pose_load;
+  logic                   update_start;
+  logic                   update_done = 1'b0;
+  logic                   update_converged = 1'b0;
+  logic                   record_start;
+  logic                   record_begun = 1'b0;
+  logic                   record_done = 1'b0;
+  logic [31:0]            record_status;
+  logic [31:0]            record_iterations;
+  logic [31:0]            record_dropped;
+
+  vtt_sequencer dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cmd_toggle        (cmd_toggle),
+    .cfg_ready         (cfg_ready),
+    .iter_limit        (iter_limit),
+    .cmd_seen          (cmd_seen),
+    .core_ready        (core_ready),
+    .busy              (busy),
+    .tpl_valid         (tpl_valid),
+    .tpl_wait          (tpl_wait),
+    .pkt_error_event   (pkt_error_event),
+    .pix_mode          (pix_mode),
+    .pix_drop          (pix_drop),
+    .pkt_done          (pkt_done),
+    .pkt_good          (pkt_good),
+    .pyramid_busy      (pyramid_busy),
+    .ncc_start         (ncc_start),
+    .ncc_done          (ncc_done),
+    .ncc_valid         (ncc_valid),
+    .ncc_dx            (ncc_dx),
+    .ncc_dy            (ncc_dy),
+    .level             (level),
+    .lk_start          (lk_start),
+    .lane_done         (lane_done),
+    .lane_dropped      (lane_dropped),
+    .pose_load         (pose_load),
+    .update_start      (update_start),
+    .update_done       (update_done),
+    .update_converged  (update_converged),
+    .record_start      (record_start),
+    .record_begun      (record_begun),
+    .record_done       (record_done),
+    .record_status     (record_status),
+    .record_iterations (record_iterations),
+    .record_dropped    (record_dropped)
+  );
+
+  always #5 clk = !clk;
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 20) begin
+      $display("FAIL at %0t: %s", $time, message);
+    end
+  endtask
+
+  // CFG SIDE
+  // clk_cfg is clk divided by 2: the register flops move on every second edge.
+  logic       cfg_phase = 1'b0;
+  logic       cfg_rst_n = 1'b0;
+  logic [2:0] request = '0;
+
+  always @(posedge clk) begin
+    cfg_phase <= !cfg_phase;
+    if (cfg_phase) begin
+      if (!cfg_rst_n) begin
+        cmd_toggle <= '0;
+        cfg_ready <= 1'b0;
+      end else begin
+        cmd_toggle <= cmd_toggle ^ request;
+        cfg_ready <= 1'b1;
+      end
+    end
+  end
+
+  task automatic command(int which);
+    @(negedge clk);
+    while (!cfg_phase) begin
+      @(negedge clk);
+    end
+    request[which] = 1'b1;
+    @(negedge clk);
+    request = '0;
+  endtask
+
+  task automatic wait_taken();
+    int cycles;
+    cycles = 0;
+    while (cmd_seen !== cmd_toggle && cycles < 10) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cmd_seen !== cmd_toggle) begin
+      fail("command not taken");
+    end
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // An abort whose toggle, or a cfg reset whose cfg_ready, lands at the next cfg edge
+  task automatic abort_now(logic by_reset);
+    if (by_reset) begin
+      cfg_rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      cfg_rst_n = 1'b1;
+    end else begin
+      request[CMD_ABORT] = 1'b1;
+      @(cmd_toggle);
+      request = '0;
+    end
+  endtask
+
+  // Flops read by the register side take the core reset at a clock edge only
+  task automatic core_reset(int cycles);
+    logic [7:0] crossing;
+    @(negedge clk);
+    crossing = {cmd_seen, core_ready, busy, tpl_valid, tpl_wait, pkt_error_event};
+    rst_n = 1'b0;
+    #1;
+    if ({cmd_seen, core_ready, busy, tpl_valid, tpl_wait, pkt_error_event} !== crossing) begin
+      fail("a flop read by the register side changed between clock edges");
+    end
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // EVENT LOG
+  string events [$];
+  logic  error_in_1 = 1'b0;
+  logic  error_in_2 = 1'b0;
+
+  // A discarded packet holds pkt_error_event for the two cycles after pkt_done
+  always @(posedge clk) begin
+    error_in_1 <= rst_n && pkt_done && !pkt_good && pix_mode != PIX_NONE;
+    error_in_2 <= rst_n && error_in_1;
+  end
+
+  always @(negedge clk) begin
+    if (ncc_start) events.push_back("ncc_start");
+    if (pose_load) events.push_back("pose_load");
+    if (lk_start) events.push_back($sformatf("lk_start %0d", level));
+    if (update_start) events.push_back("update_start");
+    if (record_start) events.push_back("record_start");
+    if (pix_drop) events.push_back("pix_drop");
+    if (pkt_error_event && error_in_1) events.push_back("packet_error");
+
+    if (rst_n && pkt_error_event !== (error_in_1 || error_in_2)) begin
+      fail($sformatf("pkt_error_event %b, expected %b", pkt_error_event, error_in_1 || error_in_2));
+    end
+    if (busy === 1'bx || core_ready === 1'bx || tpl_valid === 1'bx || tpl_wait === 1'bx) begin
+      if (rst_n && cfg_rst_n) fail("unknown status");
+    end
+  end
+
+  task automatic expect_events(string expected [$], string what);
+    if (events.size() != expected.size()) begin
+      fail($sformatf("%s: %0d events, expected %0d", what, events.size(), expected.size()));
+      foreach (events[i]) $display("  got %s", events[i]);
+      foreach (expected[i]) $display("  expected %s", expected[i]);
+    end else begin
+      foreach (expected[i]) begin
+        if (events[i] != expected[i]) begin
+          fail($sformatf("%s: event %0d is %s, expected %s", what, i, events[i], expected[i]));
+        end
+      end
+    end
+    events.delete();
+  endtask
+
+  // Which state an abort or a cfg reset met
+  string abort_state = "";
+  logic  cfg_ready_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.taken[CMD_ABORT] || (cfg_ready_before && !cfg_ready)) begin
+      abort_state = dut.state.name();
+    end
+    cfg_ready_before = cfg_ready;
+  end
+
+  // NEIGHBOUR MODELS
+  int               ncc_delay = 30;
+  logic             next_ncc_valid = 1'b0;
+  logic signed [4:0] next_ncc_dx = '0;
+  logic signed [4:0] next_ncc_dy = '0;
+  int               pyramid_cycles = 5;
+  int               lane_delay [LANES];
+  int               lane_delay_min = 3;
+  logic             update_outcomes [$];
+  int               dropped_sum = 0;
+  int               record_cycles = 11;
+  int               window_gap = 5;
+
+  task automatic wait_cycles(int cycles);
+    for (int i = 0; i < cycles && rst_n; i++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  initial begin : ncc_model
+    forever begin
+      @(negedge clk);
+      if (ncc_start) begin
+        ncc_valid = 1'b0;
+        ncc_dx = '0;
+        ncc_dy = '0;
+        wait_cycles(ncc_delay);
+        if (rst_n) begin
+          ncc_valid = next_ncc_valid;
+          ncc_dx = next_ncc_valid ? next_ncc_dx : 5'sd0;
+          ncc_dy = next_ncc_valid ? next_ncc_dy : 5'sd0;
+          ncc_done = 1'b1;
+          @(negedge clk);
+          ncc_done = 1'b0;
+        end
+      end
+    end
+  end
+
+  initial begin : lane_model
+    int longest;
+    logic [LANES-1:0][10:0] dropped_next;
+    forever begin
+      @(negedge clk);
+      if (lk_start) begin
+        lane_dropped = '0;
+        longest = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_delay[lane] = $urandom_range(lane_delay_min, lane_delay_min + 37);
+          dropped_next[lane] = 11'($urandom_range(0, 1024));
+          if (lane_delay[lane] > longest) longest = lane_delay[lane];
+        end
+        for (int cycle = 1; cycle <= longest && rst_n; cycle++) begin
+          @(negedge clk);
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_done[lane] = cycle == lane_delay[lane];
+            if (cycle == lane_delay[lane]) begin
+              lane_dropped[lane] = dropped_next[lane];
+            end
+          end
+        end
+        @(negedge clk);
+        lane_done = '0;
+      end
+    end
+  end
+
+  initial begin : update_model
+    forever begin
+      @(negedge clk);
+      if (update_start) begin
+        // The sums are final when update_start comes
+        for (int lane = 0; lane < LANES; lane++) begin
+          dropped_sum += int'(lane_dropped[lane]);
+        end
+        wait_cycles(UPDATE_CYCLES - 1);
+        if (rst_n) begin
+          update_done = 1'b1;
+          if (update_outcomes.size() != 0) begin
+            update_converged = update_outcomes.pop_front();
+          end else begin
+            update_converged = 1'($urandom);
+          end
+          @(negedge clk);
+          update_done = 1'b0;
+          update_converged = 1'bx;
+        end
+      end
+    end
+  end
+
+  logic [31:0] captured_status;
+  logic [31:0] captured_iterations;
+  logic [31:0] captured_dropped;
+  int          records_sent = 0;
+
+  initial begin : result_model
+    forever begin
+      @(negedge clk);
+      if (record_start) begin
+        captured_status = record_status;
+        captured_iterations = record_iterations;
+        captured_dropped = record_dropped;
+        @(negedge clk);
+        record_begun = 1'b1;
+        for (int word = 0; word < record_cycles && rst_n; word++) begin
+          if (record_status !== captured_status || record_iterations !== captured_iterations ||
+              record_dropped !== captured_dropped) begin
+            fail("record fields moved while sent");
+          end
+          @(negedge clk);
+        end
+        if (rst_n) begin
+          if (!busy) fail("not busy while the record is sent");
+          record_done = 1'b1;
+          record_begun = 1'b0;
+          records_sent++;
+          @(negedge clk);
+          record_done = 1'b0;
+          if (busy && rst_n) fail("busy after the last record word");
+        end
+        record_begun = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    ncc_done = 1'b0;
+    update_done = 1'b0;
+    lane_done = '0;
+    record_done = 1'b0;
+    record_begun = 1'b0;
+    pyramid_busy = 1'b0;
+  end
+
+  // Commands the register side would refuse, sent while the core is busy
+  logic inject_in_window = 1'b0;
+  logic inject_at_level_1 = 1'b0;
+
+  initial begin : injector
+    forever begin
+      @(negedge clk);
+      if (inject_in_window && busy) begin
+        command(CMD_START);
+        inject_in_window = 1'b0;
+      end
+      if (inject_at_level_1 && lk_start && level == 2'd1) begin
+        command(CMD_START);
+        command(CMD_TPL_LOAD);
+        inject_at_level_1 = 1'b0;
+      end
+    end
+  end
+
+  // PACKETS
+  task automatic packet(pix_mode_t mode, logic good);
+    @(negedge clk);
+    if (pix_mode != mode) begin
+      fail($sformatf("pix_mode %s at the end of a packet, expected %s", pix_mode.name(), mode.name()));
+    end
+    pkt_done = 1'b1;
+    pkt_good = good;
+    @(negedge clk);
+    pkt_done = 1'b0;
+    pkt_good = 1'b0;
+    if (mode == PIX_WINDOW && good) begin
+      pyramid_busy = 1'b1;
+      repeat (pyramid_cycles) begin
+        if (pix_mode != PIX_NONE) fail("window still expected after a good window");
+        @(negedge clk);
+      end
+      pyramid_busy = 1'b0;
+    end
+  endtask
+
+  task automatic wait_for_idle(string what);
+    int cycles;
+    cycles = 0;
+    while ((busy || tpl_wait) && cycles < TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (busy || tpl_wait) begin
+      fail($sformatf("%s: core did not return to idle", what));
+    end
+  endtask
+
+  task automatic wait_event(string name);
+    int cycles;
+    int found;
+    cycles = 0;
+    found = 0;
+    while (found == 0 && cycles < TIMEOUT) begin
+      @(negedge clk);
+      foreach (events[i]) begin
+        if (events[i] == name) found = 1;
+      end
+      cycles++;
+    end
+    if (found == 0) begin
+      fail($sformatf("no %s", name));
+    end
+  endtask
+
+  task automatic load_template(logic good);
+    string expected [$];
+    command(CMD_TPL_LOAD);
+    wait_taken();
+    @(negedge clk);
+    if (!tpl_wait || tpl_valid) fail("template load not under way");
+    if (busy) fail("busy during a template load");
+    packet(PIX_TEMPLATE, good);
+    @(negedge clk);
+    if (tpl_wait) fail("tpl_wait after the template packet");
+    if (tpl_valid !== good) fail("tpl_valid does not follow the template packet");
+    repeat (3) @(negedge clk);
+    if (!good) expected.push_back("packet_error");
+    expect_events(expected, "template load");
+  endtask
+
+  // RUNS
+  int record_number = 0;
+
+  // One run from START to the record, checked against the expected level loop
+  task automatic tracking_run(logic [2:0][7:0] limits, int bad_windows, string what, int converge_odds = 4);
+    string       expected [$];
+    logic        outcomes [$];
+    logic [7:0]  count [3];
+    logic        converged;
+    logic        decision;
+    logic [31:0] expected_status;
+    logic [31:0] expected_iterations;
+
+    iter_limit = limits;
+    next_ncc_valid = 1'($urandom);
+    next_ncc_dx = 5'($signed($urandom_range(0, 16)) - 8);
+    next_ncc_dy = 5'($signed($urandom_range(0, 16)) - 8);
+    ncc_delay = $urandom_range(5, 60);
+    pyramid_cycles = $urandom_range(1, 12);
+    record_cycles = $urandom_range(11, 25);
+
+    for (int i = 0; i < bad_windows; i++) expected.push_back("packet_error");
+    expected.push_back("ncc_start");
+    expected.push_back("pose_load");
+    converged = 1'b0;
+    for (int l = 2; l >= 0; l--) begin
+      count[l] = 0;
+      while (count[l] < limits[l]) begin
+        decision = converge_odds != 0 && $urandom_range(1, converge_odds) == 1;
+        outcomes.push_back(decision);
+        expected.push_back($sformatf("lk_start %0d", l));
+        expected.push_back("update_start");
+        count[l]++;
+        converged = decision;
+        if (decision) break;
+      end
+    end
+    expected.push_back("record_start");
+    update_outcomes = outcomes;
+    dropped_sum = 0;
+
+    command(CMD_START);
+    wait_taken();
+    @(negedge clk);
+    if (!busy) fail($sformatf("%s: not busy after START", what));
+    for (int i = 0; i < bad_windows; i++) begin
+      repeat ($urandom_range(0, window_gap)) @(negedge clk);
+      packet(PIX_WINDOW, 1'b0);
+    end
+    repeat ($urandom_range(0, window_gap)) @(negedge clk);
+    packet(PIX_WINDOW, 1'b1);
+    wait_event("record_start");
+    wait_for_idle(what);
+    repeat (2) @(negedge clk);
+    expect_events(expected, what);
+
+    expected_status = {8'($signed(next_ncc_valid ? next_ncc_dy : 5'sd0)),
+                       8'($signed(next_ncc_valid ? next_ncc_dx : 5'sd0)),
+                       8'(record_number), 6'd0, next_ncc_valid, converged};
+    expected_iterations = {8'd0, count[0], count[1], count[2]};
+    if (captured_status !== expected_status) begin
+      fail($sformatf("%s: record word 0 %h expected %h", what, captured_status, expected_status));
+    end
+    if (captured_iterations !== expected_iterations) begin
+      fail($sformatf("%s: record word 1 %h expected %h", what, captured_iterations, expected_iterations));
+    end
+    if (captured_dropped !== 32'(dropped_sum)) begin
+      fail($sformatf("%s: record word 10 %0d expected %0d", what, captured_dropped, dropped_sum));
+    end
+    if (update_outcomes.size() != 0) fail($sformatf("%s: %0d updates short", what, update_outcomes.size()));
+    record_number++;
+  endtask
+
+  // Abort or cfg reset in the named state, then check the run ends cleanly
+  task automatic aborted_run(string state_name, logic by_reset);
+    string what;
+    string expected [$];
+    logic  record_expected;
+    int    records_before;
+
+    what = {by_reset ? string'("cfg reset") : string'("abort"), " in ", state_name};
+    iter_limit = state_name == "LEVEL" ? 24'h03_00_00 : 24'h02_02_02;
+    ncc_delay = 40;
+    lane_delay_min = 25;
+    pyramid_cycles = state_name == "WINDOW_TAKEN" ? 40 : 3;
+    record_cycles = 20;
+    update_outcomes.delete();
+    for (int i = 0; i < 8; i++) update_outcomes.push_back(1'b0);
+    records_before = records_sent;
+    record_expected = 1'b0;
+    abort_state = "";
+
+    if (state_name == "TEMPLATE") begin
+      command(CMD_TPL_LOAD);
+      wait_taken();
+      abort_now(by_reset);
+      expected.push_back("pix_drop");
+    end else begin
+      command(CMD_START);
+      wait_taken();
+      case (state_name)
+        "WINDOW": begin
+          abort_now(by_reset);
+          expected.push_back("pix_drop");
+        end
+        "WINDOW_TAKEN": begin
+          fork
+            packet(PIX_WINDOW, 1'b1);
+          join_none
+          repeat (10) @(negedge clk);
+          abort_now(by_reset);
+        end
+        "SEARCH": begin
+          packet(PIX_WINDOW, 1'b1);
+          wait_event("ncc_start");
+          abort_now(by_reset);
+          expected.push_back("ncc_start");
+        end
+        "LEVEL": begin
+          // Levels 2 and 1 are skipped, so LEVEL lasts three cycles from ncc_done
+          packet(PIX_WINDOW, 1'b1);
+          @(posedge ncc_done);
+          abort_now(by_reset);
+          expected.push_back("ncc_start");
+          expected.push_back("pose_load");
+        end
+        "TRACK": begin
+          packet(PIX_WINDOW, 1'b1);
+          wait_event("lk_start 2");
+          abort_now(by_reset);
+          expected.push_back("ncc_start");
+          expected.push_back("pose_load");
+          expected.push_back("lk_start 2");
+        end
+        "UPDATE": begin
+          packet(PIX_WINDOW, 1'b1);
+          wait_event("update_start");
+          repeat (10) @(negedge clk);
+          abort_now(by_reset);
+          expected.push_back("ncc_start");
+          expected.push_back("pose_load");
+          expected.push_back("lk_start 2");
+          expected.push_back("update_start");
+        end
+        default: begin
+          packet(PIX_WINDOW, 1'b1);
+          wait_event("record_start");
+          abort_now(by_reset);
+          record_expected = 1'b1;
+          expected = events;
+        end
+      endcase
+    end
+
+    repeat (3) @(negedge clk);
+    if (abort_state != (state_name == "WINDOW_TAKEN" ? string'("WINDOW") : state_name)) begin
+      fail($sformatf("%s: landed in %s", what, abort_state));
+    end
+
+    wait_for_idle(what);
+    if (by_reset) begin
+      while (!core_ready) @(negedge clk);
+    end
+    repeat (60) @(negedge clk);
+    expect_events(expected, what);
+    if (record_expected) begin
+      if (records_sent != records_before + 1) fail($sformatf("%s: record not finished", what));
+      record_number++;
+    end else if (records_sent != records_before) begin
+      fail($sformatf("%s: a record was sent", what));
+    end
+    if (busy || tpl_wait) fail($sformatf("%s: not idle", what));
+    if (state_name == "TEMPLATE" && tpl_valid) fail("template valid after an aborted load");
+    lane_delay_min = 3;
+    update_outcomes.delete();
+  endtask
+
+  // The core must stay idle and create no command after a reset
+  task automatic check_quiet(string what);
+    repeat (40) begin
+      @(negedge clk);
+      if (busy || tpl_wait) fail($sformatf("%s: a command was created", what));
+      if (core_ready && cmd_seen !== cmd_toggle) fail($sformatf("%s: cmd_seen differs from cmd_toggle", what));
+    end
+    if (!core_ready) fail($sformatf("%s: core not ready", what));
+    if (events.size() != 0) begin
+      fail($sformatf("%s: %0d events, the first %s", what, events.size(), events[0]));
+      events.delete();
+    end
+  endtask
+
+  // core_ready rises one cycle after the core first sees both domains out of reset
+  task automatic check_ready_after_release(string what);
+    while (!rst_n || !cfg_ready) begin
+      @(negedge clk);
+    end
+    if (core_ready) fail($sformatf("%s: core ready before the copy cycle", what));
+    @(negedge clk);
+    if (!core_ready) fail($sformatf("%s: core not ready after the copy cycle", what));
+    if (cmd_seen !== cmd_toggle) fail($sformatf("%s: toggles not copied", what));
+  endtask
+
+  // Bring the toggles to a pattern with commands that leave the template valid
+  task automatic set_toggles(logic [2:0] pattern);
+    string expected [$];
+    if (cmd_toggle[CMD_START] != pattern[CMD_START]) begin
+      command(CMD_START);
+      wait_taken();
+      command(CMD_ABORT);
+      wait_taken();
+      repeat (4) @(negedge clk);
+      expected.push_back("pix_drop");
+      expect_events(expected, "toggle setting");
+      expected.delete();
+    end
+    if (cmd_toggle[CMD_TPL_LOAD] != pattern[CMD_TPL_LOAD]) begin
+      load_template(1'b1);
+    end
+    if (cmd_toggle[CMD_ABORT] != pattern[CMD_ABORT]) begin
+      command(CMD_ABORT);
+      wait_taken();
+    end
+    repeat (4) @(negedge clk);
+    expect_events(expected, "toggle setting");
+    if (cmd_toggle !== pattern || !tpl_valid) fail("toggles not set");
+  endtask
+
+  initial begin
+    string states [8];
+    logic [2:0][7:0] limits;
+
+    // POWER-UP
+    repeat (3) @(negedge clk);
+    cfg_rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    if (core_ready) fail("core ready in reset");
+    rst_n = 1'b1;
+    check_ready_after_release("power-up");
+    check_quiet("power-up");
+
+    // DEFENSIVE IGNORES AND TEMPLATE
+    command(CMD_START);
+    wait_taken();
+    check_quiet("START without a template");
+    load_template(1'b0);
+    if (tpl_valid) fail("template valid after a bad packet");
+    load_template(1'b1);
+
+    // LEVEL SKIPPING
+    tracking_run(24'h00_00_00, 0, "no level");
+    tracking_run(24'h00_00_03, 0, "level 2 only");
+    tracking_run(24'h00_03_00, 0, "level 1 only");
+    tracking_run(24'h03_00_00, 1, "level 0 only");
+    tracking_run(24'h02_00_02, 0, "levels 2 and 0");
+    tracking_run(24'h01_01_01, 2, "one iteration each");
+    window_gap = 0;
+    tracking_run(24'h01_00_00, 3, "bad windows back to back");
+    window_gap = 5;
+    tracking_run(24'hff_00_00, 0, "level 0 to 255");
+    tracking_run(24'h00_ff_00, 0, "level 1 to the limit of 255", 0);
+    tracking_run(24'h01_02_03, 0, "every level to its limit", 0);
+
+    // RANDOM RUNS
+    for (int run = 0; run < RANDOM_RUNS; run++) begin
+      for (int l = 0; l < 3; l++) begin
+        limits[l] = $urandom_range(0, 3) == 0 ? 8'd0 : 8'($urandom_range(1, 5));
+      end
+      tracking_run(limits, $urandom_range(0, 2) == 0 ? 1 : 0, $sformatf("random run %0d", run));
+    end
+
+    // CONVERGED BIT OF A RUN WITHOUT ITERATIONS
+    tracking_run(24'h00_00_01, 0, "converged run", 1);
+    tracking_run(24'h00_00_00, 0, "no level after a converged run");
+
+    // COMMANDS WHILE BUSY
+    inject_in_window = 1'b1;
+    tracking_run(24'h02_02_02, 1, "START while a window loads", 0);
+    inject_at_level_1 = 1'b1;
+    tracking_run(24'h02_02_02, 0, "START and TPL_LOAD while tracking", 0);
+    if (inject_in_window || inject_at_level_1) fail("commands while busy not sent");
+    if (!tpl_valid) fail("TPL_LOAD while busy cleared the template");
+
+    // ABORT AND CFG RESET IN EACH STATE
+    command(CMD_ABORT);
+    wait_taken();
+    check_quiet("abort while idle");
+    states = '{"TEMPLATE", "WINDOW", "WINDOW_TAKEN", "SEARCH", "LEVEL", "TRACK", "UPDATE", "RECORD"};
+    for (int by_reset = 0; by_reset < 2; by_reset++) begin
+      foreach (states[i]) begin
+        aborted_run(states[i], 1'(by_reset));
+        if (!tpl_valid) load_template(1'b1);
+      end
+    end
+    tracking_run(24'h01_01_01, 0, "after the aborts");
+
+    // CFG RESET ALONE, NO COMMAND CREATED
+    set_toggles(3'b011);
+    cfg_reset(8);
+    check_ready_after_release("cfg reset");
+    check_quiet("cfg reset");
+    if (!tpl_valid) fail("cfg reset cleared the template");
+
+    // A TOGGLE THAT MOVES IN THE COPY CYCLE IS NO COMMAND
+    cfg_reset(8);
+    request[CMD_TPL_LOAD] = 1'b1;
+    @(cmd_toggle);
+    request = '0;
+    @(negedge clk);
+    if (!cfg_ready) fail("toggle moved before cfg_ready rose");
+    check_ready_after_release("toggle in the copy cycle");
+    check_quiet("toggle in the copy cycle");
+
+    // CORE RESET ALONE, NO COMMAND CREATED
+    set_toggles(3'b111);
+    core_reset(8);
+    check_ready_after_release("core reset");
+    check_quiet("core reset");
+    if (tpl_valid) fail("core reset left the template valid");
+    record_number = 0;
+
+    // CORE RESET DURING A RUN
+    load_template(1'b1);
+    iter_limit = 24'h04_04_04;
+    command(CMD_START);
+    wait_taken();
+    packet(PIX_WINDOW, 1'b1);
+    wait_event("lk_start 1");
+    core_reset(8);
+    events.delete();
+    update_outcomes.delete();
+    check_ready_after_release("core reset during a run");
+    check_quiet("core reset during a run");
+    record_number = 0;
+    load_template(1'b1);
+    tracking_run(24'h01_01_01, 0, "record number after a core reset");
+
+    // OVERLAPPING RESETS, EACH RELEASED LAST
+    set_toggles(3'b101);
+    fork
+      cfg_reset(12);
+      core_reset(6);
+    join
+    check_ready_after_release("cfg released last");
+    check_quiet("cfg released last");
+    record_number = 0;
+    load_template(1'b1);
+    set_toggles(3'b010);
+    fork
+      cfg_reset(6);
+      core_reset(12);
+    join
+    check_ready_after_release("core released last");
+    check_quiet("core released last");
+    record_number = 0;
+
+    // A COMMAND RIGHT AFTER READY
+    load_template(1'b1);
+    tracking_run(24'h00_01_00, 0, "first run after the resets");
+
+    if (errors != 0) begin
+      $fatal(1, "FAIL %0d errors", errors);
+    end
+    $display("PASS %0d records", records_sent);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "FAIL timeout");
+  end
+
+endmodule
