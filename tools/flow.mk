@@ -1,0 +1,130 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export TMPDIR := /tmp
+
+VTT_BUILD ?= $(abspath build/vtt)
+RTL_FILES ?= rtl/vtt_pkg.sv $(filter-out rtl/vtt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC ?= $(firstword $(wildcard constraints/vtt_flow.sdc) build/flow-scratch/vtt.sdc)
+
+# SYNTHESIS
+SYNTH_DIR := $(VTT_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/vtt.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# OpenROAD-flow-scripts runs each stage in the layout tool. A stage is redone when the
+# one before it or its own hook changed.
+ORFS_WORK := $(VTT_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/vtt/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/vtt/base
+ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+  VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC))
+
+FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl
+
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(ORFS_RESULTS)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+	$(ORFS) do-2_1_floorplan
+
+$(ORFS_RESULTS)/2_2_floorplan_macro.odb: $(ORFS_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/regions.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(ORFS_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_taps.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
+	$(ORFS) do-3_2_place_iop
+
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(ORFS_RESULTS)/3_4_place_resized.odb: $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_4_place_resized.odb flow/place_report.tcl
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Views for the open tools, which cannot read the layout tool's database
+define write_views
+$(VTT_BUILD)/$(1)/vtt.def: $(ORFS_RESULTS)/$(2).odb flow/write_views.tcl
+	mkdir -p $$(@D)
+	VIEW_ODB=$$< VIEW_DIR=$$(@D) $(LAYPNR) -exit -no_init flow/write_views.tcl > $$(@D)/views.log 2>&1 \
+	  || { tail -20 $$(@D)/views.log; exit 1; }
+endef
+
+$(eval $(call write_views,floorplan,2_floorplan))
+$(eval $(call write_views,place,3_place))
+
+# EQUIVALENCE
+# Two proofs make the chain from the RTL to a stage's netlist: the synthesized netlist
+# against the RTL, guided by the synthesis stages, then the stage's netlist against the
+# synthesized one, register by register. The stages name inner nets of the synthesized
+# netlist, which the layout renames, so a single proof from the RTL to the stage ended
+# with no answer. The checker refuses paths through a link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one folder below.
+EQ_DIR = $(realpath $(VTT_BUILD))/eqcheck-$(EQ_STAGE)
+EQ_BUDGET_S ?= 1800
+
+define eqcheck_stage
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(VTT_BUILD)/$(1)/vtt.def
+	$(MAKE) --no-print-directory eqcheck-run EQ_STAGE=$(1)
+endef
+
+$(eval $(call eqcheck_stage,place))
+$(eval $(call eqcheck_stage,gplace))
+
+.PHONY: eqcheck-run
+eqcheck-run:
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
+	cp $(VTT_BUILD)/$(EQ_STAGE)/vtt.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp $(SLOW_LIBS) $(EQ_DIR)/in/
+	$(GATESYN) ref --top vtt $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	for job in rtl netlist; do \
+	  sed -e 's/@BUDGET@/$(EQ_BUDGET_S)/' -e 's/@THREADS@/$(SYNTH_THREADS)/' tools/eqcheck/$$job.yaml > $(EQ_DIR)/$$job.yaml; \
+	  (cd $(EQ_DIR) && $(EQCHECK) --config $$job.yaml > $$job.log 2>&1); status=$$?; \
+	  grep -h "Verdict" $(EQ_DIR)/$$job.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# CI FLOW
+# Synthesis, floorplan and global placement, then the checks and equivalence
+$(eval $(call write_views,gplace,3_3_place_gp))
+
+.PHONY: ci-checks
+ci-checks: $(VTT_BUILD)/gplace/vtt.def
+	CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_SDC) CHECK_LIBS="$(SLOW_LIBS)" \
+	  $(LAYPNR) -exit -no_init flow/ci_checks.tcl > $(VTT_BUILD)/gplace/ci_checks.log 2>&1; status=$$?; \
+	grep -E "FAULT|macros checked|STA-036|STA-047|unconstrained|unclocked|loop" $(VTT_BUILD)/gplace/ci_checks.log; \
+	[ $$status -eq 0 ] && ! grep -qE "STA-036[0-9]|STA-0473|unconstrained endpoint|unclocked|combinational loop" $(VTT_BUILD)/gplace/ci_checks.log
