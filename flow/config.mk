@@ -1,0 +1,45 @@
+export DESIGN_NAME = vtt
+export DESIGN_NICKNAME = vtt
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+export FLOW_SCRIPTS
+
+# NETLIST AND CONSTRAINTS
+# VTT_NETLIST and VTT_SDC come from the project's Makefile.
+export SYNTH_NETLIST_FILES = $(VTT_NETLIST)
+export SDC_FILE = $(VTT_SDC)
+export VERILOG_FILES = $(VTT_NETLIST)
+
+# LIBRARIES
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+
+# FLOORPLAN
+# The outline comes from the netlist in the floorplan hook, so neither DIE_AREA nor
+# CORE_UTILIZATION is set here.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_taps.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_DENSITY = 0.64
+export HOLD_SLACK_MARGIN = 0.1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl

@@ -1,0 +1,75 @@
+source $::env(FLOW_SCRIPTS)/scan_cells.tcl
+
+# OUTLINE FROM THE UTILIZATION TARGET
+# Utilization is taken on the netlist that enters placement, so each flop that the
+# swap will replace counts at the area of its scan twin.
+set target_utilization 0.52
+set aspect_ratio 1.6
+set margin 10.0
+
+set block [ord::get_db_block]
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set tie_area 0.0
+set swapped 0
+set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+
+  # The floorplan step gives each load of a tie cell a tie cell of its own
+  if {[$master getName] in $tie_masters} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 2}]
+        set tie_area [expr {$tie_area + $loads * $area}]
+      }
+    }
+  }
+  set twin [scan_twin $master]
+  if {$twin ne "" && ![scan_excluded $inst]} {
+    set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+    incr swapped
+  }
+}
+
+set core_area [expr {($cell_area + $scan_area + $tie_area) / $target_utilization + $macro_area}]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The margins are whole sites and rows, so that the rows fill the core exactly
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+  [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+
+set report [open $::env(REPORTS_DIR)/2_1_outline.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "scan_swaps %d" $swapped]
+puts $report [format "scan_area_um2 %.1f" $scan_area]
+puts $report [format "tie_area_um2 %.1f" $tie_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "target_utilization %.3f" $target_utilization]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report "core_area $::env(CORE_AREA)"
+puts $report "die_area $::env(DIE_AREA)"
+close $report
+utl::info FLW 901 [format "Outline: %.0f x %.0f um core for %.0f um2 of cells, %d scan swaps (+%.0f um2), tie cells (+%.0f um2) and %.0f um2 of macros" \
+  $core_width $core_height $cell_area $swapped $scan_area $tie_area $macro_area]

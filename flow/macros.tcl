@@ -1,0 +1,85 @@
+# SRAM COLUMNS
+# Lane 0 stands against the west edge and lane 1 against the east, pushed south. From
+# the south each column holds the template bank with its pins down into the south
+# channel, then window banks 0 and 1 facing each other across a channel, then banks 2
+# and 3 the same. The spare height above forms the north strip.
+set channel 40.0
+set back_gap 1.0
+set pin_keepout 1.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+
+proc row_ceiling {y origin pitch} {
+  return [expr {$origin + ceil(($y - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+# Banks are told apart by their instance path: the generate index of the lane, a
+# template bank by name, and a window bank by the last index in its path.
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {lane\[([0-9]+)\]\.(.*)$} $name -> lane rest]} {
+    utl::error FLW 910 "SRAM $name belongs to no lane."
+  }
+  if {[regexp -nocase {tpl|template} $rest]} {
+    set slot template
+  } elseif {[regexp {.*\[([0-9]+)\]} $rest -> index]} {
+    set slot window$index
+  } else {
+    utl::error FLW 911 "SRAM $name is neither a template nor a window bank."
+  }
+  dict set banks $lane $slot $inst
+}
+
+# Orientation and the gap below each bank: pins down is R0, pins up is MX
+set stack {
+  template R0 channel
+  window0  MX back
+  window1  R0 channel
+  window2  MX back
+  window3  R0 channel
+}
+
+set keepout [expr {round($pin_keepout * $dbu)}]
+dict for {lane slots} $banks {
+  if {[dict size $slots] != 5} {
+    utl::error FLW 912 "Lane $lane has [dict size $slots] SRAMs, not 5."
+  }
+  set y $core_y0
+  foreach {slot orient gap} $stack {
+    set inst [dict get $slots $slot]
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set top $y
+    set y [row_ceiling [expr {$y + ($gap eq "channel" ? $channel : $back_gap)}] $core_y0 $row_height]
+    set x [expr {$lane == 0 ? $core_x0 : $core_x1 - $width}]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 913 [format "%s: lane %d %s at (%.2f, %.2f) %s" [$inst getName] $lane $slot $x $y $orient]
+
+    # KEEP-OUTS
+    # A strip along the pin edge keeps the pins reachable, and the gap between two
+    # backs takes no cells.
+    set box [$inst getBBox]
+    if {$gap eq "back"} {
+      odb::dbBlockage_create $block [$box xMin] [expr {round($top * $dbu)}] [$box xMax] [$box yMin]
+    }
+    if {$orient eq "R0"} {
+      odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+    } else {
+      odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    }
+    set y [expr {$y + $height}]
+  }
+}

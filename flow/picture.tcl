@@ -1,0 +1,5 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution 1.0 $::env(PICTURE_PNG)
