@@ -44,3 +44,16 @@ early: $(VTT_BUILD)/place/vtt.def
 ci-flow:
 	$(MAKE) --no-print-directory ci-checks
 	$(MAKE) --no-print-directory eqcheck-gplace
+
+# CONTINUOUS INTEGRATION
+# Sign-off's source checks, the flow through global placement with its equivalence
+# proofs, the floorplan check on the placed design and the early sign-off run.
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) --no-print-directory ci-flow
+	CHECK_LEFS="$(LEFS)" CHECK_DEF=$(VTT_BUILD)/gplace/vtt.def CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(VTT_BUILD)/gplace/check.txt 2>&1 \
+	  || { cat $(VTT_BUILD)/gplace/check.txt; exit 1; }
+	grep -E "^FAIL|checks:" $(VTT_BUILD)/gplace/check.txt
+	signoff run $(SIGNOFF_CONFIG) --early $(VTT_BUILD)/gplace/vtt.def --out build/signoff-early
