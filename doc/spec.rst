@@ -525,8 +525,10 @@ Floorplan
 The outline is a rectangle at 1.6:1, long side east-west, sized for 52%
 starting utilization. Utilization is the standard-cell area over the core
 area less the macro footprints, taken on the netlist that enters placement,
-with its scan flops. With about 0.70 mm2 of cells and 1.50 mm2 of SRAM the
-core is about 2,130 x 1,330 um.
+with its scan flops and tie cells. The plan assumed about 0.70 mm2 of cells
+and a core of about 2,130 x 1,330 um. The synthesized design has 1.14 mm2 of
+cells with its scan flops and ties, and 1.50 mm2 of SRAM, so the 52% rule
+gives a core of 2,430.24 x 1,519.56 um (run R03).
 
 * Lane 0's five banks stand in a column against the west edge and lane 1's
   against the east edge, both pushed to the south. From the south, each
@@ -591,5 +593,8 @@ Budgets
      - within 2%
      - equal by construction
    * - placed instances
-     - about 32,000
-     - LANES chosen by trial placement
+     - about 32,000 (an estimate)
+     - 66,160 at LANES = 2 and 79,201 at LANES = 3, counted after placement
+       and repair without fill, taps or buffers (run R04). No accepted LANES
+       comes near the estimate, since the rest of the block alone places
+       about 40,000. LANES = 2 is the nearer and is chosen.

@@ -45,8 +45,19 @@ placement over the core less the SRAMs.
      - not routed
      - not routed
      - 2,430.2 x 1,519.6 um, 51.5%
+   * - R04, LANES = 3 trial (``r04_lanes_trial.rst``)
+     - detailed placement
+     - +0.157
+     - 0
+     - -0.427
+     - not routed
+     - not routed
+     - 2,776.3 x 1,735.0 um, 51.4%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
 synthesis could not yet read the sign-off procedures that they source, so it
 built without port budgets.
+R04 is the placement of LANES = 3 from a scratch copy of the project, with a
+third SRAM column in the middle of the die. Its record compares it with R03,
+the LANES = 2 placement, and keeps LANES = 2.
