@@ -1,0 +1,394 @@
+// NCC search at level 2: four correlator columns, one template point a cycle.
+module vtt_ncc
+  import vtt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  tpl_write,
+  input  logic [4:0]            tpl_index,
+  input  logic [15:0]           tpl_pixels,
+
+  input  logic                  start,
+  input  logic [5:0][31:0]      pose,
+
+  output logic [3:0]            bank_read,
+  output logic [3:0][8:0]       bank_read_addr,
+  input  logic [3:0][63:0]      bank_read_data,
+
+  output logic                  done,
+  output logic                  peak_valid,
+  output logic signed [4:0]     peak_dx,
+  output logic signed [4:0]     peak_dy,
+  output logic [31:0]           peak_num,
+  output logic [31:0]           peak_var
+);
+
+  localparam int LEVEL2_SIZE = WIN_SIZE >> 2;
+  localparam int PASSES_PER_ROW = 5;
+
+  // TEMPLATE STORE
+  logic [63:0][7:0] template;
+  logic [13:0]      template_sum;
+
+  always_ff @(posedge clk) begin
+    if (tpl_write) begin
+      template[{tpl_index, 1'b0}] <= tpl_pixels[7:0];
+      template[{tpl_index, 1'b1}] <= tpl_pixels[15:8];
+      template_sum <= ((tpl_index == '0) ? 14'd0 : template_sum) + 14'(tpl_pixels[7:0]) + 14'(tpl_pixels[15:8]);
+    end
+  end
+
+  // CLOCK GATE
+  logic running;
+  logic gated_clk;
+
+  vtt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // SEARCH CONTROL
+  logic              init;
+  logic [5:0]        point;
+  logic signed [4:0] issue_dy;
+  logic [2:0]        issue_step;
+  logic              all_issued;
+  logic [1:0]        in_flight;
+  logic              issue_ok;
+  logic              issue;
+  logic              copy;
+  logic              hold_full;
+  logic              release_hold;
+  logic [6:0]        released;
+  logic              last_issue;
+
+  assign issue_ok = (in_flight == 2'd0) || ((in_flight == 2'd1) && (!hold_full || release_hold));
+  assign issue = running && !init && !all_issued && ((point != '0) || issue_ok);
+  assign last_issue = (issue_dy == 5'sd8) && (issue_step == 3'(PASSES_PER_ROW - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      init <= 1'b0;
+      point <= '0;
+      issue_dy <= '0;
+      issue_step <= '0;
+      all_issued <= 1'b0;
+      in_flight <= '0;
+      released <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        running <= 1'b1;
+        init <= 1'b1;
+        point <= '0;
+        issue_dy <= -5'sd8;
+        issue_step <= '0;
+        all_issued <= 1'b0;
+        in_flight <= '0;
+        released <= '0;
+      end else begin
+        init <= 1'b0;
+        if (issue) begin
+          point <= point + 6'd1;
+          if (point == 6'd63) begin
+            if (last_issue) begin
+              all_issued <= 1'b1;
+            end else if (issue_step == 3'(PASSES_PER_ROW - 1)) begin
+              issue_step <= '0;
+              issue_dy <= issue_dy + 5'sd1;
+            end else begin
+              issue_step <= issue_step + 3'd1;
+            end
+          end
+        end
+        in_flight <= in_flight + 2'((issue && (point == '0))) - 2'(copy);
+        if (release_hold) begin
+          released <= released + 7'd1;
+          if (released == 7'(PASSES_PER_ROW * (2 * NCC_RANGE + 1) - 1)) begin
+            running <= 1'b0;
+            done <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // POSITIONS
+  // X = a*u + b*v + 8*tx fits 37 bits for any pose (|X| <= 2^35).
+  logic signed [36:0] start_x;
+  logic signed [36:0] start_y;
+  logic signed [36:0] row_x;
+  logic signed [36:0] row_y;
+  logic signed [36:0] pos_x;
+  logic signed [36:0] pos_y;
+  logic signed [36:0] first_x;
+  logic signed [36:0] first_y;
+  logic signed [36:0] step_ax;
+  logic signed [36:0] step_cy;
+  logic signed [36:0] step_bx;
+  logic signed [36:0] step_dy;
+
+  assign step_ax = 37'(signed'(pose[0]));
+  assign step_bx = 37'(signed'(pose[1]));
+  assign step_cy = 37'(signed'(pose[2]));
+  assign step_dy = 37'(signed'(pose[3]));
+  assign first_x = (37'(signed'(pose[4])) <<< 3) - (step_ax <<< 2) - (step_bx <<< 2);
+  assign first_y = (37'(signed'(pose[5])) <<< 3) - (step_cy <<< 2) - (step_dy <<< 2);
+
+  always_ff @(posedge gated_clk) begin
+    if (init) begin
+      start_x <= first_x;
+      start_y <= first_y;
+      row_x <= first_x;
+      row_y <= first_y;
+      pos_x <= first_x;
+      pos_y <= first_y;
+    end else if (issue) begin
+      if (point == 6'd63) begin
+        row_x <= start_x;
+        row_y <= start_y;
+        pos_x <= start_x;
+        pos_y <= start_y;
+      end else if (point[2:0] == 3'd7) begin
+        row_x <= row_x + step_bx;
+        row_y <= row_y + step_dy;
+        pos_x <= row_x + step_bx;
+        pos_y <= row_y + step_dy;
+      end else begin
+        pos_x <= pos_x + step_ax;
+        pos_y <= pos_y + step_cy;
+      end
+    end
+  end
+
+  // READ ISSUE
+  logic signed [8:0] near_x;
+  logic signed [8:0] near_y;
+  logic signed [8:0] left_x;
+  logic signed [8:0] row;
+  logic signed [8:0] issue_dx;
+  logic              row_inside;
+  logic [3:0]        column_inside;
+  logic signed [5:0] word;
+  logic [2:0]        offset;
+  logic              low_read;
+  logic              high_read;
+  logic              even_read;
+  logic              odd_read;
+  logic [8:0]        row_addr;
+
+  assign issue_dx = 9'(-NCC_RANGE) + 9'({issue_step, 2'b00});
+  assign near_x = 9'(($signed(pos_x[36:28]) + 9'sd1) >>> 1);
+  assign near_y = 9'(($signed(pos_y[36:28]) + 9'sd1) >>> 1);
+  assign left_x = near_x + issue_dx;
+  assign row = near_y + 9'(issue_dy);
+  assign row_inside = (row >= 0) && (row < 9'(LEVEL2_SIZE));
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      column_inside[c] = row_inside && (left_x >= 9'(-c)) && (left_x < 9'(LEVEL2_SIZE - c));
+    end
+  end
+
+  // The pair of words holding the four pixels; the second is read only when needed and inside
+  assign word = 6'(left_x >>> 3);
+  assign offset = left_x[2:0];
+  assign low_read = row_inside && (word >= 0) && (word <= 6'sd2);
+  assign high_read = row_inside && (offset >= 3'd5) && (word >= -6'sd1) && (word <= 6'sd1);
+  assign even_read = word[0] ? high_read : low_read;
+  assign odd_read = word[0] ? low_read : high_read;
+  assign row_addr = 9'(WIN_BASE_L2) + {3'b000, row[4:1], 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read <= '0;
+    end else begin
+      bank_read <= '0;
+      if (issue) begin
+        bank_read[{row[0], 1'b0}] <= even_read;
+        bank_read[{row[0], 1'b1}] <= odd_read;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      bank_read_addr[{row[0], 1'b0}] <= row_addr + 9'(word[0] ? !word[1] : word[1]);
+      bank_read_addr[{row[0], 1'b1}] <= row_addr;
+    end
+  end
+
+  // READ PIPELINE
+  typedef struct packed {
+    logic       row_odd;
+    logic       word_odd;
+    logic [2:0] offset;
+    logic [3:0] in_level;
+    logic [5:0] point;
+  } read_meta_t;
+
+  logic [2:0]             meta_valid;
+  read_meta_t [2:0]       meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_valid <= '0;
+    end else begin
+      meta_valid <= {meta_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    meta[0] <= '{row_odd: row[0], word_odd: word[0], offset: offset, in_level: column_inside, point: point};
+    meta[1] <= meta[0];
+    meta[2] <= meta[1];
+  end
+
+  // BYTE SELECT
+  logic [63:0]      even_data;
+  logic [63:0]      odd_data;
+  logic [127:0]     pair;
+  logic [3:0][7:0]  pixel;
+  logic             pixel_valid;
+  logic [7:0]       pixel_template;
+  logic [3:0]       pixel_inside;
+  logic             pixel_first;
+  logic             pixel_last;
+
+  assign even_data = bank_read_data[{meta[2].row_odd, 1'b0}];
+  assign odd_data = bank_read_data[{meta[2].row_odd, 1'b1}];
+  assign pair = meta[2].word_odd ? {even_data, odd_data} : {odd_data, even_data};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+    end else begin
+      pixel_valid <= meta_valid[2];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      pixel[c] <= pair[8 * (int'(meta[2].offset) + c) +: 8];
+    end
+    pixel_template <= template[meta[2].point];
+    pixel_inside <= meta[2].in_level;
+    pixel_first <= (meta[2].point == '0);
+    pixel_last <= (meta[2].point == 6'd63);
+  end
+
+  // CORRELATOR COLUMNS
+  logic [3:0][13:0] sum_i;
+  logic [3:0][21:0] sum_ii;
+  logic [3:0][21:0] sum_it;
+  logic [3:0]       all_in;
+  logic             complete;
+
+  always_ff @(posedge gated_clk) begin
+    if (pixel_valid) begin
+      for (int c = 0; c < 4; c++) begin
+        sum_i[c] <= (pixel_first ? 14'd0 : sum_i[c]) + 14'(pixel[c]);
+        sum_ii[c] <= (pixel_first ? 22'd0 : sum_ii[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel[c]});
+        sum_it[c] <= (pixel_first ? 22'd0 : sum_it[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel_template});
+      end
+      all_in <= (pixel_first ? 4'hf : all_in) & pixel_inside;
+    end
+  end
+
+  // HOLD
+  logic [3:0]        hold_eligible;
+  logic [3:0][13:0]  hold_si;
+  logic [3:0][21:0]  hold_sii;
+  logic [3:0][21:0]  hold_sit;
+  logic signed [4:0] hold_dx;
+  logic signed [4:0] hold_dy;
+  logic signed [4:0] copy_dy;
+  logic [2:0]        copy_step;
+  logic              last_column;
+
+  assign copy = complete && (!hold_full || release_hold);
+  assign last_column = (copy_step == 3'(PASSES_PER_ROW - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+      hold_full <= 1'b0;
+      copy_dy <= '0;
+      copy_step <= '0;
+    end else if (start) begin
+      complete <= 1'b0;
+      hold_full <= 1'b0;
+      copy_dy <= -5'sd8;
+      copy_step <= '0;
+    end else begin
+      if (pixel_valid && pixel_last) begin
+        complete <= 1'b1;
+      end else if (copy) begin
+        complete <= 1'b0;
+      end
+      if (copy) begin
+        hold_full <= 1'b1;
+        if (last_column) begin
+          copy_step <= '0;
+          copy_dy <= copy_dy + 5'sd1;
+        end else begin
+          copy_step <= copy_step + 3'd1;
+        end
+      end else if (release_hold) begin
+        hold_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (copy) begin
+      hold_si <= sum_i;
+      hold_sii <= sum_ii;
+      hold_sit <= sum_it;
+      hold_eligible <= all_in & (last_column ? 4'b0001 : 4'b1111);
+      hold_dx <= 5'(-NCC_RANGE) + 5'({copy_step, 2'b00});
+      hold_dy <= copy_dy;
+    end
+  end
+
+  // PEAK PICKER
+  logic signed [26:0] picked_num;
+  logic [25:0]        picked_var;
+
+  vtt_ncc_picker u_picker (
+    .clk           (clk),
+    .gated_clk     (gated_clk),
+    .rst_n         (rst_n),
+    .clear         (start),
+    .template_sum  (template_sum),
+    .hold_full     (hold_full),
+    .hold_eligible (hold_eligible),
+    .hold_si       (hold_si),
+    .hold_sii      (hold_sii),
+    .hold_sit      (hold_sit),
+    .hold_dx       (hold_dx),
+    .hold_dy       (hold_dy),
+    .release_hold  (release_hold),
+    .peak_valid    (peak_valid),
+    .peak_dx       (peak_dx),
+    .peak_dy       (peak_dy),
+    .peak_num      (picked_num),
+    .peak_var      (picked_var)
+  );
+
+  assign peak_num = 32'(picked_num);
+  assign peak_var = 32'(picked_var);
+
+  // CHECKS
+  assert property (@(posedge clk) !(start && running));
+
+  // A new pass must never overwrite sums that have not reached the hold
+  assert property (@(posedge clk) !(pixel_valid && pixel_first && complete && !copy));
+
+endmodule

@@ -1,0 +1,186 @@
+// Pyramid builder: level-0 bank writes and levels 1 and 2 from row buffers of pair sums.
+module vtt_pyramid
+  import vtt_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             win_beat,
+  input  logic             win_first,
+  input  logic [6:0]       win_row,
+  input  logic [3:0]       win_word,
+  input  logic [63:0]      win_data,
+
+  output logic [3:0]       bank_write,
+  output logic [3:0][8:0]  bank_write_addr,
+  output logic [3:0][63:0] bank_write_data,
+  output logic             busy
+);
+
+  // LEVEL 1
+  logic [3:0][8:0]  pair;
+  logic [3:0][8:0]  pair_above;
+  logic [3:0][7:0]  mean1;
+  logic [11:0][35:0] line1;       // pair sums of the even row, one entry a beat
+  logic [31:0]      half1;        // first four pixels of a level-1 word
+  logic             odd_row;
+  logic             push1;
+  logic [1:0]       bank1;
+  logic [8:0]       addr1;
+
+  assign odd_row = win_row[0];
+  assign pair_above = line1[11];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {1'b0, win_data[16*i +: 8]} + {1'b0, win_data[16*i+8 +: 8]};
+      mean1[i] = 8'(({1'b0, pair[i]} + {1'b0, pair_above[i]} + 10'd2) >> 2);
+    end
+  end
+
+  assign push1 = win_beat && odd_row && win_word[0];
+  assign bank1 = {win_row[1], win_word[1]};
+  assign addr1 = 9'(WIN_BASE_L1) + 9'(win_row[6:2]) * 9'd3 + 9'(win_word[3:2]);
+
+  always_ff @(posedge clk) begin
+    if (win_beat) begin
+      line1 <= {line1[10:0], pair};
+    end
+    if (win_beat && odd_row && !win_word[0]) begin
+      half1 <= mean1;
+    end
+  end
+
+  // LEVEL 2
+  logic             l1_valid;
+  logic [31:0]      l1_pixels;
+  logic [6:1]       l1_row;
+  logic [3:0]       l1_word;
+  logic [1:0][8:0]  pair2;
+  logic [1:0][8:0]  pair2_above;
+  logic [1:0][7:0]  mean2;
+  logic [11:0][17:0] line2;
+  logic [2:0][15:0] part2;        // first six pixels of a level-2 word
+  logic             push2;
+  logic [1:0]       bank2;
+  logic [8:0]       addr2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1_valid <= 1'b0;
+    end else begin
+      l1_valid <= win_beat && odd_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_beat && odd_row) begin
+      l1_pixels <= mean1;
+      l1_row <= win_row[6:1];
+      l1_word <= win_word;
+    end
+  end
+
+  assign pair2_above = line2[11];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      pair2[j] = {1'b0, l1_pixels[16*j +: 8]} + {1'b0, l1_pixels[16*j+8 +: 8]};
+      mean2[j] = 8'(({1'b0, pair2[j]} + {1'b0, pair2_above[j]} + 10'd2) >> 2);
+    end
+  end
+
+  assign push2 = l1_valid && l1_row[1] && (l1_word[1:0] == 2'd3);
+  assign bank2 = {l1_row[2], l1_word[2]};
+  assign addr2 = 9'(WIN_BASE_L2) + {3'b000, l1_row[6:3], 1'b0} + 9'(l1_word[3]);
+
+  always_ff @(posedge clk) begin
+    if (l1_valid) begin
+      line2 <= {line2[10:0], pair2};
+    end
+    if (l1_valid && l1_row[1] && (l1_word[1:0] != 2'd3)) begin
+      part2[l1_word[1:0]] <= mean2;
+    end
+  end
+
+  // SIDE-WRITE QUEUE
+  typedef struct packed {
+    logic [1:0]  bank;
+    logic [8:0]  addr;
+    logic [63:0] data;
+  } side_write_t;
+
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  side_write_t [QUEUE_DEPTH-1:0] queue;
+  logic [COUNT_BITS-1:0]         count;
+  side_write_t                   incoming;
+  logic                          push;
+  logic                          pop;
+  logic [1:0]                    bank0;
+
+  assign push = push1 || push2;
+  assign bank0 = {win_row[0], win_word[0]};
+
+  always_comb begin
+    if (push2) begin
+      incoming = '{bank: bank2, addr: addr2, data: {mean2, part2}};
+    end else begin
+      incoming = '{bank: bank1, addr: addr1, data: {mean1, half1}};
+    end
+  end
+
+  // The head writes only when the level-0 word of this beat goes to another bank
+  assign pop = (count != '0) && !(win_beat && (queue[0].bank == bank0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (push && (int'(count) - int'(pop) == k)) begin
+        queue[k] <= incoming;
+      end else if (pop && (k < QUEUE_DEPTH - 1)) begin
+        queue[k] <= queue[k+1];
+      end
+    end
+  end
+
+  // BANK WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_write[b] <= (win_beat && (bank0 == 2'(b))) || (pop && (queue[0].bank == 2'(b)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (win_beat && (bank0 == 2'(b))) begin
+        bank_write_addr[b] <= 9'(win_row[6:1]) * 9'd6 + 9'(win_word[3:1]);
+        bank_write_data[b] <= win_data;
+      end else if (pop && (queue[0].bank == 2'(b))) begin
+        bank_write_addr[b] <= queue[0].addr;
+        bank_write_data[b] <= queue[0].data;
+      end
+    end
+  end
+
+  assign busy = win_beat || l1_valid || (count != '0) || (bank_write != '0);
+
+  // CHECKS
+  assert property (@(posedge clk) !(push1 && push2));
+  assert property (@(posedge clk) !(push && !pop && (int'(count) == QUEUE_DEPTH)));
+  assert property (@(posedge clk) !win_first || (win_beat && (win_row == '0) && (win_word == '0)));
+
+endmodule
