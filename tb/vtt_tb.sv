@@ -319,7 +319,9 @@ module vtt_tb;
   endfunction
 
   // PIXEL SOURCE
-  logic [64:0] pix_fifo [$];
+  // A FIFO entry is {good end, pix_tlast, pix_tdata}. The good end marks the last beat of a
+  // whole packet, after which pix_tready must be low from the next cycle on.
+  logic [65:0] pix_fifo [$];
   int     pix_gap_percent = 0;
   bit     pix_flush_request = 1'b0;
   bit     pix_flush_on_core_reset = 1'b1;
@@ -328,18 +330,25 @@ module vtt_tb;
   longint pix_taken = 0;
   longint pix_last_cycle = 0;
   bit     pix_last_on_cfg = 1'b0;   // last beat taken on a clk_cfg edge
+  bit     pix_good_end = 1'b0;
 
   initial begin : pixel_source
+    logic [65:0] beat;
     forever begin
       @(core_sample);
+      pix_good_end = 1'b0;
       if (pix_tvalid && pix_tready === 1'b1) begin
         pix_taken++;
         pix_last_cycle = core_cycle;
         pix_last_on_cfg = !edge_is_cfg;
-        if (pix_fifo.size() > 0) void'(pix_fifo.pop_front());
+        if (pix_fifo.size() > 0) begin
+          beat = pix_fifo.pop_front();
+          pix_good_end = beat[65];
+        end
         pix_shown = 1'b0;
       end
       @(core_drive);
+      if (pix_good_end) pix_low_check = 1'b1;
       if (pix_flush_request) begin
         pix_fifo.delete();
         pix_flush_request = 1'b0;
@@ -348,7 +357,7 @@ module vtt_tb;
       if (!pix_shown && pix_fifo.size() > 0 && !chance(pix_gap_percent)) pix_shown = 1'b1;
       pix_tvalid = pix_shown;
       if (pix_shown) begin
-        {pix_tlast, pix_tdata} = pix_fifo[0];
+        {pix_tlast, pix_tdata} = pix_fifo[0][64:0];
       end else begin
         pix_tdata = {random32(), random32()};
         pix_tlast = random32() % 2;
@@ -435,6 +444,13 @@ module vtt_tb;
   int     write_open = 0;
   int     read_open = 0;
   longint aw_taken_cycle = -1;
+  longint ar_taken_cycle = -1;
+  longint aw_shown_cycle = -1;     // clk_cfg cycle in which each request valid rose
+  longint w_shown_cycle = -1;
+  longint ar_shown_cycle = -1;
+  bit     aw_seen = 1'b0;
+  bit     w_seen = 1'b0;
+  bit     ar_seen = 1'b0;
   bit     b_stalled = 1'b0;
   bit     r_stalled = 1'b0;
   logic [1:0]  b_stall_resp = '0;
@@ -452,6 +468,7 @@ module vtt_tb;
             fail($sformatf("unknown record word %h last %b", res_tdata, res_tlast));
         end
         if (!rst_core_n) check(pix_tready === 1'b0, "pix_tready is not low in core reset");
+        if (!rst_cfg_n) check(irq === 1'b0, "irq is not low in cfg reset");
         if (pix_low_check && pix_tready === 1'b1) fail("pix_tready high while no packet is expected");
         if (irq === 1'b1 && !irq_now) irq_rise_cycle = core_cycle;
         irq_now = irq === 1'b1;
@@ -513,7 +530,16 @@ module vtt_tb;
           write_open++;
           aw_taken_cycle = core_cycle;
         end
-        if (ar_hs) read_open++;
+        if (ar_hs) begin
+          read_open++;
+          ar_taken_cycle = core_cycle;
+        end
+        if (cfg_awvalid && !aw_seen) aw_shown_cycle = cfg_cycle;
+        if (cfg_wvalid && !w_seen) w_shown_cycle = cfg_cycle;
+        if (cfg_arvalid && !ar_seen) ar_shown_cycle = cfg_cycle;
+        aw_seen = cfg_awvalid;
+        w_seen = cfg_wvalid;
+        ar_seen = cfg_arvalid;
         if (write_open + read_open > 1) fail("more than one AXI4-Lite transaction taken at a time");
       end
     end
@@ -766,6 +792,7 @@ module vtt_tb;
   int reset_length = RESET_CYCLES;
   int resets_asserted = 0;
   int resets_done = 0;
+  longint reset_release_cycle = 0;  // the release falls inside this clk_core cycle
 
   initial begin : reset_driver
     forever begin
@@ -791,6 +818,7 @@ module vtt_tb;
       if (reset_core && reset_cfg) note($sformatf("both resets asserted for %0d cycles", reset_length));
       else if (reset_core) note($sformatf("core reset asserted for %0d cycles", reset_length));
       else note($sformatf("cfg reset asserted for %0d cycles", reset_length));
+      reset_release_cycle = core_cycle + reset_length;
       resets_asserted++;
       #(reset_length * period_ps / 1000.0);
       if (reset_core) rst_core_n = 1'b1;
@@ -799,6 +827,68 @@ module vtt_tb;
       if (reset_cfg) cfg_x_check = 1'b1;
       reset_pending = 1'b0;
       resets_done++;
+    end
+  end
+
+  // SCAN DRIVER
+  // Written by a class method, the scan ports were not always seen by Verilator's combinational
+  // logic (the cfg clock mux of a flattened netlist kept its old select), so a module process
+  // copies them at once.
+  bit          scan_mode_set = 1'b0;
+  bit          scan_en_set = 1'b0;
+  logic [15:0] scan_in_set = '0;
+
+  initial begin : scan_driver
+    forever begin
+      @(scan_mode_set or scan_en_set or scan_in_set);
+      scan_mode = scan_mode_set;
+      scan_en = scan_en_set;
+      scan_in = scan_in_set;
+    end
+  end
+
+  // CAPTURE READER
+  // In scan mode the cfg tree runs from clk_core, which the AXI4-Lite master above does not
+  // follow. This reader raises arvalid at the drive point of clk_core cycle probe_cycle and
+  // takes the response with rready held high.
+  bit          probe_request = 1'b0;
+  longint      probe_cycle = 0;
+  logic [9:0]  probe_addr = '0;
+  longint      probe_ready_cycle = -1;  // cycle whose sample saw arready
+  logic [31:0] probe_data = '0;
+
+  initial begin : capture_reader
+    int waited;
+    forever begin
+      wait (probe_request);
+      probe_ready_cycle = -1;
+      probe_data = 'x;
+      do @(core_drive); while (core_cycle < probe_cycle);
+      cfg_araddr = probe_addr;
+      cfg_arvalid = 1'b1;
+      cfg_rready = 1'b1;
+      waited = 0;
+      while (waited < 100) begin
+        @(core_sample);
+        waited++;
+        if (cfg_arready === 1'b1) break;
+      end
+      if (cfg_arready === 1'b1) begin
+        probe_ready_cycle = core_cycle;
+        @(core_drive);
+        cfg_arvalid = 1'b0;
+        waited = 0;
+        while (waited < 100) begin
+          @(core_sample);
+          waited++;
+          if (cfg_rvalid === 1'b1) break;
+        end
+        if (cfg_rvalid === 1'b1) probe_data = cfg_rdata;
+      end
+      @(core_drive);
+      cfg_arvalid = 1'b0;
+      cfg_rready = 1'b0;
+      probe_request = 1'b0;
     end
   end
 
@@ -942,18 +1032,18 @@ module vtt_tb;
     endtask
 
     // PIXEL PACKETS
-    task pix_push(logic [63:0] data, bit last);
-      pix_fifo.push_back({last, data});
+    task pix_push(logic [63:0] data, bit last, bit good_end = 1'b0);
+      pix_fifo.push_back({good_end, last, data});
     endtask
 
     task push_template(int c, int first = 0, int count = TPL_BEATS);
       for (int i = first; i < first + count; i++)
-        pix_push(case_mem[c][template_base(c) + i], i == TPL_BEATS - 1);
+        pix_push(case_mem[c][template_base(c) + i], i == TPL_BEATS - 1, first == 0 && i == TPL_BEATS - 1);
     endtask
 
     task push_window(int c, int first = 0, int count = WIN_BEATS);
       for (int i = first; i < first + count; i++)
-        pix_push(case_mem[c][window_base(c) + i], i == WIN_BEATS - 1);
+        pix_push(case_mem[c][window_base(c) + i], i == WIN_BEATS - 1, first == 0 && i == WIN_BEATS - 1);
     endtask
 
     task pix_flush();
@@ -1317,6 +1407,21 @@ module vtt_tb;
       $display("FIGURE cycles %0d", frame_cycles);
     endtask
 
+    // A reset pulse in capture with a read raised 'lead' clk_core cycles before the cycle of
+    // the release. Gives the data and the cycle, from the release, whose sample saw arready.
+    task capture_read(bit core, int lead, logic [9:0] addr, output logic [31:0] data,
+                      output longint ready_offset);
+      reset_begin(core, !core);
+      probe_addr = addr;
+      probe_cycle = reset_release_cycle - lead;
+      probe_request = 1'b1;
+      wait (!probe_request);
+      reset_end();
+      data = probe_data;
+      ready_offset = probe_ready_cycle - reset_release_cycle;
+      core_cycles(4);
+    endtask
+
     task test_shift();
       logic [8:0]  idle_outputs;
       logic [8:0]  outputs;
@@ -1339,10 +1444,10 @@ module vtt_tb;
                       1'b0};
       check(idle_outputs[8:7] === 2'b00 && idle_outputs[4:3] === 2'b00, "block not idle before shift");
       monitors_on = 1'b0;
-      scan_mode = 1'b1;
+      scan_mode_set = 1'b1;
       period_ps = 10000;
       @(core_drive);
-      scan_en = 1'b1;
+      scan_en_set = 1'b1;
       shift_start = $realtime;
       shift_cycles = 4000;
       mismatches = 0;
@@ -1350,7 +1455,7 @@ module vtt_tb;
       chains_seen = 1'b0;
       for (int i = 0; i < shift_cycles; i++) begin
         @(core_drive);
-        scan_in = 16'(random32());
+        scan_in_set = 16'(random32());
         @(core_sample);
         outputs = {pix_tready, res_tvalid, cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, irq, 1'b0};
         if (outputs !== idle_outputs) begin
@@ -1362,12 +1467,39 @@ module vtt_tb;
 
       // LEAVE SHIFT
       @(core_drive);
-      scan_en = 1'b0;
+      scan_en_set = 1'b0;
       $display("FIGURE shift_start_ns %0.1f", shift_start);
       $display("FIGURE shift_end_ns %0.1f", $realtime);
-      scan_in = '0;
+      scan_in_set = '0;
       core_cycles(4);
-      scan_mode = 1'b0;
+
+      // CAPTURE
+      // With the synchronizers bypassed a reset port acts at the first clk_core edge after its
+      // release, so the core is ready one edge later and the AXI4-Lite slave takes a waiting
+      // read at that first edge. Through the synchronizers both would come two edges later.
+      // Both resets go first, because with chains in a netlist the flops hold scan data.
+      begin
+        logic [31:0] data;
+        longint      offset;
+        period_ps = 40000;
+        core_cycles(4);
+        reset_pulse(1'b1, 1'b1);
+        core_cycles(4);
+        capture_read(1'b1, 2, ADDR_STATUS, data, offset);
+        check(offset == -1, $sformatf("capture: read before the core release taken at cycle %0d", offset));
+        check(data[3:0] === 4'b0100, $sformatf("capture: STATUS %h read before the core release", data));
+        capture_read(1'b1, 1, ADDR_STATUS, data, offset);
+        check(offset == 0, $sformatf("capture: read at the core release taken at cycle %0d", offset));
+        check(data[3:0] === 4'b0000, $sformatf("capture: STATUS %h read at the core release, core not ready",
+                                                data));
+        capture_read(1'b0, 2, ADDR_ID, data, offset);
+        check(offset == 1, $sformatf("capture: read waiting through a cfg reset taken at cycle %0d, not 1",
+                                     offset));
+        check(data === BLOCK_ID, $sformatf("capture: ID reads %h after a cfg reset", data));
+        core_cycles(4);
+      end
+
+      scan_mode_set = 1'b0;
       period_ps = func_period_ps;
       @(core_drive);
       cfg_clock_on = 1'b1;
@@ -1745,7 +1877,18 @@ module vtt_tb;
       core_cycles(10);
       expect_irq_status(2'b01, {label, ": DONE after the reset"});
       check(irq_now == 1'b0, {label, ": irq high with IRQ_ENABLE at reset value"});
-      reg_write(ADDR_IRQ_STATUS, 32'h1, OKAY, label);
+
+      // cfg reset while irq is high: irq falls with the reset, before any clk_cfg edge
+      label = "cfg reset with irq high";
+      reg_write(ADDR_IRQ_ENABLE, 32'h1, OKAY, {label, ": IRQ_ENABLE"});
+      wait_irq(1'b1, 16, label);
+      reset_begin(1'b0, 1'b1);
+      @(core_sample);
+      check(irq === 1'b0, {label, ": irq still high after rst_cfg_n fell"});
+      reset_end();
+      expect_irq_status(2'b00, {label, ": IRQ_STATUS"});
+      reg_check(ADDR_IRQ_ENABLE, {label, ": IRQ_ENABLE"});
+      check(irq_now == 1'b0, {label, ": irq after the reset"});
       expect_status(4'b1111, 4'b0010, {label, ": STATUS"});
       run_frame(base, 1'b1, {label, ": next run"});
     endtask
@@ -1926,7 +2069,13 @@ module vtt_tb;
       foreach (unmapped[i]) reg_check(ADDR_THRESH_A, "after unmapped writes");
 
       // WRITE AND READ IN THE SAME CYCLE
+      // No channel delay here, so that aw, w and ar are all raised at one clk_cfg edge
       axi_jitter = 0;
+      next_aw_delay = 0;
+      next_w_delay = 0;
+      next_b_delay = 0;
+      next_ar_delay = 0;
+      next_r_delay = 0;
       for (int i = 0; i < 6; i++) begin
         addr = i % 2 ? ADDR_POSE + 10'(4 * random_range(0, 5)) : hinv_addr(random_range(0, 2), random_range(0, 20));
         value = random32();
@@ -1934,6 +2083,10 @@ module vtt_tb;
           axi_write(addr, value, 4'hF, write_answer, lost);
           axi_read(addr, data, read_answer, lost);
         join
+        check(aw_shown_cycle == w_shown_cycle && aw_shown_cycle == ar_shown_cycle,
+              $sformatf("write and read in one cycle: awvalid, wvalid and arvalid rose in clk_cfg cycles %0d, %0d, %0d",
+                        aw_shown_cycle, w_shown_cycle, ar_shown_cycle));
+        check(aw_taken_cycle < ar_taken_cycle, "write and read in one cycle: the read was taken first");
         check(write_answer === OKAY && read_answer === OKAY, "write and read in one cycle: responses");
         check(data === value, $sformatf("write and read in one cycle: read %h, expected the new value %h", data, value));
         shadow_write(addr, value, 4'hF);
