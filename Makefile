@@ -46,14 +46,12 @@ ci-flow:
 	$(MAKE) --no-print-directory eqcheck-gplace
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, the flow through global placement with its equivalence
-# proofs, the floorplan check on the placed design and the early sign-off run.
+# Sign-off's source checks, the flow through global placement with its checks and
+# equivalence proofs, then detailed placement for the floorplan check and the
+# early sign-off run, which need a legal placement.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) --no-print-directory ci-flow
-	CHECK_LEFS="$(LEFS)" CHECK_DEF=$(VTT_BUILD)/gplace/vtt.def CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk \
-	  openroad -exit -no_init scripts/check_floorplan.tcl > $(VTT_BUILD)/gplace/check.txt 2>&1 \
-	  || { cat $(VTT_BUILD)/gplace/check.txt; exit 1; }
-	grep -E "^FAIL|checks:" $(VTT_BUILD)/gplace/check.txt
-	signoff run $(SIGNOFF_CONFIG) --early $(VTT_BUILD)/gplace/vtt.def --out build/signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(VTT_BUILD)/place/vtt.def --out build/signoff-early
