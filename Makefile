@@ -55,3 +55,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(VTT_BUILD)/place/vtt.def --out build/signoff-early
+
+# README picture, a reduced copy of the placed layout's picture
+doc/vtt_place.png: $(VTT_BUILD)/place/vtt.png
+	convert $< -resize 900x -colors 64 $@
