@@ -229,8 +229,8 @@ A candidate offset ``(dx, dy)``, each from -8 to +8, reads ``I = P[2](xn + dx,
 yn + dy)`` for all 64 template points and forms::
 
     SI  = sum I         SII = sum I*I        SIT = sum I*T       ST = sum T
-    num = 64*SIT - SI*ST                      (signed, 31 bits)
-    var = 64*SII - SI*SI                      (unsigned, 28 bits)
+    num = 64*SIT - SI*ST                      (signed, |num| <= 66,585,600)
+    var = 64*SII - SI*SI                      (unsigned, <= 66,585,600)
 
 A candidate is valid when all 64 of its points lie inside level 2 (0 to 23 in
 both axes) and ``var > 0``. Candidates are compared in raster order of offsets,
@@ -300,7 +300,8 @@ Within a lane, level 0 starts at address 0, level 1 at 256 and level 2 at
 Write scheduling
 ~~~~~~~~~~~~~~~~
 
-A level-0 word is written in the cycle after its beat is accepted. Level-1 and
+A level-0 word is written two cycles after its beat is accepted, in the
+cycle after the beat reaches the pyramid builder. Level-1 and
 level-2 words are formed from row buffers of horizontal pair sums (48 and 24
 sums of 9 bits) and wait in a short queue of side writes. The queue's head is
 written in any cycle in which its bank takes no level-0 word. Level-0 words of

@@ -52,32 +52,34 @@ module vtt_ncc
   );
 
   // SEARCH CONTROL
-  logic              init;
+  logic [1:0]        init;          // two cycles to form the first position
   logic [5:0]        point;
-  logic signed [4:0] issue_dy;
-  logic [2:0]        issue_step;
-  logic              all_issued;
+  logic signed [4:0] read_dy;
+  logic [2:0]        read_pass;
+  logic              all_sent;
   logic [1:0]        in_flight;
-  logic              issue_ok;
-  logic              issue;
+  logic              pass_ok;
+  logic              send;
   logic              copy;
   logic              hold_full;
   logic              release_hold;
   logic [6:0]        released;
-  logic              last_issue;
+  logic              last_pass;
 
-  assign issue_ok = (in_flight == 2'd0) || ((in_flight == 2'd1) && (!hold_full || release_hold));
-  assign issue = running && !init && !all_issued && ((point != '0) || issue_ok);
-  assign last_issue = (issue_dy == 5'sd8) && (issue_step == 3'(PASSES_PER_ROW - 1));
+  // A pass starts only if the sums of the pass before it will find the hold free,
+  // because its own first point overwrites them a few cycles later
+  assign pass_ok = (in_flight == 2'd0) || ((in_flight == 2'd1) && !hold_full);
+  assign send = running && (init == '0) && !all_sent && ((point != '0) || pass_ok);
+  assign last_pass = (read_dy == 5'(NCC_RANGE)) && (read_pass == 3'(PASSES_PER_ROW - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      init <= 1'b0;
+      init <= '0;
       point <= '0;
-      issue_dy <= '0;
-      issue_step <= '0;
-      all_issued <= 1'b0;
+      read_dy <= '0;
+      read_pass <= '0;
+      all_sent <= 1'b0;
       in_flight <= '0;
       released <= '0;
       done <= 1'b0;
@@ -85,29 +87,29 @@ module vtt_ncc
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
-        init <= 1'b1;
+        init <= 2'b01;
         point <= '0;
-        issue_dy <= -5'sd8;
-        issue_step <= '0;
-        all_issued <= 1'b0;
+        read_dy <= 5'(-NCC_RANGE);
+        read_pass <= '0;
+        all_sent <= 1'b0;
         in_flight <= '0;
         released <= '0;
       end else begin
-        init <= 1'b0;
-        if (issue) begin
+        init <= {init[0], 1'b0};
+        if (send) begin
           point <= point + 6'd1;
           if (point == 6'd63) begin
-            if (last_issue) begin
-              all_issued <= 1'b1;
-            end else if (issue_step == 3'(PASSES_PER_ROW - 1)) begin
-              issue_step <= '0;
-              issue_dy <= issue_dy + 5'sd1;
+            if (last_pass) begin
+              all_sent <= 1'b1;
+            end else if (read_pass == 3'(PASSES_PER_ROW - 1)) begin
+              read_pass <= '0;
+              read_dy <= read_dy + 5'sd1;
             end else begin
-              issue_step <= issue_step + 3'd1;
+              read_pass <= read_pass + 3'd1;
             end
           end
         end
-        in_flight <= in_flight + 2'((issue && (point == '0))) - 2'(copy);
+        in_flight <= in_flight + 2'((send && (point == '0))) - 2'(copy);
         if (release_hold) begin
           released <= released + 7'd1;
           if (released == 7'(PASSES_PER_ROW * (2 * NCC_RANGE + 1) - 1)) begin
@@ -121,8 +123,8 @@ module vtt_ncc
 
   // POSITIONS
   // X = a*u + b*v + 8*tx fits 37 bits for any pose (|X| <= 2^35).
-  logic signed [36:0] start_x;
-  logic signed [36:0] start_y;
+  logic signed [36:2] start_x;     // 8*tx - 4*a - 4*b has no low bits
+  logic signed [36:2] start_y;
   logic signed [36:0] row_x;
   logic signed [36:0] row_y;
   logic signed [36:0] pos_x;
@@ -130,31 +132,34 @@ module vtt_ncc
   logic signed [36:0] first_x;
   logic signed [36:0] first_y;
   logic signed [36:0] step_ax;
-  logic signed [36:0] step_cy;
   logic signed [36:0] step_bx;
+  logic signed [36:0] step_cy;
   logic signed [36:0] step_dy;
 
   assign step_ax = 37'(signed'(pose[0]));
   assign step_bx = 37'(signed'(pose[1]));
   assign step_cy = 37'(signed'(pose[2]));
   assign step_dy = 37'(signed'(pose[3]));
-  assign first_x = (37'(signed'(pose[4])) <<< 3) - (step_ax <<< 2) - (step_bx <<< 2);
-  assign first_y = (37'(signed'(pose[5])) <<< 3) - (step_cy <<< 2) - (step_dy <<< 2);
+  assign first_x = {start_x, 2'b00} - (step_bx <<< 2);
+  assign first_y = {start_y, 2'b00} - (step_dy <<< 2);
 
   always_ff @(posedge gated_clk) begin
-    if (init) begin
-      start_x <= first_x;
-      start_y <= first_y;
+    if (init[0]) begin
+      start_x <= 35'(37'(signed'(pose[4])) <<< 1) - 35'(step_ax);
+      start_y <= 35'(37'(signed'(pose[5])) <<< 1) - 35'(step_cy);
+    end else if (init[1]) begin
+      start_x <= first_x[36:2];
+      start_y <= first_y[36:2];
       row_x <= first_x;
       row_y <= first_y;
       pos_x <= first_x;
       pos_y <= first_y;
-    end else if (issue) begin
+    end else if (send) begin
       if (point == 6'd63) begin
-        row_x <= start_x;
-        row_y <= start_y;
-        pos_x <= start_x;
-        pos_y <= start_y;
+        row_x <= {start_x, 2'b00};
+        row_y <= {start_y, 2'b00};
+        pos_x <= {start_x, 2'b00};
+        pos_y <= {start_y, 2'b00};
       end else if (point[2:0] == 3'd7) begin
         row_x <= row_x + step_bx;
         row_y <= row_y + step_dy;
@@ -167,12 +172,12 @@ module vtt_ncc
     end
   end
 
-  // READ ISSUE
+  // READ REQUESTS
   logic signed [8:0] near_x;
   logic signed [8:0] near_y;
   logic signed [8:0] left_x;
   logic signed [8:0] row;
-  logic signed [8:0] issue_dx;
+  logic signed [8:0] read_dx;
   logic              row_inside;
   logic [3:0]        column_inside;
   logic signed [5:0] word;
@@ -183,11 +188,11 @@ module vtt_ncc
   logic              odd_read;
   logic [8:0]        row_addr;
 
-  assign issue_dx = 9'(-NCC_RANGE) + 9'({issue_step, 2'b00});
+  assign read_dx = 9'(-NCC_RANGE) + 9'({read_pass, 2'b00});
   assign near_x = 9'(($signed(pos_x[36:28]) + 9'sd1) >>> 1);
   assign near_y = 9'(($signed(pos_y[36:28]) + 9'sd1) >>> 1);
-  assign left_x = near_x + issue_dx;
-  assign row = near_y + 9'(issue_dy);
+  assign left_x = near_x + read_dx;
+  assign row = near_y + 9'(read_dy);
   assign row_inside = (row >= 0) && (row < 9'(LEVEL2_SIZE));
 
   always_comb begin
@@ -210,17 +215,31 @@ module vtt_ncc
       bank_read <= '0;
     end else begin
       bank_read <= '0;
-      if (issue) begin
+      if (send) begin
         bank_read[{row[0], 1'b0}] <= even_read;
         bank_read[{row[0], 1'b1}] <= odd_read;
       end
     end
   end
 
+  // Level 2 lies in one page of 32 words, so only the low address bits are registered.
+  // Odd-word banks hold only word 1 of a row, always at an even address.
+  localparam logic [3:0] LEVEL2_PAGE = 4'(WIN_BASE_L2 >> 5);
+
+  logic [1:0][4:0] even_addr;
+  logic [1:0][3:0] odd_addr;
+
   always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      bank_read_addr[{row[0], 1'b0}] <= row_addr + 9'(word[0] ? !word[1] : word[1]);
-      bank_read_addr[{row[0], 1'b1}] <= row_addr;
+    if (send) begin
+      even_addr[row[0]] <= 5'(row_addr + 9'(word[0] ? !word[1] : word[1]));
+      odd_addr[row[0]] <= row_addr[4:1];
+    end
+  end
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      bank_read_addr[2*parity] = {LEVEL2_PAGE, even_addr[parity]};
+      bank_read_addr[2*parity+1] = {LEVEL2_PAGE, odd_addr[parity], 1'b0};
     end
   end
 
@@ -240,7 +259,7 @@ module vtt_ncc
     if (!rst_n) begin
       meta_valid <= '0;
     end else begin
-      meta_valid <= {meta_valid[1:0], issue};
+      meta_valid <= {meta_valid[1:0], send};
     end
   end
 
@@ -306,26 +325,26 @@ module vtt_ncc
   logic [3:0][13:0]  hold_si;
   logic [3:0][21:0]  hold_sii;
   logic [3:0][21:0]  hold_sit;
-  logic signed [4:0] hold_dx;
+  logic [2:0]        hold_pass;
   logic signed [4:0] hold_dy;
   logic signed [4:0] copy_dy;
-  logic [2:0]        copy_step;
-  logic              last_column;
+  logic [2:0]        copy_pass;
+  logic              last_in_row;
 
   assign copy = complete && (!hold_full || release_hold);
-  assign last_column = (copy_step == 3'(PASSES_PER_ROW - 1));
+  assign last_in_row = (copy_pass == 3'(PASSES_PER_ROW - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete <= 1'b0;
       hold_full <= 1'b0;
       copy_dy <= '0;
-      copy_step <= '0;
+      copy_pass <= '0;
     end else if (start) begin
       complete <= 1'b0;
       hold_full <= 1'b0;
-      copy_dy <= -5'sd8;
-      copy_step <= '0;
+      copy_dy <= 5'(-NCC_RANGE);
+      copy_pass <= '0;
     end else begin
       if (pixel_valid && pixel_last) begin
         complete <= 1'b1;
@@ -334,11 +353,11 @@ module vtt_ncc
       end
       if (copy) begin
         hold_full <= 1'b1;
-        if (last_column) begin
-          copy_step <= '0;
+        if (last_in_row) begin
+          copy_pass <= '0;
           copy_dy <= copy_dy + 5'sd1;
         end else begin
-          copy_step <= copy_step + 3'd1;
+          copy_pass <= copy_pass + 3'd1;
         end
       end else if (release_hold) begin
         hold_full <= 1'b0;
@@ -351,8 +370,8 @@ module vtt_ncc
       hold_si <= sum_i;
       hold_sii <= sum_ii;
       hold_sit <= sum_it;
-      hold_eligible <= all_in & (last_column ? 4'b0001 : 4'b1111);
-      hold_dx <= 5'(-NCC_RANGE) + 5'({copy_step, 2'b00});
+      hold_eligible <= all_in & (last_in_row ? 4'b0001 : 4'b1111);
+      hold_pass <= copy_pass;
       hold_dy <= copy_dy;
     end
   end
@@ -372,7 +391,7 @@ module vtt_ncc
     .hold_si       (hold_si),
     .hold_sii      (hold_sii),
     .hold_sit      (hold_sit),
-    .hold_dx       (hold_dx),
+    .hold_pass     (hold_pass),
     .hold_dy       (hold_dy),
     .release_hold  (release_hold),
     .peak_valid    (peak_valid),

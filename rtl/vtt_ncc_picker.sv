@@ -1,5 +1,7 @@
 // NCC peak picker: numerator, variance and ordered compare on one sequential multiplier.
-module vtt_ncc_picker (
+module vtt_ncc_picker
+  import vtt_pkg::*;
+(
   input  logic                   clk,
   input  logic                   gated_clk,
   input  logic                   rst_n,
@@ -12,7 +14,7 @@ module vtt_ncc_picker (
   input  logic [3:0][13:0]       hold_si,
   input  logic [3:0][21:0]       hold_sii,
   input  logic [3:0][21:0]       hold_sit,
-  input  logic signed [4:0]      hold_dx,
+  input  logic [2:0]             hold_pass,
   input  logic signed [4:0]      hold_dy,
   output logic                   release_hold,
 
@@ -24,8 +26,8 @@ module vtt_ncc_picker (
 );
 
   // SEQUENCE
-  // Per candidate: SI*ST (2 steps), SI*SI (2), |num|^2 (4), sq_best*var (4),
-  // sq*var_best (4), then the decision in step 16.
+  // Each candidate takes 17 steps: SI*ST (2), SI*SI (2), |num|^2 (4), sq_best*var (4),
+  // sq*var_best (4) and the decision.
   localparam logic [4:0] STEP_DECIDE = 5'd16;
 
   logic       running;
@@ -106,6 +108,7 @@ module vtt_ncc_picker (
   logic [25:0] num_magnitude;
   logic [25:0] variance;
   logic [51:0] best_square;
+  logic        replace;
 
   assign load = (step == 5'd0) || (step == 5'd2) || (step == 5'd4) || (step == 5'd8) || (step == 5'd12);
 
@@ -169,7 +172,6 @@ module vtt_ncc_picker (
   logic        candidate_zero;
   logic        best_zero;
   logic        better;
-  logic        replace;
   logic [77:0] left_side;
 
   assign left_side = product[77:0];
@@ -205,7 +207,7 @@ module vtt_ncc_picker (
       peak_var <= '0;
     end else if (deciding && replace) begin
       peak_valid <= 1'b1;
-      peak_dx <= hold_dx + 5'(column);
+      peak_dx <= 5'(-NCC_RANGE) + 5'({hold_pass, 2'b00}) + 5'(column);
       peak_dy <= hold_dy;
       peak_num <= num_negative ? -$signed({1'b0, num_magnitude}) : $signed({1'b0, num_magnitude});
       peak_var <= variance;
@@ -215,8 +217,8 @@ module vtt_ncc_picker (
   // CHECKS
   // Both fit 26 bits by the Cauchy-Schwarz bound on 64 pixels of 8 bits
   assert property (@(posedge clk)
-    (running && (step == 5'd2)) |-> ((num_full < 29'sd67108864) && (num_full > -29'sd67108864)));
+    !(running && (step == 5'd2)) || ((num_full < 29'sd67108864) && (num_full > -29'sd67108864)));
   assert property (@(posedge clk)
-    (running && (step == 5'd4)) |-> ((var_full >= 0) && (var_full < 29'sd67108864)));
+    !(running && (step == 5'd4)) || ((var_full >= 0) && (var_full < 29'sd67108864)));
 
 endmodule

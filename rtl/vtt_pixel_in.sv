@@ -65,7 +65,8 @@ module vtt_pixel_in
   assign length = kind_window ? 11'(WIN_BEATS) : 11'(TPL_BEATS);
   assign in_length = (count < length);
 
-  // A beat taken in the same cycle as drop belongs to the dropped packet
+  // Ready is a register, so a beat can still be taken in the cycle the mode falls to none.
+  // Such a beat, like one taken in the cycle of drop, starts or continues a dropped packet.
   assign discard = dropping || drop || kind_none;
   assign good_last = accept && !discard && pix_tlast && (count == length - 11'd1);
 

@@ -28,7 +28,7 @@ module vtt_pyramid
   logic             odd_row;
   logic             push1;
   logic [1:0]       bank1;
-  logic [8:0]       addr1;
+  logic [7:0]       addr1;
 
   assign odd_row = win_row[0];
   assign pair_above = line1[11];
@@ -42,7 +42,7 @@ module vtt_pyramid
 
   assign push1 = win_beat && odd_row && win_word[0];
   assign bank1 = {win_row[1], win_word[1]};
-  assign addr1 = 9'(WIN_BASE_L1) + 9'(win_row[6:2]) * 9'd3 + 9'(win_word[3:2]);
+  assign addr1 = 8'(WIN_BASE_L1 + int'(win_row[6:2]) * 3 + int'(win_word[3:2]));
 
   always_ff @(posedge clk) begin
     if (win_beat) begin
@@ -65,7 +65,7 @@ module vtt_pyramid
   logic [2:0][15:0] part2;        // first six pixels of a level-2 word
   logic             push2;
   logic [1:0]       bank2;
-  logic [8:0]       addr2;
+  logic [7:0]       addr2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +94,7 @@ module vtt_pyramid
 
   assign push2 = l1_valid && l1_row[1] && (l1_word[1:0] == 2'd3);
   assign bank2 = {l1_row[2], l1_word[2]};
-  assign addr2 = 9'(WIN_BASE_L2) + {3'b000, l1_row[6:3], 1'b0} + 9'(l1_word[3]);
+  assign addr2 = 8'(WIN_BASE_L2 + int'({l1_row[6:3], l1_word[3]}));
 
   always_ff @(posedge clk) begin
     if (l1_valid) begin
@@ -106,9 +106,10 @@ module vtt_pyramid
   end
 
   // SIDE-WRITE QUEUE
+  // Levels 1 and 2 lie at addresses 288 to 383, so the top address bit is not queued
   typedef struct packed {
     logic [1:0]  bank;
-    logic [8:0]  addr;
+    logic [7:0]  addr;
     logic [63:0] data;
   } side_write_t;
 
@@ -120,6 +121,10 @@ module vtt_pyramid
   logic                          push;
   logic                          pop;
   logic [1:0]                    bank0;
+  logic                          level0_write;
+  logic [1:0]                    level0_bank;
+  logic [8:0]                    level0_addr;
+  logic [63:0]                   level0_data;
 
   assign push = push1 || push2;
   assign bank0 = {win_row[0], win_word[0]};
@@ -132,8 +137,8 @@ module vtt_pyramid
     end
   end
 
-  // The head writes only when the level-0 word of this beat goes to another bank
-  assign pop = (count != '0) && !(win_beat && (queue[0].bank == bank0));
+  // The head is written in any cycle in which the level-0 word goes to another bank
+  assign pop = (count != '0) && !(level0_write && (queue[0].bank == level0_bank));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,27 +161,35 @@ module vtt_pyramid
   // BANK WRITES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write <= '0;
+      level0_write <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        bank_write[b] <= (win_beat && (bank0 == 2'(b))) || (pop && (queue[0].bank == 2'(b)));
-      end
+      level0_write <= win_beat;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (win_beat) begin
+      level0_bank <= bank0;
+      level0_addr <= 9'(win_row[6:1]) * 9'd6 + 9'(win_word[3:1]);
+      level0_data <= win_data;
+    end
+  end
+
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (win_beat && (bank0 == 2'(b))) begin
-        bank_write_addr[b] <= 9'(win_row[6:1]) * 9'd6 + 9'(win_word[3:1]);
-        bank_write_data[b] <= win_data;
-      end else if (pop && (queue[0].bank == 2'(b))) begin
-        bank_write_addr[b] <= queue[0].addr;
-        bank_write_data[b] <= queue[0].data;
+      if (level0_write && (level0_bank == 2'(b))) begin
+        bank_write[b] = 1'b1;
+        bank_write_addr[b] = level0_addr;
+        bank_write_data[b] = level0_data;
+      end else begin
+        bank_write[b] = pop && (queue[0].bank == 2'(b));
+        bank_write_addr[b] = {1'b1, queue[0].addr};
+        bank_write_data[b] = queue[0].data;
       end
     end
   end
 
-  assign busy = win_beat || l1_valid || (count != '0) || (bank_write != '0);
+  assign busy = win_beat || l1_valid || (count != '0) || level0_write;
 
   // CHECKS
   assert property (@(posedge clk) !(push1 && push2));
