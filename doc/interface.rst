@@ -144,18 +144,23 @@ template load command (a template packet), after an accepted start command
 until a good window packet has been taken (a window packet), and while the
 rest of a discarded packet is dropped. It is low in core reset.
 
+``pix_tready`` falls in the cycle after the last beat of a good packet. The
+packet's kind is taken from the mode at its first beat.
+
 A packet is good when its ``pix_tlast`` comes on exactly its last beat. A
 packet whose ``pix_tlast`` comes early, or that runs past its length, is
 discarded through its ``pix_tlast``. A discarded template packet leaves
-template-valid clear and sets IRQ_STATUS.PKT_ERR. A discarded window packet
+template-valid clear, ends the template load (TPL_WAIT clears, so the host
+issues TPL_LOAD again) and sets IRQ_STATUS.PKT_ERR. A discarded window packet
 sets PKT_ERR, and the run waits for the next window packet.
 
 Registers
 ---------
 
 The register file is on ``clk_cfg``. Addresses are byte addresses of 32-bit
-words. Bits not listed read 0 and are ignored on writes. Unmapped addresses
-answer SLVERR, and reads of them return 0.
+words, and the two low address bits are ignored. Bits not listed read 0 and
+are ignored on writes. Writes to ID and STATUS answer OKAY and change
+nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +222,8 @@ answer SLVERR, and reads of them return 0.
      - 0
      - inverse Hessian of level ``l``, upper triangle row by row
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and low while
+``rst_cfg_n`` is low.
 
 Write rules
 ~~~~~~~~~~~
@@ -291,6 +297,13 @@ Where requests meet
    * - ABORT while a window loads
      - the run ends with no record, the rest of the packet is dropped up to
        ``pix_tlast``
+   * - ABORT or ``rst_cfg_n`` during the NCC search, an LK iteration or an
+       update
+     - the unit in progress finishes first, then the run ends with no record.
+       BUSY can stay high for up to about 6,000 cycles (a whole NCC search)
+   * - START, TPL_LOAD and ABORT toggled in the same core cycle
+     - cannot happen, since the register file takes one command a write, and
+       the core takes commands in that order, one a cycle
    * - ABORT or ``rst_cfg_n`` after word 0 of the record
      - the record is finished, DONE still set (after ``rst_cfg_n`` the cleared
        IRQ_STATUS sees the event only if it ends after the reset)
