@@ -39,8 +39,10 @@ Test
   Capture clocks every flop on one edge, four times the charge of a shift
   edge; its estimate follows from the shift power run and is not yet
   measured.
-* The chain and group order is handed over with the netlist once the chains
-  are stitched (not yet done).
+* The chain and group order is written by the flow to
+  ``build/vtt/scan/chains.txt`` (chain, group, clock, length and the ordered
+  flops) and is handed over with the netlist. Chains 4g to 4g+3 belong to
+  group g. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 
 Power
 -----
