@@ -32,10 +32,11 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC)
 ORFS_WORK := $(VTT_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/vtt/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/vtt/base
+SCAN_CHAINS := $(VTT_BUILD)/scan/chains.txt
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
-  VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC))
+  VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC)) VTT_SCAN_CHAINS=$(SCAN_CHAINS)
 
 FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl
 
@@ -57,8 +58,12 @@ $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(ORFS_RESULTS)/2_2_floorplan_macro.o
 $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_taps.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb
+$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_cells.tcl
 	$(ORFS) do-3_1_place_gp_skip_io
+
+# The scan stitch hook of that stage writes the chain and group order
+$(SCAN_CHAINS): $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb
+	test -f $@ && touch $@
 
 $(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
 	$(ORFS) do-3_2_place_iop
@@ -72,6 +77,26 @@ $(ORFS_RESULTS)/3_4_place_resized.odb: $(ORFS_RESULTS)/3_3_place_gp.odb
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_4_place_resized.odb flow/place_report.tcl
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/pre_cts.tcl flow/sram_ties.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/route.tcl
+	$(ORFS) do-5_1_grt
+
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The stream is merged with the cells' and the SRAM's GDS from the folder of 6_final.def,
+# from which the technology file finds its LEFs.
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
 # Views for the open tools, which cannot read the layout tool's database
 define write_views
 $(VTT_BUILD)/$(1)/vtt.def: $(ORFS_RESULTS)/$(2).odb flow/write_views.tcl
@@ -82,20 +107,36 @@ endef
 
 $(eval $(call write_views,floorplan,2_floorplan))
 $(eval $(call write_views,place,3_place))
+$(eval $(call write_views,stitch,3_1_place_gp_skip_io))
+
+# The final DEF, GDS and netlist (without fill cells) as the flow wrote them
+$(VTT_BUILD)/final/vtt.def: $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.def $(@D)/vtt.def
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/vtt.gds
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/vtt.v
+
+$(VTT_BUILD)/final/vtt.gds $(VTT_BUILD)/final/vtt.v: $(VTT_BUILD)/final/vtt.def
 
 # EQUIVALENCE
-# Two proofs make the chain from the RTL to a stage's netlist: the synthesized netlist
-# against the RTL, guided by the synthesis stages, then the stage's netlist against the
-# synthesized one, register by register. The stages name inner nets of the synthesized
+# Three proofs make the chain from the RTL to a stage's netlist: the synthesized netlist
+# against the RTL, guided by the synthesis stages; the netlist with its scan chains
+# stitched against the synthesized one, with registers free, since flops and clock gates
+# change group gates and lockup latches have no partner; then the stage's netlist against
+# the stitched one, register by register. The stages name inner nets of the synthesized
 # netlist, which the layout renames, so a single proof from the RTL to the stage ended
 # with no answer. The checker refuses paths through a link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one folder below.
 EQ_DIR = $(realpath $(VTT_BUILD))/eqcheck-$(EQ_STAGE)
+
+# The chains drive scan_out, which the RTL ties low. The port is taken off the reference
+# and off copies of both netlists, in which it becomes a plain wire.
+EQ_SCAN_OUT_OFF := -e 's/,\s*scan_out\s*)/)/' -e 's/output \[15:0\] scan_out;/wire [15:0] scan_out;/'
 EQ_BUDGET_S ?= 1800
 
 define eqcheck_stage
 .PHONY: eqcheck-$(1)
-eqcheck-$(1): $(VTT_BUILD)/$(1)/vtt.def
+eqcheck-$(1): $(VTT_BUILD)/$(1)/vtt.def $(VTT_BUILD)/stitch/vtt.def
 	$(MAKE) --no-print-directory eqcheck-run EQ_STAGE=$(1)
 endef
 
@@ -106,12 +147,13 @@ $(eval $(call eqcheck_stage,gplace))
 eqcheck-run:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
-	cp $(VTT_BUILD)/$(EQ_STAGE)/vtt.v $(EQ_DIR)/in/net.v
+	sed -z $(EQ_SCAN_OUT_OFF) $(SYNTH_NETLIST) > $(EQ_DIR)/in/synth.v
+	sed -z $(EQ_SCAN_OUT_OFF) $(VTT_BUILD)/stitch/vtt.v > $(EQ_DIR)/in/stitch.v
+	sed -z $(EQ_SCAN_OUT_OFF) $(VTT_BUILD)/$(EQ_STAGE)/vtt.v > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(SLOW_LIBS) $(EQ_DIR)/in/
-	$(GATESYN) ref --top vtt $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	for job in rtl netlist; do \
+	$(GATESYN) ref --top vtt --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	for job in rtl stitch netlist; do \
 	  sed -e 's/@BUDGET@/$(EQ_BUDGET_S)/' -e 's/@THREADS@/$(SYNTH_THREADS)/' tools/eqcheck/$$job.yaml > $(EQ_DIR)/$$job.yaml; \
 	  (cd $(EQ_DIR) && $(EQCHECK) --config $$job.yaml > $$job.log 2>&1); status=$$?; \
 	  grep -h "Verdict" $(EQ_DIR)/$$job.log; \
