@@ -31,6 +31,16 @@ check-floorplan: $(VTT_BUILD)/floorplan/vtt.def $(VTT_BUILD)/place/vtt.def
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# SCAN CHAIN CHECK
+# Traces the chains of a stage's netlist and compares them with the hand-off file
+CHAINS_STAGE ?= place
+.PHONY: check-chains
+check-chains: $(VTT_BUILD)/$(CHAINS_STAGE)/vtt.def $(SCAN_CHAINS)
+	python3 scripts/check_chains.py $(VTT_BUILD)/$(CHAINS_STAGE)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --chains $(SCAN_CHAINS) > $(VTT_BUILD)/$(CHAINS_STAGE)/chains.check.txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|checks:" $(VTT_BUILD)/$(CHAINS_STAGE)/chains.check.txt; \
+	exit $$status
+
 picture: $(VTT_BUILD)/place/vtt.png
 
 $(VTT_BUILD)/place/vtt.png: $(VTT_BUILD)/place/vtt.def flow/picture.tcl
@@ -40,6 +50,104 @@ $(VTT_BUILD)/place/vtt.png: $(VTT_BUILD)/place/vtt.def flow/picture.tcl
 early: $(VTT_BUILD)/place/vtt.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# ROUTED LAYOUT
+# Clock tree and timing repair, global and detailed routing, fill cells, then the final
+# DEF, netlist and the GDS merged with the cells' and the SRAM's layout
+.PHONY: cts route final
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+final: $(VTT_BUILD)/final/vtt.def
+
+# LAYOUT CHECKS
+# Each check prints PASS and FAIL lines and fails on a miss. A *_DIR, *_DEF or *_GDS
+# on the command line points a check at another layout.
+FINAL_DIR := $(VTT_BUILD)/final
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CLOCK_MODES := func shift capture
+CLOCK_MAX_LATENCY_NS := 3.0
+CLOCK_MAX_SKEW_NS := 0.6
+HOLD_MAX_PCT := 8
+PYTHON_EXE ?= python3
+
+.PRECIOUS: %/parasitics/nominal.spef
+%/parasitics/nominal.spef: %/vtt.def scripts/extract.tcl
+	mkdir -p $(@D)
+	EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$< EXTRACT_RULES=$(RCX_RULES) EXTRACT_SPEF=$@ \
+	  openroad -threads 4 -exit -no_init scripts/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+
+# The corners take the nominal extraction with 12% more and 12% less capacitance, the
+# spread that sign-off gives IHP's extraction rules
+%/parasitics/slow.spef: %/parasitics/nominal.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $< > $@
+
+%/parasitics/fast.spef: %/parasitics/nominal.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $< > $@
+
+# Insertion delay and skew over all sinks of both clocks, SRAM clock pins included, in
+# each mode at both corners
+CLOCK_DIR ?= $(FINAL_DIR)
+.PHONY: check-clock
+check-clock: $(CLOCK_DIR)/parasitics/slow.spef $(CLOCK_DIR)/parasitics/fast.spef scripts/clock_tree.tcl
+	status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    report=$(CLOCK_DIR)/clock_$${mode}_$$corner.txt; \
+	    CLOCK_LEFS="$(LEFS)" CLOCK_LIBS="$$libs" CLOCK_DEF=$(CLOCK_DIR)/vtt.def CLOCK_SDC=constraints/vtt.sdc \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_DIR)/parasitics/$$corner.spef \
+	    CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY_NS) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW_NS) \
+	      openroad -exit -no_init scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|NOTE)" $$report || { tail -5 $$report; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Hold buffers against 8% of the cell area
+HOLD_DEF ?= $(FINAL_DIR)/vtt.def
+.PHONY: check-hold-area
+check-hold-area: $(HOLD_DEF) scripts/hold_area.tcl
+	HOLD_LEFS="$(LEFS)" HOLD_DEF=$(HOLD_DEF) HOLD_MAX_PCT=$(HOLD_MAX_PCT) \
+	  openroad -exit -no_init scripts/hold_area.tcl > $(dir $(HOLD_DEF))hold_area.txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|^cell area|^hold" $(dir $(HOLD_DEF))hold_area.txt; \
+	exit $$status
+
+# One top cell, the SRAMs merged with their own layout, and no shape on TopMetal2
+CHECK_GDS ?= $(FINAL_DIR)/vtt.gds
+.PHONY: check-gds
+check-gds: $(CHECK_GDS) scripts/check_gds.py
+	$(PYTHON_EXE) scripts/check_gds.py $(CHECK_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top vtt --macro $(SRAM)
+
+# The five TopMetal1 supply taps of each rail on the ends of its straps, at their places
+TAPS_DEF ?= $(FINAL_DIR)/vtt.def
+.PHONY: check-taps
+check-taps: $(TAPS_DEF) scripts/check_taps.tcl
+	TAPS_LEFS="$(LEFS)" TAPS_DEF=$(TAPS_DEF) openroad -exit -no_init scripts/check_taps.tcl \
+	  > $(dir $(TAPS_DEF))taps.txt 2>&1; status=$$?; \
+	grep -E "^FAIL|^taps:" $(dir $(TAPS_DEF))taps.txt; \
+	exit $$status
+
+# Picture of the routed layout, reduced to a few colours
+doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FINAL_DIR)/vtt.png \
+	  PICTURE_WIDTH=1000 openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/vtt.png -colors 16 PNG8:$@
+
+# SIGN-OFF
+# The whole sign-off command and the layout checks above; it takes about an hour and runs
+# outside CI. Every part runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: $(FINAL_DIR)/vtt.def
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for check in check-clock check-hold-area check-gds check-taps; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # CI runs the flow through global placement
 ci-flow:
 	$(MAKE) --no-print-directory ci-checks
@@ -48,12 +156,14 @@ ci-flow:
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through global placement with its checks and
 # equivalence proofs, then detailed placement for the floorplan check and the
-# early sign-off run, which need a legal placement.
+# early sign-off run, which need a legal placement. The placed chains are traced and
+# shifted.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-chains scan-sim
 	signoff run $(SIGNOFF_CONFIG) --early $(VTT_BUILD)/place/vtt.def --out build/signoff-early
 
 # README picture, a reduced copy of the placed layout's picture

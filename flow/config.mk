@@ -37,9 +37,26 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(VTT_SCAN_CHAINS)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.64
 export HOLD_SLACK_MARGIN = 0.1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# CLOCK TREE
+# The pre hook ties the SRAMs' constant pins in place and builds the clock trunks and the
+# hub. The tree builder grows the rest at IHP's fanout limit of 8. Its own skew estimate
+# came out 0.1 to 0.2 ns under the extracted one, so -max_skew is 0.15 ns against the
+# planned 0.4. Timing is repaired in the post hook, after the constraints are read again.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ROUTING
+# Decap cells break Metal1 spacing (M1.b) in IHP's rules, so only fill cells are placed.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -3,9 +3,15 @@
 # the south each column holds the template bank with its pins down into the south
 # channel, then window banks 0 and 1 facing each other across a channel, then banks 2
 # and 3 the same. The spare height above forms the north strip.
-set channel 40.0
+# The pins of two banks leave a channel through its mouth on Metal1, Metal3 and Metal5
+# alone, because Metal4 over the banks is taken by their supply pins and obstructions.
+# At 40 um about 390 nets met 212 tracks there and global routing failed, and 100 um routes.
+# The middle of each channel, beyond the rows of the capture regions, is a soft
+# blockage, so that global placement puts no further logic there to add nets to the mouth.
+set channel 100.0
 set back_gap 1.0
 set pin_keepout 1.0
+set capture_rows 18.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,6 +85,12 @@ dict for {lane slots} $banks {
       odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
     } else {
       odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    }
+    if {$gap eq "channel"} {
+      set low [expr {$top + ($slot eq "template" ? 0.0 : $capture_rows)}]
+      set high [expr {$y - $capture_rows}]
+      set middle [odb::dbBlockage_create $block [$box xMin] [expr {round($low * $dbu)}] [$box xMax] [expr {round($high * $dbu)}]]
+      $middle setSoft
     }
     set y [expr {$y + $height}]
   }

@@ -13,8 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails and TopMetal1 straps. TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Supply enters at five taps a rail, so the current spreads along the TopMetal1 straps
+# and across the Metal5 ones. At 2.2 and 1.6 um they dropped 3.3% of VDD, and at 10 and
+# 4.8 um 1.15%. The stacks from the rails up to TopMetal1 keep to eight cuts across,
+# because full-width stacks closed Metal2 to Metal5 under the straps to signals.
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 
 # SRAM GRID
 # The macro's supply pins run upright on Metal4. VDD! covers only the bottom 39 um and
@@ -34,6 +38,6 @@ pdngen
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 1.6 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid straps -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid straps -layer Metal5 -width 4.8 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid straps -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

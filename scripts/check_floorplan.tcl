@@ -7,7 +7,7 @@ set target_utilization 52.0
 set utilization_tolerance 1.0
 set aspect_ratio 1.6
 set aspect_tolerance 0.02
-set channel_range {35.0 50.0}
+set channel_range {90.0 110.0}
 set back_gap_max 5.0
 set north_strip_min 200.0
 set corner_reach 100.0

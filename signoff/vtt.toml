@@ -54,6 +54,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL holds the scan ports with scan_out tied low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between the core and cfg domains, on the scan path alone"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,160 @@
+// Scan shift bench: loads and unloads every chain of a netlist under the rotating group clocks.
+`timescale 1ns/1ps
+module vtt_scan_tb;
+
+  localparam int CHAINS = 16;
+  localparam int GROUPS = 4;
+  localparam int MAX_LENGTH = 4096;
+  localparam int PASSES = 3;          // two patterns in, both out, the third only pushes
+  localparam int RESET_CYCLES = 8;
+
+  // PORTS
+  logic        clk_core = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        pix_tvalid = 1'b0;
+  logic        pix_tready;
+  logic [63:0] pix_tdata = '0;
+  logic        pix_tlast = 1'b0;
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_awready;
+  logic [9:0]  cfg_awaddr = '0;
+  logic [2:0]  cfg_awprot = '0;
+  logic        cfg_wvalid = 1'b0;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0]  cfg_wstrb = '0;
+  logic        cfg_bvalid;
+  logic        cfg_bready = 1'b0;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  logic        cfg_arready;
+  logic [9:0]  cfg_araddr = '0;
+  logic [2:0]  cfg_arprot = '0;
+  logic        cfg_rvalid;
+  logic        cfg_rready = 1'b0;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        res_tvalid;
+  logic        res_tready = 1'b0;
+  logic [31:0] res_tdata;
+  logic        res_tlast;
+  logic        irq;
+  logic        scan_mode = 1'b1;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  vtt dut (.*);
+
+  // Shift runs at 100 MHz
+  always #5 clk_core = ~clk_core;
+
+  // CHAINS
+  // One word a chain from the hand-off file: the group in bits 31:28, the length below
+  logic [31:0] chain_word [CHAINS];
+  int          chain_group [CHAINS];
+  int          chain_length [CHAINS];
+  bit          stream [CHAINS][PASSES * MAX_LENGTH];
+  int          mismatches [CHAINS];
+  int          compared [CHAINS];
+  int          shifts [GROUPS];
+  int          errors = 0;
+  int          edges = 0;
+
+  initial begin
+    string chains_file;
+    int    seed;
+    int    group_edges;
+
+    if (!$value$plusargs("chains=%s", chains_file)) begin
+      $fatal(1, "BENCH FAIL no +chains=FILE");
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      chain_word[chain] = 'x;
+    end
+    $readmemh(chains_file, chain_word);
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($isunknown(chain_word[chain])) begin
+        $fatal(1, "BENCH FAIL chain %0d missing from %s", chain, chains_file);
+      end
+      chain_group[chain] = int'(chain_word[chain][31:28]);
+      chain_length[chain] = int'(chain_word[chain][27:0]);
+      if (chain_group[chain] >= GROUPS || chain_length[chain] < 1 || chain_length[chain] > MAX_LENGTH) begin
+        $fatal(1, "BENCH FAIL chain %0d: group %0d, length %0d", chain, chain_group[chain], chain_length[chain]);
+      end
+      for (int bit_index = 0; bit_index < PASSES * chain_length[chain]; bit_index++) begin
+        stream[chain][bit_index] = 1'($urandom);
+      end
+    end
+
+    // The ring starts on group 0 when the core reset ends, and scan_mode takes the reset
+    // ports past both synchronizers
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (2) @(negedge clk_core);
+    scan_en = 1'b1;
+
+    // SHIFT
+    // Edge e clocks group e mod 4. Before each edge of its group a chain's output is
+    // compared with the bit that went in one chain length earlier, and its next bit is set.
+    group_edges = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      group_edges = (PASSES * chain_length[chain] > group_edges) ? PASSES * chain_length[chain] : group_edges;
+    end
+    for (int edge_index = 0; edge_index < GROUPS * group_edges; edge_index++) begin
+      int group;
+      int shift;
+      group = edge_index % GROUPS;
+      shift = shifts[group];
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain_group[chain] != group) begin
+          continue;
+        end
+        if (shift >= chain_length[chain] && shift < PASSES * chain_length[chain]) begin
+          compared[chain]++;
+          if (scan_out[chain] !== stream[chain][shift - chain_length[chain]]) begin
+            mismatches[chain]++;
+            if (errors < 10) begin
+              $display("BENCH FAIL chain %0d shift %0d: scan_out %b, expected %b", chain, shift,
+                       scan_out[chain], stream[chain][shift - chain_length[chain]]);
+            end
+            errors++;
+          end
+        end
+        scan_in[chain] = (shift < PASSES * chain_length[chain]) ? stream[chain][shift] : 1'b0;
+      end
+      @(posedge clk_core);
+      shifts[group]++;
+      edges++;
+      @(negedge clk_core);
+    end
+
+    // RESULT
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d: group %0d, %0d flops, %0d bits compared, %0d mismatches", chain, chain_group[chain],
+               chain_length[chain], compared[chain], mismatches[chain]);
+      if (compared[chain] != (PASSES - 1) * chain_length[chain]) begin
+        $display("BENCH FAIL chain %0d compared %0d bits", chain, compared[chain]);
+        errors++;
+      end
+    end
+    $display("%0d shift edges, %0.1f us", edges, $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
