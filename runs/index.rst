@@ -5,10 +5,10 @@ Each run takes the RTL of its day through synthesis, the floorplan, the power
 grid, global and detailed placement with the placement-stage repair, at
 8.333 ns with the slow and fast corners. Setup is read at the slow corner and
 hold at the fast one, both with placement parasitics and ideal clocks, in the
-functional mode (``scan_en`` and ``scan_mode`` held at 0). Overflow and DRC
-counts need global and detailed routing, which no run has reached yet. Area
-is the core, and the utilization is that of the cells at the start of
-placement over the core less the SRAMs.
+functional mode (``scan_en`` and ``scan_mode`` held at 0). From R06 on the
+runs go on through the clock tree and routing, and are read as the notes
+below the table say. Area is the core, and the utilization is that of the
+cells at the start of placement over the core less the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,38 @@ placement over the core less the SRAMs.
      - not routed
      - not routed
      - 2,776.3 x 1,735.0 um, 51.4%
+   * - R05, scan groups and chains (``r05_scan_chains.rst``)
+     - detailed placement
+     - +0.417
+     - 0
+     - -0.431
+     - not routed
+     - not routed
+     - 2,419.2 x 1,512.0 um, 51.5%
+   * - R06, SRAM channels at 40 um (``r06_channel_routing.rst``)
+     - global route, failed
+     - +0.136
+     - 0
+     - +0.083
+     - 51,626
+     - not routed
+     - 2,430.2 x 1,519.6 um, 51.5%
+   * - R07, clock trunk and 100 um channels (``r07_clock_tree.rst``)
+     - GDS
+     - +0.436
+     - 0
+     - +0.044
+     - 2
+     - 0
+     - 2,419.2 x 1,512.0 um, 51.5%
+   * - R08, sign-off of the routed layout (``r08_signoff.rst``)
+     - sign-off
+     - -2.876 (shift)
+     - -114.1 (shift)
+     - +0.044
+     - 2
+     - 0
+     - 2,419.2 x 1,512.0 um, 51.5%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -61,3 +93,13 @@ built without port budgets.
 R04 is the placement of LANES = 3 from a scratch copy of the project, with a
 third SRAM column in the middle of the die. Its record compares it with R03,
 the LANES = 2 placement, and keeps LANES = 2.
+R05 is the first run with the scan chains stitched, on a netlist of 8,718
+scan flops.
+R06 is read after the clock tree and its repair, with placement parasitics
+and propagated clocks under the flow's constraints, and its overflow is the
+global router's total over the reduced capacity. R07 and R08 are read by
+sign-off on the final layout with extracted wires: setup at the slow corner
+and hold at the fast one, in func for R07 and over all modes for R08. Their
+overflow is the global route's last count over the reduced capacity, on
+gcell edges that still had free tracks, and DRC is the detailed router's
+count.
