@@ -9,44 +9,58 @@ by NCC search, refines the pose by inverse-compositional Lucas-Kanade in two
 lanes, and sends an 11-word result record with an interrupt. Scan shift is
 staggered over four clock groups.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS
-and the sign-off run are in progress. RTL freeze has not been declared.
+**Status: not signed off.** The design is routed to GDS and has had one
+whole sign-off run (R08), which passed 25 checks and failed on shift setup,
+static IR drop, one DRC rule and the record. RTL freeze has not been
+declared.
 
-![Placed layout](doc/vtt_place.png)
+![Routed layout](doc/vtt_layout.png)
 
-The placed layout (run R03): lane 0's five SRAMs on the west edge, lane 1's
-on the east, the spine between them and the north strip above.
+The routed layout: lane 0's five SRAMs on the west edge and lane 1's on the
+east, pins facing into 100 um channels, the spine between the columns and
+the north strip above, TopMetal1 straps over the whole core.
 
 ## Targets and results
 
-Figures come from the runs in runs/ and from the bench on commit
-8221f03 (the layout figures were reproduced there by `make ci` on a clean checkout). Only a `SIGNOFF PASS` of the sign-off command signs a target off;
-no whole sign-off run has been made yet.
+Only a `SIGNOFF PASS` of the sign-off command signs a target off. Figures
+marked R08 come from the whole sign-off run on the layout of commit 0dcf5e9's
+scripts with the earlier power grid (2.2 um TopMetal1 and 1.6 um Metal5
+straps); the committed grid has wider straps, whose layout has not had a
+whole run yet. Placement figures come from R03 and R05, bench figures from
+commit 0dcf5e9.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | bench `+test=workload` |
-| func setup, slow corner | WNS >= 0 at 8.333 ns | +0.062 ns after placement, ideal clocks | R03 |
-| hold, fast corner | WNS >= 0 | -0.431 ns after placement, no hold repair yet | R03 |
-| setup and hold uncertainty | 0.25 / 0.05 ns, all modes | in the SDC of every mode; early check passes `sdc` | `make early` |
-| port budgets | pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | in the SDC at the mean clock arrival; early check passes | `make early` |
-| clock insertion delay | at most 3.0 ns | not built yet | |
-| clock skew | at most 0.6 ns | not built yet | |
-| hold buffers | under 8% of cell area | not built yet | |
-| static IR drop per rail | 2% at 1.25x power (1.6% at 1x) | not run yet | |
-| chain lengths | within 2% | chains not stitched yet | |
-| starting utilization | 52% at 1.6:1 | 51.50%, core 2,430.24 x 1,519.56 um | R03 |
+| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | bench `+test=workload`, sign-off goal passes |
+| func setup, slow corner | slack >= 0 at 8.333 ns | +0.436 ns | R08 |
+| func hold, fast corner | slack >= 0 | +0.044 ns (slow corner +0.180 ns) | R08 |
+| shift setup, slow corner | slack >= 0 at 10 ns | -2.876 ns, on `cfg_` inputs | R08, pending |
+| shift hold, capture setup | slack >= 0 | +0.077 ns fast, +17.78 ns | R08 |
+| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass | R08 |
+| clock insertion delay | at most 3.0 ns | 2.363 ns slow, 1.041 ns fast, every mode | R07, `make check-clock` |
+| clock skew | at most 0.6 ns | 0.316 ns slow, 0.192 ns fast (func and capture); 0.248 ns in shift | R07, `make check-clock` |
+| hold buffers | under 8% of cell area | 5,759 um2, 0.48% | R07, `make check-hold-area` |
+| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | VDD 3.32%, VSS 3.07% at 120.9 mW | R08, pending |
+| static IR drop, shift | 1.6% at 1x | not run yet | |
+| chain lengths | within 2% | 544 to 545 flops, 16 chains, 4 a group | R05, `make check-chains` |
+| scan shift simulation | every chain loads and unloads | passes on the placed netlist; not yet on the final one | R05, `make scan-sim` |
+| DRC, LVS | no violation | LVS passes; DRC fails NW.b1 with 1,040 markers | R08, pending |
+| starting utilization | 52% at 1.6:1 | 51.5%, core 2,419.2 x 1,512.0 um | R05 |
 | placed instances | about 32,000 (estimate) | 66,160 (LANES = 2), 79,201 (LANES = 3) | R04 |
 | LANES | 2 to 3 | 2 | R04 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | R08 |
+| coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R08 |
 
 ## What is open
 
-- Clock tree, routing, GDS, scan chain stitching, the scan shift simulation
-  on the final netlist and the whole sign-off run (in signoff/pending where
-  a check already knows the miss).
-- The design is about twice the size of the estimate: 1.14 mm2 of cells, so
+- Shift setup on the `cfg_` inputs, the IR drop (a wider grid is committed
+  and not yet signed off), DRC rule NW.b1 and the sign-off record, all in
+  signoff/pending with their figures.
+- The shift IR case, the scan shift simulation on the final netlist, and
+  RTL freeze.
+- The scan groups: lanes stay on the group gates the RTL gives them, so
+  groups 1 and 3 do not reach the west of the die (R05).
+- The design is about twice the size of the estimate: 1.19 mm2 of cells, so
   the 52% rule gives a larger core than the plan's 2,130 x 1,330 um.
 - The two surviving mutants change nothing at the ports; tb/README.rst
   gives the reasoning and the proof.
@@ -80,5 +94,7 @@ and their versions are listed in tools/README.rst.
 
 This runs sign-off's lock, design, bench, coverage and mutants checks, the
 flow through global placement with its checks and equivalence proofs,
-detailed placement with the floorplan check, and the early sign-off run on
-the placed design. `.ci/run` installs what is missing and calls it.
+detailed placement with the floorplan check, the scan chain check and the
+scan shift simulation, and the early sign-off run on the placed design.
+`make signoff` rebuilds the layout to GDS and runs the whole sign-off with
+the project's own checks; it runs outside CI. `.ci/run` installs what is missing and calls it.
