@@ -135,16 +135,16 @@ EQ_SCAN_OUT_OFF := -e 's/,\s*scan_out\s*)/)/' -e 's/output \[15:0\] scan_out;/wi
 EQ_BUDGET_S ?= 1800
 
 define eqcheck_stage
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $(VTT_BUILD)/$(1)/vtt.def $(VTT_BUILD)/stitch/vtt.def
-	$(MAKE) --no-print-directory eqcheck-run EQ_STAGE=$(1)
+.PHONY: equiv-$(1)
+equiv-$(1): $(VTT_BUILD)/$(1)/vtt.def $(VTT_BUILD)/stitch/vtt.def
+	$(MAKE) --no-print-directory equiv-run EQ_STAGE=$(1)
 endef
 
 $(eval $(call eqcheck_stage,place))
 $(eval $(call eqcheck_stage,gplace))
 
-.PHONY: eqcheck-run
-eqcheck-run:
+.PHONY: equiv-run
+equiv-run:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	sed -z $(EQ_SCAN_OUT_OFF) $(SYNTH_NETLIST) > $(EQ_DIR)/in/synth.v

@@ -8,14 +8,14 @@ POPPY_FLAGS  := --top $(BENCH_TOP) -DFUNCTIONAL --timescale 1ns/1ps --threads 4 
                 --cache $(POPPY_DIR)/cache
 XCHECK_FILES ?= $(BENCH_FILES)
 
-.PHONY: bench-poppy xcheck $(addprefix bench-poppy-,$(BENCH_RUNS))
+.PHONY: bench-4state xcheck $(addprefix bench-4state-,$(BENCH_RUNS))
 
 $(POPPY_DIR)/bench.f: $(BENCH_FILES)
 	mkdir -p $(POPPY_DIR)
 	printf '%s\n' $(BENCH_FILES) > $@
 
 # Seeds follow the run's +seed plusarg
-$(addprefix bench-poppy-,$(BENCH_RUNS)): bench-poppy-%: $(POPPY_DIR)/bench.f
+$(addprefix bench-4state-,$(BENCH_RUNS)): bench-4state-%: $(POPPY_DIR)/bench.f
 	@seed=$$(echo '$(BENCH_ARGS_$*)' | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	start=$$(date +%s.%N); \
 	TMPDIR=/tmp $(POPPY) sim -f $(POPPY_DIR)/bench.f $(POPPY_FLAGS) --seed $${seed:-1} \
@@ -27,9 +27,9 @@ $(addprefix bench-poppy-,$(BENCH_RUNS)): bench-poppy-%: $(POPPY_DIR)/bench.f
 	then echo "PASS $* in poppy ($$seconds s)"; \
 	else echo "FAIL $* in poppy ($$seconds s, exit $$status)"; grep 'BENCH FAIL' $(POPPY_DIR)/$*.log | head -20; false; fi
 
-bench-poppy: $(POPPY_DIR)/bench.f
+bench-4state: $(POPPY_DIR)/bench.f
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(MAKE) --no-print-directory -f tb/bench.mk bench-poppy-$$run || failed=1; \
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench-4state-$$run || failed=1; \
 	done; exit $$failed
 
 # Four states from X: every output but res_tdata and cfg_rdata must be known once reset ends
