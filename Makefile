@@ -12,7 +12,7 @@ endif
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SIGNOFF_CONFIG ?= signoff/vtt.toml
 
-.PHONY: synth floorplan place eqcheck-place check-floorplan picture early ci-flow
+.PHONY: synth floorplan place equiv-place check-floorplan picture early ci-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -151,7 +151,7 @@ signoff: $(FINAL_DIR)/vtt.def
 # CI runs the flow through global placement
 ci-flow:
 	$(MAKE) --no-print-directory ci-checks
-	$(MAKE) --no-print-directory eqcheck-gplace
+	$(MAKE) --no-print-directory equiv-gplace
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through global placement with its checks and

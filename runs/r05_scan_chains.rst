@@ -109,7 +109,7 @@ data, the check stopped at ``chain 9 after u_ncc.u_picker.square[41]$_DFFE_PP_
 reaches nothing`` (exit 1), and the simulation found 1,090 mismatches on
 chain 9 (exit 1). The copy was not kept.
 
-``make eqcheck-place`` now proves three steps, each with exit status 0, in
+``make equiv-place`` now proves three steps, each with exit status 0, in
 50 s: the synthesized netlist against the RTL, the stitched netlist against
 the synthesized one with registers free, and the placed netlist against the
 stitched one register by register, all in functional mode.
