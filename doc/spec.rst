@@ -545,7 +545,9 @@ gives a core of 2,430.24 x 1,519.56 um (run R03).
   column is the template bank with its pins facing down into a south channel,
   then window banks 0 and 1 facing each other across a channel, then window
   banks 2 and 3 the same. The channels are only as wide as their pin-edge
-  logic needs (about 40 um).
+  logic needs (about 40 um) in the plan. Global routing needs about 100 um to
+  take the nets out through each channel's mouth, since the banks' Metal4 is
+  taken (run R06), and a soft blockage over the middle keeps spine logic out.
 * The spare height of the columns forms a north strip of about 240 um across
   the die, joined to the spine (about 540 um wide) between the columns. The
   spine holds the lane datapaths against their columns, the pyramid builder

@@ -66,8 +66,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-# Hold is repaired at both corners with HOLD_SLACK_MARGIN. The SRAM data inputs need about a
-# nanosecond of hold at the slow corner, which binds there rather than at the fast one.
+# Hold is repaired at both corners with HOLD_SLACK_MARGIN, because the SRAM data inputs need
+# about a nanosecond of hold at the slow corner as well as the fast one's.
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -85,6 +85,14 @@ cells at the start of placement over the core less the SRAMs.
      - 2
      - 0
      - 2,419.2 x 1,512.0 um, 51.5%
+   * - R09, wider supply straps (``r09_supply_grid.rst``)
+     - sign-off
+     - -2.962 (shift)
+     - -116.7 (shift)
+     - +0.087
+     - 6
+     - 0
+     - 2,419.2 x 1,512.0 um, 51.5%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -97,9 +105,9 @@ R05 is the first run with the scan chains stitched, on a netlist of 8,718
 scan flops.
 R06 is read after the clock tree and its repair, with placement parasitics
 and propagated clocks under the flow's constraints, and its overflow is the
-global router's total over the reduced capacity. R07 and R08 are read by
+global router's total over the reduced capacity. R07 to R09 are read by
 sign-off on the final layout with extracted wires: setup at the slow corner
-and hold at the fast one, in func for R07 and over all modes for R08. Their
-overflow is the global route's last count over the reduced capacity, on
-gcell edges that still had free tracks, and DRC is the detailed router's
+and hold at the fast one, in func for R07 and over all modes for R08 and R09.
+Their overflow is the global route's last count over the reduced capacity,
+on gcell edges that still had free tracks, and DRC is the detailed router's
 count.

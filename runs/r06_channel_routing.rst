@@ -82,10 +82,10 @@ would cross the mouth again. Without it the wider channel gained little.
 
 The channels are now 100 um (102.1 um south, 103.5 um between banks after
 snapping to rows) and the north strip is 243.4 um. The floorplan check passes
-all 54 items with its channel range moved to 90 to 110 um. On the final
+all 54 items with its channel range moved to 90 to 110 um. On the R07
 layout the global route ends 2 tracks over the reduced capacity on 2 gcell
-edges, where real tracks are free, and the detailed router finishes with no
-violations in 15 to 25 s.
+edges, where real tracks are free (6 on R09's wider supply straps), and the
+detailed router finishes with no violations in 15 to 25 s.
 
 The specification's Floorplan section gives the channels as about 40 um, sized
 for their pin-edge logic. Routing needs about 100 um, and the same section's
