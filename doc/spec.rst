@@ -520,14 +520,13 @@ four chains a group by location. A chain that crosses from one domain to the
 other does so through a lockup latch. Reset synchronizer stages and the ring
 are not scanned. The ports stand in the RTL with ``scan_out`` tied low.
 
-The lanes' SRAM clock gates hang below core groups 0 and 1, and the
-equivalence proof cannot take a group gate with a macro clock below it for an
-enable. The scan step therefore leaves each lane, with its SRAMs, on the
-group that the RTL gives it and balances the groups with the cfg flops and
-the NCC subtree. The groups are equal to one flop, but groups 1 and 3 do not
-reach the west of the die (run R05). Feeding the SRAM clock gates from the
-domain's root clock would free every group gate; it is an RTL change not yet
-made.
+The SRAM clock gates hang from the root ``clk_core`` ahead of the group gates,
+not from a lane's group clock. The equivalence proof cannot take a group gate
+with a macro clock below it for an enable, so with an SRAM below a group gate
+no flop could move onto or off that gate. With the SRAMs on the root, every
+subtree and flop is free to move, and each group spans the die from west to
+east and south to north. The SRAM gates are shut in shift, so shift is not
+changed by this.
 
 Floorplan
 ---------

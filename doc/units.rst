@@ -4,7 +4,9 @@ Unit interfaces
 The top (rtl/vtt.sv) fixes every unit's ports. This note gives the meaning
 and timing of the signals between units. All core units run on group clocks
 of ``clk_core`` and take ``core_rst_n``; the cfg units run on group clocks of
-``clk_cfg`` and take ``cfg_rst_n``. Both resets are asserted asynchronously
+``clk_cfg`` and take ``cfg_rst_n``. The lanes' SRAMs are the exception: their
+clock gates take the root ``clk_core`` (``memory_clk``), so that no macro
+clock hangs below a group gate. Both resets are asserted asynchronously
 and released synchronously by ``vtt_reset_sync``. "Pulse" means high for one
 cycle of the unit's clock.
 

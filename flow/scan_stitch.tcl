@@ -88,18 +88,18 @@ proc ::scan_clock_macros {net} {
 # SUBTREES
 # A piece is a clock pin on a group net with the scan flops below it: a functional
 # gate's CLK with its whole subtree, or an ungated flop's CLK. Gates with no scan flop
-# below them, such as the SRAM clock gates, stay where they are.
+# below them stay where they are.
 #
-# A group gate with an SRAM clock below it keeps all its loads. The equivalence checker
-# cannot take such a gate for an enable, so a flop moved onto or off it cannot be proved
-# equal in functional mode. The groups are evened out with the other gates.
+# No macro clock may hang below a group gate. The equivalence checker cannot take such a
+# gate for an enable, so a flop moved onto or off it could not be proved equal in
+# functional mode. The SRAM clock gates hang from the root clock for that reason.
 set pieces {}
 set flop_domain [dict create]
-set fixed_nets [dict create]
 dict for {domain nets} $group_nets {
   dict for {group net} $nets {
-    set fixed [::scan_clock_macros $net]
-    dict set fixed_nets $domain $group $fixed
+    if {[::scan_clock_macros $net]} {
+      utl::error FLW 940 "Scan stitch: $domain group $group has a macro clock below it."
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -121,17 +121,10 @@ dict for {domain nets} $group_nets {
       if {[llength $flops] == 0} {
         continue
       }
-      lappend pieces [list $domain $group $iterm $flops $fixed]
+      lappend pieces [list $domain $group $iterm $flops]
       foreach flop $flops {
         dict set flop_domain $flop $domain
       }
-    }
-  }
-}
-dict for {domain fixed} $fixed_nets {
-  dict for {group held} $fixed {
-    if {$held} {
-      utl::info FLW 940 "Scan stitch: $domain group $group has SRAM clocks below it and keeps its loads."
     }
   }
 }
@@ -182,16 +175,13 @@ proc ::scan_take {piece group} {
   lappend assignment $piece $group
 }
 
-# Pieces on a held gate stay, and the other subtrees go whole, largest first, each to
-# the open group of its domain that has the fewest flops
+# Subtrees go whole, largest first, each to the group with the fewest flops
 set assignment {}
 set subtrees {}
 set ungated [dict create cfg {} core {}]
 foreach piece $pieces {
-  lassign $piece domain group iterm flops fixed
-  if {$fixed} {
-    ::scan_take $piece $group
-  } elseif {[llength $flops] > 1 || ![::scan_flop [$iterm getInst]]} {
+  lassign $piece domain group iterm flops
+  if {[llength $flops] > 1 || ![::scan_flop [$iterm getInst]]} {
     lappend subtrees $piece
   } else {
     dict lappend ungated $domain $piece
@@ -200,12 +190,10 @@ foreach piece $pieces {
 foreach piece [lsort -command {apply {{a b} {
   expr {[llength [lindex $b 3]] - [llength [lindex $a 3]]}
 }}} $subtrees] {
-  set domain [lindex $piece 0]
   set size [llength [lindex $piece 3]]
   set best -1
   for {set group 0} {$group < $groups} {incr group} {
-    if {![dict get $fixed_nets $domain $group] && $taken($group) + $size <= $quota($group)
-        && ($best < 0 || $taken($group) < $taken($best))} {
+    if {$taken($group) + $size <= $quota($group) && ($best < 0 || $taken($group) < $taken($best))} {
       set best $group
     }
   }
@@ -215,37 +203,17 @@ foreach piece [lsort -command {apply {{a b} {
   ::scan_take $piece $best
 }
 
-# Each domain's share of what a group still needs. A group whose gate of one domain is
-# held takes only flops of the other, and the groups open to both take the rest of the
-# cfg flops in proportion to their need.
-set open_to_both {}
-set both_need 0
+# Each group takes the ungated cfg flops in proportion to what it still needs, and core
+# flops for the rest
 set cfg_left [llength [dict get $ungated cfg]]
+set both_need 0
 for {set group 0} {$group < $groups} {incr group} {
-  set need [expr {$quota($group) - $taken($group)}]
-  set core_open [expr {![dict get $fixed_nets core $group]}]
-  set cfg_open [expr {![dict get $fixed_nets cfg $group]}]
-  set share(core,$group) 0
-  set share(cfg,$group) 0
-  if {$core_open && $cfg_open} {
-    lappend open_to_both $group
-    incr both_need $need
-  } elseif {$cfg_open} {
-    set share(cfg,$group) $need
-    incr cfg_left -$need
-  } elseif {$core_open} {
-    set share(core,$group) $need
-  } elseif {$need > 0} {
-    utl::error FLW 941 "Scan stitch: group $group has both gates held and is $need flops short."
-  }
-}
-if {$cfg_left < 0} {
-  utl::error FLW 942 "Scan stitch: [expr {-$cfg_left}] cfg flops too few to even out the held groups."
+  incr both_need [expr {$quota($group) - $taken($group)}]
 }
 set given 0
-foreach group $open_to_both {
+for {set group 0} {$group < $groups} {incr group} {
   set need [expr {$quota($group) - $taken($group)}]
-  if {$group eq [lindex $open_to_both end]} {
+  if {$group == $groups - 1} {
     set share(cfg,$group) [expr {$cfg_left - $given}]
   } else {
     set share(cfg,$group) [expr {$both_need > 0 ? $cfg_left * $need / $both_need : 0}]
@@ -301,7 +269,7 @@ foreach domain {cfg core} {
 set moved 0
 set group_flops [dict create]
 foreach {piece group} $assignment {
-  lassign $piece domain from iterm flops fixed
+  lassign $piece domain from iterm flops
   if {$group != $from} {
     $iterm disconnect
     $iterm connect [dict get $group_nets $domain $group]

@@ -276,6 +276,7 @@ module vtt
       .LANE (lane)
     ) u_lane (
       .clk             (clk_core_group[lane % 2]),
+      .memory_clk      (clk_core),
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
       .bank_write      (bank_write),

@@ -5,6 +5,7 @@ module vtt_lk_lane
   parameter int LANE = 0
 ) (
   input  logic                   clk,
+  input  logic                   memory_clk,    // clk_core ahead of the group gates
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [3:0]             bank_write,
@@ -118,7 +119,9 @@ module vtt_lk_lane
   // WINDOW BANKS
   // Reads from outside and writes reach the pins in their own cycle, so only the lane's reads
   // come from A1 flops. The capture flops take A_DOUT with nothing in between and run on the
-  // lane clock, because the NCC search reads through them while the lane is idle.
+  // lane clock, because the NCC search reads through them while the lane is idle. The SRAMs'
+  // own clock gates hang from memory_clk, ahead of the shift-group gates, so that the scan
+  // step can deal every lane flop to any group without a macro clock below a group gate.
   logic [3:0][63:0] bank_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -129,7 +132,7 @@ module vtt_lk_lane
     assign addr = lane_read[b] ? lane_read_addr[b] : bank_write[b] ? bank_write_addr[b] : ext_read_addr[b];
 
     vtt_sram u_sram (
-      .clk     (clk),
+      .clk     (memory_clk),
       .scan_en (scan_en),
       .enable  (enable),
       .write   (bank_write[b]),
@@ -180,7 +183,7 @@ module vtt_lk_lane
   end
 
   vtt_sram u_template (
-    .clk     (clk),
+    .clk     (memory_clk),
     .scan_en (scan_en),
     .enable  (tpl_read || tpl_write),
     .write   (tpl_write),

@@ -59,6 +59,7 @@ module vtt_lk_lane_tb;
       .LANE (lane)
     ) u_lane (
       .clk             (clk),
+      .memory_clk      (clk),
       .rst_n           (rst_n),
       .scan_en         (1'b0),
       .bank_write      (bank_write),
