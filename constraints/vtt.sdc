@@ -72,13 +72,23 @@ port_budget $core_outside 3.3 {pix_tvalid pix_tdata[*] pix_tlast} {pix_tready}
 port_budget $core_outside 4.2 {res_tready} {res_tvalid res_tdata[*] res_tlast}
 
 # Register bus and interrupt. In shift and capture the cfg registers run on clk_core, so the bus is timed against it
-port_budget $cfg_outside 7.5 {cfg_awvalid cfg_awaddr[*] cfg_awprot[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready
-  cfg_arvalid cfg_araddr[*] cfg_arprot[*] cfg_rready} {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready
-  cfg_rvalid cfg_rdata[*] cfg_rresp[*]}
+set cfg_inputs {cfg_awvalid cfg_awaddr[*] cfg_awprot[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid
+  cfg_araddr[*] cfg_arprot[*] cfg_rready}
+port_budget $cfg_outside 7.5 $cfg_inputs {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready cfg_rvalid
+  cfg_rdata[*] cfg_rresp[*]}
 port_budget $cfg_outside 4.2 {} {irq}
 
 # Scan
 port_budget $core_outside 5.0 {scan_mode scan_en scan_in[*]} {scan_out[*]}
+
+# In shift every scan flop takes SCD, because scan_en is held high, so a cfg input's path to a scan flop's D pin is
+# never captured. Its setup check against the 10 ns shift period is dropped and its hold check kept. The scan shift
+# simulation asserts this by driving every functional input at random while each chain loads and unloads.
+if {$sdc_mode eq "shift"} {
+  set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq_*" *] \
+    -filter "lib_pin_name == D"]
+  set_false_path -setup -from [get_ports $cfg_inputs] -to $scan_data_pins
+}
 
 # RESETS
 # Both resets are asserted asynchronously. In func each port reaches the first stages of its synchronizer, and in shift and
