@@ -1,11 +1,11 @@
 source $::env(FLOW_SCRIPTS)/scan_cells.tcl
 
-# OUTLINE FROM THE UTILIZATION TARGET
+# UTILIZATION
 # Utilization is taken on the netlist that enters placement, so each flop that the
-# swap will replace counts at the area of its scan twin.
+# swap will replace counts at the area of its scan twin. The outline that this target
+# gives is reported beside the frozen one.
 set target_utilization 0.52
 set aspect_ratio 1.6
-set margin 10.0
 
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -52,13 +52,13 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
-# The margins are whole sites and rows, so that the rows fill the core exactly
-set margin_x [expr {ceil($margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+# FROZEN OUTLINE
+# Fixed at RTL freeze, from the target above on that netlist. The margins are whole
+# sites and rows, so that the rows fill the core exactly.
+set ::env(CORE_AREA) "10.080 11.340 2428.800 1523.340"
+set ::env(DIE_AREA) "0.000 0.000 2438.880 1534.680"
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set utilization [expr {($cell_area + $scan_area + $tie_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
 
 set report [open $::env(REPORTS_DIR)/2_1_outline.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
@@ -67,9 +67,10 @@ puts $report [format "scan_area_um2 %.1f" $scan_area]
 puts $report [format "tie_area_um2 %.1f" $tie_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "target_utilization %.3f" $target_utilization]
-puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "sized_core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "utilization %.4f" $utilization]
 puts $report "core_area $::env(CORE_AREA)"
 puts $report "die_area $::env(DIE_AREA)"
 close $report
-utl::info FLW 901 [format "Outline: %.0f x %.0f um core for %.0f um2 of cells, %d scan swaps (+%.0f um2), tie cells (+%.0f um2) and %.0f um2 of macros" \
-  $core_width $core_height $cell_area $swapped $scan_area $tie_area $macro_area]
+utl::info FLW 901 [format "Outline: frozen core %s at %.1f%% utilization, %.0f x %.0f um by the target, for %.0f um2 of cells, %d scan swaps (+%.0f um2), tie cells (+%.0f um2) and %.0f um2 of macros" \
+  $::env(CORE_AREA) [expr {100 * $utilization}] $core_width $core_height $cell_area $swapped $scan_area $tie_area $macro_area]

@@ -1,10 +1,12 @@
 # SUPPLY TAPS
-# Each rail enters at five TopMetal1 taps: three on the north edge at a sixth, a half
-# and five sixths of the width, two on the south edge at a quarter and three quarters.
+# Each rail enters at five TopMetal1 taps, three on the north edge and two on the south.
+# Their centres were fixed at RTL freeze, near a sixth, a half and five sixths of the
+# width in the north and a quarter and three quarters in the south, each on the end of
+# a grid strap. Positions are x in um.
 set tap_length 5.0
 set taps {
-  VDD north {0.1667 0.5 0.8333} VDD south {0.25 0.75}
-  VSS north {0.1667 0.5 0.8333} VSS south {0.25 0.75}
+  VDD north {439.48 1195.48 2027.08} VDD south {590.68 1800.28}
+  VSS north {401.68 1233.28 2064.88} VSS south {628.48 1838.08}
 }
 
 set block [ord::get_db_block]
@@ -17,7 +19,7 @@ set report [open $::env(REPORTS_DIR)/2_4_supply_taps.txt w]
 # The grid builder makes a pin at every strap end; only the taps stay
 set cleared [dict create]
 
-foreach {net_name edge fractions} $taps {
+foreach {net_name edge positions} $taps {
   set net [$block findNet $net_name]
   set port [$block findBTerm $net_name]
   if {$port ne "NULL" && ![dict exists $cleared $net_name]} {
@@ -45,12 +47,16 @@ foreach {net_name edge fractions} $taps {
     }
   }
 
-  foreach fraction $fractions {
-    set want [expr {[$die xMin] + $fraction * [$die dx]}]
-    set best [lindex [lsort -real -index 0 [lmap end $ends {
-      list [expr {abs(([lindex $end 0] + [lindex $end 1]) / 2.0 - $want)}] {*}$end
-    }]] 0]
-    lassign $best distance x0 x1
+  set ends [lsort -unique $ends]
+  foreach position $positions {
+    set want [expr {round($position * $dbu)}]
+    set found [lsearch -inline -all -index 0 -integer [lmap end $ends {
+      list [expr {[lindex $end 0] + [lindex $end 1]}] {*}$end
+    }] [expr {2 * $want}]]
+    if {[llength $found] != 1} {
+      utl::error FLW 950 "Supply taps: no $net_name strap ends on the $edge edge at x = $position um."
+    }
+    lassign [lindex $found 0] twice x0 x1
     if {$edge eq "north"} {
       set y0 [expr {[$die yMax] - $length}]
       set y1 [$die yMax]

@@ -10,6 +10,12 @@ read_def $::env(TAPS_DEF)
 set tap_layer TopMetal1
 set plan {north {0.1667 0.5 0.8333} south {0.25 0.75}}
 
+# Tap centres fixed at RTL freeze, x in um, west to east
+set frozen {
+  VDD {north {439.48 1195.48 2027.08} south {590.68 1800.28}}
+  VSS {north {401.68 1233.28 2064.88} south {628.48 1838.08}}
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -71,11 +77,14 @@ foreach rail {VDD VSS} {
     set found [lsort -integer -index 0 [dict get $taps $edge]]
     check [expr {[llength $found] == [llength $fractions]}] \
       "$rail: [llength $found] taps on the $edge edge, [llength $fractions] planned"
-    foreach fraction $fractions tap $found {
+    foreach fraction $fractions tap $found frozen_x [dict get $frozen $rail $edge] {
       if {$tap eq ""} {
         break
       }
       lassign $tap x0 x1
+      set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
+      check [expr {$frozen_x ne "" && abs($centre - $frozen_x) < 0.005}] \
+        [format "%s %s tap centred at x %.2f um, frozen at %s um" $rail $edge $centre $frozen_x]
       set on_strap [expr {[lsearch -exact [dict get $ends $edge] $tap] >= 0}]
       check $on_strap "$rail $edge tap at x [um $x0] to [um $x1] is the end of a $tap_layer strap of $rail"
 
