@@ -135,8 +135,13 @@ the 20 fF of the specification).
 In shift and capture the cfg registers are clocked by ``clk_core`` through
 the mux, so we time ``cfg_`` and ``irq`` against ``clk_core`` there with the
 same budgets. The budgets hold in every mode, so this is the only reading
-that keeps them. Since shift selects the scan input of every flop, the
-functional ``cfg_`` paths are timed there without being used.
+that keeps them. In shift that leaves 2.25 ns for a ``cfg_`` input, while the
+same paths carry about 2.6 ns of hold cells at the slow corner for func hold at
+the fast corner, where the 0.5 ns edge window of ``clk_cfg`` counts against
+them (run R09). Since shift selects the scan input of every flop, a ``cfg_``
+input's path to a scan flop's ``D`` pin is never captured there, and shift
+drops its setup check (see Exceptions). Its hold check and the output budgets
+stay.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty. Derates and the library setup time come on top.
@@ -201,6 +206,14 @@ it.
      - all
      - The release is resynchronized in func and set by the tester in shift
        and capture, so removal is not checked.
+   * - ``set_false_path -setup`` from the ``cfg_`` inputs to the ``D`` pins
+       of the scan flops (``sg13g2_sdfrbpq_*``)
+     - shift
+     - ``scan_en`` is held at 1, so every scan flop takes ``SCD`` and these
+       paths are never captured. The scan shift simulation
+       (``make scan-sim``) drives every functional input at random on every
+       cycle while each chain loads and unloads, and fails on any bit that
+       comes out changed.
 
 The resets have no input delay and no budget. The sign-off configuration
 lists them as crossings of the scheme ``reset`` in func, and of the scheme
@@ -227,9 +240,11 @@ prints. The shift case, with random scan data at 10 ns, uses the same
 configuration with other variables::
 
     signoff run signoff/vtt.toml --only power,ir --out build/signoff/vtt-shift \
-      -D power_mode=shift -D power_run=test=shift,seed=2 \
+      -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
       -D power_from=shift_start_ns -D power_to=shift_end_ns
 
-The shift run of the testbench must print ``FIGURE shift_start_ns`` and
-``FIGURE shift_end_ns`` around its shift cycles for that window, because the
-run also holds a frame at the func period.
+The shift run of the testbench prints ``FIGURE shift_start_ns`` and
+``FIGURE shift_end_ns`` around its 4,000 shift cycles with random scan data,
+and the power is counted in that window. The run also holds a frame before
+the shift, so it is given the 10 ns shift period throughout, because sign-off
+reads the clock period over the whole run.

@@ -5,7 +5,7 @@ design = "design.json"
 # of its own in phase with clk_core, and the crossings between them are timed.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The shift power case: -D power_mode=shift -D power_run=test=shift,seed=2
+# The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10"
 # -D power_from=shift_start_ns -D power_to=shift_end_ns
 [vars]
 power_mode = "func"
