@@ -14,7 +14,7 @@ UNSCANNED = ["*reset_sync.*", "u_scan_groups.ring*"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LOCKUP = re.compile(r"^sg13g2_dll")
-PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|inv)_")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf_|inv_|dlygate4sd\d_)")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp|mux2)_")
 
 TOKEN = re.compile(r"""

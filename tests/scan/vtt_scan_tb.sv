@@ -7,6 +7,7 @@ module vtt_scan_tb;
   localparam int MAX_LENGTH = 4096;
   localparam int PASSES = 3;          // two patterns in, both out, the third only pushes
   localparam int RESET_CYCLES = 8;
+  localparam realtime CFG_HALF_PERIOD = 7.3ns; // unrelated to clk_core, so its edges sweep the core cycle
 
   // PORTS
   logic        clk_core = 1'b0;
@@ -51,6 +52,18 @@ module vtt_scan_tb;
   // Shift runs at 100 MHz
   always #5 clk_core = ~clk_core;
 
+  // scan_mode puts the cfg tree on clk_core, so clk_cfg keeps running at its own rate and must not matter
+  always #(CFG_HALF_PERIOD) clk_cfg = ~clk_cfg;
+
+  // DELAYS
+  // The routed netlist runs with the delays of its layout, written as SDF
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+    end
+  end
+
   // CHAINS
   // One word a chain from the hand-off file: the group in bits 31:28, the length below
   logic [31:0] chain_word [CHAINS];
@@ -62,11 +75,39 @@ module vtt_scan_tb;
   int          shifts [GROUPS];
   int          errors = 0;
   int          edges = 0;
+  bit          shifting = 1'b0;
+  int          input_changes = 0;
+
+  // FUNCTIONAL INPUTS
+  // Every scan flop selects its scan input in shift, so the functional inputs take new random values once a core
+  // cycle, at a random point of it, and the chains must still unload exactly what was loaded
+  always @(posedge clk_core) begin
+    if (shifting) begin
+      #($urandom_range(9900, 100) * 1ps);
+      pix_tvalid = 1'($urandom);
+      pix_tdata = {$urandom, $urandom};
+      pix_tlast = 1'($urandom);
+      cfg_awvalid = 1'($urandom);
+      cfg_awaddr = 10'($urandom);
+      cfg_awprot = 3'($urandom);
+      cfg_wvalid = 1'($urandom);
+      cfg_wdata = $urandom;
+      cfg_wstrb = 4'($urandom);
+      cfg_bready = 1'($urandom);
+      cfg_arvalid = 1'($urandom);
+      cfg_araddr = 10'($urandom);
+      cfg_arprot = 3'($urandom);
+      cfg_rready = 1'($urandom);
+      res_tready = 1'($urandom);
+      input_changes++;
+    end
+  end
 
   initial begin
     string chains_file;
     int    seed;
     int    group_edges;
+    int    total;
 
     if (!$value$plusargs("chains=%s", chains_file)) begin
       $fatal(1, "BENCH FAIL no +chains=FILE");
@@ -102,6 +143,7 @@ module vtt_scan_tb;
     rst_cfg_n = 1'b1;
     repeat (2) @(negedge clk_core);
     scan_en = 1'b1;
+    shifting = 1'b1;
 
     // SHIFT
     // Edge e clocks group e mod 4. Before each edge of its group a chain's output is
@@ -138,6 +180,8 @@ module vtt_scan_tb;
       @(negedge clk_core);
     end
 
+    shifting = 1'b0;
+
     // RESULT
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: group %0d, %0d flops, %0d bits compared, %0d mismatches", chain, chain_group[chain],
@@ -147,7 +191,16 @@ module vtt_scan_tb;
         errors++;
       end
     end
-    $display("%0d shift edges, %0.1f us", edges, $realtime / 1000.0);
+    total = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      total += compared[chain];
+    end
+    $display("%0d shift edges, %0.1f us, %0d bits compared, functional inputs changed %0d times", edges,
+             $realtime / 1000.0, total, input_changes);
+    if (input_changes < edges - 1) begin
+      $display("BENCH FAIL functional inputs changed %0d times in %0d edges", input_changes, edges);
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
