@@ -170,3 +170,103 @@ ci-checks: $(VTT_BUILD)/gplace/vtt.def
 	  $(LAYPNR) -exit -no_init flow/ci_checks.tcl > $(VTT_BUILD)/gplace/ci_checks.log 2>&1; status=$$?; \
 	grep -E "FAULT|macros checked|STA-036|STA-047|unconstrained|unclocked|loop" $(VTT_BUILD)/gplace/ci_checks.log; \
 	[ $$status -eq 0 ] && ! grep -qE "STA-036[0-9]|STA-0473|unconstrained endpoint|unclocked|combinational loop" $(VTT_BUILD)/gplace/ci_checks.log
+
+# HAND-OFF VIEWS
+# GDS, netlist, abstract, timing views of each mode and corner, SPEF of both corners, SDC
+# of each mode, chain order and supply taps in one folder. HANDOFF_ODB, HANDOFF_CHAINS and
+# HANDOFF_FINAL (the folder of vtt.def, vtt.v, vtt.gds and parasitics/) point it at
+# another layout.
+HANDOFF_DIR ?= $(VTT_BUILD)/handoff
+HANDOFF_ODB ?= $(ORFS_RESULTS)/6_final.odb
+HANDOFF_FINAL ?= $(VTT_BUILD)/final
+HANDOFF_CHAINS ?= $(SCAN_CHAINS)
+HANDOFF_THREADS ?= 4
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift capture
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vtt_$(mode)_slow.lib $(HANDOFF_DIR)/vtt_$(mode)_fast.lib)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,vtt.gds vtt.v vtt.lef vtt_slow.spef vtt_fast.spef chains.txt taps.txt) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/vtt_%.sdc) $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/vtt.gds: $(HANDOFF_FINAL)/vtt.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/vtt.v: $(HANDOFF_FINAL)/vtt.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/vtt_%.spef: $(HANDOFF_FINAL)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/chains.txt: $(HANDOFF_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The tap check's report without the tool's log lines
+$(HANDOFF_FINAL)/taps.txt: $(HANDOFF_FINAL)/vtt.def scripts/check_taps.tcl
+	$(MAKE) --no-print-directory check-taps TAPS_DEF=$<
+
+$(HANDOFF_DIR)/taps.txt: $(HANDOFF_FINAL)/taps.txt
+	mkdir -p $(@D)
+	grep -E "^(PASS|FAIL|taps:)" $< > $@
+
+$(HANDOFF_DIR)/vtt.lef: $(HANDOFF_ODB) flow/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_WORK)
+	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff_abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# Each mode's constraints as sign-off reads them, written out at the slow corner
+$(HANDOFF_DIR)/vtt_%.sdc: $(HANDOFF_ODB) $(HANDOFF_FINAL)/parasitics/slow.spef constraints/vtt.sdc flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_WORK)
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_ODB=$(HANDOFF_ODB) VIEWS_SPEF=$(HANDOFF_FINAL)/parasitics/slow.spef \
+	VIEWS_SDC=constraints/vtt.sdc VIEWS_MODE=$* VIEWS_OUT=$@ \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff_sdc.tcl > $(HANDOFF_WORK)/vtt_$*_sdc.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/vtt_$*_sdc.log; exit 1; }
+
+# The timing views are written from a copy of the constraints without set_driving_cell,
+# whose cell the model would count into every arc
+$(HANDOFF_WORK)/views.sdc: constraints/vtt.sdc
+	mkdir -p $(@D)
+	sed "/^set_driving_cell/d" $< > $@
+	! grep -n "set_driving_cell" $@
+
+# Each corner's view is written in a session of its own. With both corners loaded, the
+# fast view takes figures from the slow one.
+$(HANDOFF_DIR)/vtt_%.lib: $(HANDOFF_ODB) $(HANDOFF_FINAL)/parasitics/slow.spef $(HANDOFF_FINAL)/parasitics/fast.spef \
+    $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl
+	VIEWS_LIBS="$(if $(filter %_fast,$*),$(FAST_LIBS),$(SLOW_LIBS))" VIEWS_ODB=$(HANDOFF_ODB) \
+	VIEWS_SPEF=$(HANDOFF_FINAL)/parasitics/$(lastword $(subst _, ,$*)).spef VIEWS_SDC=$(HANDOFF_WORK)/views.sdc \
+	VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_OUT=$@ \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff_views.tcl > $(HANDOFF_WORK)/vtt_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/vtt_$*.log; exit 1; }
+
+# The abstract is held to its pins and obstructions and to the timing views' pins, and
+# the chain order to the netlist. Each mode's SDC must read onto the netlist without a
+# warning. Each mode's two views are read back into the timer, and the fast one's
+# clock-to-output and minimum period must lie below the slow one's.
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) flow/handoff_check_abstract.tcl flow/handoff_check_sdc.tcl flow/handoff_check_views.tcl \
+    scripts/check_chains.py
+	status=0; \
+	CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_LEF=$(HANDOFF_DIR)/vtt.lef CHECK_LIB=$(HANDOFF_DIR)/vtt_func_slow.lib \
+	  openroad -exit -no_init flow/handoff_check_abstract.tcl > $(HANDOFF_WORK)/abstract.check.txt 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|NOTE|abstract:) " $(HANDOFF_WORK)/abstract.check.txt \
+	  || { tail -5 $(HANDOFF_WORK)/abstract.check.txt; status=1; }; \
+	python3 scripts/check_chains.py $(HANDOFF_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) --chains $(HANDOFF_DIR)/chains.txt \
+	  > $(HANDOFF_WORK)/chains.check.txt 2>&1 || status=1; \
+	grep -E "^FAIL|hand-off file|checks:" $(HANDOFF_WORK)/chains.check.txt \
+	  || { tail -5 $(HANDOFF_WORK)/chains.check.txt; status=1; }; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_NETLIST=$(HANDOFF_DIR)/vtt.v CHECK_SDC=$(HANDOFF_DIR)/vtt_$$mode.sdc CHECK_MODE=$$mode \
+	    sta -no_init -exit flow/handoff_check_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.check.txt 2>&1 || status=1; \
+	  grep -E "^sdc |Warning|Error" $(HANDOFF_WORK)/sdc_$$mode.check.txt; \
+	  ! grep -qE "Warning|Error" $(HANDOFF_WORK)/sdc_$$mode.check.txt || status=1; \
+	  CHECK_MODE=$$mode CHECK_SLOW_LIB=$(HANDOFF_DIR)/vtt_$${mode}_slow.lib CHECK_FAST_LIB=$(HANDOFF_DIR)/vtt_$${mode}_fast.lib \
+	  CHECK_TOP=$(HANDOFF_WORK)/check_$$mode.v sta -no_init -exit flow/handoff_check_views.tcl \
+	    > $(HANDOFF_WORK)/views_$$mode.check.txt 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|clock-to-output|setup|hold|minimum period) " $(HANDOFF_WORK)/views_$$mode.check.txt \
+	    || { tail -5 $(HANDOFF_WORK)/views_$$mode.check.txt; status=1; }; \
+	done; \
+	(cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))); \
+	exit $$status
