@@ -137,15 +137,20 @@ doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 	convert $(FINAL_DIR)/vtt.png -colors 16 PNG8:$@
 
 # SIGN-OFF
-# The whole sign-off command and the layout checks above; it takes about an hour and runs
-# outside CI. Every part runs, and the target fails if any of them failed.
+# The whole sign-off command, its shift power case, the project's own checks of the
+# routed layout and the hand-off views; it takes about an hour and runs outside CI. Every part runs, and the
+# target fails if any of them failed.
+SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
+  -D power_from=shift_start_ns -D power_to=shift_end_ns
 .PHONY: signoff
 signoff: $(FINAL_DIR)/vtt.def
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	for check in check-clock check-hold-area check-gds check-taps; do \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
+	for check in check-clock check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement
