@@ -8,8 +8,11 @@
 # At 40 um about 390 nets met 212 tracks there and global routing failed, and 100 um routes.
 # The middle of each channel, beyond the rows of the capture regions, is a soft
 # blockage, so that global placement puts no further logic there to add nets to the mouth.
+# Two facing backs stand at least 1.8 um apart, the kit's NW.b1 space between N-wells
+# of different nets. The SRAM layout's N-wells reach its edge, and the deck takes those
+# of two banks for different nets, so at 1.44 um every back gap gave 520 markers (R10).
 set channel 100.0
-set back_gap 1.0
+set back_gap 1.8
 set pin_keepout 1.0
 set capture_rows 18.0
 

@@ -8,7 +8,8 @@ set utilization_tolerance 1.0
 set aspect_ratio 1.6
 set aspect_tolerance 0.02
 set channel_range {90.0 110.0}
-set back_gap_max 5.0
+# Facing SRAM backs keep the N-well space of the kit's NW.b1 and are then snapped to a row
+set back_gap_range {1.8 6.0}
 set north_strip_min 200.0
 set corner_reach 100.0
 # Every region keeps room for the clock tree, hold buffers and later repair
@@ -134,7 +135,8 @@ foreach {side lane} {west 0 east 1} {
       lappend channels [dict get {template "south channel" window1 "channel 0-1" window3 "channel 2-3"} $slot] \
         [list $x0 $below $x1 $y0] $side
     } else {
-      check [expr {$gap >= 0 && $gap <= $back_gap_max}] [format "%s: back gap below %s is %.1f um" $side $found $gap]
+      lassign $back_gap_range low high
+      check [expr {$gap >= $low && $gap <= $high}] [format "%s: back gap below %s is %.2f um" $side $found $gap]
     }
     set below $y1
     incr index
