@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Each row gives the failing case, the fix now in the
 specification, and the bench run or run record that covers it. Rows S1 to S3
-come from a second review of the plan.
+come from a second review of the plan, and S4 from the review of the change
+to the SRAM clocks before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -90,24 +91,25 @@ come from a second review of the plan.
      - None in the design: the requirements give the rotation for shift and a
        single capture clock, whose average current equals shift's. The
        integration notes give the capture edge's charge.
-     - the shift power run, with the capture charge estimated from it
-       (not yet run)
+     - the shift power case of run R10 (37.2 mW, 0.37 nJ a shift edge),
+       with the capture edge estimated from it at about 1.5 nJ
    * - R9
      - medium
      - From the southwest corner to the northeast sinks is 3.0 to 3.5 mm. A
        stock tree gives 2.5 to 3.2 ns with derate, against 3.0 ns.
      - A placed trunk on Metal5 and Metal4 with a non-default rule, buffered
        about every 800 um, budgeted at 2.7 ns.
-     - insertion delay and skew at every corner and mode on the first clock
-       tree (not yet run)
+     - ``make check-clock`` at every corner and mode: run R07, and run R10
+       on the frozen layout (at most 2.467 ns insertion, 0.258 ns skew)
    * - R10
      - medium
      - Clocking the SRAMs 0.2 to 0.4 ns early spends the skew budget twice,
        and SRAM input hold binds at the slow corner (``A_DIN`` about 0.99 ns).
      - SRAM clock pins are balanced inside the 0.4 ns skew budget, and SRAM
        input hold is budgeted at the slow corner within 5% hold-buffer area.
-     - hold-buffer area and slow-corner hold into the SRAMs on the first
-       routed run (not yet run)
+     - ``make check-hold-area`` and sign-off hold at the SRAM inputs, run
+       R10: 0.78% hold-buffer area, worst SRAM input hold +0.294 ns slow and
+       +0.078 ns fast, so on this layout the fast corner binds
    * - R11
      - medium
      - LANES chosen on the synthesis count can pick wrongly, since tree, hold
@@ -145,3 +147,18 @@ come from a second review of the plan.
        side does. Only runs whose record has not begun are cancelled.
      - bench run ``test=resets``: cfg reset and ABORT after word 0 with
        ``res_tready`` low
+   * - S4
+     - medium
+     - With the lanes' SRAM clock gates below core group gates 0 and 1, no
+       flop can move onto or off those gates with the equivalence proof
+       closed, so groups 1 and 3 never reach the west of the die (run R05).
+       Moving the SRAM gates to the root clock must not let an SRAM clock in
+       shift, nor skew the SRAM clock against its capture flops beyond the
+       budget.
+     - The SRAM clock gates take the root ``clk_core``. Their enable is
+       still low while ``scan_en`` is high, so the memory clocks stop in
+       shift whatever the ring does, and the tree balances the SRAM clock
+       pins with the flops in func and capture.
+     - run R10: every group spans the die, the stitched netlist proved
+       equal; ``make check-clock`` with the SRAM pins (skew at most
+       0.258 ns) and no SRAM clock in shift; bench run ``test=shift``

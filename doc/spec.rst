@@ -535,9 +535,9 @@ The outline is a rectangle at 1.6:1, long side east-west, sized for 52%
 starting utilization. Utilization is the standard-cell area over the core
 area less the macro footprints, taken on the netlist that enters placement,
 with its scan flops and tie cells. The plan assumed about 0.70 mm2 of cells
-and a core of about 2,130 x 1,330 um. The synthesized design has 1.14 mm2 of
+and a core of about 2,130 x 1,330 um. The synthesized design has 1.12 mm2 of
 cells with its scan flops and ties, and 1.50 mm2 of SRAM, so the 52% rule
-gives a core of 2,430.24 x 1,519.56 um (run R03).
+gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
 
 * Lane 0's five banks stand in a column against the west edge and lane 1's
   against the east edge, both pushed to the south. From the south, each
@@ -609,3 +609,40 @@ Budgets
        and repair without fill, taps or buffers (run R04). No accepted LANES
        comes near the estimate, since the rest of the block alone places
        about 40,000. LANES = 2 is the nearer and is chosen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7ec19ea, which hangs the lanes' SRAM clock gates
+from the root clock so that every scan group spans the die. From there on an
+RTL change needs a reason from a report, a review or a failing test, given in
+its commit message. The freeze fixes these values, and the floorplan scripts
+hold them as numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - ``vtt_pkg::LANES``
+     - 2
+   * - die
+     - 0, 0 to 2,438.88, 1,534.68 um (1.6:1 core)
+   * - core
+     - 10.08, 11.34 to 2,428.80, 1,523.34 um (2,418.72 x 1,512.00 um)
+   * - starting utilization on the frozen netlist
+     - 52.0% (1.12 mm2 of cells with scan flops and ties, 1.50 mm2 of SRAM)
+   * - ``VDD`` taps, north edge (x of centre)
+     - 439.48, 1,195.48, 2,027.08 um
+   * - ``VDD`` taps, south edge
+     - 590.68, 1,800.28 um
+   * - ``VSS`` taps, north edge
+     - 401.68, 1,233.28, 2,064.88 um
+   * - ``VSS`` taps, south edge
+     - 628.48, 1,838.08 um
+
+Each tap is 10 um wide (the TopMetal1 strap) and 5 um deep, on the die edge,
+and lies on the end of one of its rail's straps, near a sixth, a half and
+five sixths of the width in the north and a quarter and three quarters in the
+south. ``make check-taps`` holds the routed layout to these positions.
+

@@ -93,6 +93,22 @@ cells at the start of placement over the core less the SRAMs.
      - 6
      - 0
      - 2,419.2 x 1,512.0 um, 51.5%
+   * - R10, SRAM clocks on the root, RTL freeze (``r10_rtl_freeze.rst``)
+     - sign-off
+     - +0.331
+     - 0
+     - +0.054
+     - 34
+     - NW.b1, 1,040
+     - 2,418.7 x 1,512.0 um, 51.5%
+   * - R11, SRAM back gap, sign-off passed (``r11_sram_back_gap.rst``)
+     - sign-off
+     - +0.313
+     - 0
+     - +0.073
+     - 55
+     - 0
+     - 2,418.7 x 1,512.0 um, 51.5%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -105,9 +121,11 @@ R05 is the first run with the scan chains stitched, on a netlist of 8,718
 scan flops.
 R06 is read after the clock tree and its repair, with placement parasitics
 and propagated clocks under the flow's constraints, and its overflow is the
-global router's total over the reduced capacity. R07 to R09 are read by
+global router's total over the reduced capacity. R07 to R11 are read by
 sign-off on the final layout with extracted wires: setup at the slow corner
-and hold at the fast one, in func for R07 and over all modes for R08 and R09.
+and hold at the fast one, in func for R07 and over all modes for R08 to R11.
 Their overflow is the global route's last count over the reduced capacity,
 on gcell edges that still had free tracks, and DRC is the detailed router's
-count.
+count, except in R10, where it is sign-off's DRC count, which the router
+does not see. runs/signoff.csv holds the figures of the last recorded whole
+sign-off (R11), as the sign-off command wrote them with ``--record``.

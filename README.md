@@ -9,10 +9,12 @@ by NCC search, refines the pose by inverse-compositional Lucas-Kanade in two
 lanes, and sends an 11-word result record with an interrupt. Scan shift is
 staggered over four clock groups.
 
-**Status: not signed off.** The design is routed to GDS and has had two
-whole sign-off runs. The second (R09), on the committed power grid, passed 26
-checks and failed on shift setup, one DRC rule and the record. RTL freeze has
-not been declared.
+**Status: SIGNOFF PASS (run R11).** The RTL is frozen at commit 7ec19ea
+(LANES = 2, outline and supply taps in the specification's RTL freeze
+section). The whole sign-off of the layout built by the scripts of commit
+bc5c5b0 passed all 29 checks that apply, in every mode at both corners, and
+the project's own layout checks passed on the same layout, the scan shift
+simulation of the routed netlist among them. RELEASE_RUN
 
 ![Routed layout](doc/vtt_layout.png)
 
@@ -23,48 +25,48 @@ the north strip above, TopMetal1 straps over the whole core.
 ## Targets and results
 
 Only a `SIGNOFF PASS` of the sign-off command signs a target off. Figures
-marked R09 come from the whole sign-off run on the layout built by the
-scripts of commit 0dcf5e9 (10 um TopMetal1 and 4.8 um Metal5 straps); R08 is
-the run before, on 2.2 and 1.6 um straps. Placement figures come from R03 and
-R05, bench figures from commit 0dcf5e9.
+marked R11 come from the whole sign-off run and the layout checks on the
+layout built by the scripts of commit bc5c5b0 from the RTL of commit 7ec19ea
+(runs/r11_sram_back_gap.rst); sign-off's figures are in runs/signoff.csv.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | bench `+test=workload`, sign-off goal passes |
-| func setup, slow corner | slack >= 0 at 8.333 ns | +0.152 ns | R09 |
-| func hold, fast corner | slack >= 0 | +0.087 ns (slow corner +0.326 ns) | R09 |
-| shift setup, slow corner | slack >= 0 at 10 ns | -2.962 ns, on `cfg_` inputs | R09, pending |
-| shift hold, capture setup | slack >= 0 | +0.108 ns fast, +17.60 ns | R09 |
-| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass | R09 |
-| clock insertion delay | at most 3.0 ns | 2.188 ns slow, 0.973 ns fast, worst over all modes | R09, `make check-clock` |
-| clock skew | at most 0.6 ns | 0.270 ns slow, 0.168 ns fast, worst over all modes | R09, `make check-clock` |
-| hold buffers | under 8% of cell area | 8,760 um2 (819 cells), 0.73% | R09, `make check-hold-area` |
-| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 1.16% (13.9 mV) at 121.3 mW; 3.32% on the R08 grid | R09 |
-| static IR drop, shift | 1.6% at 1x | not run yet | |
-| chain lengths | within 2% | 544 to 545 flops, 16 chains, 4 a group | R05, `make check-chains` |
-| scan shift simulation | every chain loads and unloads | passes on the placed netlist; not yet on the final one | R05, `make scan-sim` |
-| DRC, LVS | no violation | LVS passes; DRC fails NW.b1 with 1,040 markers, all inside the SRAM footprints (a `tool:` row; `make check-gds` stands in) | R09, pending |
-| starting utilization | 52% at 1.6:1 | 51.5%, core 2,419.2 x 1,512.0 um | R05 |
-| placed instances | about 32,000 (estimate) | 66,160 (LANES = 2), 79,201 (LANES = 3) | R04 |
+| func setup, slow corner | slack >= 0 at 8.333 ns | +0.313 ns | R11 |
+| hold, fast corner, every mode | slack >= 0 | +0.073 ns (slow corner +0.223 ns) | R11 |
+| shift and capture setup | slack >= 0 at 10 and 40 ns | +1.102 and +18.344 ns; shift drops setup from `cfg_` inputs to scan-flop `D` pins (doc/constraints.rst) | R11 |
+| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass; port skew 0.151 ns | R11 |
+| clock insertion delay | at most 3.0 ns | 2.399 ns slow, 1.078 ns fast, worst over all modes | R11, `make check-clock` |
+| clock skew | at most 0.6 ns | 0.326 ns slow, 0.207 ns fast, worst over all modes, SRAM clock pins included | R11, `make check-clock` |
+| clock-path slew | limited only if the SDC sets it | the SDC sets no clock-path limit; sign-off `clocks` passes its own (69.8 ps at typical, 150 ps allowed) | R11 |
+| hold buffers | under 8% of cell area | 8,796 um2 (808 cells), 0.73% | R11, `make check-hold-area` |
+| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 1.186% VDD, 1.012% VSS at 125.3 mW | R11 |
+| static IR drop per rail, shift | 2% at 1.25x power (1.6% at 1x) | 0.454% VDD, 0.365% VSS at 37.4 mW | R11, shift power case |
+| chain lengths | within 2% | 544 to 545 flops, 16 chains, 4 a group, each group across the die | R11, `make check-chains` |
+| scan shift simulation | every chain loads and unloads on the final netlist | 17,436 bits, no mismatch, with SDF at both corners and random functional inputs | R11, `make scan-sim-final` |
+| four-state check | no control output unknown after reset | passes | R10, `make xcheck` |
+| DRC, LVS | no violation | 0 markers of 862 rules; LVS passes | R11 |
+| starting utilization | 52% at 1.6:1 | 52.0% on the frozen core of 2,418.72 x 1,512.00 um (51.5% by the floorplan check on the floorplan database) | R11, `make check-floorplan` |
+| placed instances | about 32,000 (estimate) | 79,055 placed cells in the routed layout; 66,160 (LANES = 2) and 79,201 (LANES = 3) in the trial | R11, R04 |
 | LANES | 2 to 3 | 2 | R04 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | R09 |
-| coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R09 |
+| mutants | 26 of 30, 14 of 20 control | 100% and 90% | R11 |
+| coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R11 |
 
 ## What is open
 
-- Shift setup on the `cfg_` inputs, DRC rule NW.b1 and the sign-off
-  record, all in signoff/pending with their figures. The shift misses come
-  from about 2.6 ns of hold cells that func hold at the fast corner needs on
-  the same paths, so the constraints of shift need a decision, not a layout
-  change.
-- The shift IR case, the scan shift simulation on the final netlist, and
-  RTL freeze.
-- The scan groups: lanes stay on the group gates the RTL gives them, so
-  groups 1 and 3 do not reach the west of the die (R05).
-- The design is about twice the size of the estimate: 1.20 mm2 of cells, so
-  the 52% rule gives a larger core than the plan's 2,130 x 1,330 um.
-- The two surviving mutants change nothing at the ports; tb/README.rst
-  gives the reasoning and the proof.
+- The release run, `make signoff` from a clean checkout: RELEASE_OPEN
+- The design is about two and a half times the estimate of 32,000 placed
+  instances (79,055 placed cells), and its cells cover 1.20 mm2 against the
+  plan's 0.70 mm2. LANES = 3 was larger still (R04).
+- Two mutants of the 20 control mutants survive; neither changes a port,
+  and tb/README.rst gives the reasoning and the proof.
+- The hand-off SPEF of both corners is one nominal extraction with its
+  capacitance scaled by 1.12 and 0.88, as sign-off's own corners are. The
+  capture edge's charge in the integration notes is scaled from the shift
+  power case, not simulated.
+- The kit's antenna deck, made stricter so that a diode does not lower a
+  gate's ratio, found nothing on the R11 GDS; it is not part of sign-off and
+  was not shown to fail on a bad input.
 
 ## Layout of the repository
 
@@ -76,7 +78,7 @@ R05, bench figures from commit 0dcf5e9.
 | tb/ | top-level testbench |
 | tests/ | generated cases, unit benches |
 | constraints/ | SDC of the three modes and the flow |
-| flow/ | floorplan, pins, power grid, scan, placement hooks |
+| flow/ | floorplan, pins, power grid, scan, placement, clock, routing and hand-off scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and run records |
@@ -97,5 +99,10 @@ This runs sign-off's lock, design, bench, coverage and mutants checks, the
 flow through global placement with its checks and equivalence proofs,
 detailed placement with the floorplan check, the scan chain check and the
 scan shift simulation, and the early sign-off run on the placed design.
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off with
-the project's own checks; it runs outside CI. `.ci/run` installs what is missing and calls it.
+`.ci/run` installs what is missing and calls it.
+
+Outside CI, `make signoff` rebuilds the layout to GDS and runs the whole
+sign-off, its shift power case and the project's own layout checks, and
+`make handoff` writes and checks the hand-off views (GDS, netlist, LEF
+abstract, Liberty for each mode and corner, SPEF, SDC, chain order and taps)
+in build/vtt/handoff/.
