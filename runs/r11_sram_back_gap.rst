@@ -87,6 +87,16 @@ and its well deck has no NW.b1 marker left.
    * - mutants, all / control
      - 100% / 90%
 
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit f8ce010 (68 minutes) rebuilt
+the layout from the RTL, with a DEF identical to this run's, and gave
+``SIGNOFF PASS vtt: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``. The record check passed its 23 items against runs/signoff.csv. The
+shift power case, the clock, hold-buffer, GDS, tap, floorplan, four-state,
+routed scan shift, chain and hand-off checks that the target runs all passed.
+
 Own checks
 ----------
 
@@ -105,7 +115,9 @@ that it fails on a bad input.
 Open
 ----
 
-* The layout is signed off by this run, made from a worktree with a copy of
-  the layout. The release run is ``make signoff`` from a clean checkout.
+* Sign-off's ``rtl`` check passes with a note that 789 of its 29,090 compare
+  points (among them lane 0's ``row_x`` bits) rest on 20,000 random cycles,
+  not a proof. The project's own proof of the synthesized netlist against
+  the RTL (``make equiv-place``, first step) closes with exit 0.
 * The SPEF of the hand-off views is one nominal extraction scaled by 1.12 and
   0.88, as sign-off's own corners are.

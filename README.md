@@ -9,12 +9,15 @@ by NCC search, refines the pose by inverse-compositional Lucas-Kanade in two
 lanes, and sends an 11-word result record with an interrupt. Scan shift is
 staggered over four clock groups.
 
-**Status: SIGNOFF PASS (run R11).** The RTL is frozen at commit 7ec19ea
+**Status: signed off.** The RTL is frozen at commit 7ec19ea
 (LANES = 2, outline and supply taps in the specification's RTL freeze
 section). The whole sign-off of the layout built by the scripts of commit
 bc5c5b0 passed all 29 checks that apply, in every mode at both corners, and
 the project's own layout checks passed on the same layout, the scan shift
-simulation of the routed netlist among them. RELEASE_RUN
+simulation of the routed netlist among them. `make signoff` from a clean
+checkout of commit f8ce010 rebuilt the same layout (identical DEF) and gave
+`SIGNOFF PASS vtt: 30 passed`, the record check included, and every project
+check passed, in 68 minutes.
 
 ![Routed layout](doc/vtt_layout.png)
 
@@ -54,7 +57,6 @@ layout built by the scripts of commit bc5c5b0 from the RTL of commit 7ec19ea
 
 ## What is open
 
-- The release run, `make signoff` from a clean checkout: RELEASE_OPEN
 - The design is about two and a half times the estimate of 32,000 placed
   instances (79,055 placed cells), and its cells cover 1.20 mm2 against the
   plan's 0.70 mm2. LANES = 3 was larger still (R04).
@@ -64,6 +66,9 @@ layout built by the scripts of commit bc5c5b0 from the RTL of commit 7ec19ea
   capacitance scaled by 1.12 and 0.88, as sign-off's own corners are. The
   capture edge's charge in the integration notes is scaled from the shift
   power case, not simulated.
+- Sign-off's `rtl` check passes with a note that 789 of 29,090 compare
+  points rest on 20,000 random cycles rather than a proof. The project's own
+  equivalence proof of the synthesized netlist against the RTL closes.
 - The kit's antenna deck, made stricter so that a diode does not lower a
   gate's ratio, found nothing on the R11 GDS; it is not part of sign-off and
   was not shown to fail on a bad input.
