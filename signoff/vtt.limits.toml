@@ -96,3 +96,9 @@ load_ff = 20
 figure = "iteration_overhead_cycles"
 value = "bench_iteration_cycles - 1024 / bench_lanes"
 max = 96
+
+# OUTLINE
+# Fixed at RTL freeze: a die of 2,438.88 x 1,534.68 um, from 52% starting utilization at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 3742901
