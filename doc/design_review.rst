@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Each row gives the failing case, the fix now in the
-specification, and the bench run or run record that covers it. Rows S1 to S3
-come from a second review of the plan, and S4 from the review of the change
-to the SRAM clocks before RTL freeze.
+specification, and the bench run or run record that covers it. Rows S1 to S3,
+S5 and S6 come from a second review of the plan, and S4 from the review of
+the change to the SRAM clocks before RTL freeze. S5 and S6 were answered
+after RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,20 @@ to the SRAM clocks before RTL freeze.
      - run R10: every group spans the die, the stitched netlist proved
        equal; ``make check-clock`` with the SRAM pins (skew at most
        0.258 ns) and no SRAM clock in shift; bench run ``test=shift``
+   * - S5
+     - high
+     - At level 0 a poorly conditioned step moves the translation to
+       x = -60. With a near-identity matrix the next iteration samples
+       x = -76 to -45, all outside the window: every sample is dropped, the
+       six sums are 0, the increment is 0 and the convergence test passes, so
+       the record says converged with a pose off the image.
+     - An iteration converges only if it used at least ``MIN_USED`` samples,
+       a quarter of its level's template (16, 64 and 256 at levels 2, 1 and
+       0). One that passes the test with fewer ends the run with
+       converged = 0.
+     - bench run ``test=edges`` with the model's cases ``drop_off_level0``
+       (a level-0 step throws the pose to x = -57), ``drop_level2_all`` and
+       ``drop_all`` (off the window at level 2, before any level-0
+       iteration), ``drop_used_min`` (exactly 16, 64 and 256 samples, converges)
+       and ``drop_used_min_less_l2``, ``drop_used_min_less_l0`` (15 and 255
+       samples, the run ends not converged)

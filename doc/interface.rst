@@ -254,7 +254,8 @@ Each run that is not aborted before its record begins sends 11 words on
    * - word
      - content
    * - 0
-     - [0] converged, [1] NCC valid, [15:8] record number (counts records since
+     - [0] converged (0 when the last iteration used too few samples, see
+       the specification, Level sequence), [1] NCC valid, [15:8] record number (counts records since
        core reset, from 0, wrapping), [23:16] NCC ``dx``, [31:24] NCC ``dy``
        (signed, so -8 is 0xF8)
    * - 1

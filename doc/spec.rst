@@ -213,7 +213,20 @@ Level sequence
 LK runs at level 2, then 1, then 0. At each level it iterates until an
 iteration converges or the level's iteration limit is reached. A limit of 0
 skips the level. The record's converged bit is that of the last iteration
-run, and is 0 when no iteration runs. The record counts the iterations run at
+run, and is 0 when no iteration runs.
+
+An iteration converges only if it passes the convergence test and used at
+least a quarter of its level's template samples (``MIN_USED``: 16 at level 2,
+64 at level 1 and 256 at level 0, summed over the lanes). Every sum is a sum
+over the samples used while the inverse Hessian is the whole template's, so
+an iteration that used a share ``s`` of its samples computes an increment
+near ``s`` times the true one. A pose that has left the window drops every
+sample and gives an increment of exactly 0, which would pass any non-zero
+threshold. An iteration that passes the test with fewer than ``MIN_USED``
+samples therefore ends the run: its pose update still applies, it counts as
+an iteration of its level, no further iteration or level runs, and the
+record gives converged = 0. An iteration that fails the test goes on as
+usual, whatever it used. The record counts the iterations run at
 each level and the samples dropped over the whole run, in every lane.
 
 NCC search
@@ -645,4 +658,10 @@ Each tap is 10 um wide (the TopMetal1 strap) and 5 um deep, on the die edge,
 and lies on the end of one of its rail's straps, near a sixth, a half and
 five sixths of the width in the north and a quarter and three quarters in the
 south. ``make check-taps`` holds the routed layout to these positions.
+
+Changes after freeze:
+
+* The minimum of used samples for convergence (Level sequence, design
+  review row S5), in the sequencer. It adds a compare of the summed dropped
+  count against a constant per level and changes no port.
 

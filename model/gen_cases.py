@@ -232,6 +232,31 @@ def check_level_outside(level):
     return check
 
 
+def check_used(level_counts, converged, counts):
+    """Each listed level's iterations used exactly the given number of samples."""
+    def check(result, scene):
+        require(result.counts == list(counts), f"iterations {result.counts}, expected {list(counts)}")
+        require(result.converged == converged, f"converged {result.converged}")
+        for level, used in level_counts.items():
+            items = [item for item in result.iterations if item.level == level]
+            require(items and all(vtt.template_size(level) ** 2 - item.dropped == used for item in items),
+                    f"level {level} used {[vtt.template_size(level) ** 2 - item.dropped for item in items]}")
+            require(all(item.step.converged for item in items), f"level {level} failed the convergence test")
+    return check
+
+
+def check_ended_off_window(level):
+    """The last iteration, at `level`, used no sample, passed the test and ended the run not converged."""
+    def check(result, scene):
+        last = result.iterations[-1]
+        require(last.level == level and last.dropped == vtt.template_size(level) ** 2 and last.step.converged,
+                f"last iteration at level {last.level}, {last.dropped} dropped, test {last.step.converged}")
+        require(not result.converged, "converged")
+        require(result.counts[level] < scene.config.iter_limit[level], "ran to the level's limit")
+        require(all(result.counts[lower] == 0 for lower in range(level)), "a lower level ran")
+    return check
+
+
 def check_all_outside(result, scene):
     require(result.iterations, "no iteration ran")
     for item in result.iterations:
@@ -360,6 +385,25 @@ def all_outside_scene():
     return tracking_scene(29, np.eye(2), (-40.0, 47.0), similarity(1.02, 2.0), (-40.0, 47.5))
 
 
+def pushed_off_level0_scene():
+    """An oversized level-0 inverse Hessian: the second level-0 step throws the pose off the window."""
+    scene = normal_scene(limits=per_level(2, 2, 4))
+    scene.config.hinv[0] = [vtt.sat32(value << 6) for value in scene.config.hinv[0]]
+    scene.notes.append("level-0 inverse Hessian scaled by 2^6")
+    return scene
+
+
+def flat_used_scene(translation, limits):
+    """Flat template and window: every sum is 0, so the pose stays where it is put and the
+    convergence test passes at every iteration; only the samples used decide the run."""
+    scene = normal_scene(predicted_matrix=np.eye(2), predicted_translation=translation, limits=limits)
+    scene.template = [[[(100, 0, 0)] * vtt.template_size(level) for _ in range(vtt.template_size(level))]
+                      for level in range(vtt.LEVELS)]
+    scene.window = [[100] * vtt.WINDOW_SIZE for _ in range(vtt.WINDOW_SIZE)]
+    scene.truth = None
+    return scene
+
+
 def flat_first_scene():
     scene = tracking_scene(31, similarity(1.01, 1.0), (49.2, 48.7), np.eye(2), (48.0, 48.0))
     for y in range(32):
@@ -462,10 +506,21 @@ def case_specs():
                               lambda axis=axis, side=side, seed=seed: drop_edge_scene(axis, side, seed),
                               [check_edge(axis, side)]))
     specs.extend([
-        CaseSpec("drop_level2_all", "every level-2 sample outside, levels 1 and 0 partly inside, no NCC peak",
-                 level2_outside_scene, [check_level_outside(2)]),
-        CaseSpec("drop_all", "every sample of every level outside, no NCC peak",
-                 all_outside_scene, [check_all_outside, check_counts((1, 1, 1))]),
+        CaseSpec("drop_level2_all", "every level-2 sample outside, no NCC peak; the run ends at level 2, not converged",
+                 level2_outside_scene, [check_ended_off_window(2)]),
+        CaseSpec("drop_all", "every sample outside, no NCC peak; the run ends at level 2, not converged",
+                 all_outside_scene, [check_all_outside, check_ended_off_window(2)]),
+        CaseSpec("drop_off_level0", "a level-0 step throws the pose to x = -57; the next iteration ends the run",
+                 pushed_off_level0_scene, [check_ended_off_window(0)]),
+        CaseSpec("drop_used_min", "flat frame; exactly 16, 64 and 256 samples used at levels 2, 1 and 0; converges",
+                 lambda: flat_used_scene((0.0, 0.0), per_level(2, 2, 2)),
+                 [check_used({2: 16, 1: 64, 0: 256}, True, per_level(1, 1, 1))]),
+        CaseSpec("drop_used_min_less_l2", "flat frame; 15 samples used at level 2; the run ends there",
+                 lambda: flat_used_scene((-4.0, 4.0), per_level(3, 2, 2)),
+                 [check_used({2: 15}, False, per_level(1, 0, 0))]),
+        CaseSpec("drop_used_min_less_l0", "flat frame; levels 2 and 1 skipped, 255 samples used at level 0; the run ends",
+                 lambda: flat_used_scene((-1.0, 1.0), per_level(0, 0, 3)),
+                 [check_used({0: 255}, False, per_level(0, 0, 1))]),
         CaseSpec("ncc_flat_first", "first NCC candidate inside with variance 0",
                  flat_first_scene, [check_flat_first]),
         CaseSpec("ncc_flat_window", "flat window, no valid NCC candidate",

@@ -56,6 +56,15 @@ def template_size(level):
     return TEMPLATE_SIZE >> level
 
 
+# An iteration may pass the convergence test only if it used at least a
+# quarter of its level's template samples (specification, Level sequence).
+MIN_USED_SHARE = 4
+
+
+def min_used_samples(level):
+    return template_size(level) ** 2 // MIN_USED_SHARE
+
+
 def row_words(level):
     return level_size(level) // 8
 
@@ -455,6 +464,7 @@ def run(window, template, config, lanes=LANES, keep_samples=False):
     iterations = []
     counts = [0] * LEVELS
     converged = False
+    ended = False
     dropped = 0
 
     for level in (2, 1, 0):
@@ -469,9 +479,15 @@ def run(window, template, config, lanes=LANES, keep_samples=False):
             pose = step.pose
             counts[level] += 1
             dropped += sum(result.dropped for result in results)
-            converged = step.converged
+            used = template_size(level) ** 2 - sum(result.dropped for result in results)
+            converged = step.converged and used >= min_used_samples(level)
+            if step.converged and not converged:
+                ended = True
+                break
             if converged:
                 break
+        if ended:
+            break
 
     record = record_words(converged, ncc, counts, pose, dropped)
     return Result(levels, ncc, first_pose, iterations, counts, converged, pose, dropped, record)
@@ -590,7 +606,9 @@ def dump(directory, name, case, result, lanes):
                 sums = " ".join(f"{value & ((1 << 40) - 1):010x}" for value in lane_result.sums)
                 handle.write(f"  lane {lane} sums {sums} dropped {lane_result.dropped}\n")
             handle.write(f"  delta     {pose_text(step.delta)}\n")
-            handle.write(f"  converged {int(step.converged)}\n")
+            used = template_size(item.level) ** 2 - item.dropped
+            handle.write(f"  converged {int(step.converged)} used {used} "
+                         f"passed {int(step.converged and used >= min_used_samples(item.level))}\n")
             handle.write(f"  pose out  {pose_text(step.pose)}\n")
 
 

@@ -22,6 +22,19 @@ package vtt_pkg;
   parameter int NCC_RANGE = 8;
   parameter int NCC_COLUMNS = 4;
 
+  // CONVERGENCE
+  // An iteration may pass the convergence test only if it used at least a
+  // quarter of its level's template samples (specification, Level sequence).
+  parameter int MIN_USED_SHARE = 4;
+
+  function automatic int level_samples(int level);
+    return (TPL_SIZE >> level) * (TPL_SIZE >> level);
+  endfunction
+
+  function automatic int min_used_samples(int level);
+    return level_samples(level) / MIN_USED_SHARE;
+  endfunction
+
   // RESULT RECORD
   parameter int RECORD_WORDS = 11;
 

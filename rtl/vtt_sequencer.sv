@@ -95,13 +95,36 @@ module vtt_sequencer
   logic [LANES-1:0] lanes_seen;
   logic             lanes_complete;
   logic [7:0]       iterations [3];
+  logic [31:0]      dropped_iteration;
+  logic [31:0]      used_iteration;
+  logic             used_enough;
+  logic             passed;
+  logic             starved;
   logic             last_iteration;
   logic             packet_error;
   logic             drop_packet;
 
   always_comb begin
     lanes_complete = &(lanes_seen | lane_done);
-    last_iteration = update_converged || 9'(iterations[level]) + 9'd1 >= 9'(iter_limit[level]);
+    // An iteration passes the convergence test only with enough samples
+    // used; one that would pass with fewer ends the run, not converged.
+    dropped_iteration = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dropped_iteration = dropped_iteration + 32'(lane_dropped[lane]);
+    end
+    case (level)
+      2'd0: used_iteration = 32'(level_samples(0)) - dropped_iteration;
+      2'd1: used_iteration = 32'(level_samples(1)) - dropped_iteration;
+      default: used_iteration = 32'(level_samples(2)) - dropped_iteration;
+    endcase
+    case (level)
+      2'd0: used_enough = used_iteration >= 32'(min_used_samples(0));
+      2'd1: used_enough = used_iteration >= 32'(min_used_samples(1));
+      default: used_enough = used_iteration >= 32'(min_used_samples(2));
+    endcase
+    passed = update_converged && used_enough;
+    starved = update_converged && !used_enough;
+    last_iteration = passed || 9'(iterations[level]) + 9'd1 >= 9'(iter_limit[level]);
     packet_error = pkt_done && !pkt_good && (state == TEMPLATE || state == WINDOW);
     drop_packet = abort && !pkt_done && (state == TEMPLATE || (state == WINDOW && !window_taken));
 
@@ -149,6 +172,8 @@ module vtt_sequencer
         if (update_done) begin
           if (stopping || abort) begin
             state_next = IDLE;
+          end else if (starved) begin
+            state_next = RECORD;
           end else if (!last_iteration) begin
             state_next = TRACK;
           end else if (level == 2'd0) begin
@@ -259,14 +284,6 @@ module vtt_sequencer
   logic        converged;
   logic [7:0]  record_number;
   logic [31:0] dropped_total;
-  logic [31:0] dropped_iteration;
-
-  always_comb begin
-    dropped_iteration = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      dropped_iteration = dropped_iteration + 32'(lane_dropped[lane]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (start_command) begin
@@ -278,7 +295,7 @@ module vtt_sequencer
         dropped_total <= dropped_total + dropped_iteration;
       end
       if (state == UPDATE && update_done) begin
-        converged <= update_converged;
+        converged <= passed;
         iterations[level] <= iterations[level] + 8'd1;
       end
     end
