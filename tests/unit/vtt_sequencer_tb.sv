@@ -4,7 +4,7 @@ module vtt_sequencer_tb;
 
   localparam int UPDATE_CYCLES = 53;
   localparam int TIMEOUT = 40000;
-  localparam int RANDOM_RUNS = 40;
+  localparam int RANDOM_RUNS = 60;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
@@ -229,9 +229,81 @@ module vtt_sequencer_tb;
   int               lane_delay [LANES];
   int               lane_delay_min = 3;
   logic             update_outcomes [$];
+  logic [LANES-1:0][10:0] lane_plans [$];
   int               dropped_sum = 0;
   int               record_cycles = 11;
   int               window_gap = 5;
+
+  // SAMPLES USED
+  // Sample counts are worked out here rather than taken from the package, so that the
+  // reference does not share the sequencer's arithmetic.
+  typedef enum {DROP_RANDOM, DROP_NONE, DROP_ALL, DROP_TO_MIN, DROP_BELOW_MIN, DROP_ABOVE_MIN} drop_t;
+
+  function automatic int template_samples(int lvl);
+    return (TPL_SIZE >> lvl) * (TPL_SIZE >> lvl);
+  endfunction
+
+  function automatic int min_used(int lvl);
+    return template_samples(lvl) / 4;
+  endfunction
+
+  function automatic int lane_share(int lane, int lvl);
+    return lane_rows(lane, lvl) * (TPL_SIZE >> lvl);
+  endfunction
+
+  function automatic int sum_dropped(logic [LANES-1:0][10:0] dropped);
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) total += int'(dropped[lane]);
+    return total;
+  endfunction
+
+  // Spread a total over the lanes at random, each within its own share
+  function automatic logic [LANES-1:0][10:0] split_dropped(int total, int lvl);
+    logic [LANES-1:0][10:0] dropped;
+    int left;
+    int room_after;
+    int low;
+    int high;
+    left = total;
+    for (int lane = 0; lane < LANES; lane++) begin
+      room_after = 0;
+      for (int other = lane + 1; other < LANES; other++) room_after += lane_share(other, lvl);
+      low = left > room_after ? left - room_after : 0;
+      high = left < lane_share(lane, lvl) ? left : lane_share(lane, lvl);
+      dropped[lane] = 11'($urandom_range(low, high));
+      left -= int'(dropped[lane]);
+    end
+    return dropped;
+  endfunction
+
+  function automatic logic [LANES-1:0][10:0] pick_dropped(drop_t kind, int lvl);
+    logic [LANES-1:0][10:0] dropped;
+    case (kind)
+      DROP_NONE: dropped = split_dropped(0, lvl);
+      DROP_ALL: dropped = split_dropped(template_samples(lvl), lvl);
+      DROP_TO_MIN: dropped = split_dropped(template_samples(lvl) - min_used(lvl), lvl);
+      DROP_BELOW_MIN: dropped = split_dropped(template_samples(lvl) - min_used(lvl) + 1, lvl);
+      DROP_ABOVE_MIN: dropped = split_dropped(template_samples(lvl) - min_used(lvl) - 1, lvl);
+      default: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          dropped[lane] = 11'($urandom_range(0, lane_share(lane, lvl)));
+        end
+      end
+    endcase
+    return dropped;
+  endfunction
+
+  function automatic drop_t mixed_drop();
+    case ($urandom_range(0, 9))
+      4: return DROP_NONE;
+      5: return DROP_ALL;
+      6, 7: return DROP_TO_MIN;
+      8: return DROP_BELOW_MIN;
+      9: return DROP_ABOVE_MIN;
+      default: return DROP_RANDOM;
+    endcase
+  endfunction
 
   task automatic wait_cycles(int cycles);
     for (int i = 0; i < cycles && rst_n; i++) begin
@@ -269,8 +341,12 @@ module vtt_sequencer_tb;
         longest = 0;
         for (int lane = 0; lane < LANES; lane++) begin
           lane_delay[lane] = $urandom_range(lane_delay_min, lane_delay_min + 37);
-          dropped_next[lane] = 11'($urandom_range(0, 1024));
           if (lane_delay[lane] > longest) longest = lane_delay[lane];
+        end
+        if (lane_plans.size() != 0) begin
+          dropped_next = lane_plans.pop_front();
+        end else begin
+          dropped_next = pick_dropped(DROP_RANDOM, int'(level));
         end
         for (int cycle = 1; cycle <= longest && rst_n; cycle++) begin
           @(negedge clk);
@@ -442,14 +518,32 @@ module vtt_sequencer_tb;
 
   // RUNS
   int record_number = 0;
+  int early_ends = 0;
+
+  // Test outcomes and drops for the next run's first iterations, in order
+  logic  test_script [$];
+  drop_t drop_script [$];
+
+  task automatic script(logic test, drop_t kind, int times = 1);
+    repeat (times) begin
+      test_script.push_back(test);
+      drop_script.push_back(kind);
+    end
+  endtask
 
   // One run from START to the record, checked against the expected level loop
   task automatic tracking_run(logic [2:0][7:0] limits, int bad_windows, string what, int converge_odds = 4);
     string       expected [$];
     logic        outcomes [$];
+    logic [LANES-1:0][10:0] plans [$];
+    logic [LANES-1:0][10:0] dropped;
+    drop_t       kind;
     logic [7:0]  count [3];
     logic        converged;
     logic        decision;
+    logic        ended;
+    int          used;
+    int          expected_dropped;
     logic [31:0] expected_status;
     logic [31:0] expected_iterations;
 
@@ -464,21 +558,43 @@ module vtt_sequencer_tb;
     for (int i = 0; i < bad_windows; i++) expected.push_back("packet_error");
     expected.push_back("ncc_start");
     expected.push_back("pose_load");
+    // An iteration that passes the test with too few samples used ends the run
     converged = 1'b0;
+    ended = 1'b0;
+    expected_dropped = 0;
     for (int l = 2; l >= 0; l--) begin
       count[l] = 0;
-      while (count[l] < limits[l]) begin
-        decision = converge_odds != 0 && $urandom_range(1, converge_odds) == 1;
+      while (!ended && count[l] < limits[l]) begin
+        if (test_script.size() != 0) begin
+          decision = test_script.pop_front();
+          kind = drop_script.pop_front();
+        end else begin
+          decision = converge_odds != 0 && $urandom_range(1, converge_odds) == 1;
+          kind = mixed_drop();
+        end
+        dropped = pick_dropped(kind, l);
+        used = template_samples(l) - sum_dropped(dropped);
         outcomes.push_back(decision);
+        plans.push_back(dropped);
         expected.push_back($sformatf("lk_start %0d", l));
         expected.push_back("update_start");
         count[l]++;
-        converged = decision;
+        expected_dropped += sum_dropped(dropped);
+        converged = decision && used >= min_used(l);
+        if (decision && !converged) begin
+          ended = 1'b1;
+          early_ends++;
+          what = $sformatf("%s (ends at level %0d, %0d used)", what, l, used);
+        end
         if (decision) break;
       end
     end
     expected.push_back("record_start");
+    if (test_script.size() != 0) fail($sformatf("%s: %0d scripted iterations not run", what, test_script.size()));
+    test_script.delete();
+    drop_script.delete();
     update_outcomes = outcomes;
+    lane_plans = plans;
     dropped_sum = 0;
 
     command(CMD_START);
@@ -509,7 +625,12 @@ module vtt_sequencer_tb;
     if (captured_dropped !== 32'(dropped_sum)) begin
       fail($sformatf("%s: record word 10 %0d expected %0d", what, captured_dropped, dropped_sum));
     end
+    if (captured_dropped !== 32'(expected_dropped)) begin
+      fail($sformatf("%s: record word 10 %0d, the planned drops total %0d", what, captured_dropped,
+                     expected_dropped));
+    end
     if (update_outcomes.size() != 0) fail($sformatf("%s: %0d updates short", what, update_outcomes.size()));
+    if (lane_plans.size() != 0) fail($sformatf("%s: %0d lane iterations short", what, lane_plans.size()));
     record_number++;
   endtask
 
@@ -527,6 +648,7 @@ module vtt_sequencer_tb;
     pyramid_cycles = state_name == "WINDOW_TAKEN" ? 40 : 3;
     record_cycles = 20;
     update_outcomes.delete();
+    lane_plans.delete();
     for (int i = 0; i < 8; i++) update_outcomes.push_back(1'b0);
     records_before = records_sent;
     record_expected = 1'b0;
@@ -615,6 +737,7 @@ module vtt_sequencer_tb;
     if (state_name == "TEMPLATE" && tpl_valid) fail("template valid after an aborted load");
     lane_delay_min = 3;
     update_outcomes.delete();
+    lane_plans.delete();
   endtask
 
   // The core must stay idle and create no command after a reset
@@ -711,8 +834,37 @@ module vtt_sequencer_tb;
     end
 
     // CONVERGED BIT OF A RUN WITHOUT ITERATIONS
+    script(1'b1, DROP_NONE);
     tracking_run(24'h00_00_01, 0, "converged run", 1);
     tracking_run(24'h00_00_00, 0, "no level after a converged run");
+
+    // MINIMUM OF SAMPLES USED
+    script(1'b1, DROP_TO_MIN, 3);
+    tracking_run(24'h02_02_02, 0, "exactly the minimum used at every level");
+    script(1'b0, DROP_ALL, 6);
+    tracking_run(24'h02_02_02, 0, "all dropped with the test failed at every level");
+    for (int l = 2; l >= 0; l--) begin
+      script(1'b1, DROP_NONE, 2 - l);
+      script(1'b1, DROP_BELOW_MIN);
+      tracking_run(24'h03_03_03, 0, $sformatf("one fewer than the minimum at level %0d", l));
+
+      script(1'b1, DROP_ABOVE_MIN, 2 - l);
+      script(1'b0, DROP_ALL);
+      script(1'b1, DROP_ALL);
+      tracking_run(24'h03_03_03, 0, $sformatf("all dropped at level %0d after a failed test", l));
+
+      script(1'b1, DROP_TO_MIN, 2 - l);
+      script(1'b0, DROP_BELOW_MIN);
+      script(1'b1, DROP_TO_MIN);
+      tracking_run(24'h03_03_03, 0, $sformatf("the minimum at level %0d after a failed test", l));
+
+      // Too few samples on the level's last iteration must still end the run
+      limits = 24'h02_02_02;
+      limits[l] = 8'd1;
+      script(1'b0, DROP_RANDOM, 2 * (2 - l));
+      script(1'b1, DROP_BELOW_MIN);
+      tracking_run(limits, 0, $sformatf("one fewer on the last iteration of level %0d", l));
+    end
 
     // COMMANDS WHILE BUSY
     inject_in_window = 1'b1;
@@ -770,6 +922,7 @@ module vtt_sequencer_tb;
     core_reset(8);
     events.delete();
     update_outcomes.delete();
+    lane_plans.delete();
     check_ready_after_release("core reset during a run");
     check_quiet("core reset during a run");
     record_number = 0;
@@ -802,7 +955,7 @@ module vtt_sequencer_tb;
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
-    $display("PASS %0d records", records_sent);
+    $display("PASS %0d records, %0d ended on too few samples", records_sent, early_ends);
     $finish;
   end
 
