@@ -90,6 +90,18 @@ if {$sdc_mode eq "shift"} {
   set_false_path -setup -from [get_ports $cfg_inputs] -to $scan_data_pins
 }
 
+# In the layout flow's own mode, hold into and out of the lockup latches is not repaired before routing. Their half-period
+# paths also set capture setup, and padding chosen on estimated wires with the flow's hold margin overshot: 0.25 ns of
+# fast-corner hold slack in func cost 0.3 ns of capture setup at the slow corner. The flow's timing ECO repairs their
+# hold in every mode on the extracted wires of the route. Sign-off's modes keep these checks.
+if {$sdc_mode eq "flow"} {
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups] > 0} {
+    set_false_path -hold -from $lockups
+    set_false_path -hold -to $lockups
+  }
+}
+
 # RESETS
 # Both resets are asserted asynchronously. In func each port reaches the first stages of its synchronizer, and in shift and
 # capture the bypass takes it to every clear of its domain. The path is bounded to one core period. Removal is not

@@ -28,6 +28,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
@@ -43,7 +44,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.64
-export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps a margin on the estimated wires, which take sign-off's corner spread of the
+# extraction (parasitics.tcl). The timing ECO after detailed routing closes the rest.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.25
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # CLOCK TREE
@@ -59,4 +63,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # ROUTING
 # Decap cells break Metal1 spacing (M1.b) in IHP's rules, so only fill cells are placed.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+# The timing ECO repairs each sign-off mode on the extracted wires and routes the touched nets
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

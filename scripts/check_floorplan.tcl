@@ -7,7 +7,8 @@ set target_utilization 52.0
 set utilization_tolerance 1.0
 set aspect_ratio 1.6
 set aspect_tolerance 0.02
-set channel_range {90.0 110.0}
+# Pin channels are 100 um, and 115 um between window banks 2 and 3 (R12), plus the row snap
+set channel_range {90.0 125.0}
 # Facing SRAM backs keep the N-well space of the kit's NW.b1 and are then snapped to a row
 set back_gap_range {1.8 6.0}
 set north_strip_min 200.0
