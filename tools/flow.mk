@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC)) VTT_SCAN_CHAINS=$(SCAN_CHAINS)
 
-FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl
+FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl
 
 $(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC)
 	mkdir -p $(ORFS_RESULTS)
@@ -83,7 +83,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/pre_cts.tcl flow/sra
 $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) do-5_1_grt
 
-$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/eco.tcl
 	$(ORFS) do-5_2_route
 
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_2_route.odb
@@ -142,6 +142,7 @@ endef
 
 $(eval $(call eqcheck_stage,place))
 $(eval $(call eqcheck_stage,gplace))
+$(eval $(call eqcheck_stage,final))
 
 .PHONY: equiv-run
 equiv-run:
