@@ -106,6 +106,25 @@ check-clock: $(CLOCK_DIR)/parasitics/slow.spef $(CLOCK_DIR)/parasitics/fast.spef
 	done; \
 	exit $$status
 
+# Latency from scan_en to every load of its buffer tree at both corners, and the least time
+# between the clk_core edges on either side of a scan_en change that capture timing allows.
+# That time must not exceed the one stated in the integration notes.
+SCAN_EN_DIR ?= $(FINAL_DIR)
+SCAN_EN_GAP_NS ?= 9
+
+# $(1) layout folder, $(2) corner
+scan_en_tree = SCAN_EN_LEFS="$(LEFS)" SCAN_EN_LIBS="$(if $(filter fast,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" \
+  SCAN_EN_DEF=$(1)/vtt.def SCAN_EN_SDC=constraints/vtt.sdc SCAN_EN_SPEF=$(1)/parasitics/$(2).spef \
+  SCAN_EN_CORNER=$(2) openroad -exit -no_init scripts/scan_en_tree.tcl
+
+.PHONY: check-scan-en
+check-scan-en: $(SCAN_EN_DIR)/parasitics/slow.spef $(SCAN_EN_DIR)/parasitics/fast.spef scripts/scan_en_tree.tcl
+	status=0; \
+	$(foreach corner,slow fast,SCAN_EN_GAP=$(SCAN_EN_GAP_NS) $(call scan_en_tree,$(SCAN_EN_DIR),$(corner)) \
+	  > $(SCAN_EN_DIR)/scan_en_$(corner).txt 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|latency|gap)" $(SCAN_EN_DIR)/scan_en_$(corner).txt || status=1;) \
+	exit $$status
+
 # Hold buffers against 8% of the cell area
 HOLD_DEF ?= $(FINAL_DIR)/vtt.def
 .PHONY: check-hold-area
@@ -147,7 +166,7 @@ signoff: $(FINAL_DIR)/vtt.def
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
-	for check in check-clock check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final handoff; do \
+	for check in check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \

@@ -180,3 +180,21 @@ after RTL freeze.
        iteration), ``drop_used_min`` (exactly 16, 64 and 256 samples, converges)
        and ``drop_used_min_less_l2``, ``drop_used_min_less_l0`` (15 and 255
        samples, the run ends not converged)
+   * - S6
+     - high
+     - Shift holds ``scan_en`` at 1 by case analysis, so its changes are
+       timed only in capture, against 40 ns. The tester may move it up to
+       5 ns after an edge and resume the 100 MHz shift clock 10 ns after
+       the capture edge. Flops that see the change after the next edge
+       capture instead of shifting or shift instead of capturing, and late
+       group gates let extra groups pulse.
+     - The integration notes state the least time between the ``clk_core``
+       edges on either side of a ``scan_en`` change, 9 ns, from the tester's
+       budget, the tree's latency at the slow corner and the ``SCE`` setup.
+       On the run R11 layout the tree takes 2.426 ns and capture timing
+       needs 8.240 ns.
+     - ``make check-scan-en`` at both corners, ``make scan-sim-final``
+       (load, capture and unload of the routed netlist with SDF at both
+       corners, 9 ns after the capture edge, 8,078 bits against the 40 ns
+       reference, no mismatch) and ``make scan-sim-se-short`` (7.0 ns gives
+       2,641 mismatches), on the run R11 layout

@@ -35,8 +35,16 @@ Test
   bypassing the synchronizers. The test program should hold both resets high
   during shift.
 * Shift runs at 100 MHz, and each of the four shift groups pulses at 25 MHz
-  in rotation. Capture is one 25 MHz ``clk_core`` pulse with every group open.
-  Capture clocks every flop on one edge, four times the charge of a shift
+  in rotation. A one-hot ring chooses the group. It starts on group 0 when
+  ``rst_core_n`` is released and moves on at every ``clk_core`` edge while
+  ``scan_en`` is 1, so shift edge n, counted from 0 after reset, clocks
+  group n mod 4. The ring is on no chain and holds while ``scan_en`` is 0.
+* Capture is one 25 MHz ``clk_core`` pulse with every group open, which
+  ``scan_en`` at 0 gives. The capture edge follows the last shift edge by the
+  capture period of 40 ns, the period to which capture is timed. The ring does
+  not move on the capture edge, so the unload continues the rotation where the
+  load left it.
+* Capture clocks every flop on one edge, four times the charge of a shift
   edge. The shift power case of run R10 draws 37.2 mW at 100 MHz with random
   scan data, 0.37 nJ a shift edge, so we estimate a capture edge at about
   1.5 nJ, or 1.2 nC from the 1.2 V supply. This is an estimate scaled from
@@ -46,6 +54,81 @@ Test
   ``build/vtt/scan/chains.txt`` (chain, group, clock, length and the ordered
   flops) and is handed over with the netlist. Chains 4g to 4g+3 belong to
   group g. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
+
+Scan enable changes
+~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is held by case analysis in shift and in func, so its changes
+are timed in capture alone, against the 40 ns period. The tester may move
+``scan_en`` up to 5 ns after a ``clk_core`` edge (its input budget, counted
+like every port budget from the mean clock arrival at the block's
+registers) and may resume the 100 MHz shift clock 10 ns after the capture
+edge. A flop that sees the change only after the next edge shifts where it
+should capture or captures where it should shift. A late group gate lets
+every group pulse on the first shift edge after capture.
+
+The ``clk_core`` rising edges on either side of a ``scan_en`` change must
+therefore be at least 9 ns apart at the block's port. We derive this from
+the tree's latency at the slow corner, measured on the run R11 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - slow corner
+   * - tester budget after the edge
+     - 5.000 ns
+   * - ``scan_en`` tree, port to the latest load (``SCE`` of
+       ``u_regs.g_hinv[1].entry_word[422]``)
+     - 2.426 ns
+   * - setup of that flop's ``SCE``
+     - 0.351 ns
+   * - sum
+     - 7.777 ns
+
+Capture timing adds the 0.25 ns clock uncertainty and the 0.21 ns by which
+the register that the budget counts from is clocked later than the latest
+load (2.208 ns against 1.996 ns), which gives 8.240 ns. We round this up to
+9 ns. The bound binds at the rising change after the capture edge, where the
+tester's 10 ns shift period meets it. At the falling change the 40 ns
+capture period is longer.
+
+The tree has 2,387 buffers and inverters and 8,754 loads: the ``SCE`` pins
+of the 8,718 scan flops, the ``SCE`` pins of three functional clock gates,
+the ``GATE`` pins of the ten SRAM clock gates, and 23 logic inputs that form
+the group enables, the ring's next state and the SRAM enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest load
+     - earliest load
+     - least time between edges in capture timing
+   * - slow
+     - 2.426 ns, ``SCE`` of ``u_regs.g_hinv[1].entry_word[422]``
+     - 0.503 ns
+     - 8.240 ns
+   * - fast
+     - 1.004 ns, ``SCE`` of ``g_lane[0].u_lane.bank_read_data[136]``
+     - 0.225 ns
+     - 6.534 ns, at the ``SCE`` of the NCC clock gate
+
+``make check-scan-en`` measures the tree of the routed layout at both
+corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
+(9 ns). ``make scan-sim-final`` also loads every chain of the routed
+netlist, captures and unloads it with SDF at both corners. ``scan_en``
+moves at the end of the tester's budget, 7.208 ns (slow) and 5.979 ns
+(fast) after the edge at the port, and the first shift edge follows the
+capture edge by 9 ns. The expected unload comes from the same netlist at
+the slow corner with 40 ns on both sides of the capture edge, the timing
+that sign-off covers, and the fast corner gives the same unload under it.
+All 8,078 compared bits matched at both corners. The other 640 bits are the
+flops that capture SRAM read data, which is x because no SRAM word was
+written. ``make scan-sim-se-short`` cuts the time after the capture edge to
+7.0 ns, which is 8.240 ns less half the tree's latency, and passes only if
+the unload then differs. On the run R11 layout it gave 2,641 mismatches,
+with 102 ``SCE`` setup checks and one clock gate check firing.
 
 Power
 -----
