@@ -119,5 +119,88 @@ $(SCAN_FINAL_SIM_DIR)/%.sdf: $(SCAN_FINAL_SIM_DIR)/parasitics/%.spef constraints
 scan-sim-final: $(SCAN_FINAL_SIM_DIR)/vtt.v $(SCAN_FINAL_SIM_DIR)/fast.sdf $(SCAN_FINAL_SIM_DIR)/slow.sdf
 	$(call scan_run,$(SCAN_FINAL_SIM_DIR)/vtt.v,$(SCAN_FINAL_SIM_DIR)/fast,$(SCAN_FINAL_SIM_DIR)/fast.sdf)
 	$(call scan_run,$(SCAN_FINAL_SIM_DIR)/vtt.v,$(SCAN_FINAL_SIM_DIR)/slow,$(SCAN_FINAL_SIM_DIR)/slow.sdf)
+	@$(MAKE) --no-print-directory scan-capture-final
+
+# SCAN CAPTURE
+# Loads every chain of the routed netlist, lowers scan_en for one capture edge with every
+# group open, raises it and unloads, with SDF. scan_en moves as late after an edge as the
+# tester's budget allows, which the scan_en tree report of the corner gives as its launch.
+# The capture edge follows the last load edge by the capture period and the first unload
+# edge follows the capture edge by SCAN_EN_GAP_NS, which the Makefile sets beside the tree check.
+#
+# The expected unload comes from the slow corner with the capture period on both sides of
+# the capture edge, the protocol that capture timing signs off. The same netlist without
+# delays is no reference, because its clock tree races in delta cycles. The fast corner
+# must give the same unload under that protocol. Bits that the reference holds as x (the
+# SRAM read data, since no SRAM word was written) are not compared.
+SCAN_CAPTURE_DIR       ?= $(SCAN_FINAL_SIM_DIR)/capture
+SCAN_CAPTURE_PERIOD_NS := 40
+SCAN_REFERENCE         := $(SCAN_CAPTURE_DIR)/slow-reference/unload.txt
+
+# The negative run cuts the gap that capture timing needs by half the tree's latency, so
+# that scan_en reaches the far half of the tree after the first unload edge
+SCAN_EN_SHORT_GAP_NS ?= $$(awk '$$1 == "gap" {gap = $$3} $$1 == "latency" {tree = $$4} \
+  END {printf "%.1f", int(10 * (gap - tree / 2)) / 10}' $(SCAN_FINAL_SIM_DIR)/scan_en_slow.txt)
+
+$(SCAN_FINAL_SIM_DIR)/scan_en_%.txt: $(SCAN_FINAL_SIM_DIR)/parasitics/%.spef scripts/scan_en_tree.tcl constraints/vtt.sdc
+	$(call scan_en_tree,$(@D),$*) > $@.log 2>&1 || { grep FAIL $@.log || tail -5 $@.log; exit 1; }
+	mv $@.log $@
+
+# $(1) run folder, $(2) corner, $(3) gap after the capture edge in ns, $(4) reference unload or nothing
+define capture_run
+mkdir -p $(1)
+awk '$$1 == "chain" {printf "@%x %x%07x\n", $$2, $$4, $$8}' $(SCAN_CHAINS) > $(1)/chains.hex
+printf '%s\n' tests/scan/vtt_capture_tb.sv $(SCAN_FINAL_SIM_DIR)/vtt.v $(SCAN_MODELS) > $(1)/scan.f
+$(SCAN_D_CHECKS) > $(1)/d_checks.txt
+@rm -f $(1)/unload.txt $(1)/status; \
+launch=$$(awk '$$1 == "launch" {print $$3}' $(SCAN_FINAL_SIM_DIR)/scan_en_$(2).txt); \
+[ -n "$$launch" ] || { echo "FAIL no launch line in $(SCAN_FINAL_SIM_DIR)/scan_en_$(2).txt"; exit 1; }; \
+start=$$(date +%s.%N); \
+TMPDIR=/tmp $(POPPY) sim -f $(1)/scan.f --top vtt_capture_tb --timescale 1ns/1ps \
+  +sdf=$(SCAN_FINAL_SIM_DIR)/$(2).sdf +no_notifier --threads 4 --build-threads 4 --cache $(1)/cache \
+  --seed 1 +seed=1 +chains=$(1)/chains.hex +se_gap_ns=$(3) +se_delay_ns=$$launch \
+  +capture_ns=$(SCAN_CAPTURE_PERIOD_NS) +unload_out=$(1)/unload.txt $(if $(4),+unload_ref=$(4)) \
+  > $(1)/scan.log 2>&1; \
+echo $$? > $(1)/status; \
+echo "$$(date +%s.%N) - $$start" | bc > $(1)/seconds; \
+grep -E "^(capture edge|scan_en changes|unload:|compare:)" $(1)/scan.log; \
+echo "timing checks: $$(grep 'timing check' $(1)/scan.log | grep -c -F -f $(1)/d_checks.txt) on scan flops' D pins and \
+$$(grep 'timing check' $(1)/scan.log | grep -v -c -F -f $(1)/d_checks.txt) others"
+endef
+
+# $(1) run folder, $(2) name of the run. A timing check other than on a D pin fails it.
+define capture_pass
+@if [ "$$(cat $(1)/status)" = 0 ] && ! grep 'timing check' $(1)/scan.log | grep -q -v -F -f $(1)/d_checks.txt \
+   && grep -v '^\s*$$\|timing check' $(1)/scan.log | tail -n 1 | grep -qx 'BENCH PASS'; \
+then echo "PASS $(2) in poppy ($$(cat $(1)/seconds) s)"; \
+else echo "FAIL $(2) in poppy ($$(cat $(1)/seconds) s, exit $$(cat $(1)/status))"; \
+  grep 'BENCH FAIL\|ERROR' $(1)/scan.log | head -20; false; fi
+endef
+
+SCAN_CAPTURE_INPUTS := $(SCAN_FINAL_SIM_DIR)/vtt.v $(SCAN_FINAL_SIM_DIR)/slow.sdf $(SCAN_FINAL_SIM_DIR)/fast.sdf \
+  $(SCAN_FINAL_SIM_DIR)/scan_en_slow.txt $(SCAN_FINAL_SIM_DIR)/scan_en_fast.txt tests/scan/vtt_capture_tb.sv
+
+.PHONY: scan-capture-final scan-sim-se-short
+scan-capture-final: $(SCAN_CAPTURE_INPUTS)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/slow-reference,slow,$(SCAN_CAPTURE_PERIOD_NS),)
+	$(call capture_pass,$(SCAN_CAPTURE_DIR)/slow-reference,reference capture at the slow corner)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/fast-reference,fast,$(SCAN_CAPTURE_PERIOD_NS),$(SCAN_REFERENCE))
+	$(call capture_pass,$(SCAN_CAPTURE_DIR)/fast-reference,reference capture at the fast corner)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/slow,slow,$(SCAN_EN_GAP_NS),$(SCAN_REFERENCE))
+	$(call capture_pass,$(SCAN_CAPTURE_DIR)/slow,capture at the slow corner with $(SCAN_EN_GAP_NS) ns to the first unload edge)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/fast,fast,$(SCAN_EN_GAP_NS),$(SCAN_REFERENCE))
+	$(call capture_pass,$(SCAN_CAPTURE_DIR)/fast,capture at the fast corner with $(SCAN_EN_GAP_NS) ns to the first unload edge)
+
+# Passes only on a finished run that reports mismatches
+scan-sim-se-short: $(SCAN_CAPTURE_INPUTS)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/slow-reference,slow,$(SCAN_CAPTURE_PERIOD_NS),)
+	$(call capture_pass,$(SCAN_CAPTURE_DIR)/slow-reference,reference capture at the slow corner)
+	$(call capture_run,$(SCAN_CAPTURE_DIR)/slow-short,slow,$(SCAN_EN_SHORT_GAP_NS),$(SCAN_REFERENCE))
+	@mismatches=$$(sed -n 's/^compare: [0-9]* bits compared, \([0-9]*\) mismatches.*/\1/p' $(SCAN_CAPTURE_DIR)/slow-short/scan.log); \
+	gap=$$(sed -n 's/.* \([0-9.]*\) ns before the first unload edge/\1/p' $(SCAN_CAPTURE_DIR)/slow-short/scan.log); \
+	if [ "$$(cat $(SCAN_CAPTURE_DIR)/slow-short/status)" = 1 ] && [ -n "$$mismatches" ] && [ "$$mismatches" -gt 0 ]; \
+	then echo "PASS short gap of $$gap ns at the slow corner gives $$mismatches mismatches"; \
+	else echo "FAIL short gap of $${gap:-?} ns at the slow corner: exit $$(cat $(SCAN_CAPTURE_DIR)/slow-short/status), \
+	$${mismatches:-no} mismatches reported"; false; fi
 
 endif
