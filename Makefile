@@ -162,11 +162,14 @@ doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
 .PHONY: signoff
+# The whole run writes its figures to runs/signoff.csv (--record), which is then committed
+SIGNOFF_RECORD ?= --record
 signoff: $(FINAL_DIR)/vtt.def
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
-	for check in check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final handoff; do \
+	for check in check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
+	    scan-sim-se-short equiv-place equiv-final handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \
