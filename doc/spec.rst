@@ -552,20 +552,54 @@ and a core of about 2,130 x 1,330 um. The synthesized design has 1.12 mm2 of
 cells with its scan flops and ties, and 1.50 mm2 of SRAM, so the 52% rule
 gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
 
-* Lane 0's five banks stand in a column against the west edge and lane 1's
-  against the east edge, both pushed to the south. From the south, each
-  column is the template bank with its pins facing down into a south channel,
-  then window banks 0 and 1 facing each other across a channel, then window
-  banks 2 and 3 the same. The channels are only as wide as their pin-edge
-  logic needs (about 40 um) in the plan. Global routing needs about 100 um to
-  take the nets out through each channel's mouth, since the banks' Metal4 is
-  taken (run R06), and a soft blockage over the middle keeps spine logic out.
-* The spare height of the columns forms a north strip of about 240 um across
-  the die, joined to the spine (about 540 um wide) between the columns. The
-  spine holds the lane datapaths against their columns, the pyramid builder
-  and pixel input toward the west and south, and the NCC search. The north
-  strip holds the registers, the AXI4-Lite and result logic and the update
-  unit.
+* Lane 0's five banks stand in a column against the west edge (x 10.08 to
+  794.56 um) and lane 1's against the east edge (x 1,644.32 to 2,428.80 um),
+  both pushed to the south. From the south, each column is the template bank
+  with its pins facing down into the south channel, then window banks 0 and
+  1 facing each other across a channel, then window banks 2 and 3 the same.
+  Banks that stand back to back are 5.22 um apart, which the kit's N-well
+  spacing needs (run R11).
+* The plan gave the channels about 40 um, as much as their pin-edge logic
+  needs. The pins of two banks leave a channel only through its mouth on
+  Metal1, Metal3 and Metal5, since the banks' Metal4 is taken, so the
+  channels are 100 um (run R06) and the one between window banks 2 and 3,
+  the busiest, is 115 um (run R12). Each channel holds the rows of capture
+  flops in front of the bank pins, and a soft blockage over its middle keeps
+  other logic out.
+* The spine between the columns is 849.8 um wide, against about 540 um in the
+  plan, and runs from the south edge of the core to the tops of the columns
+  at y 1,302.66 um. Above them a north strip 220.7 um high spans the core.
+  The spine holds the lane datapaths against their columns, the pyramid
+  builder and pixel input toward the west and south, and the NCC search. The
+  north strip holds the registers, the AXI4-Lite and result logic and the
+  update unit.
+* ``make check-floorplan`` measures the cell area over the free area of each
+  region on the placed database, against a limit of 70% that leaves room for
+  the clock tree, hold buffers and repair. On the run R12 layout (placed
+  utilization 54.5%):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - free area (um2)
+       - cells
+     * - spine
+       - 1,097,312
+       - 67.9%
+     * - north strip
+       - 533,763
+       - 68.2%
+     * - south channels, west and east
+       - 79,280 each
+       - 8.3%, 8.1%
+     * - channels 0-1, west and east
+       - 79,625 each
+       - 16.5%, 16.3%
+     * - channels 2-3, west and east
+       - 91,486 each
+       - 14.9%, 14.5%
+
 * ``pix_`` pins are on the west edge, routed east over lane 0's banks on
   Metal5. ``cfg_``, ``res_`` and ``irq`` are on the north edge over the spine,
   ``scan_`` on the south edge, clocks and resets within 100 um of the
