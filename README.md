@@ -69,9 +69,6 @@ layout built by the scripts of commit bc5c5b0 from the RTL of commit 7ec19ea
 - Sign-off's `rtl` check passes with a note that 789 of 29,090 compare
   points rest on 20,000 random cycles rather than a proof. The project's own
   equivalence proof of the synthesized netlist against the RTL closes.
-- The kit's antenna deck, made stricter so that a diode does not lower a
-  gate's ratio, found nothing on the R11 GDS; it is not part of sign-off and
-  was not shown to fail on a bad input.
 
 ## Layout of the repository
 
