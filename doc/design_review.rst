@@ -191,10 +191,10 @@ after RTL freeze.
      - The integration notes state the least time between the ``clk_core``
        edges on either side of a ``scan_en`` change, 9 ns, from the tester's
        budget, the tree's latency at the slow corner and the ``SCE`` setup.
-       On the run R11 layout the tree takes 2.426 ns and capture timing
-       needs 8.240 ns.
+       On the run R12 layout the tree takes 2.176 ns and capture timing
+       needs 8.115 ns (8.240 ns on the R11 layout).
      - ``make check-scan-en`` at both corners, ``make scan-sim-final``
        (load, capture and unload of the routed netlist with SDF at both
        corners, 9 ns after the capture edge, 8,078 bits against the 40 ns
        reference, no mismatch) and ``make scan-sim-se-short`` (7.0 ns gives
-       2,641 mismatches), on the run R11 layout
+       2,138 mismatches), on the run R12 layout

@@ -45,7 +45,7 @@ Test
   not move on the capture edge, so the unload continues the rotation where the
   load left it.
 * Capture clocks every flop on one edge, four times the charge of a shift
-  edge. The shift power case of run R10 draws 37.2 mW at 100 MHz with random
+  edge. The shift power case of run R12 draws 37.3 mW at 100 MHz with random
   scan data, 0.37 nJ a shift edge, so we estimate a capture edge at about
   1.5 nJ, or 1.2 nC from the 1.2 V supply. This is an estimate scaled from
   shift, not a simulated capture. The average current at 25 MHz equals
@@ -68,35 +68,20 @@ should capture or captures where it should shift. A late group gate lets
 every group pulse on the first shift edge after capture.
 
 The ``clk_core`` rising edges on either side of a ``scan_en`` change must
-therefore be at least 9 ns apart at the block's port. We derive this from
-the tree's latency at the slow corner, measured on the run R11 layout:
+therefore be at least 9 ns apart at the block's port. The time is what
+capture timing needs on every path from ``scan_en``: the tester's 5 ns after
+the mean clock arrival at the block's registers, the tree to the load, the
+load's setup and the 0.25 ns uncertainty, less the capture clock's arrival
+at the load. On the run R11 layout the latest load was the ``SCE`` of
+``u_regs.g_hinv[1].entry_word[422]``, 2.426 ns from the port, and the time
+came to 8.240 ns, which we rounded up to 9 ns. The bound binds at the
+rising change after the capture edge, where the tester's 10 ns shift period
+meets it. At the falling change the 40 ns capture period is longer.
 
-.. list-table::
-   :header-rows: 1
-
-   * - term
-     - slow corner
-   * - tester budget after the edge
-     - 5.000 ns
-   * - ``scan_en`` tree, port to the latest load (``SCE`` of
-       ``u_regs.g_hinv[1].entry_word[422]``)
-     - 2.426 ns
-   * - setup of that flop's ``SCE``
-     - 0.351 ns
-   * - sum
-     - 7.777 ns
-
-Capture timing adds the 0.25 ns clock uncertainty and the 0.21 ns by which
-the register that the budget counts from is clocked later than the latest
-load (2.208 ns against 1.996 ns), which gives 8.240 ns. We round this up to
-9 ns. The bound binds at the rising change after the capture edge, where the
-tester's 10 ns shift period meets it. At the falling change the 40 ns
-capture period is longer.
-
-The tree has 2,387 buffers and inverters and 8,754 loads: the ``SCE`` pins
-of the 8,718 scan flops, the ``SCE`` pins of three functional clock gates,
-the ``GATE`` pins of the ten SRAM clock gates, and 23 logic inputs that form
-the group enables, the ring's next state and the SRAM enables.
+On the signed-off layout (run R12) the tree has 2,989 buffers and inverters
+and 8,753 loads: the ``SCE`` pins of the 8,718 scan flops, 13 clock gate
+pins (three functional gates and the ten SRAM gates) and 22 logic inputs
+that form the group enables, the ring's next state and the SRAM enables.
 
 .. list-table::
    :header-rows: 1
@@ -106,29 +91,28 @@ the group enables, the ring's next state and the SRAM enables.
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.426 ns, ``SCE`` of ``u_regs.g_hinv[1].entry_word[422]``
-     - 0.503 ns
-     - 8.240 ns
+     - 2.176 ns, ``SCE`` of ``u_regs.g_hinv[0].entry_word[165]``
+     - 0.416 ns
+     - 8.115 ns, at ``A_MEN`` of lane 1's window bank 0 (0.600 ns setup)
    * - fast
-     - 1.004 ns, ``SCE`` of ``g_lane[0].u_lane.bank_read_data[136]``
-     - 0.225 ns
-     - 6.534 ns, at the ``SCE`` of the NCC clock gate
+     - 0.959 ns, same pin
+     - 0.184 ns
+     - 6.509 ns, at ``A_MEN`` of lane 1's window bank 1
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
 (9 ns). ``make scan-sim-final`` also loads every chain of the routed
 netlist, captures and unloads it with SDF at both corners. ``scan_en``
-moves at the end of the tester's budget, 7.208 ns (slow) and 5.979 ns
+moves at the end of the tester's budget, 7.232 ns (slow) and 5.993 ns
 (fast) after the edge at the port, and the first shift edge follows the
 capture edge by 9 ns. The expected unload comes from the same netlist at
 the slow corner with 40 ns on both sides of the capture edge, the timing
 that sign-off covers, and the fast corner gives the same unload under it.
-All 8,078 compared bits matched at both corners. The other 640 bits are the
-flops that capture SRAM read data, which is x because no SRAM word was
-written. ``make scan-sim-se-short`` cuts the time after the capture edge to
-7.0 ns, which is 8.240 ns less half the tree's latency, and passes only if
-the unload then differs. On the run R11 layout it gave 2,641 mismatches,
-with 102 ``SCE`` setup checks and one clock gate check firing.
+On run R12 all 8,078 compared bits matched at both corners. The other 640
+bits are the flops that capture SRAM read data, which is x because no SRAM
+word was written. ``make scan-sim-se-short`` cuts the time after the capture
+edge to 7.0 ns and passes only if the unload then differs. On run R12 it
+gave 2,138 mismatches.
 
 Power
 -----

@@ -6,17 +6,17 @@ vtt,bench_level0_end_ns,358483
 vtt,bench_level0_start_ns,329681
 vtt,bench_shift_end_ns,110647
 vtt,bench_shift_start_ns,70636.9
-vtt,cell_area_um2,1.20179e+06
+vtt,cell_area_um2,1.23829e+06
 vtt,core_area_um2,3.6571e+06
 vtt,die_area_um2,3.7429e+06
 vtt,excepted_endpoints,10610
 vtt,exceptions,5
-vtt,hold_slack_ns,0.073042
+vtt,hold_slack_ns,0.11263
 vtt,iteration_overhead_cycles,64
 vtt,max_delays_ns,58.333
 vtt,period_ns,8.333
-vtt,power_mw,125.328
-vtt,setup_slack_ns,0.312559
-vtt,synth_cells,68653
+vtt,power_mw,125.536
+vtt,setup_slack_ns,0.563821
+vtt,synth_cells,68896
 vtt,timed_endpoints,63311
-vtt,wire_length_um,4.93357e+06
+vtt,wire_length_um,4.91776e+06
