@@ -161,6 +161,34 @@ equiv-run:
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# MUTANTS
+# A mutant that the sign-off mutants check leaves alive and that can change no port is
+# proved equal to the RTL at the ports: its patch is applied to a copy of the RTL, the copy
+# is synthesized, and the netlist is proved against the reference of the unchanged RTL.
+# MUTANT_PATCH points the job at another patch.
+MUTANT_DIR = $(realpath $(VTT_BUILD))/mutant-$(MUTANT)
+MUTANT_PATCH ?= tests/proofs/mutant_$(MUTANT).patch
+
+.PHONY: equiv-mutant-14 equiv-mutant
+equiv-mutant-14:
+	mkdir -p $(VTT_BUILD)
+	$(MAKE) --no-print-directory equiv-mutant MUTANT=14
+
+equiv-mutant:
+	test -n "$(realpath $(VTT_BUILD))"
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/in
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -s -d $(MUTANT_DIR) -p0 < $(MUTANT_PATCH)
+	cp $(SLOW_LIBS) $(MUTANT_DIR)/in/
+	$(GATESYN) ref --top vtt $(addprefix --lib ,$(SLOW_LIBS)) -o $(MUTANT_DIR)/in/ref.v $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1
+	cd $(MUTANT_DIR) && $(GATESYN) --top vtt $(addprefix --lib ,$(SLOW_LIBS)) --same-polarity --threads $(SYNTH_THREADS) \
+	  --stages in/stages -o in/mutant.v $(RTL_FILES) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	sed -e 's/@BUDGET@/$(EQ_BUDGET_S)/' -e 's/@THREADS@/$(SYNTH_THREADS)/' tools/eqcheck/mutant.yaml > $(MUTANT_DIR)/mutant.yaml
+	(cd $(MUTANT_DIR) && $(EQCHECK) --config mutant.yaml > mutant.log 2>&1); status=$$?; \
+	grep -h "Verdict" $(MUTANT_DIR)/mutant.log; \
+	exit $$status
+
 # CI FLOW
 # Synthesis, floorplan and global placement, then the checks and equivalence
 $(eval $(call write_views,gplace,3_3_place_gp))
