@@ -155,6 +155,57 @@ doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 	  PICTURE_WIDTH=1000 openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(FINAL_DIR)/vtt.png -colors 16 PNG8:$@
 
+# MUTANT PROOFS
+# Survivors of the sign-off mutants check that no port can see. Each patch is applied to
+# copies of the RTL files it names, and each target fails unless its proof passes. The
+# proof of mutant 14 runs in the equivalence checker (equiv-mutant-14 in tools/flow.mk).
+PROOF_DIR ?= build/proofs
+SBY ?= sby
+
+.PHONY: proof-mutants proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
+proof-mutants: equiv-mutant-14 proof-mutant-105 proof-mutant-90 proof-mutant-90-interface
+
+# $(1) folder, $(2) job file with @MUTANT_DIR@ for the folder, $(3) task or nothing
+define sby_run
+sed 's|@MUTANT_DIR@|$(1)|' $(2) > $(1)/job.sby
+TMPDIR=/tmp $(SBY) -f --prefix $(1)/sby $(1)/job.sby $(3) > $(1)/sby.log 2>&1; status=$$?; \
+grep -E "failed assertion|DONE" $(1)/sby.log; exit $$status
+endef
+
+# Column count of lane 1 read with bit 1 inverted, against the clean address unit
+proof-mutant-105:
+	rm -rf $(PROOF_DIR)/mutant_105
+	mkdir -p $(PROOF_DIR)/mutant_105/rtl
+	cp rtl/vtt_lk_address.sv $(PROOF_DIR)/mutant_105/rtl/
+	patch -s -d $(PROOF_DIR)/mutant_105 -p0 < tests/proofs/mutant_105.patch
+	sed 's/^module vtt_lk_address$$/module vtt_lk_address_mutant/' $(PROOF_DIR)/mutant_105/rtl/vtt_lk_address.sv \
+	  > $(PROOF_DIR)/mutant_105/vtt_lk_address_mutant.sv
+	$(call sby_run,$(PROOF_DIR)/mutant_105,tests/proofs/mutant_105.sby,prove)
+
+# Bank 0 of lane 0 enabled in every cycle: the reads that the clean design does not make
+# return x, which must reach no output of lane 0 (task lane) or of the search (task search).
+# The search task has not finished yet and stays out of proof-mutants.
+# $(1) folder, $(2) task
+define mutant_90_proof
+rm -rf $(1)
+mkdir -p $(1)/rtl
+cp rtl/vtt_sram.sv rtl/vtt_lk_lane.sv $(1)/rtl/
+patch -s -d $(1) -p0 < tests/proofs/mutant_90.patch
+$(call sby_run,$(1),tests/proofs/mutant_90.sby,$(2))
+endef
+
+proof-mutant-90:
+	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90,lane)
+
+proof-mutant-90-search:
+	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90_search,search)
+
+# The rules on the inputs of lane 0 and the search that the proof above takes as given
+proof-mutant-90-interface:
+	rm -rf $(PROOF_DIR)/interface
+	mkdir -p $(PROOF_DIR)/interface
+	$(call sby_run,$(PROOF_DIR)/interface,tests/proofs/interface.sby,)
+
 # SIGN-OFF
 # The whole sign-off command, its shift power case, the project's own checks of the
 # routed layout and the hand-off views; it takes about an hour and runs outside CI. Every part runs, and the

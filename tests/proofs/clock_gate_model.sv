@@ -1,0 +1,19 @@
+// Formal model of the latch-based clock gate cell.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
