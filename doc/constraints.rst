@@ -214,6 +214,15 @@ it.
        (``make scan-sim``) drives every functional input at random on every
        cycle while each chain loads and unloads, and fails on any bit that
        comes out changed.
+   * - ``set_false_path -hold`` from and to the lockup latches
+       (``scan_lockup_*``)
+     - the flow only
+     - Their half-period paths set capture setup, and hold padding chosen
+       before routing, on estimated wires and with the flow's hold margin,
+       overshot (0.25 ns of func hold slack at the fast corner cost 0.3 ns of
+       capture setup at the slow corner). The flow's timing ECO after
+       routing repairs their hold in every mode on the extracted wires, and
+       sign-off's modes keep the checks (run R12).
 
 The resets have no input delay and no budget. The sign-off configuration
 lists them as crossings of the scheme ``reset`` in func, and of the scheme
