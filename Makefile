@@ -163,7 +163,7 @@ PROOF_DIR ?= build/proofs
 SBY ?= sby
 
 .PHONY: proof-mutants proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
-proof-mutants: equiv-mutant-14 proof-mutant-105 proof-mutant-90 proof-mutant-90-interface
+proof-mutants: equiv-mutant-14 proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
 
 # $(1) folder, $(2) job file with @MUTANT_DIR@ for the folder, $(3) task or nothing
 define sby_run
@@ -183,8 +183,7 @@ proof-mutant-105:
 	$(call sby_run,$(PROOF_DIR)/mutant_105,tests/proofs/mutant_105.sby,prove)
 
 # Bank 0 of lane 0 enabled in every cycle: the reads that the clean design does not make
-# return x, which must reach no output of lane 0 (task lane) or of the search (task search).
-# The search task has not finished yet and stays out of proof-mutants.
+# return x, which must reach no output of lane 0 (task lane)
 # $(1) folder, $(2) task
 define mutant_90_proof
 rm -rf $(1)
@@ -197,8 +196,14 @@ endef
 proof-mutant-90:
 	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90,lane)
 
+# The search sees bank 0 only in the cycle in which its own read arrives (task link of the
+# lane, then the search alone with x in every other cycle, by induction over its bookkeeping)
 proof-mutant-90-search:
-	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90_search,search)
+	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90_link,link)
+	rm -rf $(PROOF_DIR)/mutant_90_search
+	mkdir -p $(PROOF_DIR)/mutant_90_search/book $(PROOF_DIR)/mutant_90_search/x
+	$(call sby_run,$(PROOF_DIR)/mutant_90_search/book,tests/proofs/ncc_read.sby,book)
+	$(call sby_run,$(PROOF_DIR)/mutant_90_search/x,tests/proofs/ncc_read.sby,search)
 
 # The rules on the inputs of lane 0 and the search that the proof above takes as given
 proof-mutant-90-interface:

@@ -99,6 +99,17 @@ module idle_read_check
   assign clean_read = u_lane.g_bank[0].enable && !u_lane.bank_write[0];
   assign bank0_word = clean_read ? memory_word[0] : idle_word;
 
+  // SEARCH READS OF BANK 0
+  // A read that the search makes is one that the clean design makes too. The word at the
+  // address in the cycle of the read must reach the search two cycles later.
+  logic [1:0]       search_delay;
+  logic [1:0][63:0] word_delay;
+
+  always_ff @(posedge clk) begin
+    search_delay <= {search_delay[0], ncc_read[0]};
+    word_delay <= {word_delay[0], memory_word[0]};
+  end
+
   // INTERFACE RULES
   // The lane's and the search's own assertions on their inputs, as far as bank 0 needs them.
   // The interface check proves them at the top.
@@ -109,7 +120,7 @@ module idle_read_check
     m_ncc_start: assume (!rst_n || !ncc_start || !u_ncc.running);
   end
 
-  // PORTS OF THE LANE AND THE SEARCH
+  // PORTS OF THE LANE
   // Written without an x literal, because the proof script sets those to 0
   function automatic bit known(logic [255:0] value);
     return (^value) === 1'b0 || (^value) === 1'b1;
@@ -118,7 +129,7 @@ module idle_read_check
   always_comb begin
     a_lane: assert (known({lane_done, dropped}) && known(sums[0]) && known(sums[1]) && known(sums[2])
                     && known(sums[3]) && known(sums[4]) && known(sums[5]));
-    a_ncc: assert (known({ncc_done, ncc_read, ncc_read_addr, peak_valid, peak_dx, peak_dy, peak_num, peak_var}));
+    a_link: assert (!search_delay[1] || (known(read_data[0]) && read_data[0] == word_delay[1]));
   end
 
 endmodule
