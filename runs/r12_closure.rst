@@ -227,9 +227,9 @@ Open
 
 * Sign-off's mutants check leaves mutants 14, 90 and 105 alive, none of
   which can change a port with ``scan_en`` at 0 (tb/README.rst, Mutants).
-  14 and 105 are proved (``make equiv-mutant-14``, ``proof-mutant-105``); 90
-  is proved for the outputs of lane 0 (``proof-mutant-90``, 39 s) but not
-  yet for those of the NCC search.
+  All three are proved (``make proof-mutants``: ``equiv-mutant-14``,
+  ``proof-mutant-105``, ``proof-mutant-90`` for lane 0's outputs in 39 s and
+  ``proof-mutant-90-search`` for the search's in 17 s).
 * Four tracks over the adjusted capacity remain before detailed routing
   (above). They are not zero.
 * Sign-off's ``rtl`` check passes with a note that 809 of its 29,090 compare

@@ -58,7 +58,7 @@ marked R12 come from the clean-checkout `make signoff` of commit d1ef959
 | starting utilization | 52% at 1.6:1 | 52.0% on the frozen core of 2,418.72 x 1,512.00 um (51.6% by the floorplan check on the floorplan database) | R12, `make check-floorplan` |
 | placed instances | about 32,000 (estimate) | 82,072 placed cells in the routed layout; 66,160 (LANES = 2) and 79,201 (LANES = 3) in the trial | R12, R04 |
 | LANES | 2 to 3 | 2 | R04 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20. Survivors 14 and 105 are proved unable to change a port (`make equiv-mutant-14`, `proof-mutant-105`); 90 is proved for lane 0's outputs, not yet for the search's (tb/README.rst) | R12 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; the three survivors (14, 90, 105) are proved unable to change a port with `scan_en` at 0 (`make proof-mutants`, tb/README.rst) | R12 |
 | coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R12 |
 
 ## What is open
@@ -69,11 +69,6 @@ marked R12 come from the clean-checkout `make signoff` of commit d1ef959
 - Global routing ends 4 tracks over the adjusted capacity (not 0), each on a
   gcell edge with free tracks left, where the gcell column straddles the
   edge of lane 0's window banks 2 and 3. Detailed routing and DRC are clean.
-- Surviving control mutant 90 (lane 0's bank 0 enabled in every cycle) is
-  proved to reach no output of lane 0 (`make proof-mutant-90`, under input
-  rules that `proof-mutant-90-interface` proves), but the same proof for the
-  outputs of the NCC search (`proof-mutant-90-search`) found no answer in an
-  hour. That half rests on the reasoning in tb/README.rst.
 - The hand-off SPEF of both corners is one nominal extraction with its
   capacitance scaled by 1.12 and 0.88, as sign-off's own corners are. The
   capture edge's charge in the integration notes is scaled from the shift
