@@ -61,8 +61,12 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb flow/
 $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_cells.tcl
 	$(ORFS) do-3_1_place_gp_skip_io
 
+# A view whose database is absent while the view exists, as in a copy of a build without
+# its databases, is taken as it stands. $(1) view, $(2) database
+from_database = $(if $(wildcard $(2))$(if $(wildcard $(1)),,missing),$(2))
+
 # The scan stitch hook of that stage writes the chain and group order
-$(SCAN_CHAINS): $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb
+$(SCAN_CHAINS): $(call from_database,$(SCAN_CHAINS),$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb)
 	test -f $@ && touch $@
 
 $(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
@@ -99,9 +103,9 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
 
 # Views for the open tools, which cannot read the layout tool's database
 define write_views
-$(VTT_BUILD)/$(1)/vtt.def: $(ORFS_RESULTS)/$(2).odb flow/write_views.tcl
+$(VTT_BUILD)/$(1)/vtt.def: $(call from_database,$(VTT_BUILD)/$(1)/vtt.def,$(ORFS_RESULTS)/$(2).odb) flow/write_views.tcl
 	mkdir -p $$(@D)
-	VIEW_ODB=$$< VIEW_DIR=$$(@D) $(LAYPNR) -exit -no_init flow/write_views.tcl > $$(@D)/views.log 2>&1 \
+	VIEW_ODB=$(ORFS_RESULTS)/$(2).odb VIEW_DIR=$$(@D) $(LAYPNR) -exit -no_init flow/write_views.tcl > $$(@D)/views.log 2>&1 \
 	  || { tail -20 $$(@D)/views.log; exit 1; }
 endef
 
@@ -110,7 +114,7 @@ $(eval $(call write_views,place,3_place))
 $(eval $(call write_views,stitch,3_1_place_gp_skip_io))
 
 # The final DEF, GDS and netlist (without fill cells) as the flow wrote them
-$(VTT_BUILD)/final/vtt.def: $(ORFS_RESULTS)/6_final.gds
+$(VTT_BUILD)/final/vtt.def: $(call from_database,$(VTT_BUILD)/final/vtt.def,$(ORFS_RESULTS)/6_final.gds)
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.def $(@D)/vtt.def
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/vtt.gds
