@@ -155,6 +155,12 @@ doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 	  PICTURE_WIDTH=1000 openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(FINAL_DIR)/vtt.png -colors 16 PNG8:$@
 
+# Floorplan picture for the README: cells coloured by unit, SRAMs, signal pins and supply taps
+doc/vtt_floorplan.png: $(FINAL_DIR)/vtt.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(addprefix --lef ,$(LEFS)) --width 900 \
+	  --raster $(FINAL_DIR)/floorplan.ppm --overlay $(FINAL_DIR)/floorplan.mvg > $(FINAL_DIR)/floorplan.log 2>&1
+	convert mvg:$(FINAL_DIR)/floorplan.mvg +dither -colors 48 -strip PNG8:$@
+
 # MUTANT PROOFS
 # Survivors of the sign-off mutants check that no port can see. Each patch is applied to
 # copies of the RTL files it names, and each target fails unless its proof passes. The
