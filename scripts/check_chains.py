@@ -16,6 +16,8 @@ PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LOCKUP = re.compile(r"^sg13g2_dll")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_|inv_|dlygate4sd\d_)")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp|mux2)_")
+CLOCK_MUX = re.compile(r"^sg13g2_mux2_")
+SCAN_MODE = "scan_mode"
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -227,6 +229,40 @@ class Design:
                 return self.clock_root(self.net(instance, pin), depth + 1)
         return None
 
+    def source_port(self, net, depth=0):
+        """The input port behind a net and its buffers."""
+        if net is None or depth > 16:
+            return None
+        if net in self.netlist.inputs:
+            return net
+        if net not in self.driver:
+            return None
+        instance, _ = self.driver[net]
+        if not self.cell(instance).startswith("sg13g2_buf_"):
+            return None
+        return self.source_port(self.net(instance, "A"), depth + 1)
+
+    def shift_clock(self, net, depth=0):
+        """The clock port that reaches a net with scan_mode at 1."""
+        if net is None or depth > 64:
+            return None
+        if net in self.netlist.inputs:
+            return net
+        if net not in self.driver:
+            return None
+        instance, _ = self.driver[net]
+        cell = self.cell(instance)
+        if CLOCK_MUX.match(cell):
+            if self.source_port(self.net(instance, "S")) != SCAN_MODE:
+                return None
+            return self.shift_clock(self.net(instance, "A1"), depth + 1)
+        if not CLOCK_PASS.match(cell):
+            return None
+        for pin in ("CLK", "A"):
+            if pin in self.netlist.pins[instance]:
+                return self.shift_clock(self.net(instance, pin), depth + 1)
+        return None
+
     def tied_high(self, net, depth=0):
         if net is None or depth > 16 or net not in self.driver:
             return False
@@ -240,6 +276,7 @@ class Design:
 
 
 def read_chains(path):
+    """Chain lines with or without their scan_in and scan_out ports, and each chain's order."""
     chains = {}
     current = None
     for line in open(path):
@@ -248,21 +285,61 @@ def read_chains(path):
             continue
         if words[0] == "chain":
             fields = dict(zip(words[0::2], words[1::2]))
-            current = {"group": int(fields["group"]), "length": int(fields["length"]),
-                       "lockups": int(fields["lockups"]), "order": []}
+            current = {"group": int(fields["group"]), "clock": fields.get("clock"),
+                       "length": int(fields["length"]), "lockups": int(fields["lockups"]),
+                       "scan_in": fields.get("scan_in"), "scan_out": fields.get("scan_out"), "order": []}
             chains[int(fields["chain"])] = current
         elif words[0] == "flop":
-            current["order"].append(("flop", words[2]))
+            current["order"].append(("flop", words[1], words[2]))
         elif words[0] == "lockup":
-            current["order"].append(("lockup", words[1]))
+            current["order"].append(("lockup", None, words[1]))
     return chains
+
+
+def trace_chains(design):
+    """Each chain from scan_in[i] to the scan output that it reaches, or the reason it breaks."""
+    traced = {}
+    outputs = {}
+    breaks = []
+    for chain in range(CHAINS):
+        port = f"scan_in[{chain}]"
+        net = design.canonical(port)
+        order = []
+        seen = set()
+        inverted = False
+        end = None
+        while True:
+            successors = design.scan_successors(net, inverted)
+            if len(successors) != 1:
+                what = "nothing" if not successors else ", ".join(name for _, name, _ in successors[:4])
+                last = order[-1][1] if order else port
+                breaks.append(f"chain {chain} after {last} reaches {what}")
+                order = None
+                break
+            kind, name, inverted = successors[0]
+            if kind == "port":
+                end = name
+                if inverted:
+                    breaks.append(f"chain {chain} is inverted at {name}")
+                break
+            if name in seen:
+                breaks.append(f"chain {chain} loops at {name}")
+                order = None
+                break
+            seen.add(name)
+            order.append((kind, name))
+            net = design.net(name, "Q")
+        traced[chain] = order
+        outputs[chain] = end
+    return traced, outputs, breaks
 
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and hold them to the scan rules.")
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--chains")
+    parser.add_argument("--chains", help="chain file to hold to the netlist, the stitch's or the hand-off's")
+    parser.add_argument("--ports", action="store_true", help="the chain file must state each chain's scan ports")
     arguments = parser.parse_args()
 
     results = []
@@ -275,44 +352,18 @@ def main():
     cells = design.netlist.cells
 
     # TRACE
-    traced = {}
-    breaks = []
-    for chain in range(CHAINS):
-        port = f"scan_in[{chain}]"
-        net = design.canonical(port)
-        order = []
-        seen = set()
-        inverted = False
-        while True:
-            successors = design.scan_successors(net, inverted)
-            if len(successors) != 1:
-                what = "nothing" if not successors else ", ".join(name for _, name, _ in successors[:4])
-                last = order[-1][1] if order else port
-                breaks.append(f"chain {chain} after {last} reaches {what}")
-                order = None
-                break
-            kind, name, inverted = successors[0]
-            if kind == "port":
-                if name != f"scan_out[{chain}]":
-                    breaks.append(f"chain {chain} ends on {name}")
-                    order = None
-                elif inverted:
-                    breaks.append(f"chain {chain} is inverted at {name}")
-                break
-            if name in seen:
-                breaks.append(f"chain {chain} loops at {name}")
-                order = None
-                break
-            seen.add(name)
-            order.append((kind, name))
-            net = design.net(name, "Q")
-        traced[chain] = order
+    traced, scan_outputs, breaks = trace_chains(design)
     for text in breaks[:10]:
         print("  " + text)
     check(not breaks, f"{CHAINS - len(breaks)} of {CHAINS} chains traced from scan_in to scan_out")
     if breaks:
         print(f"{len(results)} checks: {sum(results)} passed, {len(results) - sum(results)} failed")
         return 1
+    crossed = [f"chain {chain} ends on {port}" for chain, port in scan_outputs.items()
+               if port != f"scan_out[{chain}]"]
+    for text in crossed[:10]:
+        print("  " + text)
+    check(not crossed, f"{CHAINS - len(crossed)} of {CHAINS} chains end on the scan_out of their own index")
 
     # LENGTHS
     lengths = {chain: sum(kind == "flop" for kind, _ in order) for chain, order in traced.items()}
@@ -361,6 +412,22 @@ def main():
     check(max(flops_per_group) <= min(flops_per_group) * (1 + TOLERANCE),
           "flops per group " + " ".join(str(count) for count in flops_per_group) + f", within {TOLERANCE:.0%}")
 
+    # SHIFT CLOCK
+    clock_of = {}
+    chain_clock = {}
+    for chain, order in traced.items():
+        clocks = set()
+        for kind, name in order:
+            if name not in clock_of:
+                clock_of[name] = design.shift_clock(design.net(name, "CLK" if kind == "flop" else "GATE_N"))
+            clocks.add(clock_of[name])
+        chain_clock[chain] = clocks.pop() if len(clocks) == 1 else None
+    unclocked = [chain for chain, clock in chain_clock.items() if clock is None]
+    shift_clocks = sorted({clock for clock in chain_clock.values() if clock})
+    check(not unclocked and len(shift_clocks) == 1,
+          f"{CHAINS - len(unclocked)} of {CHAINS} chains shift on one clock port ({', '.join(shift_clocks)})"
+          + (f", not chain {unclocked[0]}" if unclocked else ""))
+
     # LOCKUPS
     latch_faults = []
     latch_count = 0
@@ -399,20 +466,37 @@ def main():
     # HAND-OFF
     if arguments.chains:
         handed = read_chains(arguments.chains)
-        differences = []
+        differences = [f"chain {chain} is not in the netlist" for chain in sorted(set(handed) - set(range(CHAINS)))]
+        agreeing = 0
         for chain in range(CHAINS):
             entry = handed.get(chain)
             if entry is None:
                 differences.append(f"chain {chain} missing")
                 continue
-            if entry["group"] != chain_group.get(chain) or entry["length"] != lengths[chain]:
-                differences.append(f"chain {chain}: group {entry['group']} length {entry['length']} in the file, "
-                                   f"group {chain_group.get(chain)} length {lengths[chain]} in the netlist")
-            if entry["order"] != traced[chain]:
-                differences.append(f"chain {chain}: order differs from the netlist")
+            found = len(differences)
+            netlist = {"group": chain_group.get(chain), "clock": chain_clock[chain], "length": lengths[chain],
+                       "lockups": sum(kind == "lockup" for kind, _ in traced[chain]),
+                       "scan_in": f"scan_in[{chain}]", "scan_out": scan_outputs[chain]}
+            if not arguments.ports and entry["scan_in"] is None and entry["scan_out"] is None:
+                del netlist["scan_in"], netlist["scan_out"]
+            fields = [f"{field} {'absent' if entry[field] is None else entry[field]} in the file, "
+                      f"{'none' if value is None else value} in the netlist"
+                      for field, value in netlist.items() if entry[field] != value]
+            if fields:
+                differences.append(f"chain {chain}: " + "; ".join(fields))
+            order = [(kind, domain_of.get(name) if kind == "flop" else None, name) for kind, name in traced[chain]]
+            if entry["order"] != order:
+                position = next((index for index, (a, b) in enumerate(zip(entry["order"], order)) if a != b),
+                                min(len(entry["order"]), len(order)))
+                items = [" ".join(word for word in (side[position] if position < len(side) else ("end",)) if word)
+                         for side in (entry["order"], order)]
+                differences.append(f"chain {chain}: item {position} is {items[0]} in the file, "
+                                   f"{items[1]} in the netlist")
+            agreeing += len(differences) == found
         for text in differences[:10]:
             print("  " + text)
-        check(not differences, f"hand-off file agrees with the netlist on {CHAINS - len(differences)} chains")
+        check(not differences, f"hand-off file agrees with the netlist on {agreeing} of {CHAINS} chains"
+              + (", ports included" if arguments.ports else ""))
 
     for chain in range(CHAINS):
         print(f"NOTE chain {chain}: group {chain_group.get(chain)}, {lengths[chain]} flops, "
