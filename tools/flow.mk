@@ -232,9 +232,10 @@ $(HANDOFF_DIR)/vtt_%.spef: $(HANDOFF_FINAL)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/chains.txt: $(HANDOFF_CHAINS)
+# The stitch's chain order, each chain line with the scan ports that it has in the netlist
+$(HANDOFF_DIR)/chains.txt: $(HANDOFF_CHAINS) $(HANDOFF_DIR)/vtt.v scripts/write_chains.py scripts/check_chains.py
 	mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/write_chains.py $(HANDOFF_CHAINS) $(HANDOFF_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) -o $@
 
 # The tap check's report without the tool's log lines
 $(HANDOFF_FINAL)/taps.txt: $(HANDOFF_FINAL)/vtt.def scripts/check_taps.tcl
@@ -274,21 +275,27 @@ $(HANDOFF_DIR)/vtt_%.lib: $(HANDOFF_ODB) $(HANDOFF_FINAL)/parasitics/slow.spef $
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff_views.tcl > $(HANDOFF_WORK)/vtt_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/vtt_$*.log; exit 1; }
 
-# The abstract is held to its pins and obstructions and to the timing views' pins, and
-# the chain order to the netlist. Each mode's SDC must read onto the netlist without a
-# warning. Each mode's two views are read back into the timer, and the fast one's
-# clock-to-output and minimum period must lie below the slow one's.
+# The abstract is held to its pins and obstructions, to the timing views' pins, and to
+# the DEF's die and pins and the GDS's shapes. The chain file, ports included, is held to
+# the netlist. Each mode's SDC must read onto the netlist without a warning. Each mode's
+# two views are read back into the timer, and the fast one's clock-to-output and minimum
+# period must lie below the slow one's.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) flow/handoff_check_abstract.tcl flow/handoff_check_sdc.tcl flow/handoff_check_views.tcl \
-    scripts/check_chains.py
+handoff: $(HANDOFF_FILES) $(HANDOFF_FINAL)/vtt.def flow/handoff_check_abstract.tcl flow/handoff_check_layout.py \
+    flow/handoff_check_sdc.tcl flow/handoff_check_views.tcl scripts/check_chains.py
 	status=0; \
 	CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_LEF=$(HANDOFF_DIR)/vtt.lef CHECK_LIB=$(HANDOFF_DIR)/vtt_func_slow.lib \
 	  openroad -exit -no_init flow/handoff_check_abstract.tcl > $(HANDOFF_WORK)/abstract.check.txt 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|NOTE|abstract:) " $(HANDOFF_WORK)/abstract.check.txt \
 	  || { tail -5 $(HANDOFF_WORK)/abstract.check.txt; status=1; }; \
+	$(PYTHON_EXE) flow/handoff_check_layout.py --lef $(HANDOFF_DIR)/vtt.lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --def $(HANDOFF_FINAL)/vtt.def --gds $(HANDOFF_DIR)/vtt.gds --map $(PLATFORM_DIR)/sg13g2.map \
+	  > $(HANDOFF_WORK)/layout.check.txt 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|layout:) " $(HANDOFF_WORK)/layout.check.txt \
+	  || { tail -5 $(HANDOFF_WORK)/layout.check.txt; status=1; }; \
 	python3 scripts/check_chains.py $(HANDOFF_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) --chains $(HANDOFF_DIR)/chains.txt \
-	  > $(HANDOFF_WORK)/chains.check.txt 2>&1 || status=1; \
-	grep -E "^FAIL|hand-off file|checks:" $(HANDOFF_WORK)/chains.check.txt \
+	  --ports > $(HANDOFF_WORK)/chains.check.txt 2>&1 || status=1; \
+	grep -E "^(FAIL|  chain)|hand-off file|checks:" $(HANDOFF_WORK)/chains.check.txt \
 	  || { tail -5 $(HANDOFF_WORK)/chains.check.txt; status=1; }; \
 	for mode in $(HANDOFF_MODES); do \
 	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_NETLIST=$(HANDOFF_DIR)/vtt.v CHECK_SDC=$(HANDOFF_DIR)/vtt_$$mode.sdc CHECK_MODE=$$mode \
