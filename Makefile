@@ -218,23 +218,32 @@ proof-mutant-90-interface:
 	$(call sby_run,$(PROOF_DIR)/interface,tests/proofs/interface.sby,)
 
 # SIGN-OFF
-# The whole sign-off command, its shift power case, the project's own checks of the
-# routed layout and the hand-off views; it takes about an hour and runs outside CI. Every part runs, and the
-# target fails if any of them failed.
+# The project's own checks of the routed layout, the hand-off views, then the whole
+# sign-off command as a release run and its shift power case. The release run plants
+# the faults of signoff/vtt.toml in copies of this build, so the own checks run first
+# and leave their inputs there. It takes about two hours and runs outside CI. Every part
+# runs, and the target fails if any of them failed.
 SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
-.PHONY: signoff
-# The whole run writes its figures to runs/signoff.csv (--record), which is then committed
-SIGNOFF_RECORD ?= --record
-signoff: $(FINAL_DIR)/vtt.def
+# A release run compares its figures with runs/signoff.csv. After a change that moves
+# them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
+SIGNOFF_RUN ?= --release
+OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
+  scan-sim-se-short equiv-place equiv-final handoff
+.PHONY: signoff own-checks
+own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
-	for check in check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
-	    scan-sim-se-short equiv-place equiv-final handoff; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \
+	exit $$status
+
+signoff: $(FINAL_DIR)/vtt.def
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement

@@ -81,3 +81,75 @@ mode = "$power_mode"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# FAULTS
+# Each of the project's own checks that the requirements name is shown failing once at a release, on a copy of the
+# routed build with one real bad input planted. The chain and scan faults edit a netlist, the layout faults a DEF,
+# the extracted parasitics or the GDS, and two patches change the flow's settings and the RTL. The clock fault gives
+# the trunk's second segment forty times its resistance and four times its capacitance, as a trunk routed on thin
+# metal with a detour would have.
+[[fault]]
+name = "scan_shift_repeated_bit"
+build = "python3 tests/cases/faults/scan_link.py build/scan/sim-final/vtt.v build/vtt/scan/chains.txt --chain 5 --at 200 --repeat"
+command = "make scan-sim-final"
+says = "FAIL scan shift of"
+needs = ["build/vtt/final/vtt.v", "build/scan/sim-final/vtt.v", "build/scan/sim-final/vtt.def", "build/scan/sim-final/*.sdf",
+  "build/scan/sim-final/parasitics/*.spef"]
+release = true
+
+[[fault]]
+name = "chain_cut_short"
+build = "python3 tests/cases/faults/scan_link.py build/vtt/final/vtt.v build/vtt/scan/chains.txt --chain 6 --at 100 --cut 30"
+command = "make check-chains CHAINS_STAGE=final"
+says = "FAIL chain lengths"
+needs = ["build/vtt/final/vtt.v"]
+release = true
+
+[[fault]]
+name = "clock_trunk_thin_wire"
+build = "python3 tests/cases/faults/spef_fault.py build/vtt/final/parasitics/nominal.spef --net clk_core_trunk_1 --res 40 --cap 4"
+command = "make check-clock"
+says = "FAIL func slow: insertion delay"
+needs = ["build/vtt/final/parasitics/*.spef"]
+release = true
+
+[[fault]]
+name = "hold_cells_over_limit"
+build = "python3 tests/cases/faults/def_fault.py build/vtt/final/vtt.def hold 9000"
+command = "make check-hold-area"
+says = "FAIL hold-buffer area"
+release = true
+
+[[fault]]
+name = "supply_tap_moved"
+build = "python3 tests/cases/faults/def_fault.py build/vtt/final/vtt.def tap VDD 1 40"
+command = "make check-taps"
+says = "FAIL VDD north tap centred"
+release = true
+
+[[fault]]
+name = "sram_flipped"
+build = "python3 tests/cases/faults/def_fault.py build/vtt/place/vtt.def orient 'g_lane[0].u_lane.g_bank[0].u_sram.u_mem' N"
+command = "make check-floorplan"
+says = "FAIL west slot 1"
+needs = ["build/vtt/floorplan/vtt.def", "build/vtt/place/vtt.def"]
+release = true
+
+[[fault]]
+patch = "tests/cases/faults/routing_layer.patch"
+command = "make check-floorplan"
+says = "FAIL flow routes signals"
+release = true
+
+[[fault]]
+patch = "tests/cases/faults/irq_no_reset.patch"
+command = "make xcheck"
+says = "FAIL xcheck"
+release = true
+
+[[fault]]
+name = "topmetal2_strap"
+build = "${PYTHON_EXE:-python3} tests/cases/faults/gds_topmetal2.py build/vtt/final/vtt.gds vtt"
+command = "make check-gds"
+says = "FAIL 1 shapes on TopMetal2"
+release = true
