@@ -1430,6 +1430,11 @@ module vtt_tb;
       bit          chains_seen;
       int          shift_cycles;
       real         shift_start;
+      real         shift_end;
+      longint      shift_cycle;
+      real         capture_start;
+      real         capture_end;
+      real         capture_gap;
       load_template(base);
       run_frame(base, 1'b1, "before shift");
       irq_setup(2'b11);
@@ -1466,14 +1471,34 @@ module vtt_tb;
       end
 
       // LEAVE SHIFT
+      // The period is taken at the rising edge, so it is set before the last shift edge to put
+      // the capture edge one capture period after it.
+      period_ps = 40000;
       @(core_drive);
       scan_en_set = 1'b0;
+      shift_end = $realtime;
+      shift_cycle = core_cycle;
       $display("FIGURE shift_start_ns %0.1f", shift_start);
-      $display("FIGURE shift_end_ns %0.1f", $realtime);
+      $display("FIGURE shift_end_ns %0.1f", shift_end);
       scan_in_set = '0;
-      core_cycles(4);
 
       // CAPTURE
+      // The window runs from the sample point before the capture edge to the one before the next
+      // edge, so it holds the whole capture pulse and no other rising edge.
+      @(core_sample);
+      capture_start = $realtime;
+      @(core_sample);
+      capture_end = $realtime;
+      check(core_cycle == shift_cycle + 1, $sformatf("capture window holds %0d clk_core edges, not 1",
+                                                       core_cycle - shift_cycle));
+      check(capture_end - capture_start > 39.999 && capture_end - capture_start < 40.001,
+            $sformatf("capture window is %0.3f ns long, not 40 ns", capture_end - capture_start));
+      capture_gap = (capture_start + SAMPLE_PS / 1000.0) - (shift_end - DRIVE_PS / 1000.0);
+      check(capture_gap > 39.999 && capture_gap < 40.001,
+            $sformatf("capture edge follows the last shift edge by %0.3f ns, not 40 ns", capture_gap));
+      $display("FIGURE capture_start_ns %0.3f", capture_start);
+      $display("FIGURE capture_end_ns %0.3f", capture_end);
+
       // With the synchronizers bypassed a reset port acts at the first clk_core edge after its
       // release, so the core is ready one edge later and the AXI4-Lite slave takes a waiting
       // read at that first edge. Through the synchronizers both would come two edges later.
@@ -1481,7 +1506,6 @@ module vtt_tb;
       begin
         logic [31:0] data;
         longint      offset;
-        period_ps = 40000;
         core_cycles(4);
         reset_pulse(1'b1, 1'b1);
         core_cycles(4);
@@ -2286,7 +2310,7 @@ module vtt_tb;
     rng_state = (rng_state ^ (rng_state >> 27)) * 64'h94D0_49BB_1331_11EB;
     rng_state = rng_state ^ (rng_state >> 31);
     if (rng_state == 0) rng_state = 64'h2545_f491_4f6c_dd1d;
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     func_period_ps = period_ps;
     case (random_range(0, 3))
       0: skew_ps = 0;
