@@ -219,12 +219,16 @@ proof-mutant-90-interface:
 
 # SIGN-OFF
 # The project's own checks of the routed layout, the hand-off views, then the whole
-# sign-off command as a release run and its shift power case. The release run plants
+# sign-off command as a release run and its shift and capture power cases. The release run plants
 # the faults of signoff/vtt.toml in copies of this build, so the own checks run first
 # and leave their inputs there. It takes about two hours and runs outside CI. Every part
 # runs, and the target fails if any of them failed.
 SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
+# The capture edge's charge: one 40 ns capture period of the same bench run. The power
+# check runs the bench at the mode's period, which sets the functional parts to 40 ns too.
+CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2 +period_ns=40" \
+  -D power_from=capture_start_ns -D power_to=capture_end_ns
 # A release run compares its figures with runs/signoff.csv. After a change that moves
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
@@ -244,6 +248,7 @@ signoff: $(FINAL_DIR)/vtt.def
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-capture $(CAPTURE_POWER) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement

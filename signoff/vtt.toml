@@ -6,7 +6,8 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10"
-# -D power_from=shift_start_ns -D power_to=shift_end_ns
+# -D power_from=shift_start_ns -D power_to=shift_end_ns. The capture edge: -D power_mode=capture
+# -D "power_run=test=shift,seed=2 +period_ns=40" -D power_from=capture_start_ns -D power_to=capture_end_ns
 [vars]
 power_mode = "func"
 power_run = "test=workload,seed=1"
