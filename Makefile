@@ -233,7 +233,7 @@ CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2 +period_n
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
 OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
-  scan-sim-se-short equiv-place equiv-final handoff
+  scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
 .PHONY: signoff own-checks
 own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
