@@ -310,3 +310,46 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_FINAL)/vtt.def flow/handoff_check_abstract.t
 	done; \
 	(cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))); \
 	exit $$status
+
+# HAND-OFF BOUNDARY TIMING
+# Each mode and corner is timed flat on the routed block, then through its timing view as
+# the one instance of a top with the same constraints, one corner to a session. The views
+# are taken as they stand in BOUNDARY_VIEWS. The table fails where a view is optimistic
+# against flat timing by more than BOUNDARY_TOLERANCE (ns), or where an interface is timed
+# on one side only.
+BOUNDARY_DIR ?= $(HANDOFF_WORK)/boundary
+BOUNDARY_VIEWS ?= $(HANDOFF_DIR)
+
+# The views read up to 15 ps optimistic at input hold, because the driver at the top sees
+# a view pin's capacitance, port wire included, as one lumped load, which the wire's
+# resistance shields in flat timing. Outputs agree within 2 ps.
+BOUNDARY_TOLERANCE ?= 0.020
+BOUNDARY_CORNERS := slow fast
+BOUNDARY_ENV = BOUNDARY_WORK=$(BOUNDARY_DIR) BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner
+
+# Flat timing runs in openroad on the final DEF, as sign-off does. laypnr takes an output
+# budget's reference pin at its early arrival for setup, with reconvergence credit, and
+# read the shift setup of cfg_rdata 0.16 ns below sign-off.
+.PHONY: handoff-boundary
+handoff-boundary: $(HANDOFF_VIEWS) $(HANDOFF_FINAL)/parasitics/slow.spef $(HANDOFF_FINAL)/parasitics/fast.spef \
+    flow/handoff_boundary.tcl constraints/vtt.sdc
+	mkdir -p $(BOUNDARY_DIR)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(BOUNDARY_CORNERS); do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    $(BOUNDARY_ENV) BOUNDARY_STEP=flat BOUNDARY_LIBS="$$libs" BOUNDARY_LEFS="$(LEFS)" \
+	    BOUNDARY_DEF=$(HANDOFF_FINAL)/vtt.def BOUNDARY_SPEF=$(HANDOFF_FINAL)/parasitics/$$corner.spef \
+	    BOUNDARY_SDC=constraints/vtt.sdc \
+	      openroad -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff_boundary.tcl \
+	      > $(BOUNDARY_DIR)/flat_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(BOUNDARY_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	    $(BOUNDARY_ENV) BOUNDARY_STEP=model BOUNDARY_LIBS="$$libs" \
+	    BOUNDARY_VIEW=$(BOUNDARY_VIEWS)/vtt_$${mode}_$$corner.lib \
+	      sta -no_init -exit flow/handoff_boundary.tcl > $(BOUNDARY_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(BOUNDARY_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	BOUNDARY_STEP=table BOUNDARY_WORK=$(BOUNDARY_DIR) BOUNDARY_MODES="$(HANDOFF_MODES)" \
+	BOUNDARY_CORNERS="$(BOUNDARY_CORNERS)" BOUNDARY_TOLERANCE=$(BOUNDARY_TOLERANCE) \
+	  tclsh flow/handoff_boundary.tcl > $(BOUNDARY_DIR)/table.txt; status=$$?; \
+	cat $(BOUNDARY_DIR)/table.txt; exit $$status
