@@ -18,15 +18,47 @@ Clocks
   breaks hold or setup between the domains.
 * In shift and capture, ``clk_cfg`` is not used. The cfg tree runs from
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
+* The block's trees of both clocks are balanced together, SRAM clock pins
+  included. On the run R12 layout the insertion delay from the clock port is
+  at most 2.371 ns at the slow corner and 1.060 ns at the fast corner, with
+  at most 0.165 ns of skew, in every mode (``make check-clock``). The chip's
+  tree sees the block's clock ports as sinks with that latency.
 
 Resets
 ------
 
-* ``rst_core_n`` and ``rst_cfg_n`` are asserted low and asynchronously, and
-  must stay low for at least 8 ``clk_core`` cycles with both clocks running.
+Both resets are asserted low and asynchronously, and each is released
+through a two-stage synchronizer in its own domain. Each must stay low for at
+least 8 ``clk_core`` cycles (4 ``clk_cfg`` cycles) with both clocks running,
+which covers both synchronizers and the one-cycle command resynchronization
+that follows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - the core to idle, template-valid and the record counter cleared,
+       ``pix_tready`` and ``res_tvalid`` low. The registers keep their values,
+       and the cfg side answers command writes with SLVERR until the core is
+       ready again.
+   * - ``rst_cfg_n``
+     - 8 ``clk_core`` cycles
+     - the registers to their reset values and the AXI4-Lite ready signals
+       low. The core aborts its run without a record (a record already begun
+       is finished) and drops the rest of a window packet up to ``pix_tlast``.
+   * - both
+     - 8 ``clk_core`` cycles
+     - every flop to its reset state
+
 * The chip must reset the pixel DMA's stream whenever it resets the core.
   The block discards a packet of the wrong length, but the rest of a packet
   that has exactly the length of the next expected one cannot be told apart.
+* No port accepts a transfer while the logic behind it is in reset. An
+  access in the first cycle after a reset ends is served normally.
 
 Test
 ----
@@ -44,16 +76,25 @@ Test
   capture period of 40 ns, the period to which capture is timed. The ring does
   not move on the capture edge, so the unload continues the rotation where the
   load left it.
-* Capture clocks every flop on one edge, four times the charge of a shift
-  edge. The shift power case of run R12 draws 37.3 mW at 100 MHz with random
-  scan data, 0.37 nJ a shift edge, so we estimate a capture edge at about
-  1.5 nJ, or 1.2 nC from the 1.2 V supply. This is an estimate scaled from
-  shift, not a simulated capture. The average current at 25 MHz equals
-  shift's.
-* The chain and group order is written by the flow to
-  ``build/vtt/scan/chains.txt`` (chain, group, clock, length and the ordered
-  flops) and is handed over with the netlist. Chains 4g to 4g+3 belong to
-  group g. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
+* Capture clocks every flop on one edge. Sign-off's power check, run in the
+  capture mode on the routed netlist over one 40 ns capture period of bench
+  run ``test=shift`` (the capture edge after 4,000 shift edges with random
+  scan data), gives 27.8 mW over the period, or 1.113 nJ. Leakage is 0.8 pJ
+  of it, so the capture edge draws 1.112 nJ, 0.93 nC from the 1.2 V supply of
+  the check's typical corner. A shift edge draws 0.373 nJ (37.3 mW at
+  100 MHz), so a capture edge is 3.0 shift edges, not the 4 that the flop
+  count alone suggests. Against a shift edge, the flops draw 2.6 times, the
+  logic 2.1 times, the clock tree 3.7 times and the SRAMs 12.6 times as
+  much. Averaged over the capture period the current is 23 mA, against
+  31 mA in shift. The static IR drop of the capture period is
+  0.323% on ``VDD`` and 0.266% on ``VSS``.
+* The chain and group order is handed over as ``chains.txt`` with the
+  netlist. Each chain line gives the chain, its group, its clock port, its
+  length in flops, its lockup latches and its ``scan_in`` and ``scan_out``
+  ports, and the ordered flops and lockup latches follow it from
+  ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
+  ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The 16 chains
+  hold 544 or 545 flops each.
 
 Scan enable changes
 ~~~~~~~~~~~~~~~~~~~
@@ -117,11 +158,51 @@ gave 2,138 mismatches.
 Power
 -----
 
-Supply enters at five TopMetal1 taps per rail, three on the north edge and
-two on the south. The tap positions were fixed at RTL freeze and are listed
-in the specification's RTL freeze section. Each tap is 10 um wide and 5 um
-deep on the die edge, and the abstract carries them as its supply pins.
-TopMetal2 is the chip's, and the block draws nothing on it.
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Supply enters
+at five TopMetal1 taps per rail, three on the north edge and two on the
+south. Each tap is 10 um wide and 5 um deep on the die edge and is the end of
+one of its rail's TopMetal1 straps. The abstract carries the taps as the
+block's supply pins. The positions were fixed at RTL freeze and are measured
+from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north edge, tap centres (x)
+     - south edge, tap centres (x)
+   * - ``VDD``
+     - 439.48, 1,195.48, 2,027.08 um
+     - 590.68, 1,800.28 um
+   * - ``VSS``
+     - 401.68, 1,233.28, 2,064.88 um
+     - 628.48, 1,838.08 um
+
+The chip lands on the taps from TopMetal2. TopMetal2 is the chip's, and the
+block draws nothing on it. ``make check-taps`` holds each tap to its frozen
+place and to the end of a strap.
+
+Static IR drop was computed by sign-off with the taps as the only feed
+points, on the signed-off layout of run R12. The limit is 2% of the supply at
+1.25 times the power, which is 1.6% at the power below, since the drop is
+linear in current. The chip's own grid drop adds to these figures, so the
+chip's budget must leave room for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - power
+     - drop on ``VDD``
+     - drop on ``VSS``
+   * - both lanes iterating at level 0 (bench run ``test=workload``)
+     - 125.5 mW
+     - 1.201%
+     - 1.023%
+   * - shift at 100 MHz with random scan data (bench run ``test=shift``)
+     - 37.3 mW
+     - 0.463%
+     - 0.369%
 
 Hand-off views
 --------------
@@ -149,8 +230,10 @@ logs and check reports stand in ``work/`` below the hand-off folder.
        cells
      - the layout flow's final netlist, copied
    * - ``chains.txt``
-     - chain and group order, as described under Test
-     - the scan stitch after global placement, copied
+     - chain and group order with each chain's clock and scan ports, as
+       described under Test
+     - the scan stitch's order after global placement, each chain line with
+       the ports that the chain reaches in the final netlist
    * - ``vtt.lef``
      - abstract with 249 signal pins at the die edge (Metal4 on the north
        and south edges, Metal5 on the west edge), five TopMetal1 taps per
@@ -182,6 +265,20 @@ TopMetal1 is obstructed over the whole die, taps included, because the
 block's straps cover it. The chip joins the taps from TopMetal2 and routes
 nothing over the block on TopMetal1 or below.
 
+Every view is read back and held to the layout:
+
+* The abstract must have the DEF's die size and every signal and supply pin
+  of the DEF with the same layer and rectangle, and no other. Every shape of
+  the GDS on Metal1 to TopMetal1 must lie inside the abstract's obstructions
+  and pins on its layer, and neither has a shape on TopVia2 or TopMetal2.
+  The abstract's pins must also be the timing views' pins.
+* The chain file is held to the netlist: each chain is traced from its
+  ``scan_in`` port, and its group, clock port, length, lockup latches,
+  ``scan_out`` port and the order of its flops must be the file's.
+* ``taps.txt`` is the tap check's report, which holds each tap to its frozen
+  place and to the end of a TopMetal1 strap of its rail.
+* Each mode's SDC must read onto the netlist without a warning.
+
 Timing views
 ~~~~~~~~~~~~
 
@@ -197,9 +294,8 @@ views, since its 0 to 0.5 ns window lies outside the block and is the
 chip's to time.
 
 Delay arcs carry no derate, so the chip's 5% cell derate gives back the
-block's own figures (``scan_out[15]`` is 3.815 ns in the slow func view and
-4.01 ns in flat timing). Setup and hold arcs already contain the block's
-derates. Early clock-to-output stands in a timing group of its own, which
+block's own figures, as the boundary timing below shows. Setup and hold arcs
+already contain the block's derates. Early clock-to-output stands in a timing group of its own, which
 OpenSTA takes for hold.
 
 The model cannot state an exception that ends on inner pins. In shift the
@@ -213,14 +309,10 @@ constraints do.
 The target reads each mode's two views back into OpenSTA, as the one
 instance of a top with 20 fF on every output and both clocks propagated.
 Every output's early and late clock-to-output and every clock's minimum
-period must be shorter in the fast view than in the slow one. The abstract
-is held to its pins and obstructions and must have the same pins as the
-timing views. The chains are traced through the netlist and must agree with
-``chains.txt``, and each SDC must read onto the netlist without a warning.
-
-The current routed layout gave these figures. Setup and hold are the times
-that an input must be stable before and after the clock edge at the block's
-clock port.
+period must be shorter in the fast view than in the slow one. The views of
+the run R12 layout gave these figures. Setup and hold are the times that an
+input must be stable before and after the clock edge at the block's clock
+port.
 
 .. list-table::
    :header-rows: 1
@@ -231,26 +323,118 @@ clock port.
      - largest hold
      - minimum period
    * - func slow
-     - 2.580 to 3.815 ns
-     - 3.134 ns (``cfg_awvalid``)
-     - 1.617 ns (``scan_in[15]``)
-     - 8.181 ns ``clk_core``, 9.537 ns ``clk_cfg``
+     - 2.793 to 3.963 ns
+     - 3.888 ns (``cfg_awvalid``)
+     - 1.636 ns (``pix_tlast``)
+     - 7.770 ns ``clk_core``, 7.622 ns ``clk_cfg``
    * - func fast
-     - 1.098 to 1.527 ns
-     - 1.202 ns (``cfg_awvalid``)
-     - 0.700 ns (``scan_in[15]``)
-     - 3.368 ns ``clk_core``, 3.645 ns ``clk_cfg``
+     - 1.193 to 1.560 ns
+     - 1.496 ns (``cfg_awvalid``)
+     - 0.714 ns (``pix_tdata[8]``)
+     - 3.081 ns ``clk_core``, 3.028 ns ``clk_cfg``
    * - shift and capture slow
-     - 2.595 to 3.815 ns
-     - 5.404 ns (``rst_cfg_n``)
-     - 1.617 ns (``scan_in[15]``)
-     - 9.537 ns ``clk_core``
+     - 2.793 to 3.963 ns
+     - 5.286 ns (``rst_cfg_n``)
+     - 1.636 ns (``pix_tlast``)
+     - 7.622 ns (shift), 7.770 ns (capture) ``clk_core``
    * - shift and capture fast
-     - 1.098 to 1.527 ns
-     - 1.938 ns (``rst_cfg_n``)
-     - 0.700 ns (``scan_in[15]``)
-     - 3.645 ns ``clk_core``
+     - 1.193 to 1.560 ns
+     - 1.869 ns (``rst_cfg_n``)
+     - 0.714 ns (``pix_tdata[8]``)
+     - 3.081 ns ``clk_core``
 
 The hold figures follow from the tree's insertion delay of about 2 ns at the
 slow corner. An input must stay stable that long after the clock edge at
 the block's port, which the chip's own hold repair has to provide.
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's port budgets count from the mean clock arrival at the
+port registers. The SDC takes a register whose arrival is that mean as the
+reference pin of every input and output delay. A chip that times the block
+by its views must add these arrivals to the budgets at the block's ports.
+They include the 5% derates, and ``clk_cfg``'s exclude its 0 to 0.5 ns source
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``clk_core`` early, late
+     - ``clk_cfg`` early, late
+   * - func, slow
+     - 2.057, 2.273 ns
+     - 2.084, 2.305 ns
+   * - func, fast
+     - 0.885, 0.978 ns
+     - 0.915, 1.012 ns
+   * - shift and capture, slow
+     - 2.066, 2.284 ns
+     - (on ``clk_core``)
+   * - shift and capture, fast
+     - 0.894, 0.988 ns
+     - (on ``clk_core``)
+
+Boundary timing against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-boundary`` times each mode at each corner twice, one corner
+to a session: flat on the routed DEF with the corner's SPEF, as sign-off
+does, and through the mode's timing view as the one instance of a top with
+the same clocks, ``clk_cfg`` window, uncertainty, derates, port budgets
+(their reference arrivals folded into the delays), drivers and loads. It
+compares the worst setup and hold slack of each interface (``pix``,
+``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
+the view is more than 20 ps optimistic, or where an interface is timed on
+one side only. The flat session reproduces sign-off's figures of run R12
+(setup +0.564 ns func, +1.317 ns shift, +18.41 ns capture, fast hold
++0.11 ns func and +0.13 ns in test).
+
+On the R12 views all 120 comparisons pass. Outputs agree within 2 ps. Input
+setup is up to 14 ps pessimistic and input hold up to 15 ps optimistic in
+the view, because the top's driver sees a view pin's capacitance, port wire
+included, as one lumped load, which the wire's resistance shields in flat
+timing. The worst rows at the slow corner in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup flat, view
+     - hold flat, view
+   * - ``pix`` in
+     - 1.643, 1.629 ns
+     - 0.491, 0.506 ns
+   * - ``res`` in
+     - 1.453, 1.439 ns
+     - 0.520, 0.533 ns
+   * - ``cfg`` in
+     - 2.231, 2.232 ns
+     - 1.153, 1.150 ns
+   * - ``scan`` out
+     - 1.152, 1.151 ns
+     - 0.585, 0.586 ns
+   * - ``res`` out
+     - 2.481, 2.480 ns
+     - 0.735, 0.736 ns
+
+We know of these limits of the views:
+
+* Per port, input hold can be more optimistic than the worst of its
+  interface shows. On ``pix_tdata[28]``, whose port wire is 0.238 pF, the
+  view read 70 ps optimistic at the slow corner and 36 ps at the fast one.
+  The chip should keep that margin on input hold into the block, or time the
+  ports flat.
+* The reset inputs must not be timed from the views. The view folds the
+  clock's insertion delay into the recovery arcs, while the constraints bound
+  each reset port by one core period from the port with the clock's latency
+  ignored, so the view reads 2.0 ns (slow) and 0.9 ns (fast) optimistic
+  there. The check reports these rows and does not judge them.
+* Every fast-corner figure rests on the scaled SPEF corner (the nominal
+  extraction with 0.88 of its capacitance and the same resistance), and
+  every figure on a path through an SRAM rests on the SRAM's own Liberty
+  views (the fast view is at -55 C against -40 C for the cells). Both are
+  estimates of the silicon corners.
+* The SDC files are written by the layout tool, whose mean-arrival pick can
+  differ from sign-off's by one register, 1 ps of arrival or less.

@@ -569,10 +569,15 @@ gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
 * The spine between the columns is 849.8 um wide, against about 540 um in the
   plan, and runs from the south edge of the core to the tops of the columns
   at y 1,302.66 um. Above them a north strip 220.7 um high spans the core.
-  The spine holds the lane datapaths against their columns, the pyramid
-  builder and pixel input toward the west and south, and the NCC search. The
-  north strip holds the registers, the AXI4-Lite and result logic and the
-  update unit.
+  The units are not fenced, and the placer puts them by their wiring. On the
+  run R12 layout each lane's datapath lies in the spine against its own
+  column, the pyramid builder and pixel input in the southwest of the spine,
+  the update unit and the result logic in the middle of the spine, the
+  registers and the AXI4-Lite slave in the east half of the north strip, and
+  the NCC search in the west half of the north strip and down the spine's
+  west side (973 of its 1,761 flops lie in the north strip). The plan had the
+  NCC search in the spine and the update unit in the north strip. The
+  README's floorplan picture shows the units in colour.
 * ``make check-floorplan`` measures the cell area over the free area of each
   region on the placed database, against a limit of 70% that leaves room for
   the clock tree, hold buffers and repair. On the run R12 layout (placed
