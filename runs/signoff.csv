@@ -1,11 +1,13 @@
 name,figure,value
+vtt,bench_capture_end_ns,110717
+vtt,bench_capture_start_ns,110677
 vtt,bench_cycles,11006
 vtt,bench_iteration_cycles,576
 vtt,bench_lanes,2
-vtt,bench_level0_end_ns,358483
-vtt,bench_level0_start_ns,329681
-vtt,bench_shift_end_ns,110647
-vtt,bench_shift_start_ns,70636.9
+vtt,bench_level0_end_ns,358440
+vtt,bench_level0_start_ns,329642
+vtt,bench_shift_end_ns,110638
+vtt,bench_shift_start_ns,70628.4
 vtt,cell_area_um2,1.23829e+06
 vtt,core_area_um2,3.6571e+06
 vtt,die_area_um2,3.7429e+06
