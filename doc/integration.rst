@@ -3,7 +3,10 @@ Integration notes
 
 These notes list what the chip must provide to Mudbank-VTT and what the
 block hands over. The block's function and timing are in the specification
-and the interface specification.
+and the interface specification. They describe release 1.0, commit c2589eb,
+whose clean-checkout sign-off is run R13. Its layout is the one of run R12,
+rebuilt to the same DEF, so the figures named after R12 below hold for it
+and were measured again in R13.
 
 Clocks
 ------

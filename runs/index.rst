@@ -117,6 +117,14 @@ cells at the start of placement over the core less the SRAMs.
      - 4
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
+   * - R13, release 1.0 (``r13_release.rst``)
+     - sign-off, release
+     - +0.564
+     - 0
+     - +0.113
+     - 4
+     - 0
+     - 2,418.7 x 1,512.0 um, 51.6%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -129,11 +137,13 @@ R05 is the first run with the scan chains stitched, on a netlist of 8,718
 scan flops.
 R06 is read after the clock tree and its repair, with placement parasitics
 and propagated clocks under the flow's constraints, and its overflow is the
-global router's total over the reduced capacity. R07 to R12 are read by
+global router's total over the reduced capacity. R07 to R13 are read by
 sign-off on the final layout with extracted wires: setup at the slow corner
-and hold at the fast one, in func for R07 and over all modes for R08 to R12.
+and hold at the fast one, in func for R07 and over all modes for R08 to R13.
 Their overflow is the global route's last count over the reduced capacity,
 on gcell edges that still had free tracks, and DRC is the detailed router's
 count, except in R10, where it is sign-off's DRC count, which the router
 does not see. runs/signoff.csv holds the figures of the last recorded whole
-sign-off (R12), as the sign-off command wrote them with ``--record``.
+sign-off (R12), as the sign-off command wrote them with ``--record``, with
+the bench figures renewed for R13. R13 rebuilt the R12 layout to the same
+DEF and ran the sign-off as a release.
