@@ -8,6 +8,13 @@ whose clean-checkout sign-off is run R13. Its layout is the one of run R12,
 rebuilt to the same DEF, so the figures named after R12 below hold for it
 and were measured again in R13.
 
+Release 1.1 changes the block only where the host reads it. Word 0 of the
+result record gains the ending bits FEW_SAMPLES (bit 2) and ITER_LIMIT
+(bit 3), and the ID register reads 0x5654_0002 in place of 0x5654_0001, so
+host software can tell the releases apart (interface specification, Result
+record and Registers). The ports are those of release 1.0, and the figures
+below are release 1.0's.
+
 Clocks
 ------
 
@@ -52,7 +59,8 @@ that follows them.
      - 8 ``clk_core`` cycles
      - the registers to their reset values and the AXI4-Lite ready signals
        low. The core aborts its run without a record (a record already begun
-       is finished) and drops the rest of a window packet up to ``pix_tlast``.
+       is finished, with the ending bits of its last iteration) and drops the
+       rest of a window packet up to ``pix_tlast``.
    * - both
      - 8 ``clk_core`` cycles
      - every flop to its reset state

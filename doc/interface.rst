@@ -173,8 +173,9 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
    * - 0x000
      - ID
      - RO
-     - 0x5654_0001
-     - block identifier and version
+     - 0x5654_0002
+     - block identifier and version, 0x5654_0002 as of release 1.1
+       (release 1.0 reads 0x5654_0001)
    * - 0x004
      - CTRL
      - WO
@@ -254,10 +255,7 @@ Each run that is not aborted before its record begins sends 11 words on
    * - word
      - content
    * - 0
-     - [0] converged (0 when the last iteration used too few samples, see
-       the specification, Level sequence), [1] NCC valid, [15:8] record number (counts records since
-       core reset, from 0, wrapping), [23:16] NCC ``dx``, [31:24] NCC ``dy``
-       (signed, so -8 is 0xF8)
+     - status (below)
    * - 1
      - iterations run: [7:0] level 2, [15:8] level 1, [23:16] level 0
    * - 2 to 7
@@ -269,8 +267,48 @@ Each run that is not aborted before its record begins sends 11 words on
    * - 10
      - samples dropped over the run, all lanes and levels
 
+Word 0 holds the run's status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - content
+   * - [0]
+     - CONVERGED
+     - the last iteration run converged
+   * - [1]
+     - NCC_VALID
+     - the NCC search found a valid peak
+   * - [2]
+     - FEW_SAMPLES
+     - the last iteration run passed the convergence test with too few
+       samples used, which ended the run
+   * - [3]
+     - ITER_LIMIT
+     - the last iteration run failed the convergence test and was the last
+       that its level's limit allows
+   * - [7:4]
+     -
+     - 0
+   * - [15:8]
+     - record number
+     - counts records since core reset, from 0, wrapping
+   * - [23:16]
+     - NCC ``dx``
+     - signed, so -8 is 0xF8
+   * - [31:24]
+     - NCC ``dy``
+     - signed
+
+At most one of CONVERGED, FEW_SAMPLES and ITER_LIMIT is set, and none when
+no iteration runs. The rule is in the specification, Level sequence. Bits 2
+and 3 are new in release 1.1, and release 1.0 sends them as 0.
+
 Once word 0 has been offered, the record is sent to its end whatever happens
-on the cfg side (abort, ``rst_cfg_n``). DONE is set when word 10 is taken.
+on the cfg side (abort, ``rst_cfg_n``), with the ending bits that the last
+update set. DONE is set when word 10 is taken.
 
 Where requests meet
 -------------------

@@ -212,8 +212,7 @@ Level sequence
 
 LK runs at level 2, then 1, then 0. At each level it iterates until an
 iteration converges or the level's iteration limit is reached. A limit of 0
-skips the level. The record's converged bit is that of the last iteration
-run, and is 0 when no iteration runs.
+skips the level.
 
 An iteration converges only if it passes the convergence test and used at
 least a quarter of its level's template samples (``MIN_USED``: 16 at level 2,
@@ -224,10 +223,36 @@ near ``s`` times the true one. A pose that has left the window drops every
 sample and gives an increment of exactly 0, which would pass any non-zero
 threshold. An iteration that passes the test with fewer than ``MIN_USED``
 samples therefore ends the run: its pose update still applies, it counts as
-an iteration of its level, no further iteration or level runs, and the
-record gives converged = 0. An iteration that fails the test goes on as
-usual, whatever it used. The record counts the iterations run at
-each level and the samples dropped over the whole run, in every lane.
+an iteration of its level, and no further iteration or level runs. An
+iteration that fails the test goes on as usual, whatever it used. The record
+counts the iterations run at each level and the samples dropped over the
+whole run, in every lane.
+
+Word 0 of the record tells how the run ended, by three bits that the last
+iteration run sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set when the last iteration run
+   * - CONVERGED
+     - passed the convergence test with at least ``MIN_USED`` samples
+   * - FEW_SAMPLES
+     - passed the test with fewer than ``MIN_USED`` samples
+   * - ITER_LIMIT
+     - failed the test and was the last iteration that its level's limit
+       allows
+
+The three bits exclude each other, and all three are 0 when no iteration
+runs. Each is a register set when the update of an iteration ends, like
+CONVERGED, and none is derived when the record starts. A run that ends on
+too few samples on the last iteration that its limit allows shows
+FEW_SAMPLES, not ITER_LIMIT, because that iteration passed the test. With a
+threshold of 0 no iteration passes the
+test, so every run that iterates ends on ITER_LIMIT, a lost target too. The
+dropped-sample count tells the two apart, since a lost target drops every
+sample of the iterations it runs.
 
 NCC search
 ~~~~~~~~~~
@@ -703,4 +728,9 @@ Changes after freeze:
 * The minimum of used samples for convergence (Level sequence, design
   review row S5), in the sequencer. It adds a compare of the summed dropped
   count against a constant per level and changes no port.
+* Release 1.1: the ending bits FEW_SAMPLES and ITER_LIMIT of record word 0
+  (Level sequence, design review case E5), and the ID register reads
+  0x5654_0002. The sequencer gains two registers beside ``converged``, and
+  no port changes. Release 1.0's sources stay as they are, and the change is
+  made as patches on a copy of them.
 
