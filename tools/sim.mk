@@ -51,6 +51,7 @@ xcheck:
 SCAN_NETLIST ?= build/vtt/place/vtt.v
 SCAN_CHAINS  ?= build/vtt/scan/chains.txt
 SCAN_SIM_DIR ?= build/scan/sim
+SCAN_TB      ?= tests/scan/vtt_scan_tb.sv
 SCAN_SDF     ?=
 SCAN_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_CELLS   := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -69,7 +70,7 @@ SCAN_D_CHECKS := awk '/^module sg13g2_sdf/ {scan = 1} /^endmodule/ {scan = 0} \
 define scan_run
 mkdir -p $(2)
 awk '$$1 == "chain" {printf "@%x %x%07x\n", $$2, $$4, $$8}' $(SCAN_CHAINS) > $(2)/chains.hex
-printf '%s\n' tests/scan/vtt_scan_tb.sv $(1) $(SCAN_MODELS) > $(2)/scan.f
+printf '%s\n' $(SCAN_TB) $(1) $(SCAN_MODELS) > $(2)/scan.f
 $(SCAN_D_CHECKS) > $(2)/d_checks.txt
 @start=$$(date +%s.%N); \
 TMPDIR=/tmp $(POPPY) sim -f $(2)/scan.f --top vtt_scan_tb --timescale 1ns/1ps \
