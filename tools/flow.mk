@@ -172,6 +172,8 @@ equiv-run:
 # MUTANT_PATCH points the job at another patch.
 MUTANT_DIR = $(realpath $(VTT_BUILD))/mutant-$(MUTANT)
 MUTANT_PATCH ?= tests/proofs/mutant_$(MUTANT).patch
+MUTANT_RTL ?= rtl
+MUTANT_REF_FILES ?= $(RTL_FILES)
 
 .PHONY: equiv-mutant-14 equiv-mutant
 equiv-mutant-14:
@@ -182,10 +184,10 @@ equiv-mutant:
 	test -n "$(realpath $(VTT_BUILD))"
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)/in
-	cp -r rtl $(MUTANT_DIR)/rtl
+	cp -r $(MUTANT_RTL) $(MUTANT_DIR)/rtl
 	patch -s -d $(MUTANT_DIR) -p0 < $(MUTANT_PATCH)
 	cp $(SLOW_LIBS) $(MUTANT_DIR)/in/
-	$(GATESYN) ref --top vtt $(addprefix --lib ,$(SLOW_LIBS)) -o $(MUTANT_DIR)/in/ref.v $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1
+	$(GATESYN) ref --top vtt $(addprefix --lib ,$(SLOW_LIBS)) -o $(MUTANT_DIR)/in/ref.v $(MUTANT_REF_FILES) > $(MUTANT_DIR)/ref.log 2>&1
 	cd $(MUTANT_DIR) && $(GATESYN) --top vtt $(addprefix --lib ,$(SLOW_LIBS)) --same-polarity --threads $(SYNTH_THREADS) \
 	  --stages in/stages -o in/mutant.v $(RTL_FILES) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
 	sed -e 's/@BUDGET@/$(EQ_BUDGET_S)/' -e 's/@THREADS@/$(SYNTH_THREADS)/' tools/eqcheck/mutant.yaml > $(MUTANT_DIR)/mutant.yaml
