@@ -34,11 +34,12 @@ check-floorplan: $(VTT_BUILD)/floorplan/vtt.def $(VTT_BUILD)/place/vtt.def
 # SCAN CHAIN CHECK
 # Traces the chains of a stage's netlist and compares them with the hand-off file
 CHAINS_STAGE ?= place
+CHAINS_DIR ?= $(VTT_BUILD)/$(CHAINS_STAGE)
 .PHONY: check-chains
-check-chains: $(VTT_BUILD)/$(CHAINS_STAGE)/vtt.def $(SCAN_CHAINS)
-	python3 scripts/check_chains.py $(VTT_BUILD)/$(CHAINS_STAGE)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --chains $(SCAN_CHAINS) > $(VTT_BUILD)/$(CHAINS_STAGE)/chains.check.txt 2>&1; status=$$?; \
-	grep -E "^(PASS|FAIL)|checks:" $(VTT_BUILD)/$(CHAINS_STAGE)/chains.check.txt; \
+check-chains: $(CHAINS_DIR)/vtt.def $(SCAN_CHAINS)
+	python3 scripts/check_chains.py $(CHAINS_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --chains $(SCAN_CHAINS) > $(CHAINS_DIR)/chains.check.txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|checks:" $(CHAINS_DIR)/chains.check.txt; \
 	exit $$status
 
 picture: $(VTT_BUILD)/place/vtt.png
@@ -166,6 +167,7 @@ doc/vtt_floorplan.png: $(FINAL_DIR)/vtt.def scripts/floorplan_picture.py
 # copies of the RTL files it names, and each target fails unless its proof passes. The
 # proof of mutant 14 runs in the equivalence checker (equiv-mutant-14 in tools/flow.mk).
 PROOF_DIR ?= build/proofs
+PROOF_RTL ?= rtl
 SBY ?= sby
 
 .PHONY: proof-mutants proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
@@ -182,7 +184,7 @@ endef
 proof-mutant-105:
 	rm -rf $(PROOF_DIR)/mutant_105
 	mkdir -p $(PROOF_DIR)/mutant_105/rtl
-	cp rtl/vtt_lk_address.sv $(PROOF_DIR)/mutant_105/rtl/
+	cp $(PROOF_RTL)/vtt_lk_address.sv $(PROOF_DIR)/mutant_105/rtl/
 	patch -s -d $(PROOF_DIR)/mutant_105 -p0 < tests/proofs/mutant_105.patch
 	sed 's/^module vtt_lk_address$$/module vtt_lk_address_mutant/' $(PROOF_DIR)/mutant_105/rtl/vtt_lk_address.sv \
 	  > $(PROOF_DIR)/mutant_105/vtt_lk_address_mutant.sv
@@ -194,7 +196,7 @@ proof-mutant-105:
 define mutant_90_proof
 rm -rf $(1)
 mkdir -p $(1)/rtl
-cp rtl/vtt_sram.sv rtl/vtt_lk_lane.sv $(1)/rtl/
+cp $(PROOF_RTL)/vtt_sram.sv $(PROOF_RTL)/vtt_lk_lane.sv $(1)/rtl/
 patch -s -d $(1) -p0 < tests/proofs/mutant_90.patch
 $(call sby_run,$(1),tests/proofs/mutant_90.sby,$(2))
 endef
@@ -234,7 +236,7 @@ CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2 +period_n
 SIGNOFF_RUN ?= --release
 OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
   scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-1.0 own-checks
 own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -243,12 +245,26 @@ own-checks: $(FINAL_DIR)/vtt.def
 	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \
 	exit $$status
 
-signoff: $(FINAL_DIR)/vtt.def
+# Release 1.0's sign-off, kept as it ran for that release
+signoff-1.0: $(FINAL_DIR)/vtt.def
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-capture $(CAPTURE_POWER) || status=1; \
+	exit $$status
+
+# Release 1.1: the base rebuilt and held to release 1.0's DEF, ECO 1 on its routed
+# database, the own checks and hand-off of the patched block, then its sign-off. The run
+# stops at once if the base differs.
+ECO_SIGNOFF_CONFIG ?= signoff/vtt-eco1.toml
+signoff: $(ECO_DIR)/base.txt
+	$(MAKE) --no-print-directory $(ECO_FINAL)/vtt.def
+	status=0; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco1-shift $(SHIFT_POWER) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco1-capture $(CAPTURE_POWER) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement
@@ -257,13 +273,15 @@ ci-flow:
 	$(MAKE) --no-print-directory equiv-gplace
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, the flow through global placement with its checks and
-# equivalence proofs, then detailed placement for the floorplan check and the
-# early sign-off run, which need a legal placement. The placed chains are traced and
-# shifted.
+# Sign-off's source checks of release 1.0 and of the patched copy of release 1.1, the
+# flow through global placement with its checks and equivalence proofs, then detailed
+# placement for the floorplan check and the early sign-off run, which need a legal
+# placement. The placed chains are traced and shifted.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco1
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-chains scan-sim
@@ -272,3 +290,4 @@ ci:
 # README picture, a reduced copy of the placed layout's picture
 doc/vtt_place.png: $(VTT_BUILD)/place/vtt.png
 	convert $< -resize 900x -colors 64 $@
+include eco/eco1.mk

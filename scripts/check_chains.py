@@ -11,6 +11,9 @@ TOLERANCE = 0.02
 GROUP_GATE = re.compile(r"u_scan_groups\.g_group\[(\d)\]\.u_(core|cfg)_gate\.u_gate$")
 SYNCHRONIZER_FIRST_STAGES = ["u_core_reset_sync.stage[0]*", "u_cfg_reset_sync.stage[0]*"]
 UNSCANNED = ["*reset_sync.*", "u_scan_groups.ring*"]
+SPARE_PREFIX = "spare_"
+SPARE_REASON = "spare cell, tied inputs, not on the clock tree"
+TIE = re.compile(r"^sg13g2_tie(lo|hi)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LOCKUP = re.compile(r"^sg13g2_dll")
@@ -263,6 +266,20 @@ class Design:
                 return self.shift_clock(self.net(instance, pin), depth + 1)
         return None
 
+    def tied(self, instance):
+        """Whether every input of an instance is a constant or the output of a tie cell."""
+        inputs = [pin for pin in self.netlist.pins[instance] if pin not in self.outputs.get(self.cell(instance), ())]
+        for pin in inputs:
+            net = self.net(instance, pin)
+            if net is None:
+                return False
+            if net.startswith("const:"):
+                continue
+            driver = self.driver.get(net)
+            if driver is None or not TIE.match(self.cell(driver[0])):
+                return False
+        return bool(inputs)
+
     def tied_high(self, net, depth=0):
         if net is None or depth > 16 or net not in self.driver:
             return False
@@ -374,10 +391,22 @@ def main():
     # COVERAGE
     chained = [name for order in traced.values() for kind, name in order if kind == "flop"]
     scan_flops = [name for name, cell in cells.items() if SCAN_FLOP.match(cell)]
+
+    # Spare flops stay off the chains only while every input is held by a tie cell.
+    # A spare that has been wired into the logic counts as a plain flop.
+    spares = [name for name, cell in cells.items() if PLAIN_FLOP.match(cell) and name.startswith(SPARE_PREFIX)]
+    idle_spares = {name for name in spares if design.tied(name)}
+    for name in sorted(idle_spares):
+        print(f"NOTE unscanned {name}: {SPARE_REASON}")
     plain = [name for name, cell in cells.items()
-             if PLAIN_FLOP.match(cell) and not any(fnmatch.fnmatchcase(name, p) for p in UNSCANNED)]
+             if PLAIN_FLOP.match(cell) and name not in idle_spares
+             and not any(fnmatch.fnmatchcase(name, p) for p in UNSCANNED)]
+    for name in plain[:10]:
+        print(f"  {name} is a plain flop outside the chains"
+              + (", a spare with an input that no tie cell holds" if name.startswith(SPARE_PREFIX) else ""))
     check(len(chained) == len(set(chained)) == len(scan_flops) and not plain,
-          f"{len(set(chained))} of {len(scan_flops)} scan flops on the chains, {len(plain)} flops left plain")
+          f"{len(set(chained))} of {len(scan_flops)} scan flops on the chains, {len(plain)} flops left plain, "
+          f"{len(idle_spares)} spare flops off the chains")
     off_rule = [name for name in chained if any(fnmatch.fnmatchcase(name, p) for p in UNSCANNED)]
     check(not off_rule, f"{len(off_rule)} synchronizer or ring flops on the chains")
 

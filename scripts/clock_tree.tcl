@@ -63,13 +63,18 @@ set late {}
 set early {}
 set stopped_flops {}
 set stopped_macros {}
+set spare_flops {}
 set by_clock [dict create]
 set index 0
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "-INF" || $arrival eq "INF" || [get_property $pin clocks] eq ""} {
     if {$index < $flops} {
-      lappend stopped_flops [get_full_name $pin]
+      if {[string match spare_* [get_full_name $pin]]} {
+        lappend spare_flops [get_full_name $pin]
+      } else {
+        lappend stopped_flops [get_full_name $pin]
+      }
     } else {
       lappend stopped_macros [get_full_name $pin]
     }
@@ -107,6 +112,10 @@ foreach clock [dict keys $by_clock] {
 if {[llength $stopped_flops] > 0} {
   puts "FAIL $label: [llength $stopped_flops] register clock pins carry no clock, [lrange $stopped_flops 0 4]"
   incr failures
+}
+# Spare flops wait for a metal fix with every input tied, their clock pins included
+if {[llength $spare_flops] > 0} {
+  puts "NOTE $label: [llength $spare_flops] spare flops with tied clock pins left out"
 }
 if {[llength $stopped_macros] > 0} {
   puts "NOTE $label: [llength $stopped_macros] SRAM clock pins carry no clock in this mode"

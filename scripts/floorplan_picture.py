@@ -23,6 +23,9 @@ ADDED = ("FILLER_", "ANTENNA_", "rebuffer", "fanout", "load_slew", "hold", "inpu
 ADDED_MACROS = ("sg13g2_tiehi", "sg13g2_tielo", "sg13g2_fill_", "sg13g2_antennanp")
 ADDED_NAME = "added by the flow"
 ADDED_COLOUR = "#cfcfcf"
+SPARE_PREFIX = "spare_"
+SPARE_NAME = "spare cells"
+SPARE_COLOUR = "#a8e10c"
 EMPTY_COLOUR = "#ffffff"
 SRAM_FILL = "#eceef2"
 INK = "#303030"
@@ -151,6 +154,8 @@ def clean(name):
 
 
 def group_of(name, macro):
+    if name.startswith(SPARE_PREFIX):
+        return SPARE_NAME
     if macro.startswith(ADDED_MACROS) or name.startswith(ADDED):
         return ADDED_NAME
     for unit, _, prefixes in UNITS:
@@ -184,6 +189,37 @@ def label_by_connection(groups, nets, skip):
     return labels, close_calls
 
 
+def floorplan_regions(die, srams, sizes):
+    """The spine between the SRAM columns, the north strip above them and the channel below
+    each bank whose pins face down, named by the window banks on either side."""
+    middle = (die[0] + die[2]) / 2
+    columns = collections.defaultdict(list)
+    for name, macro, x, y, orient in srams:
+        width, tall = sizes[macro]
+        side = "west" if x + width / 2 < middle else "east"
+        window = re.search(r"g_bank\[(\d+)\]", clean(name))
+        columns[side].append((y, x, x + width, y + tall, orient, window.group(1) if window else "template"))
+    top = max(bank[3] for banks in columns.values() for bank in banks)
+    west = max(bank[2] for bank in columns["west"])
+    east = min(bank[1] for bank in columns["east"])
+    regions = {"spine": (west, die[1], east, top), "north strip": (die[0], top, die[2], die[3])}
+    for side, banks in columns.items():
+        below, below_slot = die[1], None
+        for y0, x0, x1, y1, orient, slot in sorted(banks):
+            if orient == "N":
+                name = "south channel" if below_slot is None else f"channel {below_slot}-{slot}"
+                regions[f"{side} {name}"] = (x0, below, x1, y0)
+            below, below_slot = y1, slot
+    return regions
+
+
+def region_of(regions, x, y):
+    for name, (x0, y0, x1, y1) in regions.items():
+        if x0 <= x < x1 and y0 <= y < y1:
+            return name
+    return "other"
+
+
 def colour(text):
     return tuple(int(text[index:index + 2], 16) for index in (1, 3, 5))
 
@@ -204,7 +240,7 @@ def main():
     srams = [entry for entry in components if entry[1] in blocks]
     sram_names = {entry[0] for entry in srams}
     groups = {name: group_of(clean(name), macro) for name, macro, *_ in components}
-    skip = {name for name, unit in groups.items() if unit == "clock tree"}
+    skip = {name for name, unit in groups.items() if unit in ("clock tree", SPARE_NAME)}
     labels, close_calls = label_by_connection(groups, nets, skip)
     unnamed = [name for name, unit in groups.items() if unit is None]
     for name in unnamed:
@@ -215,13 +251,35 @@ def main():
     for unit, count in collections.Counter(groups.values()).most_common():
         print(f"  {unit:24s} {count}")
 
+    # SPARE CELLS BY REGION
+    spares = [entry for entry in components if groups[entry[0]] == SPARE_NAME and entry[2] is not None]
+    regions = floorplan_regions(die, srams, sizes)
+    cells_in = collections.Counter()
+    clusters_in = collections.defaultdict(set)
+    for name, macro, x, y, orient in spares:
+        width, tall = sizes[macro]
+        region = region_of(regions, x + width / 2, y + tall / 2)
+        cells_in[region] += 1
+        cluster = re.match(rf"{SPARE_PREFIX}c(\d+)_", clean(name))
+        if cluster:
+            clusters_in[region].add(cluster.group(1))
+    print(f"spare cells {len(spares)}, clusters {len(set().union(*clusters_in.values()))}")
+    for region in list(regions) + (["other"] if cells_in["other"] else []):
+        print(f"  {region:24s} {cells_in[region]:5d} cells {len(clusters_in[region]):4d} clusters")
+
     # SCALE
     margin = 16
     scale = (options.width - 2 * margin) / (die[2] - die[0])
     die_width = round((die[2] - die[0]) * scale)
     die_height = round((die[3] - die[1]) * scale)
+    entries = ([(unit, hue, "box") for unit, hue, _ in UNITS]
+               + [(ADDED_NAME, ADDED_COLOUR, "box"), ("SRAM", SRAM_FILL, "box")]
+               + ([(SPARE_NAME, SPARE_COLOUR, "box")] if spares else [])
+               + [(text + " pins", hue, "tick") for _, text, hue in INTERFACES]
+               + [(f"{name} tap", hue, "box") for name, hue in SUPPLY_COLOURS.items()])
+    columns = 6
     legend_top = margin + die_height + margin + 4
-    height = legend_top + 18 * 3 + 4
+    height = legend_top + 18 * -(-len(entries) // columns) + 4
 
     def to_pixel(x, y):
         return margin + (x - die[0]) * scale, margin + (die[3] - y) * scale
@@ -236,7 +294,7 @@ def main():
     grid = np.zeros((die_height * fine, die_width * fine), dtype=np.uint8)
     step = scale * fine
     for name, macro, x, y, orient in components:
-        if name in sram_names or x is None or macro not in sizes:
+        if name in sram_names or x is None or macro not in sizes or groups[name] == SPARE_NAME:
             continue
         width, tall = sizes[macro]
         if orient in ("E", "W", "FE", "FW"):
@@ -318,13 +376,16 @@ def main():
     for mark, count in sorted(marks.items()):
         print(f"  {mark:32s} {count}")
 
+    # Spare cells over the raster, at least two pixels each so that every cluster shows
+    draw += [f"fill '{SPARE_COLOUR}'", "stroke none"]
+    for name, macro, x, y, orient in spares:
+        width, tall = sizes[macro]
+        left, top = to_pixel(x, y + tall)
+        right, bottom = to_pixel(x + width, y)
+        draw.append(f"rectangle {left:.1f},{top:.1f} {max(right, left + 2):.1f},{max(bottom, top + 2):.1f}")
+
     # LEGEND
     draw += ["stroke-width 1", "font-size 11", "text-anchor start"]
-    entries = ([(unit, hue, "box") for unit, hue, _ in UNITS]
-               + [(ADDED_NAME, ADDED_COLOUR, "box"), ("SRAM", SRAM_FILL, "box")]
-               + [(text + " pins", hue, "tick") for _, text, hue in INTERFACES]
-               + [(f"{name} tap", hue, "box") for name, hue in SUPPLY_COLOURS.items()])
-    columns = 6
     for number, (text, hue, mark) in enumerate(entries):
         x = margin + (options.width - 2 * margin) // columns * (number % columns)
         y = legend_top + 18 * (number // columns)
