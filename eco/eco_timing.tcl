@@ -59,18 +59,23 @@ proc report_modes {label} {
 report_modes before
 
 # REPAIRS
-# Margins just under the release's worst slack of each mode, as this extraction reads it
-# (func 0.536, shift 1.111 and capture 18.444 ns before the repair): only paths that the
-# patch made worse than the release's worst are repaired. The release's cells are held as they
-# are, so the repair sizes the patch's cells and adds buffers, and moves no start cell.
-set setup_margin {func 0.5 shift 1.05 capture 18.4}
-set hold_margin 0.05
+# Only the patch's paths are repaired: every release cell is held, and so is every net
+# that no patch cell touches, so the repair sizes the patch's cells and buffers the nets
+# around them. The margins sit at the release's worst slack of each mode as sign-off read
+# it (func 0.564, shift 1.317 and capture 18.414 ns), so that no patched path ends below
+# the release's worst.
+set setup_margin {func 0.57 shift 1.32 capture 18.42}
+set hold_margin 0.12
 set channel [open $work/added.txt]
 set patch_cells [split [string trim [read $channel]] \n]
 close $channel
 set patch [dict create]
 foreach name $patch_cells {
   dict set patch $name 1
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -79,9 +84,22 @@ foreach inst [$block getInsts] {
     lappend held [$inst getName]
   }
 }
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set near_patch 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]]} {
+      set near_patch 1
+      break
+    }
+  }
+  if {!$near_patch} {
+    $net setDoNotTouch 1
+    lappend held_nets [$net getName]
+  }
 }
 set fillers [eco_take_fillers $block]
 global_route -start_incremental
@@ -110,6 +128,9 @@ foreach name $held {
     error "ECO: the repair removed the held cell $name"
   }
   $inst setDoNotTouch 0
+}
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 0
 }
 report_modes after
 
