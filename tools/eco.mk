@@ -37,10 +37,16 @@ $(ECO_LAYOUT)/3_timing.odb: $(ECO_LAYOUT)/2_route.odb eco/eco_timing.tcl eco/eco
 	  || { tail -20 $(@D)/timing.log; exit 1; }
 	grep -E "ECO-|DRT-0199|^(before|after) |worst slack" $(@D)/timing.log | tail -40
 
+# Metal5 links between the VDD straps over the logic column, which the grid lacks
+$(ECO_LAYOUT)/4_grid.odb: $(ECO_LAYOUT)/3_timing.odb eco/eco_grid.tcl eco/grid_fix.tcl
+	$(ECO_ENV) $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init eco/eco_grid.tcl > $(@D)/grid.log 2>&1 \
+	  || { tail -20 $(@D)/grid.log; exit 1; }
+	grep -E "FLW-097" $(@D)/grid.log | tail -3
+
 # The flow's final report and GDS merge, as the stages after fill of a variant of its own
-$(ECO_RESULTS)/6_final.gds: $(ECO_LAYOUT)/3_timing.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_LAYOUT)/4_grid.odb
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_LAYOUT)/3_timing.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_LAYOUT)/4_grid.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
