@@ -7,7 +7,9 @@ changes, and the budgets. Each row gives the failing case, the fix now in the
 specification, and the bench run or run record that covers it. Rows S1 to S3,
 S5 and S6 come from a second review of the plan, and S4 from the review of
 the change to the SRAM clocks before RTL freeze. S5 and S6 were answered
-after RTL freeze.
+after RTL freeze. Rows E1 to E5 come from the review of the plan for the first
+change after release 1.0 (the ending bits of the record and spare cells, made
+as an ECO on the routed release), and are covered by release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,55 @@ after RTL freeze.
        corners, 9 ns after the capture edge, 8,078 bits against the 40 ns
        reference, no mismatch) and ``make scan-sim-se-short`` (7.0 ns gives
        2,138 mismatches), on the run R12 layout
+   * - E1
+     - high
+     - The base was to be rebuilt from a git tag and the RTL edited in place.
+       A clean checkout has no tag, and with ``rtl/`` changed, CI would place
+       the new RTL from scratch, a layout that is never released.
+     - Release 1.0's RTL, scripts and sign-off configuration stay as they
+       are, and make rebuilds its database and stops unless the DEF equals
+       the release's. RTL and test changes are patches in ``eco/`` applied to
+       a copy, signed off by ``signoff/vtt-eco1.toml`` with the same limits.
+     - run R14: ``make signoff`` from a clean checkout, base DEF MD5
+       64d647bb... equal to release 1.0's
+   * - E2
+     - high
+     - The patch sweeps the old cones of the changed registers and the timing
+       ECO resizes and legalizes freely, so start cells are removed and moved
+       and the frozen check fails.
+     - Start cells are locked around every legalization, the timing ECO holds
+       them and only adds buffers, and every removed start cell is written
+       out by the patch stage and listed under ``except``.
+     - sign-off ``frozen`` on the first patched DEF and in run R14 (0 moved,
+       0 resized, 45 removed and listed)
+   * - E3
+     - high
+     - The design is synthesized flat, so a fresh synthesis of the new RTL
+       can restructure every cone, and equiv between the patched layout and
+       it ends undecided, which fails.
+     - The patched synthesized netlist (release netlist plus the changed
+       cones, cut at proved nets of the release's) is ``files.synth``, and is
+       proved against the new RTL through a fresh synthesis of it.
+     - ``make eco-equiv-synth`` and ``eco-equiv-final``; sign-off ``equiv``
+       and ``rtl`` in run R14
+   * - E4
+     - medium
+     - A bench assertion on the SRAM enables cannot catch mutant 90: the bench
+       may not reach inside the design and mutants run without assertions.
+     - Mutant 90 stays proved. The rule that no SRAM is enabled in shift is
+       asserted by the routed scan shift simulation.
+     - ``make eco-scan-sim-final``, seen failing with one enable tied high
+       (fault ``sram_enabled_in_shift``); ``make eco-proof-mutants``
+   * - E5
+     - high
+     - The last iteration that the limit allows passes the test with too few
+       samples: both "ended by the minimum-use rule" and "limit reached" hold,
+       and either precedence fits "at most one bit".
+     - FEW_SAMPLES when the last iteration passed the test with too few
+       samples, ITER_LIMIT when it failed the test and was the last allowed,
+       each a register set at the last update.
+     - bench runs ``test=edges`` (``drop_used_min_less_l0_last``,
+       ``drop_used_min_less_l1``, ``drop_off_level1``,
+       ``drop_lost_zero_threshold``), ``test=tracking``
+       (``limit_level1_last``, ``limit_level0_converged``) and ``test=meet``
+       (ABORT and ``rst_cfg_n`` as the record begins), on the patched copy
