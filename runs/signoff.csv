@@ -22,3 +22,26 @@ vtt,setup_slack_ns,0.563821
 vtt,synth_cells,68896
 vtt,timed_endpoints,63311
 vtt,wire_length_um,4.91776e+06
+vtt-eco1,bench_capture_end_ns,110717
+vtt-eco1,bench_capture_start_ns,110677
+vtt-eco1,bench_cycles,11006
+vtt-eco1,bench_iteration_cycles,576
+vtt-eco1,bench_lanes,2
+vtt-eco1,bench_level0_end_ns,358440
+vtt-eco1,bench_level0_start_ns,329642
+vtt-eco1,bench_shift_end_ns,110638
+vtt-eco1,bench_shift_start_ns,70628.4
+vtt-eco1,cell_area_um2,1.2625e+06
+vtt-eco1,core_area_um2,3.6571e+06
+vtt-eco1,die_area_um2,3.7429e+06
+vtt-eco1,excepted_endpoints,10610
+vtt-eco1,exceptions,5
+vtt-eco1,hold_slack_ns,0.111589
+vtt-eco1,iteration_overhead_cycles,64
+vtt-eco1,max_delays_ns,58.333
+vtt-eco1,period_ns,8.333
+vtt-eco1,power_mw,125.618
+vtt-eco1,setup_slack_ns,0.558976
+vtt-eco1,synth_cells,68943
+vtt-eco1,timed_endpoints,63325
+vtt-eco1,wire_length_um,4.9378e+06
