@@ -8,6 +8,7 @@ endif
 else
 include $(wildcard tools/sim.mk)
 endif
+include eco/eco1.mk
 
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SIGNOFF_CONFIG ?= signoff/vtt.toml
@@ -290,4 +291,3 @@ ci:
 # README picture, a reduced copy of the placed layout's picture
 doc/vtt_place.png: $(VTT_BUILD)/place/vtt.png
 	convert $< -resize 900x -colors 64 $@
-include eco/eco1.mk

@@ -75,7 +75,7 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_FINAL) CHAINS_DIR=$(ECO_FINAL) SCAN_CHAINS=$(EC
   XCHECK_FILES="$(ECO_RTL_FILES) $(ECO_SRC)/tb/vtt_tb.sv $(BENCH_MODELS)" POPPY_DIR=$(ECO_DIR)/poppy \
   HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_FINAL=$(ECO_FINAL) \
   HANDOFF_CHAINS=$(ECO_CHAINS)
-ECO_OWN_CHECKS := $(filter-out equiv-%,$(OWN_CHECKS)) eco-equiv-synth eco-equiv-final
+ECO_OWN_CHECKS = $(filter-out equiv-%,$(OWN_CHECKS)) eco-equiv-synth eco-equiv-final
 
 # eco-CHECK runs one own check on the patched block
 .PHONY: eco-own-checks
