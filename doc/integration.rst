@@ -12,8 +12,10 @@ Release 1.1 changes the block only where the host reads it. Word 0 of the
 result record gains the ending bits FEW_SAMPLES (bit 2) and ITER_LIMIT
 (bit 3), and the ID register reads 0x5654_0002 in place of 0x5654_0001, so
 host software can tell the releases apart (interface specification, Result
-record and Registers). The ports are those of release 1.0, and the figures
-below are release 1.0's.
+record and Registers). The ports, pins, outline, taps and clock tree are
+those of release 1.0. The sections below give release 1.0's figures, and
+Release 1.1 at the end lists what the ECO changed in the layout, the figures
+that moved, and the spare cells.
 
 Clocks
 ------
@@ -449,3 +451,106 @@ We know of these limits of the views:
   estimates of the silicon corners.
 * The SDC files are written by the layout tool, whose mean-arrival pick can
   differ from sign-off's by one register, 1 ps of arrival or less.
+
+Release 1.1
+-----------
+
+Release 1.1 was made as an ECO on release 1.0's routed database, not as a new
+layout: ``make`` rebuilds release 1.0 from its unchanged sources, checks its
+DEF against the release's, and then runs the ECO stages of ``eco/``. The
+hand-off of release 1.1 stands in ``build/eco1/handoff/`` and has the same
+files and checks as release 1.0's (``make eco-handoff``,
+``eco-handoff-boundary``). Sign-off's frozen check holds the patched layout to
+release 1.0's: no start cell moved or resized, pins, pin order, outline and
+clock tree as released.
+
+What changed in the layout:
+
+* The four changed registers' old input cones lost 45 cells, and 88 cells and
+  two tie cells of the new cones were placed in free sites. The registers
+  ``u_sequencer.few_samples`` and ``u_sequencer.limit_reached`` are new scan
+  flops on ``clk_core`` group 3, on leaves ``clknet_leaf_37__000643_`` and
+  ``clknet_leaf_34__000643_`` (each now 8 sinks), and follow
+  ``u_update.pose[190]`` and ``u_update.pose[177]`` in chain 14, which grows
+  to 547 flops. ``chains.txt`` of the hand-off gives the new order.
+* The timing ECO added 18 buffers and sized no release cell.
+* 296 Metal5 links of 2 um join neighbouring VDD TopMetal1 straps over the
+  logic column, where the grid had no Metal5 VDD strap. They lower the
+  workload's worst VDD drop from 1.201% to 0.98%.
+* 136 clusters of spare cells, below.
+
+Figures of release 1.1 that differ from release 1.0's by more than a
+rounding step (run R14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - func setup, slow corner
+     - +0.564 ns
+     - +0.559 ns (``u_sequencer.level[1]`` to ``u_update.y[14]``)
+   * - hold, fast corner
+     - +0.113 ns
+     - +0.112 ns
+   * - clock insertion, slow corner
+     - 2.371 ns
+     - 2.377 ns
+   * - clock skew, slow corner
+     - 0.165 ns
+     - 0.163 ns
+   * - static drop, workload
+     - 1.201% VDD, 1.023% VSS
+     - 0.98% VDD, 1.02% VSS
+   * - static drop, shift
+     - 0.463% VDD, 0.369% VSS
+     - 0.348% VDD, 0.369% VSS
+   * - static drop, capture edge
+     - 0.323% VDD, 0.266% VSS
+     - 0.252% VDD, 0.266% VSS (27.9 mW, 1.114 nJ over the 40 ns period)
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds the cells that a metal-only fix most often needs: flops
+with reset for a state bit, NAND2, NOR2 and inverters to build any function,
+a MUX2 for a select, a BUF_4 for a long net, and XOR2 and A21OI for parity and
+compare logic. The 54 clusters of the spine and the 32 of the north strip hold
+13 cells each (two ``sg13g2_dfrbp_1``, two each of ``nand2_1``, ``nor2_1`` and
+``inv_1``, and one each of ``mux2_1``, ``buf_4``, ``xor2_1``, ``a21oi_1`` and
+the tie). The 50 clusters in the SRAM channels hold 7 (one flop, ``mux2_1``,
+``buf_4``, ``nand2_1``, ``nor2_1``, ``inv_1`` and the tie), because the
+channels have room only in their capture rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - cells
+   * - spine
+     - 54
+     - 702
+   * - north strip
+     - 32
+     - 416
+   * - west and east south channels
+     - 5 each
+     - 35 each
+   * - west and east channels 0-1
+     - 10 each
+     - 70 each
+   * - west and east channels 2-3
+     - 10 each
+     - 70 each
+
+That is 1,468 cells, 1.79% of the placed cells. Every input of a cluster,
+the flops' ``D``, ``CLK`` and ``RESET_B`` included, is tied low through the
+cluster's one ``sg13g2_tielo`` (net ``spare_c<N>_lo``), and every output is
+open. The spare flops are therefore on no clock tree and in no chain, and the
+chain and clock checks list them as such. Every register lies within 120 um
+of a cluster centre (115.5 um at most, ``u_ncc.sum_it[56]`` in the north
+strip). The spares are FIXED in the DEF, and the floorplan picture of the
+README draws them. A fix that uses a spare disconnects its inputs from the tie
+net, and a spare flop then needs a clock from the nearest leaf of its domain.

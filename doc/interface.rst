@@ -308,7 +308,9 @@ and 3 are new in release 1.1, and release 1.0 sends them as 0.
 
 Once word 0 has been offered, the record is sent to its end whatever happens
 on the cfg side (abort, ``rst_cfg_n``), with the ending bits that the last
-update set. DONE is set when word 10 is taken.
+update set. The core commits to the record one cycle earlier, at the edge at
+which it enters the record, so an abort or cfg reset that reaches the core at
+that edge does not stop it either. DONE is set when word 10 is taken.
 
 Where requests meet
 -------------------

@@ -638,7 +638,12 @@ gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
   Metal5 horizontal and TopMetal1 vertical straps, with Metal5 straps over
   every SRAM to reach its Metal4 supply pins. Nothing is drawn on TopMetal2.
   Supply enters at five TopMetal1 taps per rail, three on the north edge and
-  two on the south.
+  two on the south. Over the logic column the grid's Metal5 pitch leaves out
+  every VDD strap, and release 1.1 joins the VDD TopMetal1 straps there with
+  Metal5 links instead.
+* Release 1.1 places 136 clusters of spare cells in free sites of the spine,
+  the north strip and the channels' capture rows, every register within
+  120 um of one (integration notes, Release 1.1).
 
 Clock tree
 ~~~~~~~~~~

@@ -125,6 +125,14 @@ cells at the start of placement over the core less the SRAMs.
      - 4
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
+   * - R14, ECO 1, release 1.1 (``r14_release_1_1.rst``)
+     - sign-off, release
+     - +0.559
+     - 0
+     - +0.112
+     - 4 (release 1.0's route), none left by the ECO's
+     - 0
+     - 2,418.7 x 1,512.0 um, 51.6%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -147,3 +155,7 @@ does not see. runs/signoff.csv holds the figures of the last recorded whole
 sign-off (R12), as the sign-off command wrote them with ``--record``, with
 the bench figures renewed for R13. R13 rebuilt the R12 layout to the same
 DEF and ran the sign-off as a release.
+R14 is ECO 1 on the routed database of R13 (release 1.1): its overflow is
+release 1.0's global route's, which the ECO's incremental route kept, and its
+figures stand in runs/signoff.csv under the name vtt-eco1, written by a
+``--record`` run of the same layout.

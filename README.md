@@ -16,70 +16,110 @@ on the east, the template bank (T) at the south and window banks W0 to W3
 above it, pins facing into 100 um channels (115 um between W2 and W3). The
 cells between the columns and in the north strip are coloured by unit. Pins
 are marked on the die edge by interface, with the five TopMetal1 supply taps
-of each rail. The routed picture with wires and straps is
+of each rail. The spare cells of release 1.1 are drawn in lime. The routed picture with wires and straps is
 doc/vtt_layout.png, and `make doc/vtt_floorplan.png` draws this one.
 
-**Release 1.0: signed off.** Release 1.0 is commit c2589eb. `make signoff`
-from a clean checkout of it rebuilt the layout, passed every own check and
-the hand-off views' checks, and ran the sign-off as a release, with every
-planted fault caught (run R13, runs/r13_release.rst):
+**Release 1.1: signed off.** Release 1.1 is commit cad989b. It adds the
+ending bits FEW_SAMPLES and ITER_LIMIT to result record word 0 and reads
+0x5654_0002 from the ID register, and was made as an ECO on release 1.0's
+routed database: placement, pins, outline and clock tree stay as released,
+136 clusters of spare cells fill free sites of the logic regions, and Metal5
+links join the VDD straps over the logic column. `make signoff` from a clean
+checkout rebuilt release 1.0's layout to its DEF, applied the ECO, passed
+every own check and the hand-off views' checks on the patched block, and ran
+the sign-off of signoff/vtt-eco1.toml as a release (run R14,
+runs/r14_release_1_1.rst):
 
-    PASS  faults       9 of 9 items passed, 461 s
+    PASS  frozen       6 of 6 items passed, 360 s
+    PASS  faults       10 of 10 items passed, 463 s
     PASS  record       25 of 25 items passed, 0 s
-    SIGNOFF PASS vtt: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS vtt-eco1: 32 passed; not applicable: rebuilt, levels
 
-The RTL was frozen at commit 7ec19ea (LANES = 2, outline and supply taps in
-the specification's RTL freeze section), and one change came after freeze:
-an iteration converges only with at least a quarter of its level's samples
-used (design review row S5, commit cb49ac7). The layout is the one signed
-off in run R12 (commit d1ef959), rebuilt to the same DEF.
+Release 1.0 is commit c2589eb, signed off in run R13 (`SIGNOFF PASS vtt: 31
+passed`). Its sources stay as they were, so that make rebuilds it, and
+`make signoff-1.0` runs its sign-off. The RTL was frozen at commit 7ec19ea
+(LANES = 2, outline and supply taps in the specification's RTL freeze
+section). One change came after freeze, the minimum of used samples for
+convergence (design review row S5), and release 1.1's change is a set of
+patches in eco/ (design review rows E1 to E5).
+
+### What changed since release 1.0
+
+- Record word 0 bits 2 (FEW_SAMPLES) and 3 (ITER_LIMIT), set at the last
+  update like CONVERGED, and the ID 0x5654_0002 (specification, Level
+  sequence; interface specification, Result record). The patched bench has
+  six new cases and new meet steps; release 1.0's RTL fails 11 of its 12
+  runs.
+- 45 cells of the old cones swept, 90 placed, two new scan flops in chain 14
+  (547 flops), 18 timing buffers, no start cell moved or resized (sign-off
+  `frozen`).
+- 1,468 spare cells in 136 clusters, every register within 120 um of one
+  (integration notes, Release 1.1).
+- 296 Metal5 links in the VDD grid: the workload's VDD drop falls from
+  1.201% to 0.98%.
+- The routed scan shift simulation asserts that no SRAM is enabled or
+  clocked in shift, and a release fault shows it failing.
 
 ## Targets and results
 
 Only a `SIGNOFF PASS` of the sign-off command signs a target off. Every
-figure below comes from run R13, the clean-checkout `make signoff` of
-commit c2589eb, unless the source names another run. Sign-off's figures are
-in runs/signoff.csv.
+figure below is release 1.1's and comes from run R14, the clean-checkout
+`make signoff` of commit cad989b, unless the source names another run.
+Sign-off's figures are in runs/signoff.csv (name vtt-eco1; vtt is release
+1.0's).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | R13, bench `+test=workload`, sign-off goal |
-| die area | at most 3,742,901 um2 (the frozen outline) | 3,742,900 um2, 2,438.88 x 1,534.68 um | R13, sign-off goal |
-| func setup, slow corner | slack >= 0 at 8.333 ns | +0.564 ns | R13 |
-| hold, fast corner | slack >= 0 in every mode | +0.113 ns func, +0.125 ns shift and capture (slow corner +0.300 ns) | R13 |
-| shift and capture setup | slack >= 0 at 10 and 40 ns | +1.317 and +18.414 ns; shift drops setup from `cfg_` inputs to scan-flop `D` pins (doc/constraints.rst) | R13 |
-| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass; port skew 0.083 ns | R13 |
-| clock insertion delay | at most 3.0 ns | 2.371 ns slow, 1.060 ns fast, worst over all modes | R13, `make check-clock` |
-| clock skew | at most 0.6 ns | 0.165 ns slow, 0.160 ns fast, worst over all modes, SRAM clock pins included | R13, `make check-clock` |
-| clock-path slew | limited only if the SDC sets it | the SDC sets no clock-path limit; sign-off `clocks` passes its own (71.3 ps at typical, 150 ps allowed) | R13 |
-| hold buffers | under 8% of cell area | 10,152 um2 (957 cells), 0.82% | R13, `make check-hold-area` |
-| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 1.201% VDD, 1.023% VSS at 125.6 mW | R13 |
-| static IR drop per rail, shift | 2% at 1.25x power (1.6% at 1x) | 0.463% VDD, 0.369% VSS at 37.3 mW | R13, shift power case |
-| capture edge | the integration notes give its charge | 1.113 nJ over the 40 ns capture period (27.8 mW), 0.93 nC at 1.2 V, 3.0 shift edges; IR drop 0.323% VDD, 0.266% VSS | R13, capture power case |
-| chain lengths | within 2% | 544 to 545 flops, 16 chains, 4 a group, each group across the die | R13, `make check-chains` |
-| scan shift simulation | every chain loads and unloads on the final netlist | 17,436 bits, no mismatch, with SDF at both corners and random functional inputs | R13, `make scan-sim-final` |
-| scan enable changes | edges around a change at least 9 ns apart (integration notes) | tree 2.176 ns slow, capture timing needs 8.115 ns; capture of 8,078 bits with 9 ns after the capture edge matches at both corners, 7.0 ns gives 2,138 mismatches | R13, `make check-scan-en`, `scan-sim-final`, `scan-sim-se-short` |
-| four-state check | no control output unknown after reset | passes | R13, `make xcheck` |
-| no TopMetal2, routing layers | nothing on TopMetal2, signals on Metal1 to Metal5 | 0 TopMetal2 shapes in the GDS; no wire above Metal5 | R13, `make check-gds`, `check-floorplan`, sign-off `routing` |
-| supply taps | five TopMetal1 taps per rail, three north and two south, at the frozen places | 10 of 10 at their places, each the end of a strap | R13, `make check-taps` |
-| DRC, LVS | no violation | 0 markers; LVS passes | R13 (the kit's extra rules in R12) |
-| global routing | no overflow before detailed routing | 4 tracks over the adjusted capacity, each with free tracks left, at the corners of one channel mouth (reasons in the R12 record); router 0 violations | R13 |
-| starting utilization | 52% at 1.6:1 | 52.0% on the frozen core of 2,418.72 x 1,512.00 um (51.6% by the floorplan check on the floorplan database) | R13, `make check-floorplan` |
-| placed instances | about 32,000 (estimate) | 82,072 placed cells in the routed layout; 66,160 (LANES = 2) and 79,201 (LANES = 3) in the trial | R13, R04 |
+| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | R14, bench `+test=workload`, sign-off goal |
+| die area | at most 3,742,901 um2 (the frozen outline) | 3,742,900 um2, 2,438.88 x 1,534.68 um | R14, sign-off goal |
+| func setup, slow corner | slack >= 0 at 8.333 ns | +0.559 ns (release 1.0 +0.564) | R14 |
+| hold, fast corner | slack >= 0 in every mode | +0.112 ns func, +0.125 ns shift and capture (slow corner +0.301 ns) | R14 |
+| shift and capture setup | slack >= 0 at 10 and 40 ns | +1.318 and +18.414 ns; shift drops setup from `cfg_` inputs to scan-flop `D` pins (doc/constraints.rst) | R14 |
+| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass | R14 |
+| clock insertion delay | at most 3.0 ns | 2.377 ns slow, 1.064 ns fast, worst over all modes | R14, `make eco-check-clock` |
+| clock skew | at most 0.6 ns | 0.163 ns slow, 0.161 ns fast, worst over all modes, SRAM clock pins included | R14, `make eco-check-clock` |
+| clock-path slew | limited only if the SDC sets it | the SDC sets no clock-path limit; sign-off `clocks` passes its own | R14 |
+| hold buffers | under 8% of cell area | 0.81% | R14, `make eco-check-hold-area` |
+| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 0.98% VDD, 1.02% VSS at 125.6 mW (release 1.0 1.201%, 1.023%) | R14 |
+| static IR drop per rail, shift | 2% at 1.25x power (1.6% at 1x) | 0.348% VDD, 0.369% VSS at 37.4 mW | R14, shift power case |
+| capture edge | the integration notes give its charge | 1.114 nJ over the 40 ns capture period (27.9 mW); IR drop 0.252% VDD, 0.266% VSS | R14, capture power case |
+| chain lengths | within 2% | 544 to 547 flops, 16 chains, 4 a group, each group across the die; 222 spare flops listed as unscanned | R14, `make eco-check-chains` |
+| scan shift simulation | every chain loads and unloads on the final netlist | no mismatch with SDF at both corners; no SRAM enabled or clocked in shift (393,780 enable and 262,520 clock samples) | R14, `make eco-scan-sim-final` |
+| scan enable changes | edges around a change at least 9 ns apart (integration notes) | capture timing needs 8.123 ns; capture with 9 ns after the capture edge matches at both corners, 7.0 ns gives 2,132 mismatches | R14, `make eco-check-scan-en`, `eco-scan-sim-final`, `eco-scan-sim-se-short` |
+| four-state check | no control output unknown after reset | passes on the patched RTL | R14, `make eco-xcheck` |
+| no TopMetal2, routing layers | nothing on TopMetal2, signals on Metal1 to Metal5 | 0 TopMetal2 shapes in the GDS; no wire above Metal5 | R14, `make eco-check-gds`, sign-off `routing` |
+| supply taps | five TopMetal1 taps per rail, three north and two south, at the frozen places | 10 of 10 at their places, each the end of a strap | R14, `make eco-check-taps` |
+| DRC, LVS | no violation | 0 markers; LVS passes | R14 (the kit's extra rules in the record run of R14) |
+| ECO frozen layout | start cells, pins, pin order, outline and clock tree as released | 0 moved, 0 resized, 45 removed (listed), 1,576 added, 1,325 nets rerouted | R14, sign-off `frozen` |
+| ECO equivalence | patched RTL to final netlist | proved in three steps (`make eco-equiv-synth`, `eco-equiv-final`); sign-off `equiv` and `rtl` pass | R14 |
+| spare cells | 1 to 2% of the cells, every register near a cluster | 1,468 cells (1.79%) in 136 clusters, every register within 120 um (115.5 um at most) | R14, patch stage |
+| global routing | no overflow before detailed routing | release 1.0: 4 tracks over the adjusted capacity with free tracks left (R12); the ECO's incremental global route, 25 over after its first pass, rerouted them with their neighbours and reported no edge left over; router 0 violations | R12, R14 |
+| starting utilization | 52% at 1.6:1 | 52.0% on the frozen core of 2,418.72 x 1,512.00 um | R13, `make check-floorplan` |
+| placed instances | about 32,000 (estimate) | 83,603 placed cells in the patched layout (82,072 in release 1.0) | R14 |
 | LANES | 2 to 3 | 2 | R04 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; the three survivors (14, 90, 105) are proved unable to change a port with `scan_en` at 0 (`make proof-mutants`, tb/README.rst) | R13, proofs R12 |
-| coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R13 |
-| hand-off views | GDS, netlist with chain and group order, abstract, timing views per mode, SPEF, SDC, taps | all written from the routed database and checked against the layout; the views' port timing within 15 ps of flat timing (120 comparisons) | R13, `make handoff`, `handoff-boundary` |
-| release faults | each own check fails once on a planted fault | 9 of 9 caught | R13, sign-off `faults` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 on the patched RTL; the survivors (14, 90, 106) are proved unable to change a port (`make eco-proof-mutants`, tb/README.rst) | R14 |
+| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | R14 |
+| hand-off views | GDS, netlist with chain and group order, abstract, timing views per mode, SPEF, SDC, taps | all written from the patched database and checked against the layout; port timing within 20 ps of flat timing (120 comparisons) | R14, `make eco-handoff`, `eco-handoff-boundary` |
+| release faults | each own check fails once on a planted fault | 10 of 10 caught, the nine of release 1.0 on the patched build and an SRAM enabled in shift | R14, sign-off `faults` |
 
 ## What is open
 
 - The design is about two and a half times the estimate of 32,000 placed
-  instances (82,072 placed cells), and its cells cover 1.24 mm2 against the
-  plan's 0.70 mm2. LANES = 3 was larger still (R04).
-- Global routing ends 4 tracks over the adjusted capacity (not 0), each on a
-  gcell edge with free tracks left, where the gcell column straddles the
-  edge of lane 0's window banks 2 and 3. Detailed routing and DRC are clean.
+  instances (83,603 placed cells with the spares), and its cells cover
+  1.26 mm2 against the plan's 0.70 mm2. LANES = 3 was larger still (R04).
+- Release 1.0's global routing ended 4 tracks over the adjusted capacity
+  (not 0), each on a gcell edge with free tracks left, where the gcell column
+  straddles the edge of lane 0's window banks 2 and 3. Detailed routing and
+  DRC are clean.
+- The power grid's second pass builds no Metal5 VDD strap over the logic
+  column (its 50.4 um pitch never centres one on a VDD rail). Release 1.1
+  mends it with Metal5 links in an ECO stage; the fix of the grid script
+  itself is not made, because release 1.0's scripts stay as they are.
+- The flow's own final report reads the database's layer resistance, which
+  the platform sets for minimum-width signal wires (Metal1 ten times the
+  kit's), and gives 3.53% VDD and 2.55% VSS on the patched block (7.35% and
+  2.54% on release 1.0). Sign-off's 0.98% and 1.02% stand; the flow's figure
+  is read as a relative map (run R14).
 - The hand-off SPEF of both corners is one nominal extraction with its
   capacitance scaled by 1.12 and 0.88, as sign-off's own corners are, so the
   fast-corner figures of the views are estimates. Paths through an SRAM rest
@@ -88,22 +128,23 @@ in runs/signoff.csv.
   and up to 70 ps on single ports with long port wires (`pix_tdata[28]`);
   reset inputs must not be timed from them (integration notes, Timing
   views).
-- Sign-off's `rtl` check passes with a note that 809 of 29,090 compare
+- Sign-off's `rtl` check passes with a note that 805 of 29,096 compare
   points rest on 20,000 random cycles rather than a proof. The project's own
-  equivalence proofs of the synthesized, placed and routed netlists close.
+  equivalence proofs of the patched synthesized and final netlists close.
 - At a release sign-off's DRC leaves out the kit's extra rules on a design
-  of this size; they ran and passed in R12. Metal density is not checked, and
-  the block carries no metal fill.
+  of this size; they ran and passed in R14's record run. Metal density is not
+  checked, and the block carries no metal fill.
 
 ## Hand-off
 
-`make handoff` writes the views of the routed block to build/vtt/handoff/:
+`make eco-handoff` writes release 1.1's views to build/eco1/handoff/, and
+`make handoff` release 1.0's to build/vtt/handoff/:
 the GDS, the final netlist with its scan chains, the chain and group order
 with each chain's clock and scan ports, the LEF abstract, Liberty timing
 views of func, shift and capture at the slow and fast corners (one corner a
 session), the SPEF of both corners, the SDC of each mode and the TopMetal1
 tap positions. It reads each view back and holds it to the layout, and
-`make handoff-boundary` times each view against flat timing. The
+`make handoff-boundary` (`eco-handoff-boundary`) times each view against flat timing. The
 integration notes (doc/integration.rst) give the clocks, resets, scan
 protocol, supply and the figures of the views.
 
@@ -112,6 +153,7 @@ protocol, supply and the figures of the views.
 | folder | content |
 | --- | --- |
 | doc/ | specification (spec.rst), interface, unit interfaces, constraints, integration notes, design review |
+| eco/ | release 1.1: patches of the RTL, model, cases and benches, the functional patch script, the ECO's layout stages and spare cells |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tb/ | top-level testbench |
@@ -119,14 +161,14 @@ protocol, supply and the figures of the views.
 | constraints/ | SDC of the three modes and the flow |
 | flow/ | floorplan, pins, power grid, scan, placement, clock, routing and hand-off scripts |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of release 1.0 (vtt.toml) and 1.1 (vtt-eco1.toml), locked limits, pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off), OpenROAD with
-OpenROAD-flow-scripts, Verilator, KLayout, SymbiYosys, Python with NumPy,
+OpenROAD-flow-scripts, Verilator, KLayout, SymbiYosys, Z3, Python with NumPy,
 ImageMagick, and the IHP SG13G2 kit in
 `$PDK_ROOT`. The synthesis, place-and-route, simulation and equivalence tools
 and their versions are listed in tools/README.rst.
@@ -135,16 +177,19 @@ and their versions are listed in tools/README.rst.
 
     make ci
 
-This runs sign-off's lock, design, bench, coverage and mutants checks, the
-flow through global placement with its checks and equivalence proofs,
-detailed placement with the floorplan check, the scan chain check and the
-scan shift simulation, and the early sign-off run on the placed design.
-`.ci/run` installs what is missing and calls it.
+This runs sign-off's lock, design, bench, coverage and mutants checks of
+release 1.0, applies the patches of eco/ and runs the lock, design and bench
+checks of release 1.1, then the flow through global placement with its
+checks and equivalence proofs, detailed placement with the floorplan check,
+the scan chain check and the scan shift simulation, and the early sign-off
+run on the placed design. `.ci/run` installs what is missing and calls it.
 
-Outside CI, `make signoff` rebuilds the layout to GDS, runs the project's
-own checks and the hand-off, then the whole sign-off as a release run, which
-plants the release faults of signoff/vtt.toml, and its shift and capture
-power cases. It took 48 minutes for R13. `make signoff SIGNOFF_RUN=--record`
-runs the sign-off without the release bars and writes runs/signoff.csv anew.
-`make proof-mutants` runs the proofs of the surviving mutants (SymbiYosys
-for 90 and 105).
+Outside CI, `make signoff` rebuilds release 1.0's layout to GDS, stops unless
+its DEF equals the release's, applies ECO 1, runs the project's own checks
+and the hand-off on the patched block, then the sign-off of
+signoff/vtt-eco1.toml as a release run, which plants its release faults, and
+its shift and capture power cases. It took 51 minutes for R14.
+`make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
+bars and writes runs/signoff.csv anew. `make signoff-1.0` runs release 1.0's
+sign-off. `make eco-proof-mutants` (release 1.1) and `make proof-mutants`
+(release 1.0) run the proofs of the surviving mutants.
