@@ -13,7 +13,8 @@ How the ECO is kept
 Release 1.0's ``rtl/``, ``flow/``, ``constraints/``, ``tests/`` and
 ``signoff/vtt.toml`` stand as released. ``make`` rebuilds release 1.0's
 layout from them and stops unless its DEF equals the release's (MD5
-``64d647bbbc474ba69244db8732fcda4b``). The RTL, model, cases, bench and scan
+``64d647bbbc474ba69244db8732fcda4b``). Given a wrong checksum the step
+printed ``FAIL the rebuilt base DEF differs from release 1.0's`` and stopped. The RTL, model, cases, bench and scan
 bench changes are patches in ``eco/`` that ``make eco-src`` applies to a copy
 in ``build/eco1/src/``, and ``eco/design.json`` describes that copy. The ECO
 runs as stages on the routed database, each saving its database:
