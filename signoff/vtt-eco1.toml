@@ -110,6 +110,26 @@ except = [
 ]
 reason = "a functional ECO: the old cones of the changed registers are swept, and new registers and spare cells are added"
 
+# ECO TARGETS
+# The frozen check's figures held to the ECO's own counts: the patch adds 88 cells of the
+# changed cones, two tie cells, 1,468 spare cells and at most 18 buffers of the timing
+# stage, and sweeps 45 cells of the old cones. No start cell moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 1576
+
+[[goal]]
+figure = "cells_removed"
+max = 45
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # FAULTS
 # Release 1.0's faults, planted in copies of the patched block's build, with the checks
 # pointed at it by the eco- targets of the Makefile, and one more for the rule that no SRAM
