@@ -220,7 +220,7 @@ as an ECO on the routed release), and are covered by release 1.1.
        them and only adds buffers, and every removed start cell is written
        out by the patch stage and listed under ``except``.
      - sign-off ``frozen`` on the first patched DEF and in run R14 (0 moved,
-       0 resized, 45 removed and listed)
+       0 resized, 45 removed and listed), and its ``goals`` on these figures
    * - E3
      - high
      - The design is synthesized flat, so a fresh synthesis of the new RTL

@@ -5,7 +5,7 @@ R14 is the block's first change after release 1.0: record word 0 gains the
 ending bits FEW_SAMPLES and ITER_LIMIT, the ID register reads 0x5654_0002,
 and the layout gets spare cells and Metal5 links in its VDD grid. It was made
 as an ECO on release 1.0's routed database, and signed off with
-``signoff/vtt-eco1.toml``. Release 1.1 is commit cad989b.
+``signoff/vtt-eco1.toml``. Release 1.1 is commit f59810c.
 
 How the ECO is kept
 -------------------
@@ -264,29 +264,35 @@ rules (drc 2,071 s) and wrote the vtt-eco1 figures to ``runs/signoff.csv``
 because ``eco/eco1.mk``, which sets ``ECO_DIR``, was included after the
 target that names it (fixed in cad989b, which changes no build input).
 
-The clean checkout of cad989b ran ``make signoff`` in 51 minutes with exit
+The clean checkout of cad989b then ran ``make signoff`` in 51 minutes with
+exit status 0 and ``SIGNOFF PASS vtt-eco1: 32 passed``. The configuration
+still lacked the ECO's own targets, so goals on the frozen check's figures
+followed (commit f59810c: at most 1,576 cells added, 45 removed, 0 resized,
+0 moved, the patch's own counts), and the release run was repeated.
+
+The clean checkout of f59810c ran ``make signoff`` in 54 minutes with exit
 status 0. Release 1.0's synthesis and layout to GDS took 2.2 minutes and its
 DEF equalled the release's (``PASS base DEF 64d647bb...``); the ECO stages to
-the final GDS 1.2; the own checks, equivalence chain and hand-off 16.5; the
-release run 20; the shift and capture power cases 5.5 and 5.4. The ECO's
-final DEF equals the one of the record run (MD5 ``dc6d9fb9...``). The
-release run::
+the final GDS 1.2; the own checks, equivalence chain and hand-off 16; the
+release run 23.5; the shift and capture power cases 5.6 and 5.2. The ECO's
+final DEF equals the one of the record run and of the cad989b run (MD5
+``dc6d9fb9...``). The release run::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  bench        16 of 16 items passed, 17 s
-    PASS  equiv        6 of 6 items passed
-    PASS  slack        57 of 57 items passed, 168 s
-    PASS  coverage     3 of 3 items passed, 204 s
-    PASS  mutants      2 of 2 items passed, 252 s
-    PASS  frozen       6 of 6 items passed, 360 s
-    PASS  gatesim      24 of 24 items passed, 409 s
-    PASS  power        4 of 4 items passed, 439 s
-    PASS  ir           2 of 2 items passed, 530 s
-    PASS  rtl          7 of 7 items passed, 717 s
-    PASS  lvs          10 of 10 items passed, 735 s
-    PASS  drc          3 of 3 items passed, 770 s
-    PASS  goals        2 of 2 items passed, 0 s
-    PASS  faults       10 of 10 items passed, 463 s
+    PASS  bench        16 of 16 items passed, 18 s
+    PASS  slack        57 of 57 items passed, 184 s
+    PASS  equiv        6 of 6 items passed, 185 s
+    PASS  mutants      2 of 2 items passed, 249 s
+    PASS  coverage     3 of 3 items passed, 257 s
+    PASS  frozen       6 of 6 items passed, 380 s
+    PASS  gatesim      24 of 24 items passed, 424 s
+    PASS  power        4 of 4 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 603 s
+    PASS  rtl          7 of 7 items passed, 754 s
+    PASS  lvs          10 of 10 items passed, 784 s
+    PASS  drc          3 of 3 items passed, 827 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 514 s
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS vtt-eco1: 32 passed; not applicable: rebuilt, levels
 

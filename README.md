@@ -19,7 +19,7 @@ are marked on the die edge by interface, with the five TopMetal1 supply taps
 of each rail. The spare cells of release 1.1 are drawn in lime. The routed picture with wires and straps is
 doc/vtt_layout.png, and `make doc/vtt_floorplan.png` draws this one.
 
-**Release 1.1: signed off.** Release 1.1 is commit cad989b. It adds the
+**Release 1.1: signed off.** Release 1.1 is commit f59810c. It adds the
 ending bits FEW_SAMPLES and ITER_LIMIT to result record word 0 and reads
 0x5654_0002 from the ID register, and was made as an ECO on release 1.0's
 routed database: placement, pins, outline and clock tree stay as released,
@@ -30,8 +30,9 @@ every own check and the hand-off views' checks on the patched block, and ran
 the sign-off of signoff/vtt-eco1.toml as a release (run R14,
 runs/r14_release_1_1.rst):
 
-    PASS  frozen       6 of 6 items passed, 360 s
-    PASS  faults       10 of 10 items passed, 463 s
+    PASS  frozen       6 of 6 items passed, 380 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 514 s
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS vtt-eco1: 32 passed; not applicable: rebuilt, levels
 
@@ -64,7 +65,7 @@ patches in eco/ (design review rows E1 to E5).
 
 Only a `SIGNOFF PASS` of the sign-off command signs a target off. Every
 figure below is release 1.1's and comes from run R14, the clean-checkout
-`make signoff` of commit cad989b, unless the source names another run.
+`make signoff` of commit f59810c, unless the source names another run.
 Sign-off's figures are in runs/signoff.csv (name vtt-eco1; vtt is release
 1.0's).
 
@@ -90,7 +91,7 @@ Sign-off's figures are in runs/signoff.csv (name vtt-eco1; vtt is release
 | no TopMetal2, routing layers | nothing on TopMetal2, signals on Metal1 to Metal5 | 0 TopMetal2 shapes in the GDS; no wire above Metal5 | R14, `make eco-check-gds`, sign-off `routing` |
 | supply taps | five TopMetal1 taps per rail, three north and two south, at the frozen places | 10 of 10 at their places, each the end of a strap | R14, `make eco-check-taps` |
 | DRC, LVS | no violation | 0 markers; LVS passes | R14 (the kit's extra rules in the record run of R14) |
-| ECO frozen layout | start cells, pins, pin order, outline and clock tree as released | 0 moved, 0 resized, 45 removed (listed), 1,576 added, 1,325 nets rerouted | R14, sign-off `frozen` |
+| ECO frozen layout | start cells, pins, pin order, outline and clock tree as released; goals from the ECO's own counts (at most 1,576 added, 45 removed, 0 resized, 0 moved) | 0 moved, 0 resized, 45 removed (listed), 1,576 added, 1,325 nets rerouted | R14, sign-off `frozen` and `goals` |
 | ECO equivalence | patched RTL to final netlist | proved in three steps (`make eco-equiv-synth`, `eco-equiv-final`); sign-off `equiv` and `rtl` pass | R14 |
 | spare cells | 1 to 2% of the cells, every register near a cluster | 1,468 cells (1.79%) in 136 clusters, every register within 120 um (115.5 um at most) | R14, patch stage |
 | global routing | no overflow before detailed routing | release 1.0: 4 tracks over the adjusted capacity with free tracks left (R12); the ECO's incremental global route, 25 over after its first pass, rerouted them with their neighbours and reported no edge left over; router 0 violations | R12, R14 |
@@ -188,7 +189,7 @@ Outside CI, `make signoff` rebuilds release 1.0's layout to GDS, stops unless
 its DEF equals the release's, applies ECO 1, runs the project's own checks
 and the hand-off on the patched block, then the sign-off of
 signoff/vtt-eco1.toml as a release run, which plants its release faults, and
-its shift and capture power cases. It took 51 minutes for R14.
+its shift and capture power cases. It took 54 minutes for R14.
 `make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
 bars and writes runs/signoff.csv anew. `make signoff-1.0` runs release 1.0's
 sign-off. `make eco-proof-mutants` (release 1.1) and `make proof-mutants`
