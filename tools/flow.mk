@@ -296,7 +296,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_FINAL)/vtt.def flow/handoff_check_abstract.t
 	grep -E "^(PASS|FAIL|layout:) " $(HANDOFF_WORK)/layout.check.txt \
 	  || { tail -5 $(HANDOFF_WORK)/layout.check.txt; status=1; }; \
 	python3 scripts/check_chains.py $(HANDOFF_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) --chains $(HANDOFF_DIR)/chains.txt \
-	  --ports > $(HANDOFF_WORK)/chains.check.txt 2>&1 || status=1; \
+	  --ports $(if $(CHAINS_UNSCANNED),--unscanned $(CHAINS_UNSCANNED)) > $(HANDOFF_WORK)/chains.check.txt 2>&1 || status=1; \
 	grep -E "^(FAIL|  chain)|hand-off file|checks:" $(HANDOFF_WORK)/chains.check.txt \
 	  || { tail -5 $(HANDOFF_WORK)/chains.check.txt; status=1; }; \
 	for mode in $(HANDOFF_MODES); do \
