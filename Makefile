@@ -9,6 +9,7 @@ else
 include $(wildcard tools/sim.mk)
 endif
 include eco/eco1.mk
+include eco/eco2/eco2.mk
 
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SIGNOFF_CONFIG ?= signoff/vtt.toml
@@ -39,7 +40,8 @@ CHAINS_DIR ?= $(VTT_BUILD)/$(CHAINS_STAGE)
 .PHONY: check-chains
 check-chains: $(CHAINS_DIR)/vtt.def $(SCAN_CHAINS)
 	python3 scripts/check_chains.py $(CHAINS_DIR)/vtt.v $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --chains $(SCAN_CHAINS) > $(CHAINS_DIR)/chains.check.txt 2>&1; status=$$?; \
+	  --chains $(SCAN_CHAINS) $(if $(CHAINS_UNSCANNED),--unscanned $(CHAINS_UNSCANNED)) \
+	  > $(CHAINS_DIR)/chains.check.txt 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)|checks:" $(CHAINS_DIR)/chains.check.txt; \
 	exit $$status
 
@@ -159,7 +161,7 @@ doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 
 # Floorplan picture for the README: cells coloured by unit, SRAMs, signal pins and supply taps
 doc/vtt_floorplan.png: $(FINAL_DIR)/vtt.def scripts/floorplan_picture.py
-	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(addprefix --lef ,$(LEFS)) --width 900 \
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(addprefix --lef ,$(LEFS)) --width 900 $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  --raster $(FINAL_DIR)/floorplan.ppm --overlay $(FINAL_DIR)/floorplan.mvg > $(FINAL_DIR)/floorplan.log 2>&1
 	convert mvg:$(FINAL_DIR)/floorplan.mvg +dither -colors 48 -strip PNG8:$@
 
@@ -237,7 +239,7 @@ CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2 +period_n
 SIGNOFF_RUN ?= --release
 OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
   scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
-.PHONY: signoff signoff-1.0 own-checks
+.PHONY: signoff signoff-1.0 signoff-1.1 own-checks
 own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -259,7 +261,7 @@ signoff-1.0: $(FINAL_DIR)/vtt.def
 # database, the own checks and hand-off of the patched block, then its sign-off. The run
 # stops at once if the base differs.
 ECO_SIGNOFF_CONFIG ?= signoff/vtt-eco1.toml
-signoff: $(ECO_DIR)/base.txt
+signoff-1.1: $(ECO_DIR)/base.txt
 	$(MAKE) --no-print-directory $(ECO_FINAL)/vtt.def
 	status=0; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -268,13 +270,26 @@ signoff: $(ECO_DIR)/base.txt
 	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco1-capture $(CAPTURE_POWER) || status=1; \
 	exit $$status
 
+# Release 1.2: releases 1.0 and 1.1 rebuilt and held to their DEFs, ECO 2 on release 1.1's
+# routed database and spare cells, the own checks and hand-off of the patched block, then
+# its sign-off. The run stops at once if either base differs.
+ECO2_SIGNOFF_CONFIG ?= signoff/vtt-eco2.toml
+signoff: $(ECO2_DIR)/base.txt
+	$(MAKE) --no-print-directory $(ECO2_FINAL)/vtt.def
+	status=0; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco2-shift $(SHIFT_POWER) || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco2-capture $(CAPTURE_POWER) || status=1; \
+	exit $$status
+
 # CI runs the flow through global placement
 ci-flow:
 	$(MAKE) --no-print-directory ci-checks
 	$(MAKE) --no-print-directory equiv-gplace
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks of release 1.0 and of the patched copy of release 1.1, the
+# Sign-off's source checks of release 1.0 and of the patched copies of releases 1.1 and 1.2, the
 # flow through global placement with its checks and equivalence proofs, then detailed
 # placement for the floorplan check and the early sign-off run, which need a legal
 # placement. The placed chains are traced and shifted.
@@ -283,6 +298,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) --no-print-directory eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco1
+	$(MAKE) --no-print-directory eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco2
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-chains scan-sim

@@ -357,6 +357,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--chains", help="chain file to hold to the netlist, the stitch's or the hand-off's")
     parser.add_argument("--ports", action="store_true", help="the chain file must state each chain's scan ports")
+    parser.add_argument("--unscanned", help="file of flops kept off the chains, a line each: name, then the reason")
     arguments = parser.parse_args()
 
     results = []
@@ -398,8 +399,19 @@ def main():
     idle_spares = {name for name in spares if design.tied(name)}
     for name in sorted(idle_spares):
         print(f"NOTE unscanned {name}: {SPARE_REASON}")
+    listed = {}
+    if arguments.unscanned:
+        for line in open(arguments.unscanned):
+            if line.strip():
+                name, reason = line.strip().split(None, 1)
+                listed[name] = reason
+    for name, reason in sorted(listed.items()):
+        if name not in cells:
+            print(f"  {name} is listed as unscanned but is not in the netlist")
+        print(f"NOTE unscanned {name}: {reason}")
+    check(all(name in cells for name in listed), f"{len(listed)} listed unscanned flops in the netlist")
     plain = [name for name, cell in cells.items()
-             if PLAIN_FLOP.match(cell) and name not in idle_spares
+             if PLAIN_FLOP.match(cell) and name not in idle_spares and name not in listed
              and not any(fnmatch.fnmatchcase(name, p) for p in UNSCANNED)]
     for name in plain[:10]:
         print(f"  {name} is a plain flop outside the chains"

@@ -103,6 +103,14 @@ puts [format "earliest %s: %.3f ns at %s" $label $first $first_pin]
 puts [format "latest %s: %.3f ns at %s" $label $last $last_pin]
 puts [format "ocv_window %s: %.3f ns (latest late against earliest early arrival)" $label $window]
 
+# Spare flops that a metal fix put on the tree, each with its own arrival
+foreach item $late {
+  lassign $item arrival name
+  if {[string match spare_* $name]} {
+    puts [format "spare sink %s: %.3f ns at %s" $label $arrival $name]
+  }
+}
+
 foreach clock [dict keys $by_clock] {
   set times [dict get $by_clock $clock]
   puts [format "clock %s %s: %d sinks, %.3f to %.3f ns" $label $clock [llength $times] \

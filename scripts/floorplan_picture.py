@@ -26,6 +26,8 @@ ADDED_COLOUR = "#cfcfcf"
 SPARE_PREFIX = "spare_"
 SPARE_NAME = "spare cells"
 SPARE_COLOUR = "#a8e10c"
+USED_NAME = "spare cells in use"
+USED_COLOUR = "#e4007c"
 EMPTY_COLOUR = "#ffffff"
 SRAM_FILL = "#eceef2"
 INK = "#303030"
@@ -231,7 +233,9 @@ def main():
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--raster", required=True, help="cell raster written as PPM")
     parser.add_argument("--overlay", required=True, help="drawing written as MVG, which includes the raster")
+    parser.add_argument("--used", help="file of spare cells that an ECO uses, a name on each line")
     options = parser.parse_args()
+    used = set(open(options.used).read().split()) if options.used else set()
 
     sizes, blocks = read_macros(options.lef)
     die, components, pins, nets = read_def(options.def_file)
@@ -275,6 +279,7 @@ def main():
     entries = ([(unit, hue, "box") for unit, hue, _ in UNITS]
                + [(ADDED_NAME, ADDED_COLOUR, "box"), ("SRAM", SRAM_FILL, "box")]
                + ([(SPARE_NAME, SPARE_COLOUR, "box")] if spares else [])
+               + ([(USED_NAME, USED_COLOUR, "box")] if used else [])
                + [(text + " pins", hue, "tick") for _, text, hue in INTERFACES]
                + [(f"{name} tap", hue, "box") for name, hue in SUPPLY_COLOURS.items()])
     columns = 6
@@ -377,12 +382,25 @@ def main():
         print(f"  {mark:32s} {count}")
 
     # Spare cells over the raster, at least two pixels each so that every cluster shows
+    # and the ones in use drawn last, three pixels each
     draw += [f"fill '{SPARE_COLOUR}'", "stroke none"]
     for name, macro, x, y, orient in spares:
+        if clean(name) in used:
+            continue
         width, tall = sizes[macro]
         left, top = to_pixel(x, y + tall)
         right, bottom = to_pixel(x + width, y)
         draw.append(f"rectangle {left:.1f},{top:.1f} {max(right, left + 2):.1f},{max(bottom, top + 2):.1f}")
+    in_use = [entry for entry in spares if clean(entry[0]) in used]
+    if len(in_use) != len(used):
+        raise SystemExit(f"{len(used) - len(in_use)} spare cells in use are not in the DEF")
+    draw += [f"fill '{USED_COLOUR}'"]
+    for name, macro, x, y, orient in in_use:
+        width, tall = sizes[macro]
+        left, top = to_pixel(x, y + tall)
+        right, bottom = to_pixel(x + width, y)
+        draw.append(f"rectangle {left:.1f},{top:.1f} {max(right, left + 3):.1f},{max(bottom, top + 3):.1f}")
+    print(f"spare cells in use {len(in_use)}")
 
     # LEGEND
     draw += ["stroke-width 1", "font-size 11", "text-anchor start"]
