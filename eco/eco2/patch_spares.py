@@ -451,6 +451,7 @@ def main():
             self.memo = {}
             self.taps = {}
             self.count = 0
+            self.stages = set()
 
         def fresh(self):
             self.count += 1
@@ -538,6 +539,18 @@ def main():
                 return (self.gate('nor2', {'A': left[0], 'B': right[0]}), True)
             return (self.gate('nand2', {'A': left[0], 'B': right[0]}), False)
 
+        # A release cone ORed with a term passes one MUX2 on its way to the D pin: the term
+        # selects a constant 1, which an inverter of the cluster's tie gives
+        def join(self, node, where):
+            if node[0] == 'or' and node[1][0] == 'leaf' and node[1][1] in terms['d']:
+                cone = self.map(node[1], where)[0]
+                select, complement = self.map(node[2], where)
+                one = self.gate('inv', {'A': ('tie',)})
+                if complement:
+                    return self.gate('mux2', {'S': select, 'A0': one, 'A1': cone})
+                return self.gate('mux2', {'S': select, 'A0': cone, 'A1': one})
+            return self.positive(node, where)
+
         def positive_reference(self, item):
             reference, complement = item
             return self.invert(reference) if complement else reference
@@ -545,6 +558,7 @@ def main():
         def delay(self, name, reference):
             stages = self.side.plan.get(name, [])
             for kind in stages:
+                self.stages.add(self.count + 1)
                 if kind == 'xor2':
                     reference = self.gate('xor2', {'A': reference, 'B': ('tie',)})
                 elif kind == 'mux2':
@@ -560,7 +574,7 @@ def main():
         for name in terms['new']:
             outputs[('register', name)] = mapping.positive(expand(terms['next'][name]), centre)
         for instance, expression in terms['join'].items():
-            outputs[('join', instance)] = mapping.positive(expand(expression), places[instance])
+            outputs[('join', instance)] = mapping.join(expand(expression), places[instance])
         return mapping, outputs
 
     routed = Side('routed', arguments.routed, cells, terms, leaf_values)
@@ -684,8 +698,9 @@ def main():
 
     # BINDING
     # Each gate takes the nearest free spare of its kind to the mean place of the cells that
-    # it joins, in order from the registers back to the taps. The new registers take spare
-    # flops nearest to the registers that they feed.
+    # it joins, in order from the registers back to the taps, and the hold plan's stages take
+    # spares of the north strip. The new registers take spare flops of the north strip
+    # nearest to the registers that they feed.
     spares = {}
     for name, place in places.items():
         match = re.fullmatch(r'spare_c(\d+)_([a-z0-9]+)_(\d+)', name)
@@ -736,8 +751,15 @@ def main():
                     if source[0] == 'new':
                         output_place.setdefault(source, place)
                 output_place[output] = output_place.get(output, place)
-    for kind, pins, output in reversed(mapping.gates):
-        binding[output] = nearest(kind, output_place.get(output, centre), north=True)
+    # The gates at the joined D pins go first, since their wires add to the release cones'
+    joins = {reference for key, reference in outputs.items() if key[0] == 'join'}
+    order = [gate for gate in mapping.gates if gate[2] in joins]
+    order += [gate for gate in reversed(mapping.gates) if gate[2] not in joins]
+    for kind, pins, output in order:
+        stage = int(output[1].rsplit('n', 1)[1]) in mapping.stages
+        where = places[next(key[1] for key, reference in outputs.items() if reference == output)] \
+            if output in joins else output_place.get(output, centre)
+        binding[output] = nearest(kind, where, north=stage)
 
     # CLOCK AND RESET OF THE NEW REGISTERS
     # The clock comes from the nearest clk_cfg leaf with room, on any shift group's gate, since
