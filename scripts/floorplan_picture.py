@@ -27,7 +27,7 @@ SPARE_PREFIX = "spare_"
 SPARE_NAME = "spare cells"
 SPARE_COLOUR = "#a8e10c"
 USED_NAME = "spare cells in use"
-USED_COLOUR = "#e4007c"
+USED_COLOUR = "#ffffff"
 EMPTY_COLOUR = "#ffffff"
 SRAM_FILL = "#eceef2"
 INK = "#303030"
@@ -382,7 +382,7 @@ def main():
         print(f"  {mark:32s} {count}")
 
     # Spare cells over the raster, at least two pixels each so that every cluster shows
-    # and the ones in use drawn last, three pixels each
+    # and the ones in use drawn last, five pixels each, white and outlined
     draw += [f"fill '{SPARE_COLOUR}'", "stroke none"]
     for name, macro, x, y, orient in spares:
         if clean(name) in used:
@@ -394,12 +394,13 @@ def main():
     in_use = [entry for entry in spares if clean(entry[0]) in used]
     if len(in_use) != len(used):
         raise SystemExit(f"{len(used) - len(in_use)} spare cells in use are not in the DEF")
-    draw += [f"fill '{USED_COLOUR}'"]
+    draw += [f"fill '{USED_COLOUR}'", f"stroke '{INK}'", "stroke-width 1"]
     for name, macro, x, y, orient in in_use:
         width, tall = sizes[macro]
         left, top = to_pixel(x, y + tall)
         right, bottom = to_pixel(x + width, y)
-        draw.append(f"rectangle {left:.1f},{top:.1f} {max(right, left + 3):.1f},{max(bottom, top + 3):.1f}")
+        draw.append(f"rectangle {left:.1f},{top:.1f} {max(right, left + 5):.1f},{max(bottom, top + 5):.1f}")
+    draw += ["stroke none"]
     print(f"spare cells in use {len(in_use)}")
 
     # LEGEND

@@ -126,7 +126,7 @@ foreach change $::eco2_clock_changes {
 close $channel
 set channel [open $work/registers.txt w]
 foreach register $::eco2_registers {
-  puts $channel $register
+  puts $channel [join $register]
 }
 close $channel
 set channel [open $work/used.txt w]
