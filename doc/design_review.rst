@@ -9,7 +9,10 @@ S5 and S6 come from a second review of the plan, and S4 from the review of
 the change to the SRAM clocks before RTL freeze. S5 and S6 were answered
 after RTL freeze. Rows E1 to E5 come from the review of the plan for the first
 change after release 1.0 (the ending bits of the record and spare cells, made
-as an ECO on the routed release), and are covered by release 1.1.
+as an ECO on the routed release), and are covered by release 1.1. Rows F1 to
+F5 come from the review of the plan for the second change (the NOT_CONVERGED
+interrupt and ID 0x5654_0003, made in metal only on release 1.1's spare
+cells), and are covered by release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +255,58 @@ as an ECO on the routed release), and are covered by release 1.1.
        ``drop_lost_zero_threshold``), ``test=tracking``
        (``limit_level1_last``, ``limit_level0_converged``) and ``test=meet``
        (ABORT and ``rst_cfg_n`` as the record begins), on the patched copy
+   * - F1
+     - high
+     - The ID bit, the bit-2 read-back and the new ``irq`` term change the D
+       cones of ``rdata[0]``, ``rdata[2]`` and ``irq``, which also carry
+       ``clk_core`` to ``clk_cfg`` paths held by hold cells (0.55 ns
+       requirement). A cone rebuilt from a fresh synthesis bypasses those
+       cells, and the spare mix has no delay cell.
+     - Every release cone and its hold cells stay. Each new term joins at the
+       flop's D pin through a spare gate and taps existing nets after their
+       hold cells (``done_event`` after its two delay cells). The patch script
+       plans the hold of each ``clk_core`` tap against the north strip's
+       spares before binding: ``converged`` gets XOR2, MUX2 and two inverter
+       stages, each in a cluster of its own. No hold exception.
+     - fast-corner hold of every new path in run R15 (+0.271 ns at worst);
+       sign-off ``slack``
+   * - F2
+     - high
+     - ECO 1's make file applies every ``eco/*.patch`` to release 1.1's copy,
+       so an ECO 2 patch would either fail on the old ID or turn release
+       1.1's copy into 1.2, and its DEF check would fail. Variables read in
+       recipes can be redirected by a second make file.
+     - ECO 2's patches, make file and scripts stand in ``eco/eco2/``, which
+       that wildcard does not reach, with variables of their own (``ECO2_``)
+       and flow variant ``eco2``. Release 1.1's final DEF is checked against
+       its full MD5 before ECO 2 starts.
+     - clean-checkout ``make signoff`` of run R15: DEFs of 1.0 and 1.1
+       checked, then ECO 2
+   * - F3
+     - medium
+     - A goal of nets rerouted at most the script's own count fails, because
+       the incremental router also moves neighbouring nets.
+     - The bound (88) is the frozen check's figure on the first patched DEF,
+       against 59 nets that the patch stage touched.
+     - ``frozen`` and ``goals`` on ``build/eco2/layout/2_route.def`` and at
+       release (run R15)
+   * - F4
+     - high
+     - Release 1.0's four-state fault patches the ``irq`` reset lines of
+       ``rtl/vtt_regs.sv``, which ECO 2's RTL patch changes, so the fault's
+       copy would reject a hunk and crash, which is no catch.
+     - ECO 2's configuration plants its own fault, a patch applied after ECO
+       2's own that removes the reset of the three-bit interrupt registers.
+     - sign-off ``faults`` of ``signoff/vtt-eco2.toml`` (``make eco2-xcheck``
+       fails), run R15
+   * - F5
+     - medium
+     - Where no ``clk_cfg`` leaf near the spare flops has room, a spare BUF_4
+       goes into the clock path, and the frozen ``clock_tree`` item fails on
+       the buffer and on any sink moved behind it.
+     - The patch stage writes every clock-tree change
+       (``build/eco2/layout/clock_changes.txt``). Both new flops found leaves
+       with room (7 and 8 sinks), so no tree cell changed, and ``except``
+       lists the two new sinks.
+     - ``frozen`` on the first patched DEF and at release (run R15)
+

@@ -120,11 +120,11 @@ figure = "cells_moved"
 max = 0
 
 # The router also moves neighbouring nets, so the bound on rerouted nets is the frozen
-# check's own figure on the first patched DEF (build/eco2/layout/2_route.def): 82 nets,
-# against the 57 that the patch stage touched.
+# check's own figure on the first patched DEF (build/eco2/layout/2_route.def): 88 nets,
+# against the 59 that the patch stage touched.
 [[goal]]
 figure = "nets_rerouted"
-max = 82
+max = 88
 
 # FAULTS
 # Release 1.1's faults, planted in copies of ECO 2's build, with the checks pointed at it by
