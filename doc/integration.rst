@@ -17,6 +17,13 @@ those of release 1.0. The sections below give release 1.0's figures, and
 Release 1.1 at the end lists what the ECO changed in the layout, the figures
 that moved, and the spare cells.
 
+Release 1.2 adds the interrupt bit NOT_CONVERGED (IRQ_STATUS bit 2, with its
+enable in IRQ_ENABLE bit 2), set with DONE when the record sent was not
+converged, and the ID register reads 0x5654_0003 (interface specification,
+Registers). It was made in metal only on release 1.1's spare cells: every
+cell of release 1.1, fillers and spares included, stays in its place, and
+only the metal and via masks listed in Release 1.2 change.
+
 Clocks
 ------
 
@@ -101,6 +108,14 @@ Test
   much. Averaged over the capture period the current is 23 mA, against
   31 mA in shift. The static IR drop of the capture period is
   0.323% on ``VDD`` and 0.266% on ``VSS``.
+* The capture edge's charge depends on the pattern. On release 1.2 the same
+  check reads 29.2 mW, or 1.168 nJ (run R15): the patched bench spends
+  133 ns more on register accesses before the shift and draws random idle
+  values on the AXI channels in every cycle, so it loads another random
+  pattern, whose capture edge enables four SRAMs (about 2 mW each over the
+  period) where the pattern above enabled two. The SRAMs' share rises from
+  4.4 to 8.6 mW while the flops' falls from 13.1 to 10.9 mW. Its static IR
+  drop is 0.25% on each rail.
 * The chain and group order is handed over as ``chains.txt`` with the
   netlist. Each chain line gives the chain, its group, its clock port, its
   length in flops, its lockup latches and its ``scan_in`` and ``scan_out``
@@ -554,3 +569,96 @@ of a cluster centre (115.5 um at most, ``u_ncc.sum_it[56]`` in the north
 strip). The spares are FIXED in the DEF, and the floorplan picture of the
 README draws them. A fix that uses a spare disconnects its inputs from the tie
 net, and a spare flop then needs a clock from the nearest leaf of its domain.
+
+Release 1.2
+-----------
+
+Release 1.2 was made as a metal-only ECO on release 1.1's routed database.
+``make`` rebuilds release 1.0, checks its DEF, applies ECO 1 and checks
+release 1.1's DEF against its own MD5 before ECO 2 starts. ECO 2's patches,
+make file and scripts stand in ``eco/eco2/``. The hand-off stands in
+``build/eco2/handoff/`` with the same files and checks as before
+(``make eco2-handoff``, ``eco2-handoff-boundary``). Sign-off's frozen check
+holds the patched layout to release 1.1's base layers (the same cells in the
+same places, fill too), pins, pin order, outline and clock tree.
+
+What changed in the layout:
+
+* 32 spare cells now carry logic: the two new registers
+  (``u_regs.irq_status[2]`` on ``spare_c63_dfrbp_0`` and
+  ``u_regs.irq_enable[2]`` on ``spare_c63_dfrbp_1``) and 30 gates. Each of
+  the three changed registers (``u_regs.irq``, ``u_cfg_axil.rdata[0]`` and
+  ``rdata[2]``) keeps its release cone and hold cells, which now reach its
+  D pin through one spare MUX2 that the new term switches to a constant 1.
+* ``spare_c63_dfrbp_0`` joins clk_cfg leaf ``clknet_leaf_28__000652_`` (now
+  7 sinks) and ``spare_c63_dfrbp_1`` leaf ``clknet_leaf_17__000646_`` (now
+  8). No clock-tree cell was added or moved. Their resets come from the
+  cfg reset tree, nets ``net15141`` (7 loads) and ``net22057`` (5 loads).
+* The new terms read ``converged`` of the sequencer through four spare
+  stages (XOR2, MUX2 and two inverters) that give the ``clk_core`` to
+  ``clk_cfg`` crossing its 0.55 ns hold requirement, and ``done_event``
+  after its two release hold cells.
+* 59 nets were touched and 88 rerouted (the router moved neighbours too).
+  The masks of the change are Metal1 to Metal5 and Via1 to Via4. No base
+  layer (wells, implants, active, poly, contact) changes, which
+  ``make eco2-masks`` shows by comparing the two GDS files layer by layer.
+
+The two new registers are spare flops without scan and on no chain. In test
+they take ``rst_cfg_n`` like every cfg flop, and no chain reads them in
+shift. In capture, ``u_regs.irq`` and ``u_cfg_axil.rdata[2]`` read them, so
+the tester must mask the captures of those two scan flops. The chain check
+lists both with this reason, and the routed scan shift and capture
+simulations pass with them in the netlist.
+
+Figures of release 1.2 against release 1.1 (run R15). No figure moved by more
+than 20 ps of slack or 2%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - func setup, slow corner
+     - +0.559 ns
+     - +0.555 ns (same path)
+   * - shift setup, slow corner
+     - +1.318 ns
+     - +1.307 ns (``reg_addr[4]`` to ``rdata[0]`` through its join)
+   * - hold, fast corner
+     - +0.112 ns
+     - +0.112 ns; new paths +0.271 ns at worst
+   * - capture setup, slow corner
+     - +18.414 ns
+     - +18.413 ns
+   * - clock insertion and skew, slow corner
+     - 2.377 ns, 0.163 ns
+     - 2.377 ns, 0.163 ns; new sinks at 2.306 and 2.340 ns
+   * - static drop, workload
+     - 0.98% VDD, 1.02% VSS
+     - 0.98% VDD, 1.02% VSS at 125.6 mW
+
+Spares left
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - used
+     - left
+   * - spine
+     - 9
+     - 693 of 702
+   * - north strip
+     - 23
+     - 393 of 416
+   * - SRAM channels
+     - 0
+     - 350 of 350
+
+The used cells are two flops, six MUX2, one XOR2, eight NAND2, five NOR2
+and ten inverters (``build/eco2/patch/report.txt`` gives each with its
+cluster and distance). The floorplan picture of the README draws them in
+white.
+

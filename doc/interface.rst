@@ -173,9 +173,9 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
    * - 0x000
      - ID
      - RO
-     - 0x5654_0002
-     - block identifier and version, 0x5654_0002 as of release 1.1
-       (release 1.0 reads 0x5654_0001)
+     - 0x5654_0003
+     - block identifier and version, 0x5654_0003 as of release 1.2
+       (release 1.1 reads 0x5654_0002, release 1.0 0x5654_0001)
    * - 0x004
      - CTRL
      - WO
@@ -191,12 +191,13 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] DONE (a record was sent), [1] PKT_ERR (a packet was discarded)
+     - [0] DONE (a record was sent), [1] PKT_ERR (a packet was discarded),
+       [2] NOT_CONVERGED (the record sent was not converged; as of release 1.2)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [1:0], one enable for each IRQ_STATUS bit
+     - [2:0], one enable for each IRQ_STATUS bit ([2] as of release 1.2)
    * - 0x014
      - ITER_LIMIT
      - RW, config
@@ -225,6 +226,15 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and low while
 ``rst_cfg_n`` is low.
+
+NOT_CONVERGED is set in the same ``clk_cfg`` cycle as DONE when word 0 of the
+record just sent has CONVERGED (bit 0) at 0: a run that ended with
+FEW_SAMPLES, with ITER_LIMIT, or with no iteration. It takes the value that
+the record carried. A START, TPL_LOAD or ABORT written at the first
+opportunity after the interrupt reaches the core after that edge, so it
+cannot change the bit. Like DONE, the bit is set when a record ends in the
+cycle in which software writes 1 to clear it. ``rst_cfg_n`` clears the bit
+and its enable, ``rst_core_n`` alone leaves both.
 
 Write rules
 ~~~~~~~~~~~

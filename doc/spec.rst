@@ -30,7 +30,8 @@ We expect the host to work as follows.
 4. The block loads the window and builds levels 1 and 2, runs the NCC search
    at level 2, then LK at levels 2, 1 and 0, and sends the 11-word result
    record on ``res_``. The done interrupt is raised once the last record word
-   has been taken.
+   has been taken, and as of release 1.2 the not-converged interrupt with it
+   when the record's CONVERGED bit is 0.
 
 The template stays valid across any number of runs until a core reset, a new
 template load command or a bad template packet.
@@ -643,7 +644,9 @@ gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
   Metal5 links instead.
 * Release 1.1 places 136 clusters of spare cells in free sites of the spine,
   the north strip and the channels' capture rows, every register within
-  120 um of one (integration notes, Release 1.1).
+  120 um of one (integration notes, Release 1.1). Release 1.2 uses 29 of
+  them in the north strip and changes only metal and via layers
+  (integration notes, Release 1.2).
 
 Clock tree
 ~~~~~~~~~~
@@ -738,4 +741,10 @@ Changes after freeze:
   0x5654_0002. The sequencer gains two registers beside ``converged``, and
   no port changes. Release 1.0's sources stay as they are, and the change is
   made as patches on a copy of them.
+* Release 1.2: IRQ_STATUS bit 2 NOT_CONVERGED with its enable in IRQ_ENABLE
+  bit 2, set with DONE when the record sent has CONVERGED at 0 (interface
+  specification, Registers), and the ID register reads 0x5654_0003. The
+  register unit takes the sent record's CONVERGED bit as a new input, and no
+  port changes. The change is a second set of patches on release 1.1's copy,
+  laid out in metal only on release 1.1's spare cells.
 

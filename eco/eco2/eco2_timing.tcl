@@ -71,10 +71,14 @@ foreach mode {func shift capture} {
   read_mode $mode
   foreach corner {slow fast} {
     foreach {check kind} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 1]
-      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-      set paths [find_timing_paths -path_delay $check -corner $corner -through $through -group_path_count 1]
-      set new_worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      # One path a group comes back, so the least of them is the worst
+      set slacks [lmap path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+        get_property $path slack
+      }]
+      set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+      set slacks [lmap path [find_timing_paths -path_delay $check -corner $corner -through $through \
+        -group_path_count 1] {get_property $path slack}]
+      set new_worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
       puts [format "%-8s %-5s %-6s worst %8s   through the added terms %8s" $mode $corner $kind $worst $new_worst]
       if {$new_worst ne "none" && $new_worst < 0} {
         set failed 1
