@@ -45,3 +45,26 @@ vtt-eco1,setup_slack_ns,0.558976
 vtt-eco1,synth_cells,68943
 vtt-eco1,timed_endpoints,63325
 vtt-eco1,wire_length_um,4.9378e+06
+vtt-eco2,bench_capture_end_ns,110850
+vtt-eco2,bench_capture_start_ns,110810
+vtt-eco2,bench_cycles,11006
+vtt-eco2,bench_iteration_cycles,576
+vtt-eco2,bench_lanes,2
+vtt-eco2,bench_level0_end_ns,358290
+vtt-eco2,bench_level0_start_ns,329492
+vtt-eco2,bench_shift_end_ns,110772
+vtt-eco2,bench_shift_start_ns,70761.7
+vtt-eco2,cell_area_um2,1.2625e+06
+vtt-eco2,core_area_um2,3.6571e+06
+vtt-eco2,die_area_um2,3.7429e+06
+vtt-eco2,excepted_endpoints,10618
+vtt-eco2,exceptions,5
+vtt-eco2,hold_slack_ns,0.111926
+vtt-eco2,iteration_overhead_cycles,64
+vtt-eco2,max_delays_ns,58.333
+vtt-eco2,period_ns,8.333
+vtt-eco2,power_mw,125.628
+vtt-eco2,setup_slack_ns,0.554857
+vtt-eco2,synth_cells,68979
+vtt-eco2,timed_endpoints,63337
+vtt-eco2,wire_length_um,4.94396e+06
