@@ -133,6 +133,14 @@ cells at the start of placement over the core less the SRAMs.
      - 4 (release 1.0's route), none left by the ECO's
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
+   * - R15, ECO 2, release 1.2 (``r15_release_1_2.rst``)
+     - sign-off, release
+     - +0.555
+     - 0
+     - +0.112
+     - 4 (release 1.0's route), none left by the ECO's
+     - 0
+     - 2,418.7 x 1,512.0 um, 51.6%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -159,3 +167,6 @@ R14 is ECO 1 on the routed database of R13 (release 1.1): its overflow is
 release 1.0's global route's, which the ECO's incremental route kept, and its
 figures stand in runs/signoff.csv under the name vtt-eco1, written by a
 ``--record`` run of the same layout.
+R15 is ECO 2, a metal-only change on the routed database of R14 (release
+1.2), read the same way; its figures stand in runs/signoff.csv under the name
+vtt-eco2.

@@ -16,92 +16,101 @@ on the east, the template bank (T) at the south and window banks W0 to W3
 above it, pins facing into 100 um channels (115 um between W2 and W3). The
 cells between the columns and in the north strip are coloured by unit. Pins
 are marked on the die edge by interface, with the five TopMetal1 supply taps
-of each rail. The spare cells of release 1.1 are drawn in lime. The routed picture with wires and straps is
+of each rail. The spare cells of release 1.1 are drawn in lime, and the 32 that release 1.2 uses in white. The routed picture with wires and straps is
 doc/vtt_layout.png, and `make doc/vtt_floorplan.png` draws this one.
 
-**Release 1.1: signed off.** Release 1.1 is commit f59810c. It adds the
-ending bits FEW_SAMPLES and ITER_LIMIT to result record word 0 and reads
-0x5654_0002 from the ID register, and was made as an ECO on release 1.0's
-routed database: placement, pins, outline and clock tree stay as released,
-136 clusters of spare cells fill free sites of the logic regions, and Metal5
-links join the VDD straps over the logic column. `make signoff` from a clean
-checkout rebuilt release 1.0's layout to its DEF, applied the ECO, passed
-every own check and the hand-off views' checks on the patched block, and ran
-the sign-off of signoff/vtt-eco1.toml as a release (run R14,
-runs/r14_release_1_1.rst):
+**Release 1.2: signed off.** Release 1.2 is commit a9062c6. It adds the
+interrupt bit NOT_CONVERGED (IRQ_STATUS bit 2, with its enable in IRQ_ENABLE
+bit 2), set with DONE when the record sent was not converged, and reads
+0x5654_0003 from the ID register. It was made in metal only on release 1.1's
+routed database: every cell of release 1.1, fillers and spares included,
+stays in its place, 32 spare cells carry the change, and only Metal1 to
+Metal5 and Via1 to Via4 change. `make signoff` from a clean checkout rebuilt
+releases 1.0 and 1.1 to their DEFs, applied ECO 2, passed every own check and
+the hand-off views' checks on the patched block, and ran the sign-off of
+signoff/vtt-eco2.toml as a release (run R15, runs/r15_release_1_2.rst):
 
-    PASS  frozen       6 of 6 items passed, 380 s
-    PASS  goals        6 of 6 items passed, 0 s
-    PASS  faults       10 of 10 items passed, 514 s
+    PASS  frozen       6 of 6 items passed, 378 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 480 s
     PASS  record       25 of 25 items passed, 0 s
-    SIGNOFF PASS vtt-eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS vtt-eco2: 32 passed; not applicable: rebuilt, levels
 
-Release 1.0 is commit c2589eb, signed off in run R13 (`SIGNOFF PASS vtt: 31
-passed`). Its sources stay as they were, so that make rebuilds it, and
-`make signoff-1.0` runs its sign-off. The RTL was frozen at commit 7ec19ea
-(LANES = 2, outline and supply taps in the specification's RTL freeze
-section). One change came after freeze, the minimum of used samples for
-convergence (design review row S5), and release 1.1's change is a set of
-patches in eco/ (design review rows E1 to E5).
+Release 1.1 is commit f59810c (run R14, `SIGNOFF PASS vtt-eco1: 32 passed`),
+and `make signoff-1.1` runs its sign-off. Release 1.0 is commit c2589eb
+(run R13, `SIGNOFF PASS vtt: 31 passed`), and `make signoff-1.0` runs its
+sign-off. Their sources stay as they were, so that make rebuilds both. The
+RTL was frozen at commit 7ec19ea (LANES = 2, outline and supply taps in the
+specification's RTL freeze section). One change came after freeze, the
+minimum of used samples for convergence (design review row S5). Release
+1.1's change is a set of patches in eco/ (design review rows E1 to E5), and
+release 1.2's a second set in eco/eco2/ (rows F1 to F5).
 
-### What changed since release 1.0
+### What changed since release 1.1
 
-- Record word 0 bits 2 (FEW_SAMPLES) and 3 (ITER_LIMIT), set at the last
-  update like CONVERGED, and the ID 0x5654_0002 (specification, Level
-  sequence; interface specification, Result record). The patched bench has
-  six new cases and new meet steps; release 1.0's RTL fails 11 of its 12
-  runs.
-- 45 cells of the old cones swept, 90 placed, two new scan flops in chain 14
-  (547 flops), 18 timing buffers, no start cell moved or resized (sign-off
-  `frozen`).
-- 1,468 spare cells in 136 clusters, every register within 120 um of one
+- IRQ_STATUS bit 2 NOT_CONVERGED (W1C) and IRQ_ENABLE bit 2, set in the same
+  cycle as DONE for a record whose CONVERGED bit is 0, and the ID 0x5654_0003
+  (interface specification, Registers). The patched bench checks the bit in
+  every run, with each ending, W1C against the DONE edge, commands at the
+  first edge after the interrupt and each reset alone; release 1.1's RTL
+  fails all 12 runs (261 failed checks).
+- A metal-only layout: 0 cells added, removed, resized or moved, base layers
+  as released (sign-off `frozen` and the mask comparison), 88 nets rerouted.
+  The three changed registers keep their release cones and hold cells, each
+  joined at its D pin through one spare MUX2.
+- The two new registers sit on spare flops off the chains; the tester masks
+  the captures of `u_regs.irq` and `u_cfg_axil.rdata[2]`, which read them
+  (integration notes, Release 1.2).
+
+### What changed in release 1.1
+
+- Record word 0 bits 2 (FEW_SAMPLES) and 3 (ITER_LIMIT), the ID 0x5654_0002,
+  1,468 spare cells in 136 clusters, and 296 Metal5 links in the VDD grid
   (integration notes, Release 1.1).
-- 296 Metal5 links in the VDD grid: the workload's VDD drop falls from
-  1.201% to 0.98%.
-- The routed scan shift simulation asserts that no SRAM is enabled or
-  clocked in shift, and a release fault shows it failing.
 
 ## Targets and results
 
 Only a `SIGNOFF PASS` of the sign-off command signs a target off. Every
-figure below is release 1.1's and comes from run R14, the clean-checkout
-`make signoff` of commit f59810c, unless the source names another run.
-Sign-off's figures are in runs/signoff.csv (name vtt-eco1; vtt is release
-1.0's).
+figure below is release 1.2's and comes from run R15, the clean-checkout
+`make signoff` of commit a9062c6, unless the source names another run.
+Sign-off's figures are in runs/signoff.csv (name vtt-eco2; vtt-eco1 is
+release 1.1's, vtt release 1.0's).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | R14, bench `+test=workload`, sign-off goal |
-| die area | at most 3,742,901 um2 (the frozen outline) | 3,742,900 um2, 2,438.88 x 1,534.68 um | R14, sign-off goal |
-| func setup, slow corner | slack >= 0 at 8.333 ns | +0.559 ns (release 1.0 +0.564) | R14 |
-| hold, fast corner | slack >= 0 in every mode | +0.112 ns func, +0.125 ns shift and capture (slow corner +0.301 ns) | R14 |
-| shift and capture setup | slack >= 0 at 10 and 40 ns | +1.318 and +18.414 ns; shift drops setup from `cfg_` inputs to scan-flop `D` pins (doc/constraints.rst) | R14 |
-| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass | R14 |
-| clock insertion delay | at most 3.0 ns | 2.377 ns slow, 1.064 ns fast, worst over all modes | R14, `make eco-check-clock` |
-| clock skew | at most 0.6 ns | 0.163 ns slow, 0.161 ns fast, worst over all modes, SRAM clock pins included | R14, `make eco-check-clock` |
-| clock-path slew | limited only if the SDC sets it | the SDC sets no clock-path limit; sign-off `clocks` passes its own | R14 |
-| hold buffers | under 8% of cell area | 0.81% | R14, `make eco-check-hold-area` |
-| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 0.98% VDD, 1.02% VSS at 125.6 mW (release 1.0 1.201%, 1.023%) | R14 |
-| static IR drop per rail, shift | 2% at 1.25x power (1.6% at 1x) | 0.348% VDD, 0.369% VSS at 37.4 mW | R14, shift power case |
-| capture edge | the integration notes give its charge | 1.114 nJ over the 40 ns capture period (27.9 mW); IR drop 0.252% VDD, 0.266% VSS | R14, capture power case |
-| chain lengths | within 2% | 544 to 547 flops, 16 chains, 4 a group, each group across the die; 222 spare flops listed as unscanned | R14, `make eco-check-chains` |
-| scan shift simulation | every chain loads and unloads on the final netlist | no mismatch with SDF at both corners; no SRAM enabled or clocked in shift (393,780 enable and 262,520 clock samples) | R14, `make eco-scan-sim-final` |
-| scan enable changes | edges around a change at least 9 ns apart (integration notes) | capture timing needs 8.123 ns; capture with 9 ns after the capture edge matches at both corners, 7.0 ns gives 2,132 mismatches | R14, `make eco-check-scan-en`, `eco-scan-sim-final`, `eco-scan-sim-se-short` |
-| four-state check | no control output unknown after reset | passes on the patched RTL | R14, `make eco-xcheck` |
-| no TopMetal2, routing layers | nothing on TopMetal2, signals on Metal1 to Metal5 | 0 TopMetal2 shapes in the GDS; no wire above Metal5 | R14, `make eco-check-gds`, sign-off `routing` |
-| supply taps | five TopMetal1 taps per rail, three north and two south, at the frozen places | 10 of 10 at their places, each the end of a strap | R14, `make eco-check-taps` |
-| DRC, LVS | no violation | 0 markers; LVS passes | R14 (the kit's extra rules in the record run of R14) |
-| ECO frozen layout | start cells, pins, pin order, outline and clock tree as released; goals from the ECO's own counts (at most 1,576 added, 45 removed, 0 resized, 0 moved) | 0 moved, 0 resized, 45 removed (listed), 1,576 added, 1,325 nets rerouted | R14, sign-off `frozen` and `goals` |
-| ECO equivalence | patched RTL to final netlist | proved in three steps (`make eco-equiv-synth`, `eco-equiv-final`); sign-off `equiv` and `rtl` pass | R14 |
-| spare cells | 1 to 2% of the cells, every register near a cluster | 1,468 cells (1.79%) in 136 clusters, every register within 120 um (115.5 um at most) | R14, patch stage |
+| level-0 iteration | at most 1024/LANES + 96 = 608 cycles | 576 cycles (overhead 64) | R15, bench `+test=workload`, sign-off goal |
+| die area | at most 3,742,901 um2 (the frozen outline) | 3,742,900 um2, 2,438.88 x 1,534.68 um | R15, sign-off goal |
+| func setup, slow corner | slack >= 0 at 8.333 ns | +0.555 ns (release 1.1 +0.559, release 1.0 +0.564) | R15 |
+| hold, fast corner | slack >= 0 in every mode | +0.112 ns func, +0.125 ns shift and capture (slow corner +0.304 ns); paths through ECO 2's terms +0.271 ns | R15 |
+| shift and capture setup | slack >= 0 at 10 and 40 ns | +1.307 and +18.413 ns (release 1.1 +1.318 and +18.414); shift drops setup from `cfg_` inputs to scan-flop `D` pins (doc/constraints.rst) | R15 |
+| uncertainty, derates, port budgets | 0.25 / 0.05 ns, 5% OCV, pix 3.3, res and irq 4.2, cfg 7.5, scan 5.0 ns | sign-off `sdc`, `constrained`, `exceptions` pass | R15 |
+| clock insertion delay | at most 3.0 ns | 2.377 ns slow, 1.064 ns fast, worst over all modes; ECO 2's two new sinks at 2.306 and 2.340 ns (func, slow) | R15, `make eco2-check-clock` |
+| clock skew | at most 0.6 ns | 0.163 ns slow, 0.161 ns fast, worst over all modes, SRAM clock pins included | R15, `make eco2-check-clock` |
+| clock-path slew | limited only if the SDC sets it | the SDC sets no clock-path limit; sign-off `clocks` passes its own | R15 |
+| hold buffers | under 8% of cell area | 0.81% | R15, `make eco2-check-hold-area` |
+| static IR drop per rail, workload | 2% at 1.25x power (1.6% at 1x) | 0.98% VDD, 1.02% VSS at 125.6 mW (release 1.0 1.201%, 1.023%) | R15 |
+| static IR drop per rail, shift | 2% at 1.25x power (1.6% at 1x) | 0.35% VDD, 0.37% VSS at 37.5 mW | R15, shift power case |
+| capture edge | the integration notes give its charge | 1.168 nJ over the 40 ns capture period (29.2 mW), with four SRAMs enabled by the bench's random pattern (release 1.1's pattern enabled two: 1.114 nJ); IR drop 0.25% VDD, 0.25% VSS | R15, capture power case |
+| chain lengths | within 2% | 544 to 547 flops, 16 chains, 4 a group, each group across the die; 220 spare flops and ECO 2's two registers listed as unscanned | R15, `make eco2-check-chains` |
+| scan shift simulation | every chain loads and unloads on the final netlist | no mismatch with SDF at both corners; no SRAM enabled or clocked in shift (393,780 enable and 262,520 clock samples) | R15, `make eco2-scan-sim-final` |
+| scan enable changes | edges around a change at least 9 ns apart (integration notes) | capture timing needs 8.123 ns; capture with 9 ns after the capture edge matches at both corners, 7.0 ns gives 2,132 mismatches | R15, `make eco2-check-scan-en`, `eco2-scan-sim-final`, `eco2-scan-sim-se-short` |
+| four-state check | no control output unknown after reset | passes on ECO 2's RTL | R15, `make eco2-xcheck` |
+| no TopMetal2, routing layers | nothing on TopMetal2, signals on Metal1 to Metal5 | 0 TopMetal2 shapes in the GDS; no wire above Metal5 | R15, `make eco2-check-gds`, sign-off `routing` |
+| supply taps | five TopMetal1 taps per rail, three north and two south, at the frozen places | 10 of 10 at their places, each the end of a strap | R15, `make eco2-check-taps` |
+| DRC, LVS | no violation | 0 markers; LVS passes | R15 (the kit's extra rules in the record run of R15) |
+| ECO 1 frozen layout (release 1.1) | start cells, pins, pin order, outline and clock tree as released; goals from the ECO's own counts (at most 1,576 added, 45 removed, 0 resized, 0 moved) | 0 moved, 0 resized, 45 removed (listed), 1,576 added, 1,325 nets rerouted | R14, sign-off `frozen` and `goals` |
+| ECO 2 metal-only layout (release 1.2) | base layers (every cell, fill too), pins, pin order, outline and clock tree as in release 1.1; 0 cells added, removed, resized or moved; nets rerouted at most the first patched DEF's 88 | 0 added, 0 removed, 0 resized, 0 moved, 88 nets rerouted on the first patched DEF and at the final layout; two new clock sinks listed | R15, sign-off `frozen` and `goals` |
+| ECO 2 masks | no base layer changes | wells, implants, active, poly and contact unchanged; Metal1 to Metal5 and Via1 to Via4 change | R15, `make eco2-masks` |
+| ECO equivalence | patched RTL to final netlist | proved in three steps (`make eco2-equiv-synth`, `eco2-equiv-final`); sign-off `equiv` and `rtl` pass | R15 |
+| spare cells | 1 to 2% of the cells, every register near a cluster | 1,468 cells (1.79%) in 136 clusters, every register within 120 um (115.5 um at most); ECO 2 uses 32 (23 in the north strip, 9 in the spine), 1,436 left | R14 patch stage, R15 |
 | global routing | no overflow before detailed routing | release 1.0: 4 tracks over the adjusted capacity with free tracks left (R12); the ECO's incremental global route, 25 over after its first pass, rerouted them with their neighbours and reported no edge left over; router 0 violations | R12, R14 |
 | starting utilization | 52% at 1.6:1 | 52.0% on the frozen core of 2,418.72 x 1,512.00 um | R13, `make check-floorplan` |
-| placed instances | about 32,000 (estimate) | 83,603 placed cells in the patched layout (82,072 in release 1.0) | R14 |
+| placed instances | about 32,000 (estimate) | 83,603 placed cells, as in release 1.1 (82,072 in release 1.0) | R15 |
 | LANES | 2 to 3 | 2 | R04 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 on the patched RTL; the survivors (14, 90, 106) are proved unable to change a port (`make eco-proof-mutants`, tb/README.rst) | R14 |
-| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | R14 |
-| hand-off views | GDS, netlist with chain and group order, abstract, timing views per mode, SPEF, SDC, taps | all written from the patched database and checked against the layout; port timing within 20 ps of flat timing (120 comparisons) | R14, `make eco-handoff`, `eco-handoff-boundary` |
-| release faults | each own check fails once on a planted fault | 10 of 10 caught, the nine of release 1.0 on the patched build and an SRAM enabled in shift | R14, sign-off `faults` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 on ECO 2's RTL; the survivors (14, 90, 106) are proved unable to change a port (`make eco2-proof-mutants`, tb/README.rst) | R15 |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | R15 |
+| hand-off views | GDS, netlist with chain and group order, abstract, timing views per mode, SPEF, SDC, taps | all written from ECO 2's database and checked against the layout; port timing within 20 ps of flat timing (120 comparisons) | R15, `make eco2-handoff`, `eco2-handoff-boundary` |
+| release faults | each own check fails once on a planted fault | 11 of 11 caught: release 1.1's on ECO 2's build with ECO 2's own four-state fault, and a moved filler for the mask comparison | R15, sign-off `faults` |
 
 ## What is open
 
@@ -129,23 +138,28 @@ Sign-off's figures are in runs/signoff.csv (name vtt-eco1; vtt is release
   and up to 70 ps on single ports with long port wires (`pix_tdata[28]`);
   reset inputs must not be timed from them (integration notes, Timing
   views).
-- Sign-off's `rtl` check passes with a note that 805 of 29,096 compare
-  points rest on 20,000 random cycles rather than a proof. The project's own
-  equivalence proofs of the patched synthesized and final netlists close.
+- Sign-off's `rtl` check passes with a note that 804 of 29,102 compare
+  points rest on 20,000 random cycles rather than a proof (R15). The
+  project's own equivalence proofs of the patched synthesized and final
+  netlists close.
 - At a release sign-off's DRC leaves out the kit's extra rules on a design
-  of this size; they ran and passed in R14's record run. Metal density is not
+  of this size; they ran and passed in R15's record run. Metal density is not
   checked, and the block carries no metal fill.
+- Release 1.2's two new registers are spare flops without scan. The tester
+  must mask the captures of `u_regs.irq` and `u_cfg_axil.rdata[2]`, which
+  read them; no ATPG run shows the effect on fault coverage.
 
 ## Hand-off
 
-`make eco-handoff` writes release 1.1's views to build/eco1/handoff/, and
-`make handoff` release 1.0's to build/vtt/handoff/:
+`make eco2-handoff` writes release 1.2's views to build/eco2/handoff/,
+`make eco-handoff` release 1.1's to build/eco1/handoff/, and `make handoff`
+release 1.0's to build/vtt/handoff/:
 the GDS, the final netlist with its scan chains, the chain and group order
 with each chain's clock and scan ports, the LEF abstract, Liberty timing
 views of func, shift and capture at the slow and fast corners (one corner a
 session), the SPEF of both corners, the SDC of each mode and the TopMetal1
 tap positions. It reads each view back and holds it to the layout, and
-`make handoff-boundary` (`eco-handoff-boundary`) times each view against flat timing. The
+`make handoff-boundary` (`eco-handoff-boundary`, `eco2-handoff-boundary`) times each view against flat timing. The
 integration notes (doc/integration.rst) give the clocks, resets, scan
 protocol, supply and the figures of the views.
 
@@ -154,7 +168,7 @@ protocol, supply and the figures of the views.
 | folder | content |
 | --- | --- |
 | doc/ | specification (spec.rst), interface, unit interfaces, constraints, integration notes, design review |
-| eco/ | release 1.1: patches of the RTL, model, cases and benches, the functional patch script, the ECO's layout stages and spare cells |
+| eco/ | release 1.1: patches of the RTL, model, cases and benches, the functional patch script, the ECO's layout stages and spare cells; eco/eco2/, release 1.2: patches, the spare-cell mapping, the metal-only layout stages and the mask comparison |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tb/ | top-level testbench |
@@ -162,7 +176,7 @@ protocol, supply and the figures of the views.
 | constraints/ | SDC of the three modes and the flow |
 | flow/ | floorplan, pins, power grid, scan, placement, clock, routing and hand-off scripts |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of release 1.0 (vtt.toml) and 1.1 (vtt-eco1.toml), locked limits, pending list |
+| signoff/ | sign-off configurations of release 1.0 (vtt.toml), 1.1 (vtt-eco1.toml) and 1.2 (vtt-eco2.toml), locked limits, pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
