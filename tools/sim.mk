@@ -3,7 +3,9 @@ SIM_MK_INCLUDED := 1
 
 # BENCH_FILES, BENCH_RUNS and BENCH_ARGS_<run> come from tb/bench.mk
 POPPY        ?= poppy
-POPPY_DIR    ?= $(BENCH_DIR)/poppy
+# FOUR_STATE_DIR is the name that make files outside tools/ set
+FOUR_STATE_DIR ?= $(BENCH_DIR)/poppy
+POPPY_DIR    ?= $(FOUR_STATE_DIR)
 POPPY_FLAGS  := --top $(BENCH_TOP) -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 \
                 --cache $(POPPY_DIR)/cache
 XCHECK_FILES ?= $(BENCH_FILES)
