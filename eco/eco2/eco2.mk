@@ -69,7 +69,7 @@ ECO2_CHAINS := $(ECO_DIR)/layout/chains.txt
 ECO2_UNSCANNED := $(ECO2_LAYOUT)/unscanned.txt
 ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) CHAINS_DIR=$(ECO2_FINAL) SCAN_CHAINS=$(ECO2_CHAINS) \
   SCAN_FINAL_DIR=$(ECO2_FINAL) SCAN_FINAL_SIM_DIR=$(ECO2_DIR)/scan/sim-final SCAN_TB=$(ECO2_SRC)/tests/scan/vtt_scan_tb.sv \
-  XCHECK_FILES="$(ECO2_RTL_FILES) $(ECO2_SRC)/tb/vtt_tb.sv $(BENCH_MODELS)" POPPY_DIR=$(ECO2_DIR)/poppy \
+  XCHECK_FILES="$(ECO2_RTL_FILES) $(ECO2_SRC)/tb/vtt_tb.sv $(BENCH_MODELS)" FOUR_STATE_DIR=$(ECO2_DIR)/four-state \
   HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_ODB=$(ECO2_RESULTS)/6_final.odb HANDOFF_FINAL=$(ECO2_FINAL) \
   HANDOFF_CHAINS=$(ECO2_CHAINS) CHAINS_UNSCANNED=$(ECO2_UNSCANNED)
 ECO2_OWN_CHECKS = $(filter-out equiv-%,$(OWN_CHECKS)) eco2-equiv-synth eco2-equiv-final eco2-masks
