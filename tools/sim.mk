@@ -38,7 +38,7 @@ bench-4state: $(POPPY_DIR)/bench.f
 xcheck:
 	mkdir -p $(POPPY_DIR)
 	printf '%s\n' $(XCHECK_FILES) > $(POPPY_DIR)/xcheck.f
-	@TMPDIR=/tmp $(POPPY) sim -f $(POPPY_DIR)/xcheck.f $(POPPY_FLAGS) --seed 1 +test=xcheck +seed=1 \
+	@TMPDIR=/tmp $(POPPY) sim -f $(POPPY_DIR)/xcheck.f $(POPPY_FLAGS) --seed 1 +test=xcheck +seed=1 $(BENCH_CASES) \
 	  $(BENCH_PERIOD) > $(POPPY_DIR)/xcheck.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -v '^\s*$$' $(POPPY_DIR)/xcheck.log | tail -n 1 | grep -qx 'BENCH PASS' \
 	   && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/xcheck.log; \
