@@ -8,8 +8,7 @@ endif
 else
 include $(wildcard tools/sim.mk)
 endif
-include eco/eco1.mk
-include eco/eco2/eco2.mk
+include releases.mk
 
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SIGNOFF_CONFIG ?= signoff/vtt.toml
@@ -223,23 +222,23 @@ proof-mutant-90-interface:
 	$(call sby_run,$(PROOF_DIR)/interface,tests/proofs/interface.sby,)
 
 # SIGN-OFF
-# The project's own checks of the routed layout, the hand-off views, then the whole
-# sign-off command as a release run and its shift and capture power cases. The release run plants
-# the faults of signoff/vtt.toml in copies of this build, so the own checks run first
-# and leave their inputs there. It takes about two hours and runs outside CI. Every part
-# runs, and the target fails if any of them failed.
-SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10" \
+# Releases 1.0 to 1.2 rebuilt and held to their DEFs, the project's own checks of the routed
+# layout and the hand-off views, then the whole sign-off command as a release run and its
+# shift and capture power cases. The release run plants the faults of signoff/vtt.toml in
+# copies of this build, so the own checks run first and leave their inputs there. It runs
+# outside CI. Every part runs, and the target fails if any of them failed.
+SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=10" \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
 # The capture edge's charge: one 40 ns capture period of the same bench run. The power
 # check runs the bench at the mode's period, which sets the functional parts to 40 ns too.
-CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2 +period_ns=40" \
+CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=40" \
   -D power_from=capture_start_ns -D power_to=capture_end_ns
 # A release run compares its figures with runs/signoff.csv. After a change that moves
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
 OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
   scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
-.PHONY: signoff signoff-1.0 signoff-1.1 own-checks
+.PHONY: signoff own-checks
 own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -248,39 +247,13 @@ own-checks: $(FINAL_DIR)/vtt.def
 	$(MAKE) --no-print-directory check-chains CHAINS_STAGE=final || status=1; \
 	exit $$status
 
-# Release 1.0's sign-off, kept as it ran for that release
-signoff-1.0: $(FINAL_DIR)/vtt.def
+signoff: releases
+	$(MAKE) --no-print-directory $(FINAL_DIR)/vtt.def
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-capture $(CAPTURE_POWER) || status=1; \
-	exit $$status
-
-# Release 1.1: the base rebuilt and held to release 1.0's DEF, ECO 1 on its routed
-# database, the own checks and hand-off of the patched block, then its sign-off. The run
-# stops at once if the base differs.
-ECO_SIGNOFF_CONFIG ?= signoff/vtt-eco1.toml
-signoff-1.1: $(ECO_DIR)/base.txt
-	$(MAKE) --no-print-directory $(ECO_FINAL)/vtt.def
-	status=0; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco1-shift $(SHIFT_POWER) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco1-capture $(CAPTURE_POWER) || status=1; \
-	exit $$status
-
-# Release 1.2: releases 1.0 and 1.1 rebuilt and held to their DEFs, ECO 2 on release 1.1's
-# routed database and spare cells, the own checks and hand-off of the patched block, then
-# its sign-off. The run stops at once if either base differs.
-ECO2_SIGNOFF_CONFIG ?= signoff/vtt-eco2.toml
-signoff: $(ECO2_DIR)/base.txt
-	$(MAKE) --no-print-directory $(ECO2_FINAL)/vtt.def
-	status=0; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco2-shift $(SHIFT_POWER) || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-eco2-capture $(CAPTURE_POWER) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement
@@ -289,17 +262,12 @@ ci-flow:
 	$(MAKE) --no-print-directory equiv-gplace
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks of release 1.0 and of the patched copies of releases 1.1 and 1.2, the
-# flow through global placement with its checks and equivalence proofs, then detailed
-# placement for the floorplan check and the early sign-off run, which need a legal
-# placement. The placed chains are traced and shifted.
+# Sign-off's source checks, the flow through global placement with its checks and
+# equivalence proofs, then detailed placement for the floorplan check and the early
+# sign-off run, which need a legal placement. The placed chains are traced and shifted.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco1
-	$(MAKE) --no-print-directory eco2-src
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco2
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-chains scan-sim

@@ -58,18 +58,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=shift +seed=2",
-      "+test=resets +seed=3",
-      "+test=resets +seed=4",
-      "+test=meet +seed=5",
-      "+test=phases +seed=6",
-      "+test=edges +seed=7",
-      "+test=ncc +seed=8",
-      "+test=axil +seed=9",
-      "+test=backpressure +seed=10",
-      "+test=resets +seed=14",
-      "+test=tracking +seed=11"
+      "+test=workload +seed=1 +cases=tests/cases",
+      "+test=shift +seed=2 +cases=tests/cases",
+      "+test=resets +seed=3 +cases=tests/cases",
+      "+test=resets +seed=4 +cases=tests/cases",
+      "+test=meet +seed=5 +cases=tests/cases",
+      "+test=phases +seed=6 +cases=tests/cases",
+      "+test=edges +seed=7 +cases=tests/cases",
+      "+test=ncc +seed=8 +cases=tests/cases",
+      "+test=axil +seed=9 +cases=tests/cases",
+      "+test=backpressure +seed=10 +cases=tests/cases",
+      "+test=resets +seed=14 +cases=tests/cases",
+      "+test=tracking +seed=11 +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -358,6 +358,53 @@ def check_level_sequence(vtt, gen):
     expect(result.record[10] == sum(item.dropped for item in result.iterations), "record word 10")
 
 
+ENDINGS = ("converged", "few_samples", "iter_limit")
+
+
+def ending_bits(vtt, result):
+    status = result.record[0]
+    return tuple((status >> place) & 1 for place in
+                 (vtt.STATUS_CONVERGED, vtt.STATUS_FEW_SAMPLES, vtt.STATUS_ITER_LIMIT))
+
+
+def check_ending_bits(vtt, gen):
+    scenes = [gen.normal_scene(), gen.flat_used_scene((-1.0, 1.0), (1, 1, 1)), gen.pushed_off_level0_scene(),
+              gen.all_outside_scene()]
+    seen = set()
+    for scene in scenes:
+        for limits in ((0, 0, 0), (0, 0, 1), (0, 3, 0), (1, 1, 1), (2, 2, 3), (1, 0, 0), (8, 8, 8)):
+            scene.config.iter_limit = limits
+            result = vtt.run(scene.window, scene.template, scene.config)
+            bits = ending_bits(vtt, result)
+            label = f"limits {limits}, bits {bits}"
+            if not result.iterations:
+                expect(bits == (0, 0, 0) and result.ending == "none", f"{label}: ending bit set with no iteration")
+                seen.add("none")
+                continue
+            expect(sum(bits) == 1, f"{label}: not exactly one ending bit")
+            expect(result.ending == ENDINGS[bits.index(1)], f"{label}: ending {result.ending}")
+            last = result.iterations[-1]
+            enough = vtt.template_size(last.level) ** 2 - last.dropped >= vtt.min_used_samples(last.level)
+            at_limit = result.counts[last.level] == limits[last.level]
+            expect(bits[0] == int(last.step.converged and enough), f"{label}: converged bit")
+            expect(bits[1] == int(last.step.converged and not enough), f"{label}: few samples bit")
+            expect(bits[2] == int(not last.step.converged and at_limit), f"{label}: iteration limit bit")
+            seen.add(result.ending)
+            if bits[1] and at_limit:
+                seen.add("few_samples at the limit")
+    expect(seen == {"none", "few_samples at the limit"} | set(ENDINGS), f"endings seen {sorted(seen)}")
+
+    # With thresholds 0 a lost target runs to the limit, and only the dropped count shows it
+    scene = gen.all_outside_scene()
+    scene.config.thresh_a = 0
+    scene.config.thresh_t = 0
+    scene.config.iter_limit = (1, 1, 1)
+    result = vtt.run(scene.window, scene.template, scene.config)
+    expect(ending_bits(vtt, result) == (0, 0, 1), f"lost target with thresholds 0: bits {ending_bits(vtt, result)}")
+    everything = sum(vtt.template_size(level) ** 2 for level in range(vtt.LEVELS))
+    expect(result.record[10] == everything, f"lost target dropped {result.record[10]} of {everything}")
+
+
 CHECKS = [
     check_pyramid_constant,
     check_pyramid_rounding,
@@ -377,6 +424,7 @@ CHECKS = [
     check_convergence_strict,
     check_composition,
     check_level_sequence,
+    check_ending_bits,
 ]
 
 

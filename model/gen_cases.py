@@ -317,6 +317,41 @@ def check_not_converged(result, scene):
             "an iteration converged")
 
 
+ENDING_BITS = {"converged": vtt.STATUS_CONVERGED, "few_samples": vtt.STATUS_FEW_SAMPLES,
+               "iter_limit": vtt.STATUS_ITER_LIMIT}
+
+
+def check_ending(ending):
+    """Word 0 of the record sets exactly the bit of `ending`, or none."""
+    def check(result, scene):
+        bits = sorted(name for name, place in ENDING_BITS.items() if (result.record[0] >> place) & 1)
+        expected = [] if ending == "none" else [ending]
+        require(bits == expected, f"ending bits {bits}, expected {expected}")
+    return check
+
+
+def check_last_used(level, used):
+    """The last iteration, at `level`, used exactly `used` samples and passed the test."""
+    def check(result, scene):
+        last = result.iterations[-1]
+        last_used = vtt.template_size(last.level) ** 2 - last.dropped
+        require(last.level == level and last_used == used and last.step.converged,
+                f"last iteration at level {last.level}, {last_used} used, test {last.step.converged}")
+    return check
+
+
+def check_level_converged(level):
+    def check(result, scene):
+        require(levels_converged(result).get(level, False), f"level {level} did not converge")
+    return check
+
+
+def check_ended_at_limit(result, scene):
+    last = result.iterations[-1]
+    require(result.counts[last.level] == scene.config.iter_limit[last.level],
+            f"level {last.level} ran {result.counts[last.level]} of {scene.config.iter_limit[last.level]}")
+
+
 def check_nothing_ran(result, scene):
     require(result.counts == [0, 0, 0] and not result.converged and result.dropped == 0, "an iteration ran")
     require(result.pose == result.start_pose, "pose changed")
@@ -390,6 +425,20 @@ def pushed_off_level0_scene():
     scene = normal_scene(limits=per_level(2, 2, 4))
     scene.config.hinv[0] = [vtt.sat32(value << 6) for value in scene.config.hinv[0]]
     scene.notes.append("level-0 inverse Hessian scaled by 2^6")
+    return scene
+
+
+def pushed_off_level1_scene():
+    """Level 2 converges, then an oversized level-1 inverse Hessian throws the pose off the window."""
+    scene = normal_scene(limits=per_level(8, 3, 2))
+    scene.config.hinv[1] = [vtt.sat32(value << 6) for value in scene.config.hinv[1]]
+    scene.notes.append("level-1 inverse Hessian scaled by 2^6")
+    return scene
+
+
+def lost_zero_threshold_scene():
+    scene = zero_threshold(all_outside_scene())
+    scene.config.iter_limit = per_level(1, 1, 1)
     return scene
 
 
@@ -478,7 +527,7 @@ class CaseSpec:
 def case_specs():
     specs = [
         CaseSpec("track_normal", "translation, 3 degree rotation and 4% scale; converges at every level",
-                 normal_scene, [check_converged_every_level, check_tracked]),
+                 normal_scene, [check_converged_every_level, check_tracked, check_ending("converged")]),
         CaseSpec("track_rotate", "12 degree rotation and 0.9 scale from a close predicted matrix",
                  lambda: tracking_scene(107, similarity(0.9, 12.0), (47.3, 49.1), similarity(0.92, 9.0), (49.0, 50.0)),
                  [check_converged_every_level, check_tracked]),
@@ -491,10 +540,10 @@ def case_specs():
                  [check_level_limit_reached(2), check_tracked]),
         CaseSpec("workload_l0_2", "track_normal frame, thresholds 0, limit 2 at every level; never converges",
                  lambda: zero_threshold(normal_scene(limits=per_level(2, 2, 2))),
-                 [check_not_converged, check_counts(per_level(2, 2, 2))]),
+                 [check_not_converged, check_counts(per_level(2, 2, 2)), check_ending("iter_limit")]),
         CaseSpec("workload_l0_6", "track_normal frame, thresholds 0, limit 2 at levels 2 and 1 and 6 at level 0",
                  lambda: zero_threshold(normal_scene(limits=per_level(2, 2, 6))),
-                 [check_not_converged, check_counts(per_level(2, 2, 6))]),
+                 [check_not_converged, check_counts(per_level(2, 2, 6)), check_ending("iter_limit")]),
     ]
     for name, dx, dy, seed in (("left", -8, 0, 61), ("right", 8, 0, 67), ("top", 0, -8, 71), ("bottom", 0, 8, 73)):
         specs.append(CaseSpec(f"ncc_edge_{name}", f"NCC peak at ({dx}, {dy}), rotation and scale",
@@ -509,18 +558,34 @@ def case_specs():
         CaseSpec("drop_level2_all", "every level-2 sample outside, no NCC peak; the run ends at level 2, not converged",
                  level2_outside_scene, [check_ended_off_window(2)]),
         CaseSpec("drop_all", "every sample outside, no NCC peak; the run ends at level 2, not converged",
-                 all_outside_scene, [check_all_outside, check_ended_off_window(2)]),
+                 all_outside_scene, [check_all_outside, check_ended_off_window(2), check_ending("few_samples")]),
         CaseSpec("drop_off_level0", "a level-0 step throws the pose to x = -57; the next iteration ends the run",
                  pushed_off_level0_scene, [check_ended_off_window(0)]),
         CaseSpec("drop_used_min", "flat frame; exactly 16, 64 and 256 samples used at levels 2, 1 and 0; converges",
                  lambda: flat_used_scene((0.0, 0.0), per_level(2, 2, 2)),
-                 [check_used({2: 16, 1: 64, 0: 256}, True, per_level(1, 1, 1))]),
+                 [check_used({2: 16, 1: 64, 0: 256}, True, per_level(1, 1, 1)), check_ending("converged")]),
         CaseSpec("drop_used_min_less_l2", "flat frame; 15 samples used at level 2; the run ends there",
                  lambda: flat_used_scene((-4.0, 4.0), per_level(3, 2, 2)),
-                 [check_used({2: 15}, False, per_level(1, 0, 0))]),
+                 [check_used({2: 15}, False, per_level(1, 0, 0)), check_ending("few_samples")]),
+        CaseSpec("drop_used_min_less_l1", "flat frame; level 2 skipped, 63 samples used at level 1; the run ends there",
+                 lambda: flat_used_scene((-2.0, 2.0), per_level(0, 2, 2)),
+                 [check_used({1: 63}, False, per_level(0, 1, 0)), check_ending("few_samples")]),
         CaseSpec("drop_used_min_less_l0", "flat frame; levels 2 and 1 skipped, 255 samples used at level 0; the run ends",
                  lambda: flat_used_scene((-1.0, 1.0), per_level(0, 0, 3)),
-                 [check_used({0: 255}, False, per_level(0, 0, 1))]),
+                 [check_used({0: 255}, False, per_level(0, 0, 1)), check_ending("few_samples")]),
+        CaseSpec("drop_used_min_less_l0_last", "flat frame; level-0 limit 1, 255 samples used on that one iteration; "
+                 "few samples, not the limit",
+                 lambda: flat_used_scene((-1.0, 1.0), per_level(0, 0, 1)),
+                 [check_used({0: 255}, False, per_level(0, 0, 1)), check_ended_at_limit, check_ending("few_samples")]),
+        CaseSpec("drop_off_level1", "level 2 converges, a level-1 step throws the pose off; the last level-1 "
+                 "iteration the limit allows uses no sample",
+                 pushed_off_level1_scene,
+                 [check_level_converged(2), check_last_used(1, 0), check_ended_at_limit,
+                  check_ending("few_samples")]),
+        CaseSpec("drop_lost_zero_threshold", "every sample outside, thresholds 0, limit 1 at every level; "
+                 "ends on the limit with every sample dropped",
+                 lost_zero_threshold_scene,
+                 [check_all_outside, check_counts(per_level(1, 1, 1)), check_ending("iter_limit")]),
         CaseSpec("ncc_flat_first", "first NCC candidate inside with variance 0",
                  flat_first_scene, [check_flat_first]),
         CaseSpec("ncc_flat_window", "flat window, no valid NCC candidate",
@@ -532,7 +597,14 @@ def case_specs():
         CaseSpec("limit_level1_zero", "level-1 limit 0, level skipped",
                  lambda: normal_scene(limits=per_level(4, 0, 6)), [check_counts_positive_skip(1)]),
         CaseSpec("limit_all_zero", "all limits 0, no iteration",
-                 lambda: normal_scene(limits=per_level(0, 0, 0)), [check_nothing_ran]),
+                 lambda: normal_scene(limits=per_level(0, 0, 0)), [check_nothing_ran, check_ending("none")]),
+        CaseSpec("limit_level1_last", "level-1 limit 1, level-0 limit 0; the one level-1 iteration fails the test "
+                 "and ends the run on the limit",
+                 lambda: normal_scene(limits=per_level(8, 1, 0)),
+                 [check_counts(per_level(4, 1, 0)), check_ended_at_limit, check_ending("iter_limit")]),
+        CaseSpec("limit_level0_converged", "level-0 limit 2; the second level-0 iteration converges on the limit",
+                 lambda: normal_scene(limits=per_level(8, 8, 2)),
+                 [check_counts(per_level(4, 2, 2)), check_ended_at_limit, check_ending("converged")]),
         CaseSpec("saturate_pose", "oversized level-2 inverse Hessian saturates increment and pose",
                  saturation_scene, [check_saturation]),
     ])
@@ -558,7 +630,7 @@ def summary_line(name, result, elapsed):
     ncc = f"({result.ncc.dx:+d},{result.ncc.dy:+d})" if result.ncc.valid else "none"
     counts = "/".join(str(result.counts[level]) for level in (2, 1, 0))
     matrix, translation = decode_pose(result.pose)
-    return (f"{name:24s} conv {int(result.converged)} iter {counts:8s} ncc {ncc:9s} dropped {result.dropped:5d} "
+    return (f"{name:26s} {result.ending:11s} iter {counts:8s} ncc {ncc:9s} dropped {result.dropped:5d} "
             f"t ({translation[0]:7.2f},{translation[1]:7.2f}) {elapsed * 1000:6.0f} ms")
 
 

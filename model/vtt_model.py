@@ -18,6 +18,12 @@ NCC_RANGE = 8
 NCC_COLUMNS = 4
 RECORD_WORDS = 11
 
+# RECORD WORD 0
+STATUS_CONVERGED = 0
+STATUS_NCC_VALID = 1
+STATUS_FEW_SAMPLES = 2
+STATUS_ITER_LIMIT = 3
+
 # REGISTERS
 ADDR_ITER_LIMIT = 0x014
 ADDR_THRESH_A = 0x018
@@ -435,9 +441,21 @@ class Result:
     iterations: list
     counts: list   # indexed by level
     converged: bool
+    few_samples: bool
+    limit_reached: bool
     pose: tuple
     dropped: int
     record: list
+
+    @property
+    def ending(self):
+        if self.converged:
+            return "converged"
+        if self.few_samples:
+            return "few_samples"
+        if self.limit_reached:
+            return "iter_limit"
+        return "none"
 
 
 def start_pose(predicted, ncc):
@@ -448,8 +466,10 @@ def start_pose(predicted, ncc):
     return tuple(pose)
 
 
-def record_words(converged, ncc, counts, pose, dropped):
-    status = int(converged) | (int(ncc.valid) << 1) | ((ncc.dx & 0xFF) << 16) | ((ncc.dy & 0xFF) << 24)
+def record_words(converged, few_samples, limit_reached, ncc, counts, pose, dropped):
+    status = ((int(converged) << STATUS_CONVERGED) | (int(ncc.valid) << STATUS_NCC_VALID)
+              | (int(few_samples) << STATUS_FEW_SAMPLES) | (int(limit_reached) << STATUS_ITER_LIMIT)
+              | ((ncc.dx & 0xFF) << 16) | ((ncc.dy & 0xFF) << 24))
     words = [status, counts[2] | (counts[1] << 8) | (counts[0] << 16)]
     words.extend(value & MASK32 for value in pose)
     words.extend([ncc.num & MASK32, ncc.var & MASK32, dropped & MASK32])
@@ -464,7 +484,8 @@ def run(window, template, config, lanes=LANES, keep_samples=False):
     iterations = []
     counts = [0] * LEVELS
     converged = False
-    ended = False
+    few_samples = False
+    limit_reached = False
     dropped = 0
 
     for level in (2, 1, 0):
@@ -480,17 +501,18 @@ def run(window, template, config, lanes=LANES, keep_samples=False):
             counts[level] += 1
             dropped += sum(result.dropped for result in results)
             used = template_size(level) ** 2 - sum(result.dropped for result in results)
+            # The three ending bits are those of the last iteration run
             converged = step.converged and used >= min_used_samples(level)
-            if step.converged and not converged:
-                ended = True
+            few_samples = step.converged and not converged
+            limit_reached = not step.converged and index + 1 == config.iter_limit[level]
+            if step.converged:
                 break
-            if converged:
-                break
-        if ended:
+        if few_samples:
             break
 
-    record = record_words(converged, ncc, counts, pose, dropped)
-    return Result(levels, ncc, first_pose, iterations, counts, converged, pose, dropped, record)
+    record = record_words(converged, few_samples, limit_reached, ncc, counts, pose, dropped)
+    return Result(levels, ncc, first_pose, iterations, counts, converged, few_samples, limit_reached, pose,
+                  dropped, record)
 
 
 # REGISTER WRITES
@@ -610,6 +632,7 @@ def dump(directory, name, case, result, lanes):
             handle.write(f"  converged {int(step.converged)} used {used} "
                          f"passed {int(step.converged and used >= min_used_samples(item.level))}\n")
             handle.write(f"  pose out  {pose_text(step.pose)}\n")
+        handle.write(f"ending {result.ending}\n")
 
 
 # COMMAND LINE

@@ -110,6 +110,7 @@ module vtt
   logic                  tpl_valid;
   logic                  tpl_wait;
   logic                  done_event;
+  logic                  record_converged;
   logic                  pkt_error_event;
 
   vtt_cfg_axil u_cfg_axil (
@@ -164,6 +165,7 @@ module vtt
     .tpl_valid       (tpl_valid),
     .tpl_wait        (tpl_wait),
     .done_event      (done_event),
+    .record_converged(record_converged),
     .pkt_error_event (pkt_error_event),
     .irq             (irq)
   );
@@ -331,6 +333,8 @@ module vtt
   logic [31:0]            record_status;
   logic [31:0]            record_iterations;
   logic [31:0]            record_dropped;
+
+  assign record_converged = record_status[0];
 
   vtt_sequencer u_sequencer (
     .clk               (clk_core_group[3]),

@@ -49,7 +49,7 @@ package vtt_pkg;
   parameter logic [9:0] ADDR_THRESH_T = 10'h01C;
   parameter logic [9:0] ADDR_POSE = 10'h020;
   parameter logic [9:0] ADDR_HINV = 10'h100;
-  parameter logic [31:0] BLOCK_ID = 32'h5654_0001;
+  parameter logic [31:0] BLOCK_ID = 32'h5654_0003;
 
   // COMMANDS
   parameter int CMD_START = 0;

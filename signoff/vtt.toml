@@ -5,12 +5,12 @@ design = "design.json"
 # of its own in phase with clk_core, and the crossings between them are timed.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2 +period_ns=10"
+# The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=10"
 # -D power_from=shift_start_ns -D power_to=shift_end_ns. The capture edge: -D power_mode=capture
-# -D "power_run=test=shift,seed=2 +period_ns=40" -D power_from=capture_start_ns -D power_to=capture_end_ns
+# -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=40" -D power_from=capture_start_ns -D power_to=capture_end_ns
 [vars]
 power_mode = "func"
-power_run = "test=workload,seed=1"
+power_run = "test=workload,seed=1,cases=tests/cases"
 power_from = "level0_start_ns"
 power_to = "level0_end_ns"
 
@@ -94,6 +94,15 @@ name = "scan_shift_repeated_bit"
 build = "python3 tests/cases/faults/scan_link.py build/scan/sim-final/vtt.v build/vtt/scan/chains.txt --chain 5 --at 200 --repeat"
 command = "make scan-sim-final"
 says = "FAIL scan shift of"
+needs = ["build/vtt/final/vtt.v", "build/scan/sim-final/vtt.v", "build/scan/sim-final/vtt.def", "build/scan/sim-final/*.sdf",
+  "build/scan/sim-final/parasitics/*.spef"]
+release = true
+
+[[fault]]
+name = "sram_enabled_in_shift"
+build = "python3 tests/cases/faults/sram_enable.py build/scan/sim-final/vtt.v 'g_lane[1].u_lane.g_bank[2].u_sram.u_mem'"
+command = "make scan-sim-final"
+says = "BENCH FAIL SRAM enable in shift"
 needs = ["build/vtt/final/vtt.v", "build/scan/sim-final/vtt.v", "build/scan/sim-final/vtt.def", "build/scan/sim-final/*.sdf",
   "build/scan/sim-final/parasitics/*.spef"]
 release = true

@@ -1,6 +1,8 @@
 BENCH_DIR     ?= build/bench
 BENCH_TOP     := vtt_tb
 BENCH_PERIOD  := +period_ns=8.333
+# The locked bench names release 1.2's build copy as its case folder
+BENCH_CASES   := +cases=tests/cases
 BENCH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RTL     := rtl/vtt_pkg.sv $(filter-out rtl/vtt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS  := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -13,18 +15,18 @@ BENCH_FILES   := $(BENCH_SOURCES) $(BENCH_MODELS)
 # RUNS
 BENCH_RUNS := workload shift resets_a resets_b resets_c meet phases edges ncc tracking axil backpressure
 
-BENCH_ARGS_workload     := +test=workload +seed=1
-BENCH_ARGS_shift        := +test=shift +seed=2
-BENCH_ARGS_resets_a     := +test=resets +seed=3
-BENCH_ARGS_resets_b     := +test=resets +seed=4
-BENCH_ARGS_resets_c     := +test=resets +seed=14
-BENCH_ARGS_meet         := +test=meet +seed=5
-BENCH_ARGS_phases       := +test=phases +seed=6
-BENCH_ARGS_edges        := +test=edges +seed=7
-BENCH_ARGS_ncc          := +test=ncc +seed=8
-BENCH_ARGS_axil         := +test=axil +seed=9
-BENCH_ARGS_backpressure := +test=backpressure +seed=10
-BENCH_ARGS_tracking     := +test=tracking +seed=11
+BENCH_ARGS_workload     := +test=workload +seed=1 $(BENCH_CASES)
+BENCH_ARGS_shift        := +test=shift +seed=2 $(BENCH_CASES)
+BENCH_ARGS_resets_a     := +test=resets +seed=3 $(BENCH_CASES)
+BENCH_ARGS_resets_b     := +test=resets +seed=4 $(BENCH_CASES)
+BENCH_ARGS_resets_c     := +test=resets +seed=14 $(BENCH_CASES)
+BENCH_ARGS_meet         := +test=meet +seed=5 $(BENCH_CASES)
+BENCH_ARGS_phases       := +test=phases +seed=6 $(BENCH_CASES)
+BENCH_ARGS_edges        := +test=edges +seed=7 $(BENCH_CASES)
+BENCH_ARGS_ncc          := +test=ncc +seed=8 $(BENCH_CASES)
+BENCH_ARGS_axil         := +test=axil +seed=9 $(BENCH_CASES)
+BENCH_ARGS_backpressure := +test=backpressure +seed=10 $(BENCH_CASES)
+BENCH_ARGS_tracking     := +test=tracking +seed=11 $(BENCH_CASES)
 
 # VERILATOR
 BENCH_VERILATOR_FLAGS := --binary --timing -DFUNCTIONAL --top-module $(BENCH_TOP) \

@@ -37,6 +37,7 @@ module vtt_regs_tb;
   logic                   tpl_valid = 1'b0;
   logic                   tpl_wait = 1'b0;
   logic                   done_event = 1'b0;
+  logic                   record_converged = 1'b1;
   logic                   pkt_error_event = 1'b0;
   logic                   irq;
 
@@ -63,6 +64,7 @@ module vtt_regs_tb;
     .tpl_valid       (tpl_valid),
     .tpl_wait        (tpl_wait),
     .done_event      (done_event),
+    .record_converged(record_converged),
     .pkt_error_event (pkt_error_event),
     .irq             (irq)
   );
@@ -220,8 +222,8 @@ module vtt_regs_tb;
   logic [31:0] model [256];
   logic [31:0] stored_bits [256];
   logic        config_word [256];
-  logic [1:0]  model_irq_status = '0;
-  logic [1:0]  model_irq_enable = '0;
+  logic [2:0]  model_irq_status = '0;
+  logic [2:0]  model_irq_enable = '0;
 
   function automatic bit mapped(input int index);
     return index <= 13 || (index >= 64 && index < 64 + 21) || (index >= 96 && index < 96 + 21)
@@ -230,11 +232,11 @@ module vtt_regs_tb;
 
   function automatic logic [31:0] expected_word(input int index);
     case (index)
-      0: return BLOCK_ID;
+      0: return 32'h5654_0003;
       1: return 32'd0;
       2: return {28'd0, tpl_wait, !core_ready, tpl_valid, core_busy};
-      3: return {30'd0, model_irq_status};
-      4: return {30'd0, model_irq_enable};
+      3: return {29'd0, model_irq_status};
+      4: return {29'd0, model_irq_enable};
       default: return mapped(index) ? model[index] : 32'd0;
     endcase
   endfunction
@@ -351,7 +353,7 @@ module vtt_regs_tb;
     // Read-only words ignore writes, CTRL reads 0, offsets inside a word are ignored
     write_expect(ADDR_ID, 32'hffff_ffff, 4'hf, 1'b0, "ID write");
     write_expect(ADDR_STATUS, 32'hffff_ffff, 4'hf, 1'b0, "STATUS write");
-    read_expect(ADDR_ID, BLOCK_ID, 1'b0, "ID");
+    read_expect(ADDR_ID, 32'h5654_0003, 1'b0, "ID");
     read_expect(ADDR_CTRL, 32'd0, 1'b0, "CTRL");
     read_expect(ADDR_THRESH_A + 10'd3, model[6], 1'b0, "offset read");
     write_expect(ADDR_HINV + 10'h80 + 10'd2, 32'h1234_5678, 4'hf, 1'b0, "offset write");
@@ -360,20 +362,20 @@ module vtt_regs_tb;
 
     // IRQ_ENABLE and events in either phase
     write_expect(ADDR_IRQ_ENABLE, 32'hffff_fffd, 4'h1, 1'b0, "IRQ_ENABLE");
-    model_irq_enable = 2'b01;
-    read_expect(ADDR_IRQ_ENABLE, 32'd1, 1'b0, "IRQ_ENABLE read");
+    model_irq_enable = 3'b101;
+    read_expect(ADDR_IRQ_ENABLE, 32'd5, 1'b0, "IRQ_ENABLE read");
     write_expect(ADDR_IRQ_ENABLE, 32'h3, 4'he, 1'b0, "IRQ_ENABLE without byte 0");
-    read_expect(ADDR_IRQ_ENABLE, 32'd1, 1'b0, "IRQ_ENABLE kept");
+    read_expect(ADDR_IRQ_ENABLE, 32'd5, 1'b0, "IRQ_ENABLE kept");
     for (int phase = 0; phase < 2; phase++) begin
       for (int source = 0; source < 2; source++) begin
         pulse(source[0], phase[0]);
         cycles(1);
         model_irq_status[source] = 1'b1;
-        read_expect(ADDR_IRQ_STATUS, {30'd0, model_irq_status}, 1'b0, $sformatf("event %0d phase %0d", source, phase));
+        read_expect(ADDR_IRQ_STATUS, {29'd0, model_irq_status}, 1'b0, $sformatf("event %0d phase %0d", source, phase));
         check(irq == (|(model_irq_status & model_irq_enable)), "irq follows status and enable");
         write_expect(ADDR_IRQ_STATUS, 32'd1 << source, 4'h1, 1'b0, "W1C");
         model_irq_status[source] = 1'b0;
-        read_expect(ADDR_IRQ_STATUS, {30'd0, model_irq_status}, 1'b0, "cleared");
+        read_expect(ADDR_IRQ_STATUS, {29'd0, model_irq_status}, 1'b0, "cleared");
       end
     end
 
@@ -457,12 +459,115 @@ module vtt_regs_tb;
         end
         model_irq_status = 2'b00;
         model_irq_status[source] = 1'b1;
-        read_expect(ADDR_IRQ_STATUS, {30'd0, model_irq_status}, 1'b0, $sformatf("event against W1C, phase %0d", phase));
+        read_expect(ADDR_IRQ_STATUS, {29'd0, model_irq_status}, 1'b0, $sformatf("event against W1C, phase %0d", phase));
         check(irq, "irq after event against W1C");
         write_expect(ADDR_IRQ_STATUS, 32'd3, 4'h1, 1'b0, "W1C");
         model_irq_status = 2'b00;
       end
     end
+
+    // NOT_CONVERGED
+    // Set with DONE by a record that did not converge, in either phase. The converged input turns
+    // over right after the edge that takes the event, as a START would make it, and must not count.
+    write_expect(ADDR_IRQ_STATUS, 32'd7, 4'h1, 1'b0, "W1C of all");
+    model_irq_status = 3'b000;
+    write_expect(ADDR_IRQ_ENABLE, 32'd4, 4'h1, 1'b0, "enable NOT_CONVERGED");
+    model_irq_enable = 3'b100;
+    read_expect(ADDR_IRQ_ENABLE, 32'd4, 1'b0, "IRQ_ENABLE NOT_CONVERGED read back");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int converged = 0; converged < 2; converged++) begin
+        record_converged = converged[0];
+        fork
+          pulse(1'b0, phase[0]);
+          begin
+            repeat (2) @(posedge clk_cfg);
+            #1;
+            check(irq == !converged[0], $sformatf("irq %b at the edge that takes the DONE event, CONVERGED %0d", irq,
+                                                  converged));
+            record_converged = !converged[0];
+          end
+        join
+        cycles(1);
+        model_irq_status = {!converged[0], 2'b01};
+        read_expect(ADDR_IRQ_STATUS, {29'd0, model_irq_status}, 1'b0,
+                    $sformatf("DONE of a record with CONVERGED %0d, phase %0d", converged, phase));
+        check(irq == !converged[0], $sformatf("irq %b on NOT_CONVERGED alone, CONVERGED %0d", irq, converged));
+        write_expect(ADDR_IRQ_STATUS, 32'd4, 4'h1, 1'b0, "W1C of NOT_CONVERGED");
+        model_irq_status[2] = 1'b0;
+        read_expect(ADDR_IRQ_STATUS, 32'd1, 1'b0, "DONE kept by a W1C of NOT_CONVERGED");
+        check(!irq, "irq low with only DONE set and masked");
+        write_expect(ADDR_IRQ_STATUS, 32'd1, 4'h1, 1'b0, "W1C of DONE");
+        model_irq_status = 3'b000;
+      end
+    end
+
+    // A PKT_ERR event sets nothing else, whatever the converged input
+    record_converged = 1'b0;
+    pulse(1'b1, 1'b0);
+    cycles(1);
+    read_expect(ADDR_IRQ_STATUS, 32'd2, 1'b0, "PKT_ERR with CONVERGED low");
+    check(!irq, "irq low on PKT_ERR with only NOT_CONVERGED enabled");
+    write_expect(ADDR_IRQ_STATUS, 32'd2, 4'h1, 1'b0, "W1C of PKT_ERR");
+    cycles(4);
+    read_expect(ADDR_IRQ_STATUS, 32'd0, 1'b0, "no event, CONVERGED low");
+
+    // Masked, then unmasked with the bit set, and W1C without byte 0
+    write_expect(ADDR_IRQ_ENABLE, 32'd3, 4'h1, 1'b0, "enable DONE and PKT_ERR");
+    model_irq_enable = 3'b011;
+    pulse(1'b0, 1'b1);
+    cycles(1);
+    model_irq_status = 3'b101;
+    write_expect(ADDR_IRQ_STATUS, 32'd1, 4'h1, 1'b0, "W1C of DONE");
+    model_irq_status = 3'b100;
+    read_expect(ADDR_IRQ_STATUS, 32'd4, 1'b0, "NOT_CONVERGED kept by a W1C of DONE");
+    check(!irq, "irq low with NOT_CONVERGED masked");
+    write_expect(ADDR_IRQ_STATUS, 32'd4, 4'he, 1'b0, "W1C of NOT_CONVERGED without byte 0");
+    read_expect(ADDR_IRQ_STATUS, 32'd4, 1'b0, "NOT_CONVERGED kept");
+    write_expect(ADDR_IRQ_ENABLE, 32'hffff_ffff, 4'hf, 1'b0, "enable all");
+    model_irq_enable = 3'b111;
+    read_expect(ADDR_IRQ_ENABLE, 32'd7, 1'b0, "IRQ_ENABLE reads its three bits");
+    check(irq, "irq with NOT_CONVERGED unmasked");
+    write_expect(ADDR_IRQ_STATUS, 32'd4, 4'h1, 1'b0, "W1C of NOT_CONVERGED");
+    model_irq_status = 3'b000;
+    check(!irq, "irq low after the W1C of NOT_CONVERGED");
+
+    // The event wins over a W1C of NOT_CONVERGED in the same cfg cycle, in either phase
+    write_expect(ADDR_IRQ_ENABLE, 32'd4, 4'h1, 1'b0, "enable NOT_CONVERGED");
+    model_irq_enable = 3'b100;
+    record_converged = 1'b0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int both = 0; both < 2; both++) begin
+        @(posedge clk_cfg);
+        #1;
+        reg_write = 1'b1;
+        reg_addr = ADDR_IRQ_STATUS;
+        reg_wdata = both ? 32'd5 : 32'd4;
+        reg_wstrb = 4'h1;
+        if (phase == 1) begin
+          @(posedge clk_core);
+          #1;
+        end
+        done_event = 1'b1;
+        @(posedge clk_cfg);
+        #1;
+        reg_write = 1'b0;
+        if (phase == 1) begin
+          @(posedge clk_core);
+          #1;
+        end
+        done_event = 1'b0;
+        model_irq_status = 3'b101;
+        read_expect(ADDR_IRQ_STATUS, 32'd5, 1'b0, $sformatf("DONE event against a W1C of %0d, phase %0d",
+                                                           both ? 5 : 4, phase));
+        check(irq, "irq after the event against the W1C");
+        write_expect(ADDR_IRQ_STATUS, 32'd5, 4'h1, 1'b0, "W1C");
+        model_irq_status = 3'b000;
+        read_expect(ADDR_IRQ_STATUS, 32'd0, 1'b0, "cleared after the event against the W1C");
+      end
+    end
+    record_converged = 1'b1;
+    write_expect(ADDR_IRQ_ENABLE, 32'd3, 4'h1, 1'b0, "enable DONE and PKT_ERR");
+    model_irq_enable = 3'b011;
 
     // CTRL form
     command(0, 1'b1, "START without a template");
@@ -540,6 +645,15 @@ module vtt_regs_tb;
     cycles(2);
     check(aborts_seen == 3 && starts_seen == 3, "both commands reached the core");
 
+    // NOT_CONVERGED set before a core reset, which the register file sees only as the core not ready
+    record_converged = 1'b0;
+    pulse(1'b0, 1'b0);
+    cycles(1);
+    record_converged = 1'b1;
+    write_expect(ADDR_IRQ_STATUS, 32'd1, 4'h1, 1'b0, "W1C of DONE before core reset");
+    model_irq_status = 3'b100;
+    read_expect(ADDR_IRQ_STATUS, 32'd4, 1'b0, "NOT_CONVERGED before core reset");
+
     // Core reset: commands refused until the core is ready, config writes taken
     core_rst_n = 1'b0;
     cycles(2);
@@ -553,6 +667,7 @@ module vtt_regs_tb;
     check_all("core reset");
     core_rst_n = 1'b1;
     cycles(2);
+    read_expect(ADDR_IRQ_STATUS, 32'd4, 1'b0, "NOT_CONVERGED kept through core reset");
     command(CMD_START, 1'b1, "START without a template after core reset");
     command(CMD_TPL_LOAD, 1'b0, "TPL_LOAD after core reset");
     commands_sent++;
@@ -566,6 +681,7 @@ module vtt_regs_tb;
     pulse(1'b1, 1'b0);
     cycles(1);
     model_irq_status[1] = 1'b1;
+    read_expect(ADDR_IRQ_STATUS, 32'd6, 1'b0, "PKT_ERR and NOT_CONVERGED before cfg reset");
     check(irq, "irq before cfg reset");
     check(cmd_toggle != 3'b000, "toggles set before cfg reset");
     @(posedge clk_cfg);

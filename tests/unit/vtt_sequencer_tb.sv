@@ -211,11 +211,13 @@ module vtt_sequencer_tb;
 
   // Which state an abort or a cfg reset met
   string abort_state = "";
+  logic  abort_with_record_start = 1'b0;
   logic  cfg_ready_before = 1'b0;
 
   always @(negedge clk) begin
     if (dut.taken[CMD_ABORT] || (cfg_ready_before && !cfg_ready)) begin
       abort_state = dut.state.name();
+      abort_with_record_start = record_start;
     end
     cfg_ready_before = cfg_ready;
   end
@@ -363,6 +365,31 @@ module vtt_sequencer_tb;
     end
   end
 
+  // An abort or cfg reset that the register side applies at the edge that ends the last update,
+  // so that the core first sees it in the record's first cycle. The cfg reset also puts the
+  // iteration limits back to their reset values. They change at the negative edge after, since
+  // a change at the same edge would race the sequencer's own flops in this bench.
+  logic abort_at_done = 1'b0;
+  logic abort_at_done_by_reset = 1'b0;
+  event record_start_abort;
+
+  initial begin : record_start_injector
+    forever begin
+      @(record_start_abort);
+      if (abort_at_done_by_reset) begin
+        cfg_rst_n = 1'b0;
+        @(negedge clk);
+        iter_limit = 24'h08_08_08;
+        repeat (7) @(negedge clk);
+        cfg_rst_n = 1'b1;
+      end else begin
+        request[CMD_ABORT] = 1'b1;
+        @(cmd_toggle);
+        request = '0;
+      end
+    end
+  end
+
   initial begin : update_model
     forever begin
       @(negedge clk);
@@ -373,6 +400,11 @@ module vtt_sequencer_tb;
         end
         wait_cycles(UPDATE_CYCLES - 1);
         if (rst_n) begin
+          if (abort_at_done) begin
+            while (!cfg_phase) @(negedge clk);
+            abort_at_done = 1'b0;
+            ->record_start_abort;
+          end
           update_done = 1'b1;
           if (update_outcomes.size() != 0) begin
             update_converged = update_outcomes.pop_front();
@@ -519,6 +551,7 @@ module vtt_sequencer_tb;
   // RUNS
   int record_number = 0;
   int early_ends = 0;
+  int endings [4] = '{0, 0, 0, 0};   // converged, few samples, limit, no iteration
 
   // Test outcomes and drops for the next run's first iterations, in order
   logic  test_script [$];
@@ -540,6 +573,8 @@ module vtt_sequencer_tb;
     drop_t       kind;
     logic [7:0]  count [3];
     logic        converged;
+    logic        few_samples;
+    logic        limit_reached;
     logic        decision;
     logic        ended;
     int          used;
@@ -560,6 +595,8 @@ module vtt_sequencer_tb;
     expected.push_back("pose_load");
     // An iteration that passes the test with too few samples used ends the run
     converged = 1'b0;
+    few_samples = 1'b0;
+    limit_reached = 1'b0;
     ended = 1'b0;
     expected_dropped = 0;
     for (int l = 2; l >= 0; l--) begin
@@ -581,6 +618,8 @@ module vtt_sequencer_tb;
         count[l]++;
         expected_dropped += sum_dropped(dropped);
         converged = decision && used >= min_used(l);
+        few_samples = decision && !converged;
+        limit_reached = !decision && count[l] == limits[l];
         if (decision && !converged) begin
           ended = 1'b1;
           early_ends++;
@@ -614,7 +653,7 @@ module vtt_sequencer_tb;
 
     expected_status = {8'($signed(next_ncc_valid ? next_ncc_dy : 5'sd0)),
                        8'($signed(next_ncc_valid ? next_ncc_dx : 5'sd0)),
-                       8'(record_number), 6'd0, next_ncc_valid, converged};
+                       8'(record_number), 4'd0, limit_reached, few_samples, next_ncc_valid, converged};
     expected_iterations = {8'd0, count[0], count[1], count[2]};
     if (captured_status !== expected_status) begin
       fail($sformatf("%s: record word 0 %h expected %h", what, captured_status, expected_status));
@@ -622,6 +661,10 @@ module vtt_sequencer_tb;
     if (captured_iterations !== expected_iterations) begin
       fail($sformatf("%s: record word 1 %h expected %h", what, captured_iterations, expected_iterations));
     end
+    if (converged) endings[0]++;
+    else if (few_samples) endings[1]++;
+    else if (limit_reached) endings[2]++;
+    else endings[3]++;
     if (captured_dropped !== 32'(dropped_sum)) begin
       fail($sformatf("%s: record word 10 %0d expected %0d", what, captured_dropped, dropped_sum));
     end
@@ -638,11 +681,19 @@ module vtt_sequencer_tb;
   task automatic aborted_run(string state_name, logic by_reset);
     string what;
     string expected [$];
+    string landed;
     logic  record_expected;
+    logic  at_record_start;
+    logic [3:0] expected_ending;
     int    records_before;
 
     what = {by_reset ? string'("cfg reset") : string'("abort"), " in ", state_name};
+    at_record_start = state_name == "RECORD_START" || state_name == "RECORD_START_FEW";
     iter_limit = state_name == "LEVEL" ? 24'h03_00_00 : 24'h02_02_02;
+    if (at_record_start) begin
+      iter_limit = '0;
+      iter_limit[0] = 8'd1;
+    end
     ncc_delay = 40;
     lane_delay_min = 25;
     pyramid_cycles = state_name == "WINDOW_TAKEN" ? 40 : 3;
@@ -650,6 +701,15 @@ module vtt_sequencer_tb;
     update_outcomes.delete();
     lane_plans.delete();
     for (int i = 0; i < 8; i++) update_outcomes.push_back(1'b0);
+    // Ending bits as in word 0: every test fails, so the run ends on the limit, but for the one
+    // level-0 iteration of RECORD_START_FEW, which passes the test with every sample dropped
+    expected_ending = 4'b1000;
+    if (state_name == "RECORD_START_FEW") begin
+      update_outcomes.delete();
+      update_outcomes.push_back(1'b1);
+      lane_plans.push_back(pick_dropped(DROP_ALL, 0));
+      expected_ending = 4'b0100;
+    end
     records_before = records_sent;
     record_expected = 1'b0;
     abort_state = "";
@@ -706,6 +766,14 @@ module vtt_sequencer_tb;
           expected.push_back("lk_start 2");
           expected.push_back("update_start");
         end
+        "RECORD_START", "RECORD_START_FEW": begin
+          abort_at_done = 1'b1;
+          abort_at_done_by_reset = by_reset;
+          packet(PIX_WINDOW, 1'b1);
+          wait_event("record_start");
+          record_expected = 1'b1;
+          expected = events;
+        end
         default: begin
           packet(PIX_WINDOW, 1'b1);
           wait_event("record_start");
@@ -717,8 +785,14 @@ module vtt_sequencer_tb;
     end
 
     repeat (3) @(negedge clk);
-    if (abort_state != (state_name == "WINDOW_TAKEN" ? string'("WINDOW") : state_name)) begin
+    if (state_name == "WINDOW_TAKEN") landed = "WINDOW";
+    else if (at_record_start) landed = "RECORD";
+    else landed = state_name;
+    if (abort_state != landed) begin
       fail($sformatf("%s: landed in %s", what, abort_state));
+    end
+    if (at_record_start && !abort_with_record_start) begin
+      fail($sformatf("%s: landed after the record's first cycle", what));
     end
 
     wait_for_idle(what);
@@ -729,6 +803,9 @@ module vtt_sequencer_tb;
     expect_events(expected, what);
     if (record_expected) begin
       if (records_sent != records_before + 1) fail($sformatf("%s: record not finished", what));
+      if ({captured_status[3:2], captured_status[0]} !== {expected_ending[3:2], expected_ending[0]}) begin
+        fail($sformatf("%s: record word 0 %h, ending bits expected %b", what, captured_status, expected_ending));
+      end
       record_number++;
     end else if (records_sent != records_before) begin
       fail($sformatf("%s: a record was sent", what));
@@ -791,7 +868,7 @@ module vtt_sequencer_tb;
   endtask
 
   initial begin
-    string states [8];
+    string states [10];
     logic [2:0][7:0] limits;
 
     // POWER-UP
@@ -866,6 +943,26 @@ module vtt_sequencer_tb;
       tracking_run(limits, 0, $sformatf("one fewer on the last iteration of level %0d", l));
     end
 
+    // ENDING BITS
+    // The last iteration that a level's limit allows, with the levels below it skipped, and each
+    // ending followed by a run without iterations, which must clear it
+    for (int l = 2; l >= 0; l--) begin
+      limits = '0;
+      limits[l] = 8'd2;
+      script(1'b0, DROP_NONE);
+      script(1'b1, DROP_NONE);
+      tracking_run(limits, 0, $sformatf("converged on the limit of level %0d", l));
+      tracking_run(24'h00_00_00, 0, "no level after converging on the limit");
+      script(1'b0, DROP_NONE);
+      script(1'b0, DROP_RANDOM);
+      tracking_run(limits, 0, $sformatf("test failed on the limit of level %0d", l));
+      tracking_run(24'h00_00_00, 0, "no level after the limit");
+      script(1'b0, DROP_NONE);
+      script(1'b1, DROP_BELOW_MIN);
+      tracking_run(limits, 0, $sformatf("too few samples on the limit of level %0d", l));
+      tracking_run(24'h00_00_00, 0, "no level after too few samples");
+    end
+
     // COMMANDS WHILE BUSY
     inject_in_window = 1'b1;
     tracking_run(24'h02_02_02, 1, "START while a window loads", 0);
@@ -878,7 +975,8 @@ module vtt_sequencer_tb;
     command(CMD_ABORT);
     wait_taken();
     check_quiet("abort while idle");
-    states = '{"TEMPLATE", "WINDOW", "WINDOW_TAKEN", "SEARCH", "LEVEL", "TRACK", "UPDATE", "RECORD"};
+    states = '{"TEMPLATE", "WINDOW", "WINDOW_TAKEN", "SEARCH", "LEVEL", "TRACK", "UPDATE", "RECORD", "RECORD_START",
+               "RECORD_START_FEW"};
     for (int by_reset = 0; by_reset < 2; by_reset++) begin
       foreach (states[i]) begin
         aborted_run(states[i], 1'(by_reset));
@@ -913,8 +1011,10 @@ module vtt_sequencer_tb;
     record_number = 0;
 
     // CORE RESET DURING A RUN
+    // The level-2 iterations fail the test, so that the run reaches level 1
     load_template(1'b1);
     iter_limit = 24'h04_04_04;
+    repeat (4) update_outcomes.push_back(1'b0);
     command(CMD_START);
     wait_taken();
     packet(PIX_WINDOW, 1'b1);
@@ -952,10 +1052,14 @@ module vtt_sequencer_tb;
     load_template(1'b1);
     tracking_run(24'h00_01_00, 0, "first run after the resets");
 
+    foreach (endings[i]) begin
+      if (endings[i] == 0) fail($sformatf("no run ended with ending %0d", i));
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
-    $display("PASS %0d records, %0d ended on too few samples", records_sent, early_ends);
+    $display("PASS %0d records, %0d ended on too few samples, endings %0d %0d %0d %0d (converged, few, limit, none)",
+             records_sent, early_ends, endings[0], endings[1], endings[2], endings[3]);
     $finish;
   end
 

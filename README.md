@@ -36,15 +36,25 @@ signoff/vtt-eco2.toml as a release (run R15, runs/r15_release_1_2.rst):
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS vtt-eco2: 32 passed; not applicable: rebuilt, levels
 
-Release 1.1 is commit f59810c (run R14, `SIGNOFF PASS vtt-eco1: 32 passed`),
-and `make signoff-1.1` runs its sign-off. Release 1.0 is commit c2589eb
-(run R13, `SIGNOFF PASS vtt: 31 passed`), and `make signoff-1.0` runs its
-sign-off. Their sources stay as they were, so that make rebuilds both. The
-RTL was frozen at commit 7ec19ea (LANES = 2, outline and supply taps in the
-specification's RTL freeze section). One change came after freeze, the
+Release 1.1 is commit f59810c (run R14, `SIGNOFF PASS vtt-eco1: 32 passed`)
+and release 1.0 is commit c2589eb (run R13, `SIGNOFF PASS vtt: 31 passed`).
+The RTL was frozen at commit 7ec19ea (LANES = 2, outline and supply taps in
+the specification's RTL freeze section). One change came after freeze, the
 minimum of used samples for convergence (design review row S5). Release
-1.1's change is a set of patches in eco/ (design review rows E1 to E5), and
-release 1.2's a second set in eco/eco2/ (rows F1 to F5).
+1.1's change was a set of patches in eco/ (design review rows E1 to E5), and
+release 1.2's a second set in eco/eco2/ (rows F1 to F5); both stay in commit
+a9062c6 with their sign-off configurations.
+
+**Release 2.0: in progress.** The main line now holds release 1.2's
+function as plain sources: the RTL, bench, model, cases and unit benches with
+both releases' patches applied. The bench and the cases are locked as
+release 1.2 signed them off. Release 2.0 is a new layout of this function
+with less power and fewer cells on an outline of its own (design review rows
+G1 to G5). Until it is signed off, the figures below are release 1.2's.
+`make releases` rebuilds releases 1.0, 1.1 and 1.2 from commit a9062c6 and
+stops unless each final DEF equals the released one (release 1.0
+64d647bbbc474ba69244db8732fcda4b, 1.1 dc6d9fb995bd33fd79cd4cb6ef53896d, 1.2
+dd56bb509b1d679864d475110da0555f).
 
 ### What changed since release 1.1
 
@@ -159,7 +169,7 @@ with each chain's clock and scan ports, the LEF abstract, Liberty timing
 views of func, shift and capture at the slow and fast corners (one corner a
 session), the SPEF of both corners, the SDC of each mode and the TopMetal1
 tap positions. It reads each view back and holds it to the layout, and
-`make handoff-boundary` (`eco-handoff-boundary`, `eco2-handoff-boundary`) times each view against flat timing. The
+`make handoff-boundary` times each view against flat timing. The
 integration notes (doc/integration.rst) give the clocks, resets, scan
 protocol, supply and the figures of the views.
 
@@ -168,15 +178,14 @@ protocol, supply and the figures of the views.
 | folder | content |
 | --- | --- |
 | doc/ | specification (spec.rst), interface, unit interfaces, constraints, integration notes, design review |
-| eco/ | release 1.1: patches of the RTL, model, cases and benches, the functional patch script, the ECO's layout stages and spare cells; eco/eco2/, release 1.2: patches, the spare-cell mapping, the metal-only layout stages and the mask comparison |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
-| tb/ | top-level testbench |
+| tb/ | top-level testbench (locked) |
 | tests/ | generated cases, the release faults, unit benches, scan shift and capture benches, mutant proofs |
 | constraints/ | SDC of the three modes and the flow |
 | flow/ | floorplan, pins, power grid, scan, placement, clock, routing and hand-off scripts |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of release 1.0 (vtt.toml), 1.1 (vtt-eco1.toml) and 1.2 (vtt-eco2.toml), locked limits, pending list |
+| signoff/ | sign-off configuration (vtt.toml), locked limits, pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -192,19 +201,17 @@ and their versions are listed in tools/README.rst.
 
     make ci
 
-This runs sign-off's lock, design, bench, coverage and mutants checks of
-release 1.0, applies the patches of eco/ and runs the lock, design and bench
-checks of release 1.1, then the flow through global placement with its
-checks and equivalence proofs, detailed placement with the floorplan check,
-the scan chain check and the scan shift simulation, and the early sign-off
-run on the placed design. `.ci/run` installs what is missing and calls it.
+This runs sign-off's lock, design, bench, coverage and mutants checks of the
+main line's sources, then the flow through global placement with its checks
+and equivalence proofs, detailed placement with the floorplan check, the scan
+chain check and the scan shift simulation, and the early sign-off run on the
+placed design. `.ci/run` installs what is missing and calls it.
 
-Outside CI, `make signoff` rebuilds release 1.0's layout to GDS, stops unless
-its DEF equals the release's, applies ECO 1, runs the project's own checks
-and the hand-off on the patched block, then the sign-off of
-signoff/vtt-eco1.toml as a release run, which plants its release faults, and
-its shift and capture power cases. It took 54 minutes for R14.
+Outside CI, `make signoff` first runs `make releases` (releases 1.0 to 1.2
+rebuilt from commit a9062c6 and held to their DEFs), then builds the main
+line's layout to GDS, runs the project's own checks and the hand-off, the
+sign-off of signoff/vtt.toml as a release run, which plants its release
+faults, and its shift and capture power cases.
 `make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
-bars and writes runs/signoff.csv anew. `make signoff-1.0` runs release 1.0's
-sign-off. `make eco-proof-mutants` (release 1.1) and `make proof-mutants`
-(release 1.0) run the proofs of the surviving mutants.
+bars and writes runs/signoff.csv anew. `make proof-mutants` runs the proofs
+of the surviving mutants.
