@@ -28,12 +28,16 @@ BENCH_ARGS_axil         := +test=axil +seed=9 $(BENCH_CASES)
 BENCH_ARGS_backpressure := +test=backpressure +seed=10 $(BENCH_CASES)
 BENCH_ARGS_tracking     := +test=tracking +seed=11 $(BENCH_CASES)
 
+# The steep-pose level-0 workload, a case set of its own for the power cases; not one of
+# sign-off's bench runs
+BENCH_ARGS_steep        := +test=workload +seed=1 +cases=tests/cases/steep
+
 # VERILATOR
 BENCH_VERILATOR_FLAGS := --binary --timing -DFUNCTIONAL --top-module $(BENCH_TOP) \
                          --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS) steep)
 
 bench-build: $(BENCH_BINARY)
 
@@ -44,7 +48,7 @@ $(BENCH_BINARY): $(BENCH_FILES)
 
 # A run passes on a last line of BENCH PASS with no BENCH FAIL before it (Verilator's
 # own report lines, which start with '- ', follow $$finish and are skipped)
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)
+$(addprefix bench-,$(BENCH_RUNS) steep): bench-%: $(BENCH_BINARY)
 	@start=$$(date +%s.%N); \
 	$(BENCH_BINARY) $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
