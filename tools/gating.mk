@@ -1,0 +1,35 @@
+# CLOCK GATING EQUIVALENCE
+# The RTL is proved equal to that of GATING_BASE, register by register, with each clock
+# gate read as the enable of the registers below it and scan_en and scan_mode held at 0.
+# The checker takes word-level cells in the golden alone, so synthesis lowers both sides
+# alike to generic gates and stops there, before any optimisation of the bits. SRAMs are
+# compared at their pins.
+GATING_BASE ?= 789e257
+GATING_DIR ?= $(VTT_BUILD)/eqcheck-gating
+GATING_BUDGET_S ?= 1800
+GATING_THREADS ?= 3
+
+# A register's cell name ends in its kind of flip-flop, which changes where an enable
+# moves into a clock gate, so the kind is cut from the names on both sides
+GATING_NAMES := -E 's/([^\\ ])\$$_[A-Z]+_([A-Z0-9]+_)* /\1$$reg /g'
+
+# $(1) side, $(2) sources
+define gating_gates
+PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/eqcheck/gating.tcl $(GATING_DIR)/$(1).gates.v $(GATING_THREADS) $(2) \
+  > $(GATING_DIR)/$(1).log 2>&1 || { tail -20 $(GATING_DIR)/$(1).log; exit 1; }
+sed $(GATING_NAMES) $(GATING_DIR)/$(1).gates.v > $(GATING_DIR)/in/$(1).v
+echo "$(1): $$(grep -c '\$$reg  ($$' $(GATING_DIR)/in/$(1).v) register bits, $$(grep -c '^  sg13g2_slgcp_' $(GATING_DIR)/in/$(1).v) clock gates"
+endef
+
+.PHONY: equiv-gating
+equiv-gating:
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base
+	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
+	cp $(SLOW_LIBS) $(GATING_DIR)/in/
+	$(call gating_gates,base,$(GATING_DIR)/base/rtl/vtt_pkg.sv $$(ls $(GATING_DIR)/base/rtl/*.sv | grep -v /vtt_pkg.sv))
+	$(call gating_gates,rtl,$(RTL_FILES))
+	sed -e 's/@BUDGET@/$(GATING_BUDGET_S)/' -e 's/@THREADS@/$(GATING_THREADS)/' tools/eqcheck/gating.yaml > $(GATING_DIR)/gating.yaml
+	cd $(GATING_DIR) && cd "$$(pwd -P)" && $(EQCHECK) --config gating.yaml > gating.log 2>&1; status=$$?; \
+	grep -h "Verdict" $(GATING_DIR)/gating.log; \
+	exit $$status
