@@ -116,6 +116,7 @@ module vtt
   vtt_cfg_axil u_cfg_axil (
     .clk         (clk_cfg_group[0]),
     .rst_n       (cfg_rst_n),
+    .scan_en     (scan_en),
     .awvalid     (cfg_awvalid),
     .awready     (cfg_awready),
     .awaddr      (cfg_awaddr),
@@ -145,6 +146,7 @@ module vtt
   vtt_regs u_regs (
     .clk_group       (clk_cfg_group),
     .rst_n           (cfg_rst_n),
+    .scan_en         (scan_en),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_addr        (reg_addr),
@@ -197,6 +199,7 @@ module vtt
   vtt_pixel_in u_pixel_in (
     .clk            (clk_core_group[2]),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pix_tvalid     (pix_tvalid),
     .pix_tready     (pix_tready),
     .pix_tdata      (pix_tdata),
@@ -221,6 +224,7 @@ module vtt
   vtt_pyramid u_pyramid (
     .clk             (clk_core_group[2]),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .win_beat        (win_beat),
     .win_first       (win_first),
     .win_row         (win_row),
@@ -310,6 +314,7 @@ module vtt
   vtt_update u_update (
     .clk          (clk_core_group[3]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .level        (level),
     .hinv         (cfg_hinv),
     .thresh_a     (cfg_thresh_a),
@@ -339,6 +344,7 @@ module vtt
   vtt_sequencer u_sequencer (
     .clk               (clk_core_group[3]),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cmd_toggle        (cmd_toggle),
     .cfg_ready         (cfg_ready),
     .iter_limit        (cfg_iter_limit),
@@ -378,6 +384,7 @@ module vtt
   vtt_result_out u_result_out (
     .clk          (clk_core_group[3]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (record_start),
     .status       (record_status),
     .iterations   (record_iterations),

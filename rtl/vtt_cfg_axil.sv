@@ -2,6 +2,7 @@
 module vtt_cfg_axil (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // AXI4-LITE
   input  logic        awvalid,
@@ -77,13 +78,45 @@ module vtt_cfg_axil (
   assign wready = write_accept;
   assign arready = read_accept;
 
+  // CLOCK GATES
+  logic address_load;
+  logic write_clk;
+  logic address_clk;
+  logic read_clk;
+
+  assign address_load = write_taken || read_taken;
+
+  vtt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_taken),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  vtt_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  vtt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reg_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // REQUEST CAPTURE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
+    reg_wdata <= wdata;
+    reg_wstrb <= wstrb;
+  end
+
+  always_ff @(posedge address_clk) begin
     if (write_taken) begin
       reg_addr <= awaddr;
-      reg_wdata <= wdata;
-      reg_wstrb <= wstrb;
-    end else if (read_taken) begin
+    end else begin
       reg_addr <= araddr;
     end
   end
@@ -92,16 +125,18 @@ module vtt_cfg_axil (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_error <= 1'b0;
+    end else if (reg_write) begin
+      write_error <= reg_error;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_error <= 1'b0;
       rdata <= '0;
     end else begin
-      if (reg_write) begin
-        write_error <= reg_error;
-      end
-      if (reg_read) begin
-        read_error <= reg_error;
-        rdata <= reg_rdata;
-      end
+      read_error <= reg_error;
+      rdata <= reg_rdata;
     end
   end
 

@@ -31,13 +31,37 @@ module vtt_ncc
   // TEMPLATE STORE
   logic [63:0][7:0] template;
   logic [13:0]      template_sum;
+  logic             template_sum_clk;
 
-  always_ff @(posedge clk) begin
-    if (tpl_write) begin
-      template[{tpl_index, 1'b0}] <= tpl_pixels[7:0];
-      template[{tpl_index, 1'b1}] <= tpl_pixels[15:8];
-      template_sum <= ((tpl_index == '0) ? 14'd0 : template_sum) + 14'(tpl_pixels[7:0]) + 14'(tpl_pixels[15:8]);
+  // One gate for each beat of two pixels
+  for (genvar beat = 0; beat < 32; beat++) begin : g_template
+    logic beat_write;
+    logic beat_clk;
+
+    assign beat_write = tpl_write && (tpl_index == 5'(beat));
+
+    vtt_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (beat_write),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      template[2*beat] <= tpl_pixels[7:0];
+      template[2*beat+1] <= tpl_pixels[15:8];
     end
+  end
+
+  vtt_clock_gate u_template_sum_gate (
+    .clk         (clk),
+    .enable      (tpl_write),
+    .test_enable (scan_en),
+    .gated_clk   (template_sum_clk)
+  );
+
+  always_ff @(posedge template_sum_clk) begin
+    template_sum <= ((tpl_index == '0) ? 14'd0 : template_sum) + 14'(tpl_pixels[7:0]) + 14'(tpl_pixels[15:8]);
   end
 
   // CLOCK GATE
@@ -143,32 +167,77 @@ module vtt_ncc
   assign first_x = {start_x, 2'b00} - (step_bx <<< 2);
   assign first_y = {start_y, 2'b00} - (step_dy <<< 2);
 
-  always_ff @(posedge gated_clk) begin
+  // POSITION GATES
+  logic first_load;                 // first position formed
+  logic start_load;
+  logic row_load;
+  logic position_load;
+  logic start_clk;
+  logic row_clk;
+  logic position_clk;
+
+  assign first_load = running && (init == 2'b10);
+  assign start_load = running && (init != '0);
+  assign row_load = first_load || (send && (point[2:0] == 3'd7));
+  assign position_load = first_load || send;
+
+  vtt_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  vtt_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  vtt_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (init[0]) begin
       start_x <= 35'(37'(signed'(pose[4])) <<< 1) - 35'(step_ax);
       start_y <= 35'(37'(signed'(pose[5])) <<< 1) - 35'(step_cy);
-    end else if (init[1]) begin
+    end else begin
       start_x <= first_x[36:2];
       start_y <= first_y[36:2];
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (init[1]) begin
       row_x <= first_x;
       row_y <= first_y;
+    end else if (point == 6'd63) begin
+      row_x <= {start_x, 2'b00};
+      row_y <= {start_y, 2'b00};
+    end else begin
+      row_x <= row_x + step_bx;
+      row_y <= row_y + step_dy;
+    end
+  end
+
+  always_ff @(posedge position_clk) begin
+    if (init[1]) begin
       pos_x <= first_x;
       pos_y <= first_y;
-    end else if (send) begin
-      if (point == 6'd63) begin
-        row_x <= {start_x, 2'b00};
-        row_y <= {start_y, 2'b00};
-        pos_x <= {start_x, 2'b00};
-        pos_y <= {start_y, 2'b00};
-      end else if (point[2:0] == 3'd7) begin
-        row_x <= row_x + step_bx;
-        row_y <= row_y + step_dy;
-        pos_x <= row_x + step_bx;
-        pos_y <= row_y + step_dy;
-      end else begin
-        pos_x <= pos_x + step_ax;
-        pos_y <= pos_y + step_cy;
-      end
+    end else if (point == 6'd63) begin
+      pos_x <= {start_x, 2'b00};
+      pos_y <= {start_y, 2'b00};
+    end else if (point[2:0] == 3'd7) begin
+      pos_x <= row_x + step_bx;
+      pos_y <= row_y + step_dy;
+    end else begin
+      pos_x <= pos_x + step_ax;
+      pos_y <= pos_y + step_cy;
     end
   end
 
@@ -229,10 +298,22 @@ module vtt_ncc
   logic [1:0][4:0] even_addr;
   logic [1:0][3:0] odd_addr;
 
-  always_ff @(posedge gated_clk) begin
-    if (send) begin
-      even_addr[row[0]] <= 5'(row_addr + 9'(word[0] ? !word[1] : word[1]));
-      odd_addr[row[0]] <= row_addr[4:1];
+  for (genvar parity = 0; parity < 2; parity++) begin : g_address
+    logic address_write;
+    logic address_clk;
+
+    assign address_write = send && (row[0] == 1'(parity));
+
+    vtt_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (address_write),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      even_addr[parity] <= 5'(row_addr + 9'(word[0] ? !word[1] : word[1]));
+      odd_addr[parity] <= row_addr[4:1];
     end
   end
 
@@ -308,16 +389,25 @@ module vtt_ncc
   logic [3:0][21:0] sum_it;
   logic [3:0]       all_in;
   logic             complete;
+  logic             accumulate;
+  logic             accumulate_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (pixel_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        sum_i[c] <= (pixel_first ? 14'd0 : sum_i[c]) + 14'(pixel[c]);
-        sum_ii[c] <= (pixel_first ? 22'd0 : sum_ii[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel[c]});
-        sum_it[c] <= (pixel_first ? 22'd0 : sum_it[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel_template});
-      end
-      all_in <= (pixel_first ? 4'hf : all_in) & pixel_inside;
+  assign accumulate = running && pixel_valid;
+
+  vtt_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      sum_i[c] <= (pixel_first ? 14'd0 : sum_i[c]) + 14'(pixel[c]);
+      sum_ii[c] <= (pixel_first ? 22'd0 : sum_ii[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel[c]});
+      sum_it[c] <= (pixel_first ? 22'd0 : sum_it[c]) + 22'({8'd0, pixel[c]} * {8'd0, pixel_template});
     end
+    all_in <= (pixel_first ? 4'hf : all_in) & pixel_inside;
   end
 
   // HOLD
@@ -330,6 +420,8 @@ module vtt_ncc
   logic signed [4:0] copy_dy;
   logic [2:0]        copy_pass;
   logic              last_in_row;
+  logic              hold_load;
+  logic              hold_clk;
 
   assign copy = complete && (!hold_full || release_hold);
   assign last_in_row = (copy_pass == 3'(PASSES_PER_ROW - 1));
@@ -365,15 +457,22 @@ module vtt_ncc
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (copy) begin
-      hold_si <= sum_i;
-      hold_sii <= sum_ii;
-      hold_sit <= sum_it;
-      hold_eligible <= all_in & (last_in_row ? 4'b0001 : 4'b1111);
-      hold_pass <= copy_pass;
-      hold_dy <= copy_dy;
-    end
+  assign hold_load = running && copy;
+
+  vtt_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_si <= sum_i;
+    hold_sii <= sum_ii;
+    hold_sit <= sum_it;
+    hold_eligible <= all_in & (last_in_row ? 4'b0001 : 4'b1111);
+    hold_pass <= copy_pass;
+    hold_dy <= copy_dy;
   end
 
   // PEAK PICKER
@@ -382,8 +481,9 @@ module vtt_ncc
 
   vtt_ncc_picker u_picker (
     .clk           (clk),
-    .gated_clk     (gated_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .searching     (running),
     .clear         (start),
     .template_sum  (template_sum),
     .hold_full     (hold_full),

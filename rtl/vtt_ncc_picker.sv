@@ -3,8 +3,9 @@ module vtt_ncc_picker
   import vtt_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   gated_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   searching,
 
   input  logic                   clear,
   input  logic [13:0]            template_sum,
@@ -145,24 +146,93 @@ module vtt_ncc_picker
   assign num_full = $signed({1'b0, hold_sit[column], 6'd0}) - $signed({1'b0, product[43:16]});
   assign var_full = $signed({1'b0, hold_sii[column], 6'd0}) - $signed({1'b0, product[43:16]});
 
-  always_ff @(posedge gated_clk) begin
-    if (running && !deciding) begin
-      product <= {partial, product_source[31:8]};
-    end
-    if (running && (step == 5'd2)) begin
-      num_negative <= num_full[28];
-      num_magnitude <= 26'(num_full[28] ? -num_full : num_full);
-    end
-    if (running && (step == 5'd4)) begin
-      variance <= 26'(var_full);
-    end
-    if (running && (step == 5'd8)) begin
-      square <= product[51:0];
-    end
-    if (running && (step == 5'd12)) begin
-      right_side <= product[77:0];
-    end
-    if (deciding && replace) begin
+  // STEP GATES
+  logic multiply;
+  logic num_load;
+  logic variance_load;
+  logic square_load;
+  logic right_side_load;
+  logic best_load;
+  logic multiply_clk;
+  logic num_clk;
+  logic variance_clk;
+  logic square_clk;
+  logic right_side_clk;
+  logic best_clk;
+
+  assign multiply = searching && running && !deciding;
+  assign num_load = searching && running && (step == 5'd2);
+  assign variance_load = searching && running && (step == 5'd4);
+  assign square_load = searching && running && (step == 5'd8);
+  assign right_side_load = searching && running && (step == 5'd12);
+  assign best_load = searching && deciding;
+
+  vtt_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  vtt_clock_gate u_num_gate (
+    .clk         (clk),
+    .enable      (num_load),
+    .test_enable (scan_en),
+    .gated_clk   (num_clk)
+  );
+
+  vtt_clock_gate u_variance_gate (
+    .clk         (clk),
+    .enable      (variance_load),
+    .test_enable (scan_en),
+    .gated_clk   (variance_clk)
+  );
+
+  vtt_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_load),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  vtt_clock_gate u_right_side_gate (
+    .clk         (clk),
+    .enable      (right_side_load),
+    .test_enable (scan_en),
+    .gated_clk   (right_side_clk)
+  );
+
+  vtt_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    product <= {partial, product_source[31:8]};
+  end
+
+  always_ff @(posedge num_clk) begin
+    num_negative <= num_full[28];
+    num_magnitude <= 26'(num_full[28] ? -num_full : num_full);
+  end
+
+  always_ff @(posedge variance_clk) begin
+    variance <= 26'(var_full);
+  end
+
+  always_ff @(posedge square_clk) begin
+    square <= product[51:0];
+  end
+
+  always_ff @(posedge right_side_clk) begin
+    right_side <= product[77:0];
+  end
+
+  // The compare behind replace is too deep for a gate enable, so replace stays a load condition
+  always_ff @(posedge best_clk) begin
+    if (replace) begin
       best_square <= square;
     end
   end
@@ -192,7 +262,19 @@ module vtt_ncc_picker
 
   assign replace = candidate_valid && (!peak_valid || better);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_update;
+  logic peak_clk;
+
+  assign peak_update = clear || deciding;
+
+  vtt_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_update),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
       peak_dx <= '0;

@@ -4,6 +4,7 @@ module vtt_pixel_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  pix_tvalid,
   output logic                  pix_tready,
@@ -56,6 +57,8 @@ module vtt_pixel_in
   logic        good_last;
   logic        dropping_next;
   logic        hold_next;
+  logic        packet_step;     // beat taken or drop
+  logic        packet_clk;
 
   assign accept = pix_tvalid && pix_tready;
   assign start_window = (mode == PIX_WINDOW);
@@ -86,18 +89,32 @@ module vtt_pixel_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_tready <= 1'b0;
-      in_packet <= 1'b0;
-      window <= 1'b0;
       dropping <= 1'b0;
       hold <= 1'b0;
-      count <= '0;
-      row <= '0;
-      word <= '0;
     end else begin
       pix_tready <= dropping_next || ((mode != PIX_NONE) && !hold_next);
       dropping <= dropping_next;
       hold <= hold_next;
+    end
+  end
 
+  assign packet_step = accept || drop;
+
+  vtt_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_step),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      window <= 1'b0;
+      count <= '0;
+      row <= '0;
+      word <= '0;
+    end else begin
       if (accept) begin
         if (pix_tlast || discard) begin
           in_packet <= 1'b0;
@@ -117,7 +134,7 @@ module vtt_pixel_in
             end
           end
         end
-      end else if (drop) begin
+      end else begin
         in_packet <= 1'b0;
         count <= '0;
         row <= '0;
@@ -139,8 +156,11 @@ module vtt_pixel_in
 
   // WINDOW BEATS
   logic forward;
+  logic window_load;
+  logic window_clk;
 
   assign forward = accept && !discard && in_length;
+  assign window_load = forward && kind_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,17 +172,24 @@ module vtt_pixel_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward && kind_window) begin
-      win_row <= row;
-      win_word <= word;
-      win_data <= pix_tdata;
-    end
+  vtt_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    win_row <= row;
+    win_word <= word;
+    win_data <= pix_tdata;
   end
 
   // TEMPLATE BEATS
   logic [LANES-1:0] lane_hit;
   logic [8:0]       lane_addr;
+  logic             template_load;
+  logic             template_clk;
 
   always_comb begin
     lane_hit = '0;
@@ -188,13 +215,20 @@ module vtt_pixel_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward && !kind_window) begin
-      tpl_addr <= lane_addr;
-      tpl_data <= pix_tdata;
-      ncc_tpl_index <= count[4:0];
-      ncc_tpl_pixels <= {pix_tdata[39:32], pix_tdata[7:0]};
-    end
+  assign template_load = forward && !kind_window;
+
+  vtt_clock_gate u_template_gate (
+    .clk         (clk),
+    .enable      (template_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    tpl_addr <= lane_addr;
+    tpl_data <= pix_tdata;
+    ncc_tpl_index <= count[4:0];
+    ncc_tpl_pixels <= {pix_tdata[39:32], pix_tdata[7:0]};
   end
 
 endmodule

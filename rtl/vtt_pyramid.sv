@@ -6,6 +6,7 @@ module vtt_pyramid
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             win_beat,
   input  logic             win_first,
@@ -29,6 +30,9 @@ module vtt_pyramid
   logic             push1;
   logic [1:0]       bank1;
   logic [7:0]       addr1;
+  logic             beat_clk;     // row buffer and level-0 word
+  logic             half1_load;
+  logic             half1_clk;
 
   assign odd_row = win_row[0];
   assign pair_above = line1[11];
@@ -44,13 +48,28 @@ module vtt_pyramid
   assign bank1 = {win_row[1], win_word[1]};
   assign addr1 = 8'(WIN_BASE_L1 + int'(win_row[6:2]) * 3 + int'(win_word[3:2]));
 
-  always_ff @(posedge clk) begin
-    if (win_beat) begin
-      line1 <= {line1[10:0], pair};
-    end
-    if (win_beat && odd_row && !win_word[0]) begin
-      half1 <= mean1;
-    end
+  vtt_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (win_beat),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    line1 <= {line1[10:0], pair};
+  end
+
+  assign half1_load = win_beat && odd_row && !win_word[0];
+
+  vtt_clock_gate u_half1_gate (
+    .clk         (clk),
+    .enable      (half1_load),
+    .test_enable (scan_en),
+    .gated_clk   (half1_clk)
+  );
+
+  always_ff @(posedge half1_clk) begin
+    half1 <= mean1;
   end
 
   // LEVEL 2
@@ -62,10 +81,18 @@ module vtt_pyramid
   logic [1:0][8:0]  pair2_above;
   logic [1:0][7:0]  mean2;
   logic [11:0][17:0] line2;
+  // Entries of part2 and queue are written from blocks of their own, one for each entry's gate
+  // verilator lint_off MULTIDRIVEN
   logic [2:0][15:0] part2;        // first six pixels of a level-2 word
+  // verilator lint_on MULTIDRIVEN
   logic             push2;
   logic [1:0]       bank2;
   logic [7:0]       addr2;
+  logic             l1_load;
+  logic             l1_clk;
+  logic             line2_clk;
+  logic [2:0]       part2_load;
+  logic [2:0]       part2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,12 +102,19 @@ module vtt_pyramid
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_beat && odd_row) begin
-      l1_pixels <= mean1;
-      l1_row <= win_row[6:1];
-      l1_word <= win_word;
-    end
+  assign l1_load = win_beat && odd_row;
+
+  vtt_clock_gate u_l1_gate (
+    .clk         (clk),
+    .enable      (l1_load),
+    .test_enable (scan_en),
+    .gated_clk   (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    l1_pixels <= mean1;
+    l1_row <= win_row[6:1];
+    l1_word <= win_word;
   end
 
   assign pair2_above = line2[11];
@@ -96,12 +130,29 @@ module vtt_pyramid
   assign bank2 = {l1_row[2], l1_word[2]};
   assign addr2 = 8'(WIN_BASE_L2 + int'({l1_row[6:3], l1_word[3]}));
 
-  always_ff @(posedge clk) begin
-    if (l1_valid) begin
-      line2 <= {line2[10:0], pair2};
-    end
-    if (l1_valid && l1_row[1] && (l1_word[1:0] != 2'd3)) begin
-      part2[l1_word[1:0]] <= mean2;
+  vtt_clock_gate u_line2_gate (
+    .clk         (clk),
+    .enable      (l1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (line2_clk)
+  );
+
+  always_ff @(posedge line2_clk) begin
+    line2 <= {line2[10:0], pair2};
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_part2
+    assign part2_load[p] = l1_valid && l1_row[1] && (l1_word[1:0] == 2'(p));
+
+    vtt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (part2_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (part2_clk[p])
+    );
+
+    always_ff @(posedge part2_clk[p]) begin
+      part2[p] <= mean2;
     end
   end
 
@@ -115,7 +166,9 @@ module vtt_pyramid
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
+  // verilator lint_off MULTIDRIVEN
   side_write_t [QUEUE_DEPTH-1:0] queue;
+  // verilator lint_on MULTIDRIVEN
   logic [COUNT_BITS-1:0]         count;
   side_write_t                   incoming;
   logic                          push;
@@ -125,6 +178,9 @@ module vtt_pyramid
   logic [1:0]                    level0_bank;
   logic [8:0]                    level0_addr;
   logic [63:0]                   level0_data;
+  logic [QUEUE_DEPTH-1:0]        queue_fill;    // entry takes the incoming word
+  logic [QUEUE_DEPTH-1:0]        queue_load;
+  logic [QUEUE_DEPTH-1:0]        queue_clk;
 
   assign push = push1 || push2;
   assign bank0 = {win_row[0], win_word[0]};
@@ -148,12 +204,32 @@ module vtt_pyramid
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      if (push && (int'(count) - int'(pop) == k)) begin
+  // One gate an entry, open when the entry takes the incoming word or shifts down
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    assign queue_fill[k] = push && (int'(count) - int'(pop) == k);
+
+    vtt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[k])
+    );
+
+    if (k < QUEUE_DEPTH - 1) begin : g_shift
+      assign queue_load[k] = queue_fill[k] || pop;
+
+      always_ff @(posedge queue_clk[k]) begin
+        if (queue_fill[k]) begin
+          queue[k] <= incoming;
+        end else begin
+          queue[k] <= queue[k+1];
+        end
+      end
+    end else begin : g_tail
+      assign queue_load[k] = queue_fill[k];
+
+      always_ff @(posedge queue_clk[k]) begin
         queue[k] <= incoming;
-      end else if (pop && (k < QUEUE_DEPTH - 1)) begin
-        queue[k] <= queue[k+1];
       end
     end
   end
@@ -167,12 +243,10 @@ module vtt_pyramid
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_beat) begin
-      level0_bank <= bank0;
-      level0_addr <= 9'(win_row[6:1]) * 9'd6 + 9'(win_word[3:1]);
-      level0_data <= win_data;
-    end
+  always_ff @(posedge beat_clk) begin
+    level0_bank <= bank0;
+    level0_addr <= 9'(win_row[6:1]) * 9'd6 + 9'(win_word[3:1]);
+    level0_data <= win_data;
   end
 
   always_comb begin

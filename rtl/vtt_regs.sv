@@ -4,6 +4,7 @@ module vtt_regs
 (
   input  logic                   [3:0] clk_group,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // REGISTER BUS
   input  logic                         reg_write,
@@ -164,9 +165,12 @@ module vtt_regs
 
   // CONFIGURATION ON GROUP 0
   // These registers reset synchronously through their byte loads. In reset every load is on
-  // and the data is the reset value, so each bit costs no more than its write mux.
+  // and the data is the reset value, so the reset costs nothing beyond the byte's clock gate.
+  // Each byte lane is written from its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [23:0]      iter_word;
   logic [7:0][31:0] group0_word;  // THRESH_A, THRESH_T, POSE_A to POSE_TY
+  // verilator lint_on MULTIDRIVEN
   logic [7:0][31:0] group0_reset;
   logic [2:0]       iter_load;
   logic [7:0][3:0]  group0_load;
@@ -178,17 +182,35 @@ module vtt_regs
     assign group0_load[word] = {4{!rst_n}} | (config_byte & {4{low_block && low_index == INDEX_THRESH_A + 4'(word)}});
   end
 
-  always_ff @(posedge clk_group[0]) begin
-    for (int part = 0; part < 3; part++) begin
-      if (iter_load[part]) begin
-        iter_word[8*part +: 8] <= rst_n ? reg_wdata[8*part +: 8] : ITER_LIMIT_RESET[8*part +: 8];
-      end
+  // Each byte lane has its own gate, since four gates take less area than a word's 32 load muxes
+  for (genvar part = 0; part < 3; part++) begin : g_iter_gate
+    logic byte_clk;
+
+    vtt_clock_gate u_clock_gate (
+      .clk         (clk_group[0]),
+      .enable      (iter_load[part]),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      iter_word[8*part +: 8] <= rst_n ? reg_wdata[8*part +: 8] : ITER_LIMIT_RESET[8*part +: 8];
     end
-    for (int word = 0; word < 8; word++) begin
-      for (int part = 0; part < 4; part++) begin
-        if (group0_load[word][part]) begin
-          group0_word[word][8*part +: 8] <= rst_n ? reg_wdata[8*part +: 8] : group0_reset[word][8*part +: 8];
-        end
+  end
+
+  for (genvar word = 0; word < 8; word++) begin : g_group0_gate
+    for (genvar part = 0; part < 4; part++) begin : g_byte
+      logic byte_clk;
+
+      vtt_clock_gate u_clock_gate (
+        .clk         (clk_group[0]),
+        .enable      (group0_load[word][part]),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        group0_word[word][8*part +: 8] <= rst_n ? reg_wdata[8*part +: 8] : group0_reset[word][8*part +: 8];
       end
     end
   end
@@ -207,19 +229,26 @@ module vtt_regs
   assign hinv_load_data = rst_n ? reg_wdata : '0;
 
   for (genvar level = 0; level < 3; level++) begin : g_hinv
+    // verilator lint_off MULTIDRIVEN
     logic [HINV_WORDS-1:0][31:0] entry_word;
+    // verilator lint_on MULTIDRIVEN
     logic [HINV_WORDS-1:0][3:0]  entry_load;
 
     for (genvar entry = 0; entry < HINV_WORDS; entry++) begin : g_load
       assign entry_load[entry] = {4{!rst_n}} | (config_byte & {4{hinv_block[level] && hinv_index == 5'(entry)}});
-    end
 
-    always_ff @(posedge clk_group[level+1]) begin
-      for (int entry = 0; entry < HINV_WORDS; entry++) begin
-        for (int part = 0; part < 4; part++) begin
-          if (entry_load[entry][part]) begin
-            entry_word[entry][8*part +: 8] <= hinv_load_data[8*part +: 8];
-          end
+      for (genvar part = 0; part < 4; part++) begin : g_byte
+        logic byte_clk;
+
+        vtt_clock_gate u_clock_gate (
+          .clk         (clk_group[level+1]),
+          .enable      (entry_load[entry][part]),
+          .test_enable (scan_en),
+          .gated_clk   (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk) begin
+          entry_word[entry][8*part +: 8] <= hinv_load_data[8*part +: 8];
         end
       end
     end

@@ -4,6 +4,7 @@ module vtt_result_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // RECORD
   input  logic             start,
@@ -32,9 +33,12 @@ module vtt_result_out
   logic [31:0] next_word;
   logic        taken;
   logic        last_taken;
+  logic        word_load;
+  logic        word_clk;
 
   assign taken = res_tvalid && res_tready;
   assign last_taken = taken && res_tlast;
+  assign word_load = start || (taken && !res_tlast);
   assign next_index = start ? 4'd0 : word_index + 4'd1;
 
   always_comb begin
@@ -58,8 +62,6 @@ module vtt_result_out
     if (!rst_n) begin
       res_tvalid <= 1'b0;
       res_tlast <= 1'b0;
-      res_tdata <= '0;
-      word_index <= '0;
       done <= 1'b0;
     end else begin
       // Checked once the reset is known, because a simulation starts with it unknown
@@ -67,15 +69,30 @@ module vtt_result_out
         start_when_idle : assert (!(start && res_tvalid));
       end
       done <= last_taken;
-      if (start || (taken && !res_tlast)) begin
+      if (word_load) begin
         res_tvalid <= 1'b1;
         res_tlast <= next_index == 4'(LAST_WORD);
-        res_tdata <= next_word;
-        word_index <= next_index;
       end else if (last_taken) begin
         res_tvalid <= 1'b0;
         res_tlast <= 1'b0;
       end
+    end
+  end
+
+  vtt_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tdata <= '0;
+      word_index <= '0;
+    end else begin
+      res_tdata <= next_word;
+      word_index <= next_index;
     end
   end
 

@@ -6,6 +6,7 @@ module vtt_sequencer
   // verilator lint_off SYNCASYNCNET
   input  logic                   rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic                   scan_en,
   input  logic [2:0]             cmd_toggle,
   input  logic                   cfg_ready,
   input  logic [2:0][7:0]        iter_limit,
@@ -288,8 +289,23 @@ module vtt_sequencer
   logic        limit_reached;
   logic [7:0]  record_number;
   logic [31:0] dropped_total;
+  logic        fields_write;
+  logic        fields_clk;
+  logic        record_end;
+  logic        record_clk;
 
-  always_ff @(posedge clk) begin
+  // A start is taken only in IDLE, so IDLE stands for it in the gate enable. This keeps
+  // start_command, which decodes the cfg side's toggles, off the gate's latch.
+  assign fields_write = state == IDLE || update_start || (state == UPDATE && update_done);
+
+  vtt_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (fields_write),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (start_command) begin
       converged <= 1'b0;
       few_samples <= 1'b0;
@@ -309,10 +325,19 @@ module vtt_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign record_end = state == RECORD && record_done;
+
+  vtt_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_end),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_number <= '0;
-    end else if (state == RECORD && record_done) begin
+    end else begin
       record_number <= record_number + 8'd1;
     end
   end

@@ -4,6 +4,7 @@ module vtt_update
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  level,
   input  logic [2:0][20:0][31:0]      hinv,
   input  logic [31:0]                 thresh_a,
@@ -58,8 +59,21 @@ module vtt_update
   // STEP COUNTER
   logic       active;
   logic [5:0] step;
+  logic       working;
+  logic       control_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign working = start || active;
+
+  vtt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (working),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // Start stays a load condition. Scan shift holds the gate open, and the counter must
+  // not start there.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
@@ -137,10 +151,17 @@ module vtt_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      sum <= group_first ? 76'(product) : sum + 76'(product);
-    end
+  logic               accumulate_clk;
+
+  vtt_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    sum <= group_first ? 76'(product) : sum + 76'(product);
   end
 
   // SHIFT, SATURATE AND SUBTRACT
@@ -185,11 +206,23 @@ module vtt_update
     end
   end
 
-  // The increment registers take the new pose once their last product is issued
-  always_ff @(posedge clk) begin
-    if (row_capture || pair_capture) begin
-      increment[capture_index] <= capture_value;
-    end
+  // The increment registers take the new pose once their last product is issued.
+  // One gate serves all six words, since a gate for each word would give the array six
+  // write clocks, which Yosys's memory mapping leaves unmapped.
+  logic increment_write;
+  logic increment_clk;
+
+  assign increment_write = row_capture || pair_capture;
+
+  vtt_clock_gate u_increment_gate (
+    .clk         (clk),
+    .enable      (increment_write),
+    .test_enable (scan_en),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    increment[capture_index] <= capture_value;
   end
 
   // CONVERGENCE
@@ -208,7 +241,7 @@ module vtt_update
     threshold = test_row < 3'd4 ? thresh_a : thresh_t;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       all_below <= 1'b0;
     end else if (test) begin
@@ -223,12 +256,24 @@ module vtt_update
   assign moved_tx = 33'($signed(predicted[4])) + 33'($signed({peak_dx, 26'd0}));
   assign moved_ty = 33'($signed(predicted[5])) + 33'($signed({peak_dy, 26'd0}));
 
-  always_ff @(posedge clk) begin
+  logic pose_write;
+  logic pose_clk;
+
+  assign pose_write = pose_load || (active && step == 6'(LAST_STEP));
+
+  vtt_clock_gate u_pose_gate (
+    .clk         (clk),
+    .enable      (pose_write),
+    .test_enable (scan_en),
+    .gated_clk   (pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
     if (pose_load) begin
       pose[3:0] <= predicted[3:0];
       pose[4] <= peak_valid ? saturate(58'(moved_tx)) : predicted[4];
       pose[5] <= peak_valid ? saturate(58'(moved_ty)) : predicted[5];
-    end else if (active && step == 6'(LAST_STEP)) begin
+    end else begin
       for (int i = 0; i < 5; i++) begin
         pose[i] <= increment[i];
       end

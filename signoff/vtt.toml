@@ -5,12 +5,12 @@ design = "design.json"
 # of its own in phase with clk_core, and the crossings between them are timed.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=10"
+# The shift power case: -D power_mode=shift -D "power_run=test=shift,seed=2,cases=cases +period_ns=10"
 # -D power_from=shift_start_ns -D power_to=shift_end_ns. The capture edge: -D power_mode=capture
-# -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=40" -D power_from=capture_start_ns -D power_to=capture_end_ns
+# -D "power_run=test=shift,seed=2,cases=cases +period_ns=40" -D power_from=capture_start_ns -D power_to=capture_end_ns
 [vars]
 power_mode = "func"
-power_run = "test=workload,seed=1,cases=tests/cases"
+power_run = "test=workload,seed=1,cases=cases"
 power_from = "level0_start_ns"
 power_to = "level0_end_ns"
 

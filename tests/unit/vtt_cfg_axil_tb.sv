@@ -4,6 +4,7 @@ module vtt_cfg_axil_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        scan_en = 1'b0;
   logic        awvalid = 1'b0;
   logic        awready;
   logic [9:0]  awaddr = '0;
@@ -34,6 +35,7 @@ module vtt_cfg_axil_tb;
   vtt_cfg_axil dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .awvalid   (awvalid),
     .awready   (awready),
     .awaddr    (awaddr),

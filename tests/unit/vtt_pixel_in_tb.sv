@@ -4,6 +4,7 @@ module vtt_pixel_in_tb;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b1;
+  logic                  scan_en = 1'b0;
   logic                  pix_tvalid = 1'b0;
   logic                  pix_tready;
   logic [63:0]           pix_tdata = '0;

@@ -8,6 +8,7 @@ module vtt_pyramid_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b1;
+  logic             scan_en = 1'b0;
   logic             win_beat = 1'b0;
   logic             win_first = 1'b0;
   logic [6:0]       win_row = '0;

@@ -17,6 +17,7 @@ module vtt_regs_tb;
 
   // DEVICE
   logic                   rst_n = 1'b1;
+  logic                   scan_en = 1'b0;
   logic                   reg_write = 1'b0;
   logic                   reg_read = 1'b0;
   logic [9:0]             reg_addr = '0;
@@ -44,6 +45,7 @@ module vtt_regs_tb;
   vtt_regs dut (
     .clk_group       ({4{clk_cfg}}),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_addr        (reg_addr),

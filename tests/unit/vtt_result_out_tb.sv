@@ -24,6 +24,7 @@ module vtt_result_out_tb;
   vtt_result_out dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .start      (start),
     .status     (status),
     .iterations (iterations),

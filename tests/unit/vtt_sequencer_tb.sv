@@ -45,6 +45,7 @@ module vtt_sequencer_tb;
   vtt_sequencer dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .cmd_toggle        (cmd_toggle),
     .cfg_ready         (cfg_ready),
     .iter_limit        (iter_limit),

@@ -11,6 +11,7 @@ module vtt_update_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   scan_en = 1'b0;
   logic [1:0]             level = '0;
   logic [2:0][20:0][31:0] hinv = '0;
   logic [31:0]            thresh_a = '0;
@@ -29,6 +30,7 @@ module vtt_update_tb;
   vtt_update dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .level      (level),
     .hinv       (hinv),
     .thresh_a   (thresh_a),
