@@ -9,6 +9,8 @@ else
 include $(wildcard tools/sim.mk)
 endif
 include releases.mk
+include tests/lockstep/lockstep.mk tests/unit/unit.mk
+include tools/gating.mk
 
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SIGNOFF_CONFIG ?= signoff/vtt.toml
@@ -227,11 +229,11 @@ proof-mutant-90-interface:
 # shift and capture power cases. The release run plants the faults of signoff/vtt.toml in
 # copies of this build, so the own checks run first and leave their inputs there. It runs
 # outside CI. Every part runs, and the target fails if any of them failed.
-SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=10" \
+SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2,cases=cases +period_ns=10" \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
 # The capture edge's charge: one 40 ns capture period of the same bench run. The power
 # check runs the bench at the mode's period, which sets the functional parts to 40 ns too.
-CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2,cases=tests/cases +period_ns=40" \
+CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2,cases=cases +period_ns=40" \
   -D power_from=capture_start_ns -D power_to=capture_end_ns
 # A release run compares its figures with runs/signoff.csv. After a change that moves
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.

@@ -506,6 +506,94 @@ interrupt. A rest that has exactly the expected length cannot be told from a
 new packet. The integration notes require the host to reset the DMA's stream
 whenever it resets the core.
 
+Power
+-----
+
+Release 2.0 keeps release 1.2's function at every port in every functional
+cycle and cuts the power of the level-0 workload. In release 1.2 only the
+lanes, the NCC search and the SRAMs had clock gates, and most registers held
+through a feedback multiplexer, clocked in every cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+Every unit clocks each register group only in the cycles in which the group
+may load. A gate is a ``vtt_clock_gate`` (the kit's ``sg13g2_slgcp_1``) on
+the unit's group clock, with its test enable on ``scan_en``, so that every
+gate is open in shift and its registers pulse with their group. The enable
+of a gate is the condition outside which its registers held in release 1.2.
+Where a register loads exactly when its gate opens, its load condition is
+gone from the RTL and synthesis builds no feedback multiplexer for it. A
+register with a narrower condition keeps it below the gate. Names, reset
+values and resets are unchanged, and the SRAM clocks and group gates stay as
+they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops below them
+     - enables
+   * - register unit
+     - 287
+     - 2,296
+     - each byte lane of ITER_LIMIT, THRESH_A, THRESH_T, POSE and the 63 HINV
+       words, on its write decode with the byte strobe, or the cfg reset
+   * - AXI4-Lite slave
+     - 3
+     - 79
+     - write taken, request taken, read
+   * - pyramid
+     - 9
+     - 993
+     - beat accepted, odd row, level-1 word, part sums, queue entries
+   * - pixel input
+     - 3
+     - 193
+     - packet step, window beat, template beat
+   * - result output
+     - 1
+     - 36
+     - word load
+   * - sequencer
+     - 2
+     - 67
+     - record fields (state IDLE, update start and done), record end
+   * - NCC search
+     - 47
+     - 1,625
+     - 32 template beats, template sum, start, row, position, address
+       parities, accumulate, hold, and seven in the peak picker
+   * - update unit
+     - 4
+     - 468
+     - control, sums, increments, pose
+
+We gate the register unit by byte lane because four byte gates (4 x 30.8
+um2) cost less than the 32 byte multiplexers that a word gate would keep.
+The configuration registers reset through their loads, so their gates open
+in every cycle of the cfg reset. The gate enables of the configuration
+registers read ``core_busy`` and ``cmd_seen`` from the core, as the loads did,
+and that crossing is timed as before. The sequencer's record fields open on
+state IDLE in place of the start command, which is decoded from the cfg
+side's toggles, because a start is taken only in IDLE.
+
+Registers that load in every cycle, or on a condition too deep for an enable
+(the NCC peak's 78-bit compare), stay on the group clock or keep their
+condition. The update unit's position and multiplier pipeline (375 flops)
+load in every cycle in the RTL and are not gated. The interrupt registers,
+``irq_enable``, ``cmd_toggle`` and ``cfg_ready`` have too few flops for a gate.
+
+Each gating step is clock gating alone. ``make equiv-gating`` proves the RTL
+equal to release 1.2's, register by register, with the gates read as
+enables and ``scan_en`` and ``scan_mode`` at 0. In the RTL a gate opened by
+``scan_en`` lets its registers load in shift where release 1.2's held them,
+so the lockstep comparison with release 1.2 (testbench notes, Lockstep
+comparison) compares the data buses ``cfg_rdata`` and ``res_tdata`` in
+functional mode alone. In a netlist every flop holds scan data in shift, and
+the bench resets both domains after a scan test.
+
 Test
 ----
 
@@ -747,4 +835,7 @@ Changes after freeze:
   register unit takes the sent record's CONVERGED bit as a new input, and no
   port changes. The change is a second set of patches on release 1.1's copy,
   laid out in metal only on release 1.1's spare cells.
+* Release 2.0: the main line holds release 1.2's sources, and release 2.0
+  changes them for power (Power). Each unit that gains a clock gate takes
+  ``scan_en`` as a new input, and the top's ports do not change.
 

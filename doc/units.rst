@@ -10,6 +10,13 @@ clock hangs below a group gate. Both resets are asserted asynchronously
 and released synchronously by ``vtt_reset_sync``. "Pulse" means high for one
 cycle of the unit's clock.
 
+Every unit with its own clock gates (all but the scan groups and the reset
+synchronizers) takes ``scan_en`` from the top as the gates' test enable, so
+that its gated registers pulse with their group in shift (specification,
+Power). The gates' enables are formed inside the units from the signals
+below. In the NCC search the peak picker takes the search's ``running`` as
+``searching`` and ``scan_en``, in place of the search's gated clock.
+
 Register bus (``vtt_cfg_axil`` to ``vtt_regs``)
 -----------------------------------------------
 
@@ -24,7 +31,9 @@ Between the domains
 -------------------
 
 ``clk_cfg`` is ``clk_core`` divided by 2 and the paths are timed, so each side
-reads the other's flops directly. Every such flop resets synchronously.
+reads the other's flops directly. Every such flop resets synchronously. The
+configuration registers' clock gates read ``core_busy`` and ``cmd_seen`` in
+their enables, so these crossings also end at gate enables.
 
 .. list-table::
    :header-rows: 1
