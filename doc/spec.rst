@@ -312,15 +312,56 @@ Every lane holds its own copy of all three levels, written in the same cycle.
 The pyramid builder writes each word into the same bank and address of every
 lane.
 
-A bilinear sample reads one word from each of the four banks: for row ``yi``
-the banks ``(yi mod 2)*2 + 0`` and ``+ 1``, for row ``yi + 1`` the other two.
-In each row it reads word ``wa = xi >> 3`` from the bank of parity ``wa mod 2``
-and word ``wa + 1`` from the other bank. Placed in x order they hold pixels
-``xi`` and ``xi + 1`` at byte offsets ``xi mod 8`` and ``xi mod 8 + 1`` of the
-16-byte pair. Word ``wa + 1`` is needed only when ``xi mod 8 = 7``, and it
-exists then, because ``xi <= W_l - 2``. When ``wa + 1`` would be past the row's
-last word, that bank's read is not issued, so no address of another row or
-level is ever formed.
+A bilinear sample needs word ``wa = xi >> 3`` of rows ``yi`` and ``yi + 1``,
+from the banks ``(row mod 2)*2 + (wa mod 2)``. It needs word ``wa + 1`` of both
+rows, from the other two banks, only when ``xi mod 8 = 7``, because pixel
+``xi + 1`` is then byte 0 of the next word. That word always exists, since
+``xi <= W_l - 2``. Placed in x order the two words of a row hold pixels ``xi``
+and ``xi + 1`` at byte offsets ``xi mod 8`` and ``xi mod 8 + 1`` of the 16-byte
+pair. The word of a bank that the sample does not need is not read, and no
+address past the row's last word is formed.
+
+A lane reads a needed word unless the bank's capture flops hold it already.
+For each window bank the lane keeps the address of its last read of that
+bank (the A1 address register, which loads only with a read) and a held bit,
+which the read sets. A needed word whose address equals that address while
+the held bit is set is not read, and the sample takes it from the capture
+flops. The held bits are cleared in every cycle in which the lane is not
+busy. That single term covers window loads, NCC reads, aborts, level changes
+and resets, because no write and no read from outside reaches a lane's banks
+while the lane is busy (an RTL assertion checks this). The held bits run on
+the lane clock ahead of its datapath gate, so that the clear still takes
+effect after ``busy`` falls. In the level-0 window of the workload run this
+leaves about 1,110 window reads a lane where release 1.2 made 12,288.
+
+Each bank's capture flops, the four window banks' and the template bank's,
+have a clock gate on the lane clock. Its enable is a flop that holds, from
+the cycle before, the bank's SRAM enable with write low, so the flops take
+``A_DOUT`` only in the cycle after a read by the lane or by the NCC search,
+and keep that word until the bank's next read. Nothing stands between
+``A_DOUT`` and the capture flops. The template word is read once for two
+samples, and the odd sample takes it from the held capture flops.
+
+Release 1.2's template reads took the odd sample's word from ``A_DOUT`` a
+cycle after the read, so they relied on ``A_DOUT`` holding while the macro
+is not read. The kit's datasheet of RM_IHPSG13_1P_512x64_c2_bm_bist shows
+this in its Timing Diagrams (``A_DOUT`` keeps its word through a NO
+OPERATION cycle and a plain write does not drive it) and its Operation
+Tables (``A_MEN`` low is No Operation). The kit's Verilog model drives
+``A_DOUT`` from one output register that loads only for a read or a
+write-through. The Liberty views do not describe the hold: ``A_DOUT`` has one
+rising-edge arc from ``A_CLK`` with no condition, which is safe for timing.
+With the capture gates no function depends on the hold any more.
+
+An assertion in ``vtt_lk_lane`` checks every use of a word whose read was
+skipped. For each window bank it keeps the last access at the SRAM pins, a
+read or a write by anyone with its address, and the word captured after the
+last read. When a sample uses a bank's word and the lane made no read of that
+bank for it, the last access in the sample's A1 cycle must be a read of the
+sample's own address for that bank, and the capture flops must hold the word
+of that read. It fails on a copy whose held bits are never cleared (meet,
+edges and tracking runs), on a write forced while the lane is busy and on a
+held compare cut to eight address bits.
 
 Template banks
 ~~~~~~~~~~~~~~
@@ -569,6 +610,11 @@ they were.
      - 4
      - 468
      - control, sums, increments, pose
+   * - each lane
+     - 9
+     - 356
+     - four window and one template capture gate (a read in the cycle
+       before), four read-address gates (a read); see Window banks
 
 We gate the register unit by byte lane because four byte gates (4 x 30.8
 um2) cost less than the 32 byte multiplexers that a word gate would keep.
@@ -593,6 +639,10 @@ so the lockstep comparison with release 1.2 (testbench notes, Lockstep
 comparison) compares the data buses ``cfg_rdata`` and ``res_tdata`` in
 functional mode alone. In a netlist every flop holds scan data in shift, and
 the bench resets both domains after a scan test.
+
+The lanes' read rule (Window banks) changes the SRAMs' pins, so it is not
+clock gating alone and the proof does not cover it. The lockstep comparison
+and the held-word assertion do.
 
 Test
 ----

@@ -5,14 +5,18 @@ module vtt_lk_address
   parameter int LANE = 0
 ) (
   input  logic             clk,
+  input  logic             lane_clk,      // ahead of the datapath gate
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             busy,
   input  logic             start,
   input  logic [1:0]       level,
   input  logic [5:0][31:0] pose,
   output logic             sample_valid,  // A1
   output logic             sample_inside,
   output logic [3:0]       read,
-  output logic [3:0][8:0]  read_addr,
+  output logic [3:0][8:0]  read_addr,     // the bank's last read
+  output logic [3:0][8:0]  sample_addr,   // every bank's word of this sample, read or not
   output logic [4:0]       select,        // row parity, word parity, byte
   output logic [7:0]       fx,
   output logic [7:0]       fy
@@ -213,11 +217,23 @@ module vtt_lk_address
   assign addr_next[2] = row_odd + 9'(column_even);
   assign addr_next[3] = row_odd + 9'(column_odd);
 
-  // Word wa + 1 is not read past the row's last word
+  // READ RULE
+  // Word wa + 1 holds the second pixel only when xi mod 8 = 7, and it is never read past the
+  // row's last word. A word still in the capture flops from the bank's last read is not read again.
+  logic [3:0] need;
+  logic [3:0] held;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_next[b] = run && in_bounds && (word[0] == b[0] || next_word);
+      need[b] = run && in_bounds && (word[0] == b[0] || (xi[2:0] == 3'd7 && next_word));
+      read_next[b] = need[b] && !(held[b] && read_addr[b] == addr_next[b]);
     end
+  end
+
+  // The lane's idle time is the only clear, because writes and NCC reads happen only then. It
+  // runs on the lane clock, since the datapath clock stops with busy.
+  always_ff @(posedge lane_clk) begin
+    held <= {4{busy}} & (held | read_next);
   end
 
   // A1 REGISTERS
@@ -233,8 +249,27 @@ module vtt_lk_address
     end
   end
 
+  // read_addr loads only with a read, so that it names the word in the capture flops
+  for (genvar b = 0; b < 4; b++) begin : g_read_addr
+    logic       addr_clk;
+    logic [8:0] last_addr;
+
+    vtt_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (read_next[b]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      last_addr <= addr_next[b];
+    end
+
+    assign read_addr[b] = last_addr;
+  end
+
   always_ff @(posedge clk) begin
-    read_addr <= addr_next;
+    sample_addr <= addr_next;
     select <= {yi[0], word[0], xi[2:0]};
     fx <= x[28:21];
     fy <= y[28:21];

@@ -60,6 +60,7 @@ module vtt_lk_lane
   // A0 AND A1
   logic [3:0]      lane_read;
   logic [3:0][8:0] lane_read_addr;
+  logic [3:0][8:0] sample_addr;
   logic [4:0]      select_a1;
   logic [7:0]      fx_a1;
   logic [7:0]      fy_a1;
@@ -68,7 +69,10 @@ module vtt_lk_lane
     .LANE (LANE)
   ) u_address (
     .clk           (datapath_clk),
+    .lane_clk      (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .busy          (busy),
     .start         (start),
     .level         (level),
     .pose          (pose),
@@ -76,6 +80,7 @@ module vtt_lk_lane
     .sample_inside (kept[1]),
     .read          (lane_read),
     .read_addr     (lane_read_addr),
+    .sample_addr   (sample_addr),
     .select        (select_a1),
     .fx            (fx_a1),
     .fy            (fy_a1)
@@ -118,15 +123,20 @@ module vtt_lk_lane
 
   // WINDOW BANKS
   // Reads from outside and writes reach the pins in their own cycle, so only the lane's reads
-  // come from A1 flops. The capture flops take A_DOUT with nothing in between and run on the
-  // lane clock, because the NCC search reads through them while the lane is idle. The SRAMs'
-  // own clock gates hang from memory_clk, ahead of the shift-group gates, so that the scan
-  // step can deal every lane flop to any group without a macro clock below a group gate.
+  // come from A1 flops. The capture flops take A_DOUT with nothing in between, because these are
+  // among the worst setup paths. Their gate opens only in the cycle after a read, so a word
+  // stays there until the bank's next read, for the lane's skipped reads and for the NCC search,
+  // which reads lane 0's banks while the lane is idle. The SRAMs' own clock gates hang from
+  // memory_clk, ahead of the shift-group gates, so that the scan step can deal every lane flop
+  // to any group without a macro clock below a group gate.
   logic [3:0][63:0] bank_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       enable;
-    logic [8:0] addr;
+    logic        enable;
+    logic [8:0]  addr;
+    logic        loaded;
+    logic        capture_clk;
+    logic [63:0] captured;
 
     assign enable = lane_read[b] || ext_read[b] || bank_write[b];
     assign addr = lane_read[b] ? lane_read_addr[b] : bank_write[b] ? bank_write_addr[b] : ext_read_addr[b];
@@ -141,18 +151,38 @@ module vtt_lk_lane
       .rdata   (bank_data[b])
     );
 
-    always_ff @(posedge clk) begin
-      bank_read_data[b] <= bank_data[b];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loaded <= 1'b0;
+      end else begin
+        loaded <= enable && !bank_write[b];
+      end
     end
+
+    vtt_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (loaded),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= bank_data[b];
+    end
+
+    assign bank_read_data[b] = captured;
   end
 
   // TEMPLATE BANK
   // The template word is read two cycles after the window words, so that it arrives at B2,
-  // where T is needed. Each word holds the entries of two samples and is read once.
+  // where T is needed. Each word holds the entries of two samples and is read once, and the
+  // capture flops keep it for the odd sample.
   logic [9:0]  tpl_entry;
   logic        tpl_read;
   logic [8:0]  tpl_read_addr;
   logic [63:0] tpl_rdata;
+  logic        tpl_loaded;
+  logic        tpl_capture_clk;
   logic [63:0] tpl_capture;
   logic [5:3]  tpl_odd;
 
@@ -179,7 +209,6 @@ module vtt_lk_lane
   always_ff @(posedge datapath_clk) begin
     tpl_read_addr <= tpl_entry[9:1];
     tpl_odd <= {tpl_odd[4:3], tpl_entry[0]};
-    tpl_capture <= tpl_rdata;
   end
 
   vtt_sram u_template (
@@ -191,6 +220,25 @@ module vtt_lk_lane
     .wdata   (tpl_data),
     .rdata   (tpl_rdata)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_loaded <= 1'b0;
+    end else begin
+      tpl_loaded <= tpl_read && !tpl_write;
+    end
+  end
+
+  vtt_clock_gate u_template_capture_gate (
+    .clk         (clk),
+    .enable      (tpl_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (tpl_capture_clk)
+  );
+
+  always_ff @(posedge tpl_capture_clk) begin
+    tpl_capture <= tpl_rdata;
+  end
 
   // SAMPLE DATAPATH
   vtt_lk_sample #(
@@ -217,5 +265,35 @@ module vtt_lk_lane
   a_one_access: assert property (@(posedge clk) disable iff (!rst_n)
     !(|(lane_read & (bank_write | ext_read))) && !(|(bank_write & ext_read)) && !(tpl_read && tpl_write));
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !start || !busy);
+
+  // Held words
+  // Each bank's last access at the pins, by anyone, and the word captured after its last read.
+  // A sample that uses a bank's word without reading it must find, in its A1 cycle, a read of
+  // its own address as that last access, and at C the word of that read in the capture flops.
+  for (genvar b = 0; b < 4; b++) begin : g_held_check
+    logic        last_read;
+    logic [8:0]  last_addr;
+    logic [63:0] last_word;
+    logic [2:1]  reusable;  // M, C
+    logic [2:1]  fetched;
+    logic        used;
+
+    always_ff @(posedge clk) begin
+      if (g_bank[b].enable) begin
+        last_read <= !bank_write[b];
+        last_addr <= g_bank[b].addr;
+      end
+      if (g_bank[b].loaded) begin
+        last_word <= bank_data[b];
+      end
+      reusable <= {reusable[1], !g_bank[b].enable && last_read && last_addr == sample_addr[b]};
+      fetched <= {fetched[1], lane_read[b]};
+    end
+
+    assign used = kept[3] && (select_c[3] == 1'(b % 2) || select_c[2:0] == 3'd7);
+
+    a_held_word: assert property (@(posedge clk) disable iff (!rst_n)
+      !used || fetched[2] || (reusable[2] && last_word == bank_read_data[b]));
+  end
 
 endmodule

@@ -271,6 +271,8 @@ module vtt_lk_lane_tb;
     int     width;
     int     first;
     int     slot;
+    bit     held [4];
+    int     held_addr [4];
     a = longint'($signed(p[0]));
     b = longint'($signed(p[1]));
     c = longint'($signed(p[2]));
@@ -289,6 +291,9 @@ module vtt_lk_lane_tb;
     for (int j = 0; j < MAX_SAMPLES; j++) begin
       expect_read[lane][j] = '0;
       expect_addr[lane][j] = '0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      held[bank] = 1'b0;
     end
     slot = 0;
     for (int r = first; r < first + lane_rows(lane, lvl); r++) begin
@@ -341,16 +346,21 @@ module vtt_lk_lane_tb;
           expect_sums[lane][3] += ey * v;
           expect_sums[lane][4] += ex;
           expect_sums[lane][5] += ey;
+          // Word wa + 1 only for a pair that crosses into it, and no read of the word a bank
+          // last read in this iteration
           wa = xi >> 3;
           for (longint row = yi; row <= yi + 1; row++) begin
-            int bank;
-            bank = int'(row % 2) * 2 + int'(wa % 2);
-            expect_read[lane][slot][bank] = 1'b1;
-            expect_addr[lane][slot][bank] = 9'(window_address(lvl, int'(row), int'(wa)));
-            if (wa + 1 <= width / 8 - 1) begin
-              bank = int'(row % 2) * 2 + int'((wa + 1) % 2);
-              expect_read[lane][slot][bank] = 1'b1;
-              expect_addr[lane][slot][bank] = 9'(window_address(lvl, int'(row), int'(wa + 1)));
+            for (longint w = wa; w <= wa + 1; w++) begin
+              int bank;
+              int addr;
+              bank = int'(row % 2) * 2 + int'(w % 2);
+              addr = window_address(lvl, int'(row), int'(w));
+              if ((w == wa || xi % 8 == 7) && !(held[bank] && held_addr[bank] == addr)) begin
+                expect_read[lane][slot][bank] = 1'b1;
+                expect_addr[lane][slot][bank] = 9'(addr);
+                held[bank] = 1'b1;
+                held_addr[bank] = addr;
+              end
             end
           end
         end
@@ -474,6 +484,49 @@ module vtt_lk_lane_tb;
       startup_l0 = first_read[0] - start_cycle;
       drain_l0 = done_cycle[0] - last_read[0];
       total_l0 = done_cycle[0] - start_cycle;
+    end
+  endtask
+
+  // BANK ENABLES
+  // Window bank enables of a lane in the last iteration, from the pins
+  function automatic int bank_enables(input int lane, input int first_slot_index, input int count);
+    int total;
+    total = 0;
+    for (int j = first_slot_index; j < first_slot_index + count; j++) begin
+      total += $countones(seen_read[lane][j]);
+    end
+    return total;
+  endfunction
+
+  // With the identity pose sample k of a row sits at xi = W_l / 2 - T_l / 2 + k. At level 0 a row
+  // reads its two words at the first sample and the two of word wa + 1 at each xi mod 8 = 7, and
+  // nothing else: 10 enables. At levels 1 and 2 a row after the first still finds in the capture
+  // flops words of its upper row, which the row before read as its lower row: 6 then 5 enables a
+  // row at level 1 (one fewer at xi = 23), 4 then 2 at level 2 (one fewer at xi = 8 and at xi = 15).
+  task automatic identity_enables(input int lvl);
+    int size;
+    int width;
+    size = 32 >> lvl;
+    width = 96 >> lvl;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors;
+      errors = 0;
+      for (int row = 0; row < lane_rows(lane, lvl); row++) begin
+        int expected;
+        expected = lvl == 0 ? 10 : lvl == 1 ? (row == 0 ? 6 : 5) : (row == 0 ? 4 : 2);
+        if (bank_enables(lane, row * size, size) != expected) begin
+          errors++;
+        end
+        for (int k = 0; k < size; k++) begin
+          int xi;
+          xi = width / 2 - size / 2 + k;
+          if (lvl == 0 && $countones(seen_read[lane][row * size + k]) != ((k == 0 || xi % 8 == 7) ? 2 : 0)) begin
+            errors++;
+          end
+        end
+      end
+      check(errors == 0, $sformatf("identity level %0d lane %0d: %0d rows or samples off the read rule, %0d enables",
+                                   lvl, lane, errors, bank_enables(lane, 0, MAX_SAMPLES)));
     end
   endtask
 
@@ -616,6 +669,23 @@ module vtt_lk_lane_tb;
     for (int i = 0; i < poses.size(); i++) begin
       for (int l = 2; l >= 0; l--) begin
         iterate(names[i], l, poses[i], (i + l) % 5);
+        if (names[i] == "identity") begin
+          identity_enables(l);
+        end
+      end
+    end
+
+    // Every sample at one point: only the first sample reads. NCC reads between two such
+    // iterations change lane 0's capture flops, so the second iteration must read again.
+    for (int i = 0; i < 2; i++) begin
+      logic [5:0][31:0] point;
+      point = make_pose(0.0, 0.0, 0.0, 0.0, i == 0 ? 40.3 : 47.6, 40.6);
+      iterate($sformatf("one point %0d", i), 0, point, 1);
+      external_reads($sformatf("between one-point iterations %0d", i));
+      iterate($sformatf("one point %0d again", i), 0, point, 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(bank_enables(lane, 0, MAX_SAMPLES) == (i == 0 ? 2 : 4),
+              $sformatf("one point %0d lane %0d: %0d bank enables", i, lane, bank_enables(lane, 0, MAX_SAMPLES)));
       end
     end
 
