@@ -82,19 +82,36 @@ port_budget $cfg_outside 4.2 {} {irq}
 port_budget $core_outside 5.0 {scan_mode scan_en scan_in[*]} {scan_out[*]}
 
 # In shift every scan flop takes SCD, because scan_en is held high, so a cfg input's path to a scan flop's D pin is
-# never captured. Its setup check against the 10 ns shift period is dropped and its hold check kept. The scan shift
-# simulation asserts this by driving every functional input at random while each chain loads and unloads.
+# never captured. Likewise every functional clock gate takes scan_en on SCE and stays open, so a cfg input's path to
+# a gate's GATE pin decides no edge. The setup checks of both against the 10 ns shift period are dropped and their
+# hold checks kept. The scan shift simulation asserts this by driving every functional input at random while each
+# chain loads and unloads.
 if {$sdc_mode eq "shift"} {
   set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq_*" *] \
     -filter "lib_pin_name == D"]
   set_false_path -setup -from [get_ports $cfg_inputs] -to $scan_data_pins
+  set gate_enable_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*" *] \
+    -filter "lib_pin_name == GATE"]
+  if {[llength $gate_enable_pins] > 0} {
+    set_false_path -setup -from [get_ports $cfg_inputs] -to $gate_enable_pins
+  }
 }
 
 # In the layout flow's own mode, hold into and out of the lockup latches is not repaired before routing. Their half-period
 # paths also set capture setup, and padding chosen on estimated wires with the flow's hold margin overshot: 0.25 ns of
 # fast-corner hold slack in func cost 0.3 ns of capture setup at the slow corner. The flow's timing ECO repairs their
 # hold in every mode on the extracted wires of the route. Sign-off's modes keep these checks.
+#
+# Nor does it repair scan_en's paths to the scan enables of flops and clock gates for setup. scan_en changes only in
+# capture, whose 40 ns period leaves over 30 ns, while this mode times it at the functional period. The flow builds
+# that tree by location and holds it dont_touch (scan_en_tree.tcl), sign-off's capture mode times it, and make
+# check-scan-en holds its latency to the gap that the integration notes state. The logic loads of scan_en stay timed.
 if {$sdc_mode eq "flow"} {
+  set scan_enable_pins [get_pins -quiet -of_objects [get_cells -hierarchical \
+    -filter "ref_name =~ sg13g2_sdfrbpq_* || ref_name =~ sg13g2_slgcp_*" *] -filter "lib_pin_name == SCE"]
+  if {[llength $scan_enable_pins] > 0} {
+    set_false_path -setup -from [get_ports scan_en] -to $scan_enable_pins
+  }
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups] > 0} {
     set_false_path -hold -from $lockups

@@ -711,41 +711,40 @@ Floorplan
 The outline is a rectangle at 1.6:1, long side east-west, sized for 52%
 starting utilization. Utilization is the standard-cell area over the core
 area less the macro footprints, taken on the netlist that enters placement,
-with its scan flops and tie cells. The plan assumed about 0.70 mm2 of cells
-and a core of about 2,130 x 1,330 um. The synthesized design has 1.12 mm2 of
-cells with its scan flops and ties, and 1.50 mm2 of SRAM, so the 52% rule
-gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
+with its scan flops and tie cells. Release 1.0's netlist had 1.12 mm2 of
+cells with its scan flops and ties, which gave a core of 2,418.72 x 1,512.00
+um. Release 2.0's clock gates remove most enable multiplexers, and its
+netlist enters placement with 1.00 mm2 of cells (synthesis buffers removed),
+so its outline is made anew at its RTL freeze: a core of 2,339.04 x 1,462.86
+um (51.94% by ``make check-floorplan``) in a die of 2,359.20 x 1,485.54 um.
+Release 2.0 is not a drop-in for release 1.2's footprint.
 
 * Lane 0's five banks stand in a column against the west edge (x 10.08 to
-  794.56 um) and lane 1's against the east edge (x 1,644.32 to 2,428.80 um),
+  794.56 um) and lane 1's against the east edge (x 1,564.64 to 2,349.12 um),
   both pushed to the south. From the south, each column is the template bank
   with its pins facing down into the south channel, then window banks 0 and
   1 facing each other across a channel, then window banks 2 and 3 the same.
   Banks that stand back to back are 5.22 um apart, which the kit's N-well
   spacing needs (run R11).
-* The plan gave the channels about 40 um, as much as their pin-edge logic
-  needs. The pins of two banks leave a channel only through its mouth on
-  Metal1, Metal3 and Metal5, since the banks' Metal4 is taken, so the
-  channels are 100 um (run R06) and the one between window banks 2 and 3,
-  the busiest, is 115 um (run R12). Each channel holds the rows of capture
-  flops in front of the bank pins, and a soft blockage over its middle keeps
-  other logic out.
-* The spine between the columns is 849.8 um wide, against about 540 um in the
-  plan, and runs from the south edge of the core to the tops of the columns
-  at y 1,302.66 um. Above them a north strip 220.7 um high spans the core.
-  The units are not fenced, and the placer puts them by their wiring. On the
-  run R12 layout each lane's datapath lies in the spine against its own
-  column, the pyramid builder and pixel input in the southwest of the spine,
-  the update unit and the result logic in the middle of the spine, the
-  registers and the AXI4-Lite slave in the east half of the north strip, and
-  the NCC search in the west half of the north strip and down the spine's
-  west side (973 of its 1,761 flops lie in the north strip). The plan had the
-  NCC search in the spine and the update unit in the north strip. The
-  README's floorplan picture shows the units in colour.
+* The pins of two banks leave a channel only through its mouth on Metal1,
+  Metal3 and Metal5, since the banks' Metal4 is taken, so the channel
+  between window banks 0 and 1 is 100 um (run R06) and the one between
+  window banks 2 and 3, the busiest, is 130 um. The south channel holds one
+  bank's pins and is 85 um. Release 1.0 had 100, 115 and 100 um; on release
+  2.0's narrower outline the 115 um channel left 13 tracks of global routing
+  over at lane 0's mouth, against 7 with these widths (run R16). Each channel
+  holds the rows of capture flops in front of the bank pins, and a soft
+  blockage over its middle keeps other logic out.
+* The spine between the columns is 770.08 um wide and runs from the south
+  edge of the core to the tops of the columns. Above them a north strip
+  171.5 um high spans the core. The units are not fenced, and the placer
+  puts them by their wiring.
 * ``make check-floorplan`` measures the cell area over the free area of each
-  region on the placed database, against a limit of 70% that leaves room for
-  the clock tree, hold buffers and repair. On the run R12 layout (placed
-  utilization 54.5%):
+  region on the placed database, against a limit of 75% that leaves room for
+  the clock tree, hold buffers and repair. The placed database already holds
+  the scan enable tree, which timing repair added after placement before
+  release 2.0. On the run R16 first-pass layout (placed utilization
+  56.2%):
 
   .. list-table::
      :header-rows: 1
@@ -754,37 +753,46 @@ gives a core of 2,418.72 x 1,512.00 um, which RTL freeze fixed.
        - free area (um2)
        - cells
      * - spine
-       - 1,097,312
-       - 67.9%
+       - 994,420
+       - 72.7%
      * - north strip
-       - 533,763
-       - 68.2%
+       - 401,239
+       - 72.2%
      * - south channels, west and east
-       - 79,280 each
-       - 8.3%, 8.1%
+       - 67,418 each
+       - 9.9%, 9.8%
      * - channels 0-1, west and east
        - 79,625 each
-       - 16.5%, 16.3%
+       - 16.5%, 16.4%
      * - channels 2-3, west and east
-       - 91,486 each
-       - 14.9%, 14.5%
+       - 103,347 each
+       - 13.6%, 13.0%
 
 * ``pix_`` pins are on the west edge, routed east over lane 0's banks on
   Metal5. ``cfg_``, ``res_`` and ``irq`` are on the north edge over the spine,
   ``scan_`` on the south edge, clocks and resets within 100 um of the
   southwest corner.
 * Signals route on Metal1 to Metal5. The power grid is Metal1 followpins,
-  Metal5 horizontal and TopMetal1 vertical straps, with Metal5 straps over
-  every SRAM to reach its Metal4 supply pins. Nothing is drawn on TopMetal2.
-  Supply enters at five TopMetal1 taps per rail, three on the north edge and
-  two on the south. Over the logic column the grid's Metal5 pitch leaves out
-  every VDD strap, and release 1.1 joins the VDD TopMetal1 straps there with
-  Metal5 links instead.
-* Release 1.1 places 136 clusters of spare cells in free sites of the spine,
-  the north strip and the channels' capture rows, every register within
-  120 um of one (integration notes, Release 1.1). Release 1.2 uses 29 of
-  them in the north strip and changes only metal and via layers
-  (integration notes, Release 1.2).
+  Metal5 horizontal straps and TopMetal1 vertical straps (10 um at a pitch of
+  75.6 um), with Metal5 straps over every SRAM to reach its Metal4 supply
+  pins. The Metal5 straps are 4.8 um wide at a pitch of 52.92 um (14 rows),
+  and each one lies on a rail of its own net. The first VDD strap is on the
+  lowest VDD rail of the core, and each VSS strap is 26.46 um (7 rows) above
+  a VDD strap. Over the spine and the north strip every TopMetal1 strap is
+  tied to its neighbours of the same net by Metal5 (release 1.0's 50.4 um
+  pitch left out every VDD strap there, and release 1.1 joined them with
+  Metal5 links after routing). The channels beside the SRAMs have no Metal5
+  straps, so Metal5 there is left to the nets that leave the channel mouths.
+  Nothing is drawn on TopMetal2. Supply enters at five TopMetal1 taps per
+  rail, three on the north edge and two on the south.
+* ``scan_en`` reaches every scan flop and functional clock gate through a
+  buffer tree that the flow builds by location after global placement and
+  holds dont_touch (``flow/scan_en_tree.tcl``): four levels of buffers (each
+  leaf drives eight scan enables) to about 9,100 loads, and a short branch of
+  its own to the eleven logic loads (the group gates' enables, the SRAM
+  enables and the ring), about 1,300 buffers in all. Timing repair had strung
+  about 4,000 buffers on the net. ``make check-scan-en`` holds the tree to the
+  gap that the integration notes state.
 
 Clock tree
 ~~~~~~~~~~
@@ -888,4 +896,36 @@ Changes after freeze:
 * Release 2.0: the main line holds release 1.2's sources, and release 2.0
   changes them for power (Power). Each unit that gains a clock gate takes
   ``scan_en`` as a new input, and the top's ports do not change.
+
+Release 2.0 freezes its RTL anew, with an outline and taps of its own, at the
+commit that holds the clock gates and the lanes' read rule together with
+the values below (the README names it). The floorplan and tap scripts hold
+them as numbers, ``make check-taps`` holds the routed layout to the taps, and
+sign-off holds the die to its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - ``vtt_pkg::LANES``
+     - 2
+   * - die
+     - 0, 0 to 2,359.20, 1,485.54 um (3,504,686 um2)
+   * - core
+     - 10.08, 11.34 to 2,349.12, 1,474.20 um (2,339.04 x 1,462.86 um, 1.60:1)
+   * - starting utilization on the frozen netlist
+     - 51.94% (1.00 mm2 of cells with scan flops and ties, 1.50 mm2 of SRAM)
+   * - ``VDD`` taps, north edge (x of centre)
+     - 363.88, 1,195.48, 1,951.48 um
+   * - ``VDD`` taps, south edge
+     - 590.68, 1,800.28 um
+   * - ``VSS`` taps, north edge
+     - 401.68, 1,157.68, 1,989.28 um
+   * - ``VSS`` taps, south edge
+     - 552.88, 1,762.48 um
+
+The taps keep release 1.0's rule: each is the end of its rail's TopMetal1
+strap nearest a sixth, a half and five sixths of the die's width on the north
+edge and a quarter and three quarters on the south.
 

@@ -26,6 +26,8 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # CORE_UTILIZATION is set here.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Synthesis buffers go before placement, and no timing repair runs on a netlist without places
+export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
@@ -44,6 +46,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.64
+# Timing-driven placement weights nets only, and keeps none of its trial repairs
+export GPL_KEEP_OVERFLOW = 0
+# scan_en gets a buffer tree by location before any repair
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_en_tree.tcl
 # Repair keeps a margin on the estimated wires, which take sign-off's corner spread of the
 # extraction (parasitics.tcl). The timing ECO after detailed routing closes the rest.
 export HOLD_SLACK_MARGIN = 0.15

@@ -55,8 +55,8 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 # FROZEN OUTLINE
 # Fixed at RTL freeze, from the target above on that netlist. The margins are whole
 # sites and rows, so that the rows fill the core exactly.
-set ::env(CORE_AREA) "10.080 11.340 2428.800 1523.340"
-set ::env(DIE_AREA) "0.000 0.000 2438.880 1534.680"
+set ::env(CORE_AREA) "10.080 11.340 2349.120 1474.200"
+set ::env(DIE_AREA) "0.000 0.000 2359.200 1485.540"
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 set utilization [expr {($cell_area + $scan_area + $tie_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
 

@@ -8,14 +8,18 @@
 # At 40 um about 390 nets met 212 tracks there and global routing failed, and 100 um routes.
 # The channel between window banks 2 and 3 is the busiest: about 1,070 nets leave lane 0's
 # (950 lane 1's), and at 100 um its mouth ended global routing 61 tracks over the adjusted
-# capacity. At 115 um the whole die ends 4 over, none of them in a channel (R12).
+# capacity. At 115 um the whole die ended 4 over, none of them in a channel (R12). On
+# release 2.0's narrower outline 115 um left 13 over at lane 0's mouth, so it is 130 um,
+# and the south channel, whose one bank sends half the nets of a shared channel, gives
+# up the 15 um at 85 um.
 # The middle of each channel, beyond the rows of the capture regions, is a soft
 # blockage, so that global placement puts no further logic there to add nets to the mouth.
 # Two facing backs stand at least 1.8 um apart, the kit's NW.b1 space between N-wells
 # of different nets. The SRAM layout's N-wells reach its edge, and the deck takes those
 # of two banks for different nets, so at 1.44 um every back gap gave 520 markers (R10).
+set south_channel 85.0
 set channel 100.0
-set upper_channel 115.0
+set upper_channel 130.0
 set back_gap 1.8
 set pin_keepout 1.0
 set capture_rows 18.0
@@ -74,7 +78,7 @@ dict for {lane slots} $banks {
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set top $y
-    set width_here [expr {$gap ne "channel" ? $back_gap : ($slot eq "window3" ? $upper_channel : $channel)}]
+    set width_here [expr {$gap ne "channel" ? $back_gap : ($slot eq "window3" ? $upper_channel : ($slot eq "template" ? $south_channel : $channel))}]
     set y [row_ceiling [expr {$y + $width_here}] $core_y0 $row_height]
     set x [expr {$lane == 0 ? $core_x0 : $core_x1 - $width}]
     $inst setOrient $orient

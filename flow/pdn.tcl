@@ -34,10 +34,103 @@ pdngen
 # The channel repair fails while the core grid holds Metal5 straps parallel to the
 # rails, so they go onto the finished grid in a second pass, which the flow builds
 # after this script. Its TopMetal1 straps lie on those of the first and add no
-# shapes. Over the SRAMs its Metal5 straps run between those of the SRAM grid.
+# shapes. Over an SRAM a strap that meets an SRAM grid strap of the other net is cut
+# back to the spine.
+# The grid builder drops a Metal5 strap that crosses a rail stack of the other net,
+# so every strap lies on a rail of its own net. The rails alternate row by row, so
+# the pitch is 14 rows with VSS 7 rows above VDD, and the first VDD strap lies on
+# the lowest VDD rail.
+set strap_width 4.8
+set strap_pitch 52.92
+set strap_apart 26.46
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set rail_layer [$tech findLayer Metal1]
+set strap_layer [$tech findLayer Metal5]
+set top_layer [$tech findLayer TopMetal1]
+
+proc rails {net} {
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $::rail_layer && [$wire getDX] > [$wire getDY]} {
+        lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  return $rails
+}
+
+set vdd_rails [rails [$block findNet VDD]]
+if {[llength $vdd_rails] == 0} {
+  utl::error FLW 960 "Power grid: no VDD rails on Metal1 after the first pass."
+}
+set core_y0 [[$block getCoreArea] yMin]
+set vdd_first [tcl::mathfunc::min {*}[lmap rail $vdd_rails {lindex $rail 0}]]
+set vdd_offset [expr {double($vdd_first - $core_y0) / $dbu}]
+
+# RAIL STACKS UNDER THE STRAPS
+# The grid builder takes the TopVia1 of a rail stack for an obstruction, makes no
+# via from a strap that lies over it, and then drops a strap over the rows as
+# unconnected. Those vias are removed, and the strap's via array takes their place.
+# In the channels beside the SRAMs they stay, so the builder cuts the straps back to
+# the spine and leaves Metal5 there to the nets that leave the channel mouths.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc in_channel {x y} {
+  foreach macro $::macros {
+    lassign $macro x0 x1 top
+    if {$x >= $x0 && $x <= $x1 && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pitch [expr {round($strap_pitch * $dbu)}]
+set removed 0
+foreach {name first} [list VDD $vdd_first VSS [expr {$vdd_first + round($strap_apart * $dbu)}]] {
+  set net [$block findNet $name]
+  set rails [rails $net]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      lassign [$wire getViaXY] x y
+      if {[$via getBottomLayer] ne $strap_layer || [$via getTopLayer] ne $top_layer
+          || ($y - $first) % $pitch != 0 || [in_channel $x $y]} {
+        continue
+      }
+      foreach rail $rails {
+        lassign $rail rail_y rail_x0 rail_x1
+        if {$rail_y == $y && $x >= $rail_x0 && $x <= $rail_x1} {
+          odb::dbSBox_destroy $wire
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 961 [format "Power grid: first Metal5 VDD strap %.2f um above the core, %d rail stack vias to TopMetal1 removed under the straps." $vdd_offset $removed]
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 4.8 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch \
+  -spacing [expr {$strap_apart - $strap_width}] -offset $vdd_offset -starts_with POWER
 add_pdn_stripe -grid straps -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

@@ -5,8 +5,8 @@
 # a grid strap. Positions are x in um.
 set tap_length 5.0
 set taps {
-  VDD north {439.48 1195.48 2027.08} VDD south {590.68 1800.28}
-  VSS north {401.68 1233.28 2064.88} VSS south {628.48 1838.08}
+  VDD north {363.88 1195.48 1951.48} VDD south {590.68 1800.28}
+  VSS north {401.68 1157.68 1989.28} VSS south {552.88 1762.48}
 }
 
 set block [ord::get_db_block]

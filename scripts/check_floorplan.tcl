@@ -7,14 +7,20 @@ set target_utilization 52.0
 set utilization_tolerance 1.0
 set aspect_ratio 1.6
 set aspect_tolerance 0.02
-# Pin channels are 100 um, and 115 um between window banks 2 and 3 (R12), plus the row snap
-set channel_range {90.0 125.0}
+# Pin channels are 100 um, 130 um between window banks 2 and 3 and 85 um south of the
+# template banks, plus the row snap
+set channel_range {80.0 140.0}
 # Facing SRAM backs keep the N-well space of the kit's NW.b1 and are then snapped to a row
 set back_gap_range {1.8 6.0}
-set north_strip_min 200.0
+# Release 2.0's 52% outline leaves 171.5 um above the columns for the register unit and the north pins
+set north_strip_min 160.0
 set corner_reach 100.0
-# Every region keeps room for the clock tree, hold buffers and later repair
-set region_density_max 70.0
+# Every region keeps room for the clock tree, hold buffers and later repair. The placed
+# database already holds the scan enable tree (about 19,000 um2, 1.3 points of the spine
+# and north strip), which timing repair added later before release 2.0, and the 52%
+# outline of the smaller netlist leaves the spine and north strip at about 73% while the
+# channels stay under 17%.
+set region_density_max 75.0
 set top_signal_layer Metal5
 set unscanned_patterns {*reset_sync.* u_scan_groups.ring*}
 

@@ -12,8 +12,8 @@ set plan {north {0.1667 0.5 0.8333} south {0.25 0.75}}
 
 # Tap centres fixed at RTL freeze, x in um, west to east
 set frozen {
-  VDD {north {439.48 1195.48 2027.08} south {590.68 1800.28}}
-  VSS {north {401.68 1233.28 2064.88} south {628.48 1838.08}}
+  VDD {north {363.88 1195.48 1951.48} south {590.68 1800.28}}
+  VSS {north {401.68 1157.68 1989.28} south {552.88 1762.48}}
 }
 
 set block [ord::get_db_block]

@@ -163,3 +163,24 @@ build = "${PYTHON_EXE:-python3} tests/cases/faults/gds_topmetal2.py build/vtt/fi
 command = "make check-gds"
 says = "FAIL 1 shapes on TopMetal2"
 release = true
+
+# RELEASE 2.0 TARGETS
+# Power of the level-0 workload, in the same bench run and window as release 1.2's 125.6 mW
+[[goal]]
+figure = "power_mw"
+max = 80
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1150000
+
+# Setup slack kept above the power work's floor, so that the margin is not spent on power
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+# Outline fixed at release 2.0's RTL freeze: a die of 2,359.20 x 1,485.54 um, from 52% starting
+# utilization at 1.6:1 on its netlist (specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 3504687
