@@ -264,12 +264,18 @@ ci-flow:
 	$(MAKE) --no-print-directory equiv-gplace
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, the flow through global placement with its checks and
-# equivalence proofs, then detailed placement for the floorplan check and the early
-# sign-off run, which need a legal placement. The placed chains are traced and shifted.
+# Sign-off's source checks, the clock gating proof against release 1.2's RTL, the unit
+# benches, the lockstep comparison over the locked bench's runs and one random seed,
+# the flow through global placement with its checks and equivalence proofs, then
+# detailed placement for the floorplan check and the early sign-off run, which need a
+# legal placement. The placed chains are traced and shifted.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) --no-print-directory equiv-gating
+	$(MAKE) --no-print-directory -j4 $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/bench)
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory lockstep-bench lockstep-random-1
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-chains scan-sim

@@ -12,7 +12,10 @@ change after release 1.0 (the ending bits of the record and spare cells, made
 as an ECO on the routed release), and are covered by release 1.1. Rows F1 to
 F5 come from the review of the plan for the second change (the NOT_CONVERGED
 interrupt and ID 0x5654_0003, made in metal only on release 1.1's spare
-cells), and are covered by release 1.2.
+cells), and are covered by release 1.2. Rows G1 to G5 come from the review of
+the plan for release 2.0 (release 1.2's function with clock gating and
+skipped SRAM reads on a new layout). Where a G row's coverage is still to
+come, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -309,4 +312,57 @@ cells), and are covered by release 1.2.
        with room (7 and 8 sinks), so no tree cell changed, and ``except``
        lists the two new sinks.
      - ``frozen`` on the first patched DEF and at release (run R15)
-
+   * - G1
+     - high
+     - Release 1.2's outline was kept for a smaller netlist. The floorplan
+       check holds the netlist entering placement to 52% within one point,
+       and the gated netlist starts at 46.3% in release 1.2's core.
+     - The outline is made anew at 1.6:1 and 52% for release 2.0's netlist
+       and fixed at its RTL freeze with the supply taps, pins on the same
+       edges (specification, RTL freeze). Die area is a sign-off goal.
+     - ``make check-floorplan`` (51.94%), ``make check-taps``, sign-off goal
+       ``die_area_um2`` (first pass of run R16; the release run is to come)
+   * - G2
+     - high
+     - With reads skipped, SRAM power follows the pose, and a steep rotation
+       reads far more banks than the workload frame. The static-drop case at
+       1.25x the typical workload no longer bounds level-0 power.
+     - A third power case on a level-0 frame whose samples need a new window
+       word at every sample (``tests/cases/steep``, 2.26 bank reads a sample
+       against 0.36), run through sign-off's ``power`` and ``ir``. Its power is
+       the block's level-0 maximum in the integration notes.
+     - the case set and the bench run ``bench-steep`` pass; sign-off's power
+       and static drop on it are to come with the release run
+   * - G3
+     - high
+     - A fresh flat synthesis of release 2.0 against release 1.2's patched
+       netlist ends undecided, and an undecided point fails.
+     - The clock gating step is proved RTL against RTL: release 1.2's promoted
+       RTL (commit 789e257) against the changed RTL, clock gates read as
+       enables. Netlist proofs stay within release 2.0's own chain.
+     - ``make equiv-gating`` (EQUIVALENT, exit 0, register by register) on
+       the gating commit and on the lanes' change; ``make lockstep`` for the
+       read rule, which is not gating alone
+   * - G4
+     - high
+     - The worst setup paths are SRAM reads into capture flops. A MUX2 before
+       D to hold a word costs about 0.28 ns, and an enable from the lane's
+       reads alone would drop the NCC search's reads of lane 0's banks.
+     - Nothing goes between ``A_DOUT`` and the capture flops. Each bank's
+       capture flops take a clock gate enabled by a read, by the lane or the
+       NCC search, in the cycle before (specification, Window banks, with the
+       kit's statements of the macro's output hold).
+     - sign-off ``slack`` (func setup +0.511 ns at the slow corner, run R16
+       first pass; the SRAM reads into their capture flops are no longer the
+       worst paths); the locked bench's ncc run and ``make lockstep``
+   * - G5
+     - medium
+     - Sign-off mutates without assertions and counts no extra bench at a
+       release. Separate invalidation terms would mask each other, so a
+       mutant that drops one changes no port and survives.
+     - Held words are cleared by one term, the lane not busy. The mutants
+       check runs on the first RTL of the change; each survivor is proved or
+       caught by a unit bench, with bench and draw unchanged.
+     - sign-off ``mutants`` on the gating commit (29/30, 17/20) and on the
+       lanes' commit (29/30, 18/20); survivors and their proofs in the
+       testbench notes, Mutants

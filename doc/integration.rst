@@ -24,6 +24,12 @@ Registers). It was made in metal only on release 1.1's spare cells: every
 cell of release 1.1, fillers and spares included, stays in its place, and
 only the metal and via masks listed in Release 1.2 change.
 
+Release 2.0, in progress, is a new layout of release 1.2's function with
+clock gating and skipped SRAM reads. It has its own outline, pins and taps,
+so it is not a drop-in for release 1.2's footprint. Release 2.0 at the end
+gives what is known of it so far. The sections in between describe release
+1.0's layout.
+
 Clocks
 ------
 
@@ -661,4 +667,51 @@ The used cells are two flops, six MUX2, one XOR2, eight NAND2, five NOR2
 and ten inverters (``build/eco2/patch/report.txt`` gives each with its
 cluster and distance). The floorplan picture of the README draws them in
 white.
+
+Release 2.0
+-----------
+
+Release 2.0 is not signed off yet. This section gives the values fixed at its
+RTL freeze and the figures of its first pass through routing (run R16, first
+pass). The hand-off views, the capture charge and the steep-pose power case
+will be given with the release run.
+
+The function, the ports and the registers are release 1.2's, ID
+0x5654_0003 included. Port timing is unchanged at every port in every
+functional cycle (lockstep comparison with release 1.2, testbench notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.2
+   * - die
+     - 2,359.20 x 1,485.54 um
+     - 2,438.88 x 1,534.68 um
+   * - core
+     - 10.08, 11.34 to 2,349.12, 1,474.20 um
+     - 10.08, 11.34 to 2,428.80, 1,523.34 um
+   * - ``VDD`` taps, north / south (x of centre)
+     - 363.88, 1,195.48, 1,951.48 / 590.68, 1,800.28 um
+     - 439.48, 1,195.48, 2,027.08 / 590.68, 1,800.28 um
+   * - ``VSS`` taps, north / south (x of centre)
+     - 401.68, 1,157.68, 1,989.28 / 552.88, 1,762.48 um
+     - 401.68, 1,233.28, 2,064.88 / 628.48, 1,838.08 um
+
+Pins keep their edges: the pixel stream on the west, AXI4-Lite, results and
+the interrupt on the north, the test ports on the south, clocks and resets
+within 100 um of the southwest corner, where the clock spine enters. Their
+places along the edges follow the new outline and are given by the abstract
+of the release.
+
+Power of the level-0 workload on the first-pass layout (sign-off ``power`` on
+the bench run ``test=workload``, the window of release 1.2's 125.6 mW):
+44.5 mW, of which 13.1 mW in the SRAMs, 8.9 mW in the clock tree, 14.6 mW in
+the flops and 7.8 mW in other logic. Static drop at that power 0.40% on
+``VDD`` and 0.41% on ``VSS``. Level-0 power now follows the pose, since a bank
+is read only for a word it does not hold: a steep rotation (case set
+``tests/cases/steep``) needs 2.26 bank reads a sample against 0.36 in the
+workload frame. That case's power is the block's level-0 maximum and is to
+be measured with the release run.
 
