@@ -75,7 +75,7 @@ $(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow
 $(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 
-$(ORFS_RESULTS)/3_4_place_resized.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/scan_en_tree.tcl
+$(ORFS_RESULTS)/3_4_place_resized.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/pre_resize.tcl flow/scan_en_tree.tcl flow/spare_cells.tcl
 	$(ORFS) do-3_4_place_resized
 
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_4_place_resized.odb flow/place_report.tcl

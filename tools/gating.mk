@@ -1,10 +1,13 @@
 # CLOCK GATING EQUIVALENCE
-# The RTL is proved equal to that of GATING_BASE, register by register, with each clock
-# gate read as the enable of the registers below it and scan_en and scan_mode held at 0.
+# The RTL of the clock gating step (GATING_STEP, the commit that made it) is proved equal
+# to that of GATING_BASE, register by register, with each clock gate read as the enable
+# of the registers below it and scan_en and scan_mode held at 0. Later steps that are not
+# gating alone, such as the lanes' read rule, are not part of the proof.
 # The checker takes word-level cells in the golden alone, so synthesis lowers both sides
 # alike to generic gates and stops there, before any optimisation of the bits. SRAMs are
 # compared at their pins.
 GATING_BASE ?= 789e257
+GATING_STEP ?= e1fcb3c
 GATING_DIR ?= $(VTT_BUILD)/eqcheck-gating
 GATING_BUDGET_S ?= 1800
 GATING_THREADS ?= 3
@@ -24,11 +27,12 @@ endef
 .PHONY: equiv-gating
 equiv-gating:
 	rm -rf $(GATING_DIR)
-	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base
+	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base $(GATING_DIR)/step
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
+	git archive $(GATING_STEP) rtl | tar -x -C $(GATING_DIR)/step
 	cp $(SLOW_LIBS) $(GATING_DIR)/in/
 	$(call gating_gates,base,$(GATING_DIR)/base/rtl/vtt_pkg.sv $$(ls $(GATING_DIR)/base/rtl/*.sv | grep -v /vtt_pkg.sv))
-	$(call gating_gates,rtl,$(RTL_FILES))
+	$(call gating_gates,rtl,$(GATING_DIR)/step/rtl/vtt_pkg.sv $$(ls $(GATING_DIR)/step/rtl/*.sv | grep -v /vtt_pkg.sv))
 	sed -e 's/@BUDGET@/$(GATING_BUDGET_S)/' -e 's/@THREADS@/$(GATING_THREADS)/' tools/eqcheck/gating.yaml > $(GATING_DIR)/gating.yaml
 	cd $(GATING_DIR) && cd "$$(pwd -P)" && $(EQCHECK) --config gating.yaml > gating.log 2>&1; status=$$?; \
 	grep -h "Verdict" $(GATING_DIR)/gating.log; \
