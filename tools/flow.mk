@@ -175,11 +175,7 @@ MUTANT_PATCH ?= tests/proofs/mutant_$(MUTANT).patch
 MUTANT_RTL ?= rtl
 MUTANT_REF_FILES ?= $(RTL_FILES)
 
-.PHONY: equiv-mutant-14 equiv-mutant
-equiv-mutant-14:
-	mkdir -p $(VTT_BUILD)
-	$(MAKE) --no-print-directory equiv-mutant MUTANT=14
-
+.PHONY: equiv-mutant
 equiv-mutant:
 	test -n "$(realpath $(VTT_BUILD))"
 	rm -rf $(MUTANT_DIR)
