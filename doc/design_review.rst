@@ -341,8 +341,8 @@ come, the row says so.
        RTL (commit 789e257) against the changed RTL, clock gates read as
        enables. Netlist proofs stay within release 2.0's own chain.
      - ``make equiv-gating`` (EQUIVALENT, exit 0, register by register) on
-       the gating commit and on the lanes' change; ``make lockstep`` for the
-       read rule, which is not gating alone
+       the gating step's commit e1fcb3c, in CI; ``make lockstep`` for the
+       lanes' read rule, which is not gating alone
    * - G4
      - high
      - The worst setup paths are SRAM reads into capture flops. A MUX2 before
