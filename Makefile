@@ -154,6 +154,16 @@ check-taps: $(TAPS_DEF) scripts/check_taps.tcl
 	grep -E "^FAIL|^taps:" $(dir $(TAPS_DEF))taps.txt; \
 	exit $$status
 
+# Spare clusters at 1% to 2% of the cells, each with its whole mix, every register within
+# 120 um of a cluster centre, every spare input tied and every spare output open
+SPARES_DEF ?= $(FINAL_DIR)/vtt.def
+.PHONY: check-spares
+check-spares: $(SPARES_DEF) scripts/check_spares.tcl
+	SPARES_LEFS="$(LEFS)" SPARES_DEF=$(SPARES_DEF) openroad -exit -no_init scripts/check_spares.tcl \
+	  > $(dir $(SPARES_DEF))spares.txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|spares:)|^  " $(dir $(SPARES_DEF))spares.txt; \
+	exit $$status
+
 # Picture of the routed layout, reduced to a few colours
 doc/vtt_layout.png: $(FINAL_DIR)/vtt.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FINAL_DIR)/vtt.png \
@@ -167,61 +177,59 @@ doc/vtt_floorplan.png: $(FINAL_DIR)/vtt.def scripts/floorplan_picture.py
 	convert mvg:$(FINAL_DIR)/floorplan.mvg +dither -colors 48 -strip PNG8:$@
 
 # MUTANT PROOFS
-# Survivors of the sign-off mutants check that no port can see. Each patch is applied to
-# copies of the RTL files it names, and each target fails unless its proof passes. The
-# proof of mutant 14 runs in the equivalence checker (equiv-mutant-14 in tools/flow.mk).
+# Survivors of the sign-off mutants check that no port can see. Each patch is applied to a
+# copy of the RTL file it names, and each target fails unless its proof passes. Mutant 12 is
+# proved in the equivalence checker (equiv-mutant in tools/flow.mk), the others in
+# SymbiYosys against the clean unit. PROOF_RTL points the SymbiYosys proofs at another copy
+# of the RTL, and PROOF_PATCHES every proof at other patches.
 PROOF_DIR ?= build/proofs
 PROOF_RTL ?= rtl
+PROOF_PATCHES ?= tests/proofs
+PROOF_THREADS ?= 3
 SBY ?= sby
+MUTANT_PROOFS := proof-mutant-12 proof-mutant-92 proof-mutant-110
 
-.PHONY: proof-mutants proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
-proof-mutants: equiv-mutant-14 proof-mutant-105 proof-mutant-90 proof-mutant-90-search proof-mutant-90-interface
+.PHONY: proof-mutants $(MUTANT_PROOFS)
+proof-mutants:
+	status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  $(MAKE) --no-print-directory $$proof || status=1; \
+	done; \
+	exit $$status
 
-# $(1) folder, $(2) job file with @MUTANT_DIR@ for the folder, $(3) task or nothing
+# $(1) folder, $(2) job file with @MUTANT_DIR@ for the folder, $(3) task
 define sby_run
 sed 's|@MUTANT_DIR@|$(1)|' $(2) > $(1)/job.sby
 TMPDIR=/tmp $(SBY) -f --prefix $(1)/sby $(1)/job.sby $(3) > $(1)/sby.log 2>&1; status=$$?; \
 grep -E "failed assertion|DONE" $(1)/sby.log; exit $$status
 endef
 
-# Column count of lane 1 read with bit 1 inverted, against the clean address unit
-proof-mutant-105:
-	rm -rf $(PROOF_DIR)/mutant_105
-	mkdir -p $(PROOF_DIR)/mutant_105/rtl
-	cp $(PROOF_RTL)/vtt_lk_address.sv $(PROOF_DIR)/mutant_105/rtl/
-	patch -s -d $(PROOF_DIR)/mutant_105 -p0 < tests/proofs/mutant_105.patch
-	sed 's/^module vtt_lk_address$$/module vtt_lk_address_mutant/' $(PROOF_DIR)/mutant_105/rtl/vtt_lk_address.sv \
-	  > $(PROOF_DIR)/mutant_105/vtt_lk_address_mutant.sv
-	$(call sby_run,$(PROOF_DIR)/mutant_105,tests/proofs/mutant_105.sby,prove)
-
-# Bank 0 of lane 0 enabled in every cycle: the reads that the clean design does not make
-# return x, which must reach no output of lane 0 (task lane)
-# $(1) folder, $(2) task
-define mutant_90_proof
-rm -rf $(1)
-mkdir -p $(1)/rtl
-cp $(PROOF_RTL)/vtt_sram.sv $(PROOF_RTL)/vtt_lk_lane.sv $(1)/rtl/
-patch -s -d $(1) -p0 < tests/proofs/mutant_90.patch
-$(call sby_run,$(1),tests/proofs/mutant_90.sby,$(2))
+# The clean files go to clean/, and the mutant's module is renamed so that a miter can hold both.
+# $(1) mutant number, $(2) module that the patch changes, $(3) the other files of the miter
+define mutant_copy
+rm -rf $(PROOF_DIR)/mutant_$(1)
+mkdir -p $(PROOF_DIR)/mutant_$(1)/clean $(PROOF_DIR)/mutant_$(1)/rtl
+cp $(addprefix $(PROOF_RTL)/,$(2).sv $(3)) $(PROOF_DIR)/mutant_$(1)/clean/
+cp $(PROOF_RTL)/$(2).sv $(PROOF_DIR)/mutant_$(1)/rtl/
+patch -s -d $(PROOF_DIR)/mutant_$(1) -p0 < $(PROOF_PATCHES)/mutant_$(1).patch
+sed 's/^module $(2)$$/module $(2)_mutant/' $(PROOF_DIR)/mutant_$(1)/rtl/$(2).sv > $(PROOF_DIR)/mutant_$(1)/$(2)_mutant.sv
 endef
 
-proof-mutant-90:
-	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90,lane)
+# Level-1 convergence test with bit 5 of the used sample count inverted
+proof-mutant-12:
+	mkdir -p $(VTT_BUILD)
+	$(MAKE) --no-print-directory equiv-mutant MUTANT=12 MUTANT_PATCH=$(PROOF_PATCHES)/mutant_12.patch \
+	  SYNTH_THREADS=$(PROOF_THREADS)
 
-# The search sees bank 0 only in the cycle in which its own read arrives (task link of the
-# lane, then the search alone with x in every other cycle, by induction over its bookkeeping)
-proof-mutant-90-search:
-	$(call mutant_90_proof,$(PROOF_DIR)/mutant_90_link,link)
-	rm -rf $(PROOF_DIR)/mutant_90_search
-	mkdir -p $(PROOF_DIR)/mutant_90_search/book $(PROOF_DIR)/mutant_90_search/x
-	$(call sby_run,$(PROOF_DIR)/mutant_90_search/book,tests/proofs/ncc_read.sby,book)
-	$(call sby_run,$(PROOF_DIR)/mutant_90_search/x,tests/proofs/ncc_read.sby,search)
+# Start gate of the NCC search enabled by init alone
+proof-mutant-92:
+	$(call mutant_copy,92,vtt_ncc,vtt_pkg.sv vtt_clock_gate.sv vtt_ncc_picker.sv)
+	$(call sby_run,$(PROOF_DIR)/mutant_92,tests/proofs/mutant_92.sby,prove)
 
-# The rules on the inputs of lane 0 and the search that the proof above takes as given
-proof-mutant-90-interface:
-	rm -rf $(PROOF_DIR)/interface
-	mkdir -p $(PROOF_DIR)/interface
-	$(call sby_run,$(PROOF_DIR)/interface,tests/proofs/interface.sby,)
+# Column count of lane 1 read with bit 1 inverted
+proof-mutant-110:
+	$(call mutant_copy,110,vtt_lk_address,vtt_pkg.sv vtt_clock_gate.sv)
+	$(call sby_run,$(PROOF_DIR)/mutant_110,tests/proofs/mutant_110.sby,prove)
 
 # SIGN-OFF
 # Releases 1.0 to 1.2 rebuilt and held to their DEFs, the project's own checks of the routed
@@ -238,7 +246,7 @@ CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2,cases=cas
 # A release run compares its figures with runs/signoff.csv. After a change that moves
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
-OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-floorplan xcheck scan-sim-final \
+OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-spares check-floorplan xcheck scan-sim-final \
   scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
 .PHONY: signoff own-checks
 own-checks: $(FINAL_DIR)/vtt.def

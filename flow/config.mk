@@ -48,8 +48,9 @@ export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.64
 # Timing-driven placement weights nets only, and keeps none of its trial repairs
 export GPL_KEEP_OVERFLOW = 0
-# scan_en gets a buffer tree by location before any repair
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_en_tree.tcl
+# scan_en gets a buffer tree by location before any repair, then the spare clusters go
+# in at their grid points for the detailed placer to legalize
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 # Repair keeps a margin on the estimated wires, which take sign-off's corner spread of the
 # extraction (parasitics.tcl). The timing ECO after detailed routing closes the rest.
 export HOLD_SLACK_MARGIN = 0.15

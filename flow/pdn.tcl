@@ -127,6 +127,57 @@ foreach {name first} [list VDD $vdd_first VSS [expr {$vdd_first + round($strap_a
 }
 utl::info FLW 961 [format "Power grid: first Metal5 VDD strap %.2f um above the core, %d rail stack vias to TopMetal1 removed under the straps." $vdd_offset $removed]
 
+# RAIL STACKS BESIDE THE COLUMNS
+# The channel mouths send their nets round the columns' spine-side edges, where the
+# gcells that hold the SRAM edge have few tracks left. A TopMetal1 strap within 40 um of
+# that edge takes more of them with its rail stacks, and global routing ended there 7
+# tracks over (4 without them; run R16). Those stacks are left out, and the rails beside
+# the columns are fed by the next straps, 37.8 um on, and through the Metal5 straps.
+set stack_reach 40.0
+set bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set core_box [$block getCoreArea]
+  if {[$box xMin] == [$core_box xMin]} {
+    lappend bands [list [$box xMax] [expr {[$box xMax] + round($stack_reach * $dbu)}]]
+  } else {
+    lappend bands [list [expr {[$box xMin] - round($stack_reach * $dbu)}] [$box xMin]]
+  }
+}
+set bands [lsort -unique $bands]
+set column_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  }
+}
+set column_top [expr {$column_top + round($stack_reach * $dbu)}]
+set left_out 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      lassign [$wire getViaXY] x y
+      if {$y > $column_top} {
+        continue
+      }
+      foreach band $bands {
+        if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
+          odb::dbSBox_destroy $wire
+          incr left_out
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 962 "Power grid: $left_out rail stack vias left out within $stack_reach um of the SRAM columns' spine-side edges."
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE

@@ -1,10 +1,13 @@
 # SRAM TIES
 # The SRAMs' tied inputs (BIST port, bit mask, A_DLY) came from shared tie buffers placed
 # anywhere, and each took a track through the mouth of its pin channel, which the signals
-# of two banks already fill. Every tied SRAM pin gets a tie cell of its own in front of it,
-# and the tie cells and buffers left without loads are removed.
+# of two banks already fill. Tied SRAM pins get tie cells in front of them instead, and the
+# tie cells and buffers left without loads are removed. A tie cell serves the pins of one
+# value that lie within 24 um along the edge, so that a bit slice's two BIST pins share
+# one and its neighbours' join it: one a pin took 2,070 tie cells, 15,000 um2.
 set pin_keepout 1.0
 set tie_gap 1.0
+set tie_span 24.0
 set tie_high_master sg13g2_tiehi
 set tie_high_port L_HI
 set tie_low_master sg13g2_tielo
@@ -67,12 +70,16 @@ proc join_region {block inst x y} {
 }
 
 set ties 0
+set tied_pins 0
 set old_drivers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
   set box [$macro getBBox]
+
+  # Tied pins of the macro by value, west to east
+  set tied {0 {} 1 {}}
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL"} {
@@ -83,28 +90,52 @@ foreach macro [$block getInsts] {
       continue
     }
     lappend old_drivers [[net_driver $net] getInst]
-
-    # The tie cell stands in the row in front of the pin, outside the keep-out
     set pin [$iterm getBBox]
-    set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-    if {[$macro getOrient] eq "R0"} {
-      set y [expr {double([$box yMin]) / $dbu - $pin_keepout - $tie_gap - $row_height}]
-    } else {
-      set y [expr {double([$box yMax]) / $dbu + $pin_keepout + $tie_gap}]
+    dict lappend tied $value [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] $iterm]
+  }
+
+  # The tie cell stands in the row in front of its pins, outside the keep-out
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {double([$box yMin]) / $dbu - $pin_keepout - $tie_gap - $row_height}]
+  } else {
+    set y [expr {double([$box yMax]) / $dbu + $pin_keepout + $tie_gap}]
+  }
+  set macro_name [string map {\\ "" . _ [ _ ] ""} [$macro getName]]
+  dict for {value pins} $tied {
+    set groups {}
+    set group {}
+    foreach pin [lsort -real -index 0 $pins] {
+      if {[llength $group] > 0 && [lindex $pin 0] - [lindex $group 0 0] > $tie_span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
     }
-    set name [string map {\\ "" . _ [ _ ] ""} "[$macro getName]_[[$iterm getMTerm] getName]"]
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
     set master [expr {$value ? $tie_high_master : $tie_low_master}]
     set port [expr {$value ? $tie_high_port : $tie_low_port}]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tied]
-    $iterm disconnect
-    $iterm connect $tie_net
-    [$tie findITerm $port] connect $tie_net
-    set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-    $tie setLocation {*}$location
-    $tie setPlacementStatus PLACED
-    join_region $block $tie {*}$location
-    incr ties
+    foreach group $groups {
+      set name "${macro_name}_tie${value}_$ties"
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm $port] connect $tie_net
+      foreach pin $group {
+        [lindex $pin 1] disconnect
+        [lindex $pin 1] connect $tie_net
+        incr tied_pins
+      }
+      set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+      set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+      $tie setLocation {*}$location
+      $tie setPlacementStatus PLACED
+      join_region $block $tie {*}$location
+      # Held, or timing repair gives every pin a tie cell of its own again
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
+      incr ties
+    }
   }
 }
 
@@ -141,4 +172,4 @@ while {[llength $queue] > 0} {
   }
 }
 global_connect
-utl::info FLW 935 "SRAM ties: $ties tied pins given their own tie cell, $removed cells left without loads removed"
+utl::info FLW 935 "SRAM ties: $tied_pins tied pins on $ties tie cells, $removed cells left without loads removed"

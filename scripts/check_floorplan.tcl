@@ -272,8 +272,26 @@ proc source_of {iterm} {
   return [list none "" $inverted]
 }
 
+# A spare flop stays off the chains while a tie cell holds every input
+proc idle_spare {inst} {
+  if {![string match spare_* [plain_name $inst]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [source_of $iterm] kind source
+    if {$kind ne "pin" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 set unscanned_flops 0
 set loose_enables 0
 set held 0
@@ -294,13 +312,15 @@ foreach inst $cells {
   } elseif {[regexp {^sg13g2_dfr} $master]} {
     if {[unscanned $inst]} {
       incr unscanned_flops
+    } elseif {[idle_spare $inst]} {
+      incr spare_flops
     } else {
       incr plain_flops
     }
   }
 }
 check [expr {$scan_flops > 0 && $plain_flops == 0}] \
-  "$scan_flops scan flops, $plain_flops plain flops to be scanned, $unscanned_flops left off the chains by rule"
+  "$scan_flops scan flops, $plain_flops plain flops to be scanned, $unscanned_flops left off the chains by rule, $spare_flops tied spare flops"
 check [expr {$loose_enables == 0}] "$loose_enables scan flops whose SCE does not come from scan_en"
 if {$held == $scan_flops} {
   puts "NOTE chains not stitched yet: every SCD holds its own flop"
