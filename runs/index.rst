@@ -141,6 +141,14 @@ cells at the start of placement over the core less the SRAMs.
      - 4 (release 1.0's route), none left by the ECO's
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
+   * - R16, release 2.0 first pass (``r16_release_2_0.rst``)
+     - sign-off, partial (slack, power, ir, clocks, routing)
+     - +0.444
+     - 0
+     - +0.114
+     - 5
+     - 0
+     - 2,339.0 x 1,462.9 um, 51.9%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -170,3 +178,7 @@ figures stand in runs/signoff.csv under the name vtt-eco1, written by a
 R15 is ECO 2, a metal-only change on the routed database of R14 (release
 1.2), read the same way; its figures stand in runs/signoff.csv under the name
 vtt-eco2.
+R16 is release 2.0's first layout on its own outline, commit 29ffb30, read by
+sign-off's slack, power, ir, clocks, routing and electrical checks; its
+overflow is the global route's last count, its DRC the detailed router's.
+The record and release runs of release 2.0 are still to come.

@@ -45,16 +45,37 @@ minimum of used samples for convergence (design review row S5). Release
 release 1.2's a second set in eco/eco2/ (rows F1 to F5); both stay in commit
 a9062c6 with their sign-off configurations.
 
-**Release 2.0: in progress.** The main line now holds release 1.2's
-function as plain sources: the RTL, bench, model, cases and unit benches with
-both releases' patches applied. The bench and the cases are locked as
-release 1.2 signed them off. Release 2.0 is a new layout of this function
-with less power and fewer cells on an outline of its own (design review rows
-G1 to G5). Until it is signed off, the figures below are release 1.2's.
-`make releases` rebuilds releases 1.0, 1.1 and 1.2 from commit a9062c6 and
-stops unless each final DEF equals the released one (release 1.0
-64d647bbbc474ba69244db8732fcda4b, 1.1 dc6d9fb995bd33fd79cd4cb6ef53896d, 1.2
-dd56bb509b1d679864d475110da0555f).
+**Release 2.0: in progress, not signed off.** Release 2.0 is a new layout
+of release 1.2's function with less power and fewer cells, on an outline of
+its own (design review rows G1 to G5, run record R16). The main line now holds
+release 1.2's function as plain sources, and the bench and the cases are
+locked as release 1.2 signed them off. `make releases` rebuilds releases 1.0,
+1.1 and 1.2 from commit a9062c6 and stops unless each final DEF equals the
+released one (release 1.0 64d647bbbc474ba69244db8732fcda4b, 1.1
+dc6d9fb995bd33fd79cd4cb6ef53896d, 1.2 dd56bb509b1d679864d475110da0555f; 4 min
+46 s, run R16). The figures in Targets and results below are release 1.2's.
+
+![Release 2.0 floorplan](doc/vtt_floorplan_2_0.png)
+
+Release 2.0's first pass (commit 29ffb30, run R16), with the lanes' columns on
+the new 2,359.20 x 1,485.54 um die and the 83 spare clusters in lime:
+
+| target | limit | release 2.0, first pass | source |
+| --- | --- | --- | --- |
+| level-0 workload power | at most 80 mW (sign-off goal) | 45.0 mW: SRAMs 13.1, clock tree 9.4, flops 14.7, logic 7.8 (release 1.2 125.6 mW) | R16, sign-off `power` |
+| cell area | at most 1,150,000 um2 (sign-off goal) | 1,149,793 um2 (`make check-hold-area`), within about 200 um2 of the goal by sign-off's count; open | R16 |
+| func setup | at least +0.40 ns (sign-off goal) | +0.444 ns; shift +1.097, capture +18.201 ns | R16, sign-off `slack` |
+| hold, fast corner | slack >= 0 in every mode | +0.114 ns func, +0.119 ns shift and capture | R16, sign-off `slack` |
+| outline | 52% at 1.6:1, fixed at RTL freeze | core 2,339.04 x 1,462.86 um, 51.94%; die area a sign-off goal | R16, `make check-floorplan` |
+| static IR drop | 1.6% at 1x power | 0.41% VDD, 0.45% VSS at 45.0 mW | R16, sign-off `ir` |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 2.59 ns, 0.223 ns | R16, sign-off `clocks` |
+| function | release 1.2's at every port in every cycle | locked bench 12/12; `make lockstep` 0 differences over 12 bench runs and 8 random seeds; `make equiv-gating` EQUIVALENT for the gating step; `make unit` 10/10 | R16 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; survivors 12, 92 and 110 proved (`make proof-mutants`) | R16 |
+| global routing | no overflow before detailed routing | 5 gcell edges over by one track each, with free tracks; detailed route 0 violations; open | R16 |
+| spare cells | 1 to 2%, every register within 120 um, a constant-1 source | 721 cells (1.04%) in 83 clusters with a tie-high each, 111.4 um at most (`make check-spares`) | R16 |
+
+Not run on release 2.0 yet: the full sign-off, the steep-pose, shift and
+capture power cases, the hand-off views and the record and release runs.
 
 ### What changed since release 1.1
 
@@ -124,6 +145,30 @@ release 1.1's, vtt release 1.0's).
 
 ## What is open
 
+Release 2.0 (run R16):
+
+- Global routing ends a few gcell edges over the adjusted capacity (5 on
+  commit 29ffb30's layout, between 4 and 13 over the closure steps), each by
+  one track with free tracks left, at the corners of lane 0's channel mouths
+  and above the columns' tops, where a gcell straddles an SRAM edge. The
+  requirement is no overflow before detailed routing. Widening channel 2-3
+  to 130 um and keeping rail stacks off the columns' edges brought it from
+  13 to 4 or 5; detailed routing ends with 0 violations.
+- Cell area (1,149,793 um2 by `make check-hold-area`) and func setup (+0.444
+  ns) sit close to their goals of 1,150,000 um2 and +0.40 ns. A lower setup
+  repair margin gave 1,145,984 um2 but was not signed off.
+- `make check-scan-en` passes at the slow corner (7.99 ns needed against the
+  9 ns stated) but its fast-corner run did not finish on the new layout
+  within 20 minutes.
+- Not run yet: the full sign-off with its faults, the steep-pose, shift and
+  capture power cases, the hand-off views, the SRAM enables by bank for the
+  power report, and the record and release runs.
+- Bench runs take longer with 395 clock gates in Verilator: sign-off's twelve
+  runs take about 37 s together (10 s before the gating), against the 40 s
+  that sign-off asks for, and a lockstep random seed 80 to 100 s.
+
+Release 1.2:
+
 - The design is about two and a half times the estimate of 32,000 placed
   instances (83,603 placed cells with the spares), and its cells cover
   1.26 mm2 against the plan's 0.70 mm2. LANES = 3 was larger still (R04).
@@ -131,10 +176,10 @@ release 1.1's, vtt release 1.0's).
   (not 0), each on a gcell edge with free tracks left, where the gcell column
   straddles the edge of lane 0's window banks 2 and 3. Detailed routing and
   DRC are clean.
-- The power grid's second pass builds no Metal5 VDD strap over the logic
-  column (its 50.4 um pitch never centres one on a VDD rail). Release 1.1
-  mends it with Metal5 links in an ECO stage; the fix of the grid script
-  itself is not made, because release 1.0's scripts stay as they are.
+- The power grid's second pass of releases 1.0 to 1.2 builds no Metal5 VDD
+  strap over the logic column (its 50.4 um pitch never centres one on a VDD
+  rail), and release 1.1 mends it with Metal5 links in an ECO stage. Release
+  2.0's grid script is fixed at source (specification, Floorplan).
 - The flow's own final report reads the database's layer resistance, which
   the platform sets for minimum-width signal wires (Metal1 ten times the
   kit's), and gives 3.53% VDD and 2.55% VSS on the patched block (7.35% and
@@ -202,16 +247,20 @@ and their versions are listed in tools/README.rst.
     make ci
 
 This runs sign-off's lock, design, bench, coverage and mutants checks of the
-main line's sources, then the flow through global placement with its checks
-and equivalence proofs, detailed placement with the floorplan check, the scan
-chain check and the scan shift simulation, and the early sign-off run on the
-placed design. `.ci/run` installs what is missing and calls it.
+main line's sources, the clock gating proof against release 1.2's RTL
+(`make equiv-gating`), the unit benches (`make unit`), the lockstep comparison
+with release 1.2 over the locked bench's runs and one random seed, then the
+flow through global placement with its checks and equivalence proofs,
+detailed placement with the floorplan check, the scan chain check and the
+scan shift simulation, and the early sign-off run on the placed design.
+`.ci/run` installs what is missing and calls it.
 
 Outside CI, `make signoff` first runs `make releases` (releases 1.0 to 1.2
 rebuilt from commit a9062c6 and held to their DEFs), then builds the main
 line's layout to GDS, runs the project's own checks and the hand-off, the
 sign-off of signoff/vtt.toml as a release run, which plants its release
-faults, and its shift and capture power cases.
-`make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
+faults, and its shift and capture power cases. It has not been run on release
+2.0. `make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
 bars and writes runs/signoff.csv anew. `make proof-mutants` runs the proofs
-of the surviving mutants.
+of the surviving mutants, and `make lockstep` the whole lockstep comparison
+(about 12 minutes).
