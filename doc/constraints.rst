@@ -214,6 +214,21 @@ it.
        (``make scan-sim``) drives every functional input at random on every
        cycle while each chain loads and unloads, and fails on any bit that
        comes out changed.
+   * - ``set_false_path -setup`` from the ``cfg_`` inputs to the ``GATE``
+       pins of the clock gates (``sg13g2_slgcp_*``)
+     - shift
+     - ``scan_en`` drives every functional gate's ``SCE`` and holds it open,
+       so the gate's enable decides no edge in shift. The same scan shift
+       simulation covers it: a gate that closed would lose its flops' shift
+       and fail the unload.
+   * - ``set_false_path -setup`` from ``scan_en``
+     - the flow only
+     - ``scan_en`` changes only in capture (40 ns), while the flow's own mode
+       times it at the functional period and against the group gates' early
+       clocks, where repair strung about 4,000 buffers on it. The flow builds
+       its tree by location and holds it dont_touch. Sign-off's capture mode
+       times every path from it, and ``make check-scan-en`` holds its
+       latency to the gap that the integration notes state.
    * - ``set_false_path -hold`` from and to the lockup latches
        (``scan_lockup_*``)
      - the flow only

@@ -793,6 +793,18 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
   enables and the ring), about 1,300 buffers in all. Timing repair had strung
   about 4,000 buffers on the net. ``make check-scan-en`` holds the tree to the
   gap that the integration notes state.
+* 83 spare clusters stand at a grid in the spine, the north strip and the
+  channels' middles, every register within 120 um of one (111.4 um at most):
+  721 cells, 1.04% of the cells, 10,014 um2 (``make check-spares``). Each
+  holds a tie-low, a tie-high as a constant-1 source, a flop without scan,
+  a mux, NAND, NOR and two inverters, and in the spine and north strip an
+  XOR. Inputs are tied and outputs open; the flop's clock is tied, so it is
+  no sink of the tree and on no chain.
+* The SRAMs' tied pins (bit mask, BIST port, ``A_DLY``) take tie cells in
+  front of the pins, one for the pins of one value within 24 um along the
+  edge: 2,070 pins on 510 tie cells.
+* The rail stacks of a TopMetal1 strap within 40 um of a column's spine-side
+  edge are left out, since the channel mouths' nets pass there.
 
 Clock tree
 ~~~~~~~~~~
