@@ -63,10 +63,15 @@ SCAN_MODELS  := $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.
 
 # With SDF the notifiers rest and every timing check is only reported. The functional
 # inputs change at random points of the cycle, so the scan flops' D checks fire, and the
-# kit's model would then turn the flop to x although shift selects SCD. Those checks are
-# counted apart, and any other check that fires fails the run.
+# kit's model would then turn the flop to x although shift selects SCD. The same goes for
+# the GATE checks of the functional clock gates, whose SCE holds them open in shift. Those
+# checks are counted apart, and any other check that fires fails the run, the GATE checks
+# of the group gates and the SRAMs' gates included, whose SCE is tied low.
 SCAN_D_CHECKS := awk '/^module sg13g2_sdf/ {scan = 1} /^endmodule/ {scan = 0} \
   scan && /\$$setuphold \(posedge CLK, (posedge|negedge) D,/ {print FILENAME ":" FNR ":"}' $(SCAN_CELLS)
+SCAN_GATE_CHECKS := awk '/^module sg13g2_slgcp/ {gate = 1} /^endmodule/ {gate = 0} \
+  gate && /\$$setuphold \(posedge CLK, (posedge|negedge) GATE,/ {print FILENAME ":" FNR ":"}' $(SCAN_CELLS)
+SCAN_TIED_GATES := u_scan_groups\.|u_sram\.u_clock_gate|u_template\.u_clock_gate
 
 # $(1) netlist, $(2) run folder, $(3) SDF, or nothing for zero delay
 define scan_run
@@ -74,6 +79,7 @@ mkdir -p $(2)
 awk '$$1 == "chain" {printf "@%x %x%07x\n", $$2, $$4, $$8}' $(SCAN_CHAINS) > $(2)/chains.hex
 printf '%s\n' $(SCAN_TB) $(1) $(SCAN_MODELS) > $(2)/scan.f
 $(SCAN_D_CHECKS) > $(2)/d_checks.txt
+$(SCAN_GATE_CHECKS) > $(2)/gate_checks.txt
 @start=$$(date +%s.%N); \
 TMPDIR=/tmp $(POPPY) sim -f $(2)/scan.f --top vtt_scan_tb --timescale 1ns/1ps \
   $(if $(3),+sdf=$(3) +no_notifier,-nospecify) \
@@ -81,15 +87,18 @@ TMPDIR=/tmp $(POPPY) sim -f $(2)/scan.f --top vtt_scan_tb --timescale 1ns/1ps \
   > $(2)/scan.log 2>&1; status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 grep -E "^chain |shift edges|entries were not applied" $(2)/scan.log; \
+grep "timing check" $(2)/scan.log | grep -F -f $(2)/gate_checks.txt | grep -v -E '$(SCAN_TIED_GATES)' \
+  > $(2)/gate_checks_fired.txt; \
 d_checks=$$(grep "timing check" $(2)/scan.log | grep -c -F -f $(2)/d_checks.txt); \
-other_checks=$$(grep "timing check" $(2)/scan.log | grep -v -c -F -f $(2)/d_checks.txt); \
-$(if $(3),echo "timing checks: $$d_checks on scan flops' D pins and $$other_checks others";) \
+gate_checks=$$(grep -c . $(2)/gate_checks_fired.txt); \
+other_checks=$$(grep "timing check" $(2)/scan.log | grep -v -F -f $(2)/d_checks.txt | grep -v -c -x -F -f $(2)/gate_checks_fired.txt); \
+$(if $(3),echo "timing checks: $$d_checks on scan flops' D pins; $$gate_checks on functional gates' GATE pins; $$other_checks others";) \
 if [ $$status -eq 0 ] && [ $$other_checks -eq 0 ] \
    && grep -v '^\s*$$\|timing check' $(2)/scan.log | tail -n 1 | grep -qx 'BENCH PASS'; \
 then echo "PASS scan shift of $(1)$(if $(3), with $(3)) in poppy ($$seconds s)"; \
 else echo "FAIL scan shift of $(1)$(if $(3), with $(3)) in poppy ($$seconds s, exit $$status)"; \
   grep 'BENCH FAIL\|ERROR' $(2)/scan.log | head -20; \
-  grep "timing check" $(2)/scan.log | grep -v -F -f $(2)/d_checks.txt | head -20; false; fi
+  grep "timing check" $(2)/scan.log | grep -v -F -f $(2)/d_checks.txt | grep -v -x -F -f $(2)/gate_checks_fired.txt | head -20; false; fi
 endef
 
 .PHONY: scan-sim scan-sim-final
