@@ -102,13 +102,17 @@ if {$sdc_mode eq "shift"} {
 # fast-corner hold slack in func cost 0.3 ns of capture setup at the slow corner. The flow's timing ECO repairs their
 # hold in every mode on the extracted wires of the route. Sign-off's modes keep these checks.
 #
-# Nor does it repair scan_en's paths for setup. scan_en changes only in capture, whose 40 ns period leaves over 30 ns,
-# while this mode times it at the functional period, against the early clocks of the group gates too. The flow builds
-# its buffer tree by location, with a short branch to the logic loads, and holds it dont_touch (scan_en_tree.tcl).
-# Sign-off's capture mode times every path, and make check-scan-en holds the latency to the gap that the integration
-# notes state.
+# Nor does it repair scan_en's paths to the scan enables of flops and clock gates for setup. scan_en changes only in
+# capture, whose 40 ns period leaves over 30 ns, while this mode times it at the functional period. The flow builds
+# that tree by location and holds it dont_touch (scan_en_tree.tcl), sign-off's capture mode times it, and make
+# check-scan-en holds its latency to the gap that the integration notes state. The logic loads of scan_en stay timed:
+# left out as well, the logic behind them went unrepaired and the group gates' enables needed a 10.5 ns gap (run R16).
 if {$sdc_mode eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en]
+  set scan_enable_pins [get_pins -quiet -of_objects [get_cells -hierarchical \
+    -filter "ref_name =~ sg13g2_sdfrbpq_* || ref_name =~ sg13g2_slgcp_*" *] -filter "lib_pin_name == SCE"]
+  if {[llength $scan_enable_pins] > 0} {
+    set_false_path -setup -from [get_ports scan_en] -to $scan_enable_pins
+  }
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups] > 0} {
     set_false_path -hold -from $lockups

@@ -221,14 +221,16 @@ it.
        so the gate's enable decides no edge in shift. The same scan shift
        simulation covers it: a gate that closed would lose its flops' shift
        and fail the unload.
-   * - ``set_false_path -setup`` from ``scan_en``
+   * - ``set_false_path -setup`` from ``scan_en`` to the ``SCE`` pins of the
+       scan flops and clock gates
      - the flow only
      - ``scan_en`` changes only in capture (40 ns), while the flow's own mode
-       times it at the functional period and against the group gates' early
-       clocks, where repair strung about 4,000 buffers on it. The flow builds
-       its tree by location and holds it dont_touch. Sign-off's capture mode
-       times every path from it, and ``make check-scan-en`` holds its
-       latency to the gap that the integration notes state.
+       times it at the functional period, where repair strung about 4,000
+       buffers on it. The flow builds that tree by location and holds it
+       dont_touch. Sign-off's capture mode times every path from it, and
+       ``make check-scan-en`` holds its latency to the gap that the
+       integration notes state. The logic loads stay timed, so that repair
+       keeps the logic behind them fast.
    * - ``set_false_path -hold`` from and to the lockup latches
        (``scan_lockup_*``)
      - the flow only

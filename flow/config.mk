@@ -52,9 +52,11 @@ export GPL_KEEP_OVERFLOW = 0
 # in at their grid points for the detailed placer to legalize
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 # Repair keeps a margin on the estimated wires, which take sign-off's corner spread of the
-# extraction (parasitics.tcl). The timing ECO after detailed routing closes the rest.
+# extraction (parasitics.tcl). The timing ECO after detailed routing closes the rest, to its
+# own margins, so the setup margin before routing buys only area: 0.25 ns gave 3,800 um2
+# more cells than 0.15 (run R16).
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.25
+export SETUP_SLACK_MARGIN = 0.15
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # CLOCK TREE

@@ -8,14 +8,14 @@ set margin 8.0
 # CLUSTER MIXES
 # Release 1.2's metal fix used flops, MUX2, XOR2, NAND2, NOR2 and inverters, and no
 # buffer or AOI, so a cluster holds those, and two inverters make a buffer. The flop is
-# over 40% of a cluster's area, so there is one a cluster. The channel clusters serve the
+# over 40% of a cluster's area, so there is one a cluster, with Q alone. The channel clusters serve the
 # capture flops in front of the SRAM pins, where a fix is mostly one held or selected
 # read bit, so they carry no XOR. The tie-low holds the cluster's inputs, and the
 # tie-high is the constant 1 that a fix may need.
 set mixes {
-  logic {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+  logic {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
          sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2}
-  channel {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbp_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 1
+  channel {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 1
            sg13g2_nor2_1 1 sg13g2_inv_1 2}
 }
 

@@ -12,9 +12,9 @@ set share_max 2.0
 
 # Each cluster must hold exactly one of these mixes
 set mixes {
-  logic {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+  logic {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
          sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2}
-  channel {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbp_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 1
+  channel {sg13g2_tielo 1 sg13g2_tiehi 1 sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 1
            sg13g2_nor2_1 1 sg13g2_inv_1 2}
 }
 

@@ -70,21 +70,64 @@ read_or_fail read_spef $::env(SCAN_EN_SPEF)
 # TIMED ENDPOINTS
 # Pins with a setup check that scan_en reaches, through the tree and any logic after it.
 # The least time between the clk_core edges on either side of a scan_en change is the
-# capture period less the worst of their slacks.
-set period [get_property [get_clocks clk_core] period]
-set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1000000 \
-             -endpoint_path_count 1 -unique_paths_to_endpoint]
-if {[llength $paths] == 0} {
-  puts "FAIL scan_en $corner: no timed endpoint behind scan_en"
-  exit 1
+# capture period less the worst of their slacks. No path is searched from scan_en: once
+# scan_en gates clocks ahead of the ports' reference pin, as it does through the
+# functional clock gates' test enables, such a search never ends. A scan enable takes
+# nothing but scan_en, so its own slack is the path's. Behind a logic load the check pins
+# are found by walking the logic to the first register, clock gate or macro, and their
+# slack counts every path into them, scan_en's among them, which can only overstate the gap.
+proc ::check_pins_after {inst depth} {
+  set pins {}
+  if {$depth > 20} {
+    return $pins
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set next [$iterm getInst]
+      set master [$next getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} {
+        lappend pins [list [$next getName] [[$iterm getMTerm] getName] [$master getName]]
+      } else {
+        lappend pins {*}[::check_pins_after $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $pins
 }
 
+set period [get_property [get_clocks clk_core] period]
 set checked {}
-foreach path $paths {
-  set endpoint [get_property $path endpoint]
-  set kind "[get_property [get_cells -of_objects $endpoint] ref_name]/[get_property $endpoint lib_pin_name]"
-  set arrival [get_property [lindex [get_property $path points] end] arrival]
-  dict lappend checked $kind [list [get_property $path slack] $arrival [get_full_name $endpoint] $endpoint]
+set check_pins {}
+foreach load $loads {
+  lassign $load inst_name pin_name master
+  if {$pin_name eq "SCE" || [[[$block findInst $inst_name] getMaster] isSequential]} {
+    lappend check_pins $load
+  } else {
+    lappend check_pins {*}[::check_pins_after [$block findInst $inst_name] 0]
+  }
+}
+foreach check_pin [lsort -unique $check_pins] {
+  lassign $check_pin inst_name pin_name master
+  set pin [get_pins -quiet "[get_full_name [get_cells $inst_name]]/$pin_name"]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack in {INF -INF}} {
+    continue
+  }
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  dict lappend checked "$master/$pin_name" [list $slack $arrival [get_full_name $pin] $pin]
+}
+if {[dict size $checked] == 0} {
+  puts "FAIL scan_en $corner: no timed endpoint behind scan_en"
+  exit 1
 }
 
 # Arrivals from here on are measured from the port's own, which holds the tester's budget and
