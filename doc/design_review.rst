@@ -321,7 +321,7 @@ come, the row says so.
        and fixed at its RTL freeze with the supply taps, pins on the same
        edges (specification, RTL freeze). Die area is a sign-off goal.
      - ``make check-floorplan`` (51.94%), ``make check-taps``, sign-off goal
-       ``die_area_um2`` (first pass of run R16; the release run is to come)
+       ``die_area_um2`` (run R16; the release run is to come)
    * - G2
      - high
      - With reads skipped, SRAM power follows the pose, and a steep rotation
@@ -352,9 +352,9 @@ come, the row says so.
        capture flops take a clock gate enabled by a read, by the lane or the
        NCC search, in the cycle before (specification, Window banks, with the
        kit's statements of the macro's output hold).
-     - sign-off ``slack`` (func setup +0.511 ns at the slow corner, run R16
-       first pass; the SRAM reads into their capture flops are no longer the
-       worst paths); the locked bench's ncc run and ``make lockstep``
+     - sign-off ``slack`` (func setup +0.534 ns at the slow corner on commit
+       1d83e43's layout, run R16); the locked bench's ncc run and
+       ``make lockstep``
    * - G5
      - medium
      - Sign-off mutates without assertions and counts no extra bench at a

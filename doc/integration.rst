@@ -672,8 +672,7 @@ Release 2.0
 -----------
 
 Release 2.0 is not signed off yet. This section gives the values fixed at its
-RTL freeze and the figures of its first pass through routing (run R16, first
-pass). The hand-off views, the capture charge and the steep-pose power case
+RTL freeze and the figures of its latest layout (commit 1d83e43, run R16). The hand-off views, the capture charge and the steep-pose power case
 will be given with the release run.
 
 The function, the ports and the registers are release 1.2's, ID
@@ -705,11 +704,13 @@ within 100 um of the southwest corner, where the clock spine enters. Their
 places along the edges follow the new outline and are given by the abstract
 of the release.
 
-Power of the level-0 workload on the first-pass layout (sign-off ``power`` on
-the bench run ``test=workload``, the window of release 1.2's 125.6 mW):
-44.5 mW, of which 13.1 mW in the SRAMs, 8.9 mW in the clock tree, 14.6 mW in
-the flops and 7.8 mW in other logic. Static drop at that power 0.40% on
-``VDD`` and 0.41% on ``VSS``. Level-0 power now follows the pose, since a bank
+Power of the level-0 workload on that layout (sign-off ``power`` on the bench
+run ``test=workload``, the window of release 1.2's 125.6 mW): 44.4 mW, of
+which 13.1 mW in the SRAMs, 8.9 mW in the clock tree, 14.6 mW in the flops
+and 7.7 mW in other logic. Static drop at that power 0.44% on ``VDD`` and
+0.43% on ``VSS``. ``scan_en`` changes need 8.221 ns between the clock edges
+around them at the slow corner and 6.550 ns at the fast one, within the 9 ns
+that Scan enable changes states. Level-0 power now follows the pose, since a bank
 is read only for a word it does not hold: a steep rotation (case set
 ``tests/cases/steep``) needs 2.26 bank reads a sample against 0.36 in the
 workload frame. That case's power is the block's level-0 maximum and is to

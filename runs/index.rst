@@ -141,11 +141,11 @@ cells at the start of placement over the core less the SRAMs.
      - 4 (release 1.0's route), none left by the ECO's
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
-   * - R16, release 2.0 first pass (``r16_release_2_0.rst``)
-     - sign-off, partial (slack, power, ir, clocks, routing)
-     - +0.444
+   * - R16, release 2.0 so far (``r16_release_2_0.rst``)
+     - sign-off, partial (slack, power, ir, clocks, routing, goals)
+     - +0.534
      - 0
-     - +0.114
+     - +0.101
      - 5
      - 0
      - 2,339.0 x 1,462.9 um, 51.9%
@@ -178,7 +178,8 @@ figures stand in runs/signoff.csv under the name vtt-eco1, written by a
 R15 is ECO 2, a metal-only change on the routed database of R14 (release
 1.2), read the same way; its figures stand in runs/signoff.csv under the name
 vtt-eco2.
-R16 is release 2.0's first layout on its own outline, commit 29ffb30, read by
-sign-off's slack, power, ir, clocks, routing and electrical checks; its
-overflow is the global route's last count, its DRC the detailed router's.
+R16 is release 2.0's layout on its own outline, commit 1d83e43, read by
+sign-off's slack, power, ir, clocks, routing and goals checks; its overflow
+is the global route's last count, its DRC the detailed router's. A whole
+sign-off of the first pass, commit 29ffb30, is in the record.
 The record and release runs of release 2.0 are still to come.

@@ -152,42 +152,70 @@ count of gcell edges over the adjusted capacity.
      - 1,149,793
      - 5 edges, 6 tracks
      - +0.444
+   * - setup repair margin 0.15 ns before routing, scan_en's logic loads
+       timed in the flow, spare flop with Q alone (commit 1d83e43)
+     - 1,138,099
+     - 5 edges
+     - +0.534
 
-Two steps were tried and dropped: the stack band on both sides of the
-column edges (5 edges against 4) and a setup repair margin of 0.15 ns in
-place of 0.25 (cell area 1,145,984, setup not signed off). The flow's own
+Three steps were tried and dropped: the stack band on both sides of the
+column edges (5 edges against 4), a hold repair margin of 0.10 ns in place of
+0.15 (cell area 1,150,413, more hold cells) and power recovery. The flow's own
 power recovery stops on a power report that wants one corner, and the same
-repair called from the clock-tree hook upsized as much as it downsized.
+repair called from the clock-tree hook upsized as much as it downsized. With
+all of scan_en's setup left out of the flow's mode (commit 29ffb30), the logic
+behind its loads went unrepaired and the group gates' enables needed a 10.5
+ns gap; only the scan enables are left out again since commit 1d83e43.
 
-Sign-off on commit 29ffb30's layout (``--only slack,power,ir,clocks,size,
-routing,electrical``): all pass.
+The whole sign-off (not a release) of commit 29ffb30's layout passed 28
+checks, DRC (33 min), LVS, equiv, rtl, gatesim (24 of 24), crossings,
+antenna, structure, mutants and coverage among them, and failed two: the
+cell-area goal, at 1,150,151.8 um2, and the record, whose figures are still
+release 1.0's.
+
+Sign-off on commit 1d83e43's layout (``--only size,placement,slack,power,ir,
+clocks,routing,goals``): every check passes; ``goals`` passes its five
+layout goals and reports the iteration goal as not measured, since the run
+leaves out the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 2.0 (29ffb30)
+     - release 2.0 (1d83e43)
      - release 1.2 (R15)
    * - func / shift / capture setup, slow corner
-     - +0.444 / +1.097 / +18.201 ns
+     - +0.534 / +1.068 / +17.267 ns
      - +0.555 / +1.307 / +18.413 ns
    * - hold, fast corner, func / shift / capture
-     - +0.114 / +0.119 / +0.119 ns
+     - +0.101 / +0.121 / +0.121 ns
      - +0.112 / +0.125 / +0.125 ns
    * - level-0 power (SRAMs, clock tree, flops, logic)
-     - 45.0 mW (13.1, 9.4, 14.7, 7.8)
+     - 44.4 mW (13.1, 8.9, 14.6, 7.7)
      - 125.6 mW (66.3, 17.2, 34.4, 7.7)
    * - static drop, VDD / VSS
-     - 0.41% / 0.45%
+     - 0.44% / 0.43%
      - 0.98% / 1.02%
    * - clock latency, skew
-     - 2.59 ns, 0.223 ns
+     - 2.54 ns, 0.289 ns
      - 2.377 ns, 0.163 ns
-   * - cell area
-     - 1,149,793 um2 (``make check-hold-area``)
+   * - cell area (sign-off)
+     - 1,138,480 um2
      - 1,262,496 um2
+   * - die area
+     - 3,504,686 um2
+     - 3,742,900 um2
 
-The layout picture of this pass is ``doc/vtt_floorplan_2_0.png``.
+Own checks on commit 1d83e43's layout: ``check-floorplan`` 43/43 and 54/54,
+``check-spares`` all pass (721 cells, 9,712.5 um2), ``check-hold-area``
+0.98%, ``check-scan-en`` 8.221 ns slow and 6.550 ns fast against the 9 ns
+stated, ``scan-sim-final`` (shift at both corners, no mismatch; the
+functional gates' GATE checks, 8 and 13, counted apart; capture at 9 ns at
+both corners). On commit 29ffb30's layout: ``check-clock`` 2.572 ns and
+0.234 ns, ``check-chains`` 546 to 547 flops, ``equiv-place`` and
+``equiv-final`` EQUIVALENT, ``xcheck`` passes.
+
+The picture of commit 1d83e43's layout is ``doc/vtt_floorplan_2_0.png``.
 
 Open
 ----
@@ -196,11 +224,7 @@ Open
   track each, with free tracks left, at the corners of lane 0's channel
   mouths where a gcell straddles the SRAM edge and above the columns' tops.
   The requirement is no overflow. Detailed routing ends with 0 violations.
-* Cell area is within about 200 um2 of the 1,150,000 um2 goal once
-  sign-off's count (which read 365 um2 above ``make check-hold-area`` on
-  release 1.2) is taken, and func setup is 0.044 ns above its 0.40 ns goal.
-  Both need margin before a release.
-* Not run on release 2.0 yet: the full sign-off (gatesim, equiv, rtl,
-  structure, crossings, antenna, DRC, LVS, faults), the steep-pose and shift
-  and capture power cases, the hand-off views, the SRAM enables by bank
-  (item of the power report), and the record and release runs.
+* Not run on release 2.0 yet: the whole sign-off on commit 1d83e43's layout
+  and its faults, the steep-pose, shift and capture power cases, the
+  hand-off views, the SRAM enables by bank for the power report, and the
+  record and release runs.

@@ -57,25 +57,32 @@ dc6d9fb995bd33fd79cd4cb6ef53896d, 1.2 dd56bb509b1d679864d475110da0555f; 4 min
 
 ![Release 2.0 floorplan](doc/vtt_floorplan_2_0.png)
 
-Release 2.0's first pass (commit 29ffb30, run R16), with the lanes' columns on
-the new 2,359.20 x 1,485.54 um die and the 83 spare clusters in lime:
+Release 2.0's latest layout (commit 1d83e43, run R16), with the lanes'
+columns on the new 2,359.20 x 1,485.54 um die and the 83 spare clusters in
+lime:
 
-| target | limit | release 2.0, first pass | source |
+| target | limit | release 2.0, commit 1d83e43 | source |
 | --- | --- | --- | --- |
-| level-0 workload power | at most 80 mW (sign-off goal) | 45.0 mW: SRAMs 13.1, clock tree 9.4, flops 14.7, logic 7.8 (release 1.2 125.6 mW) | R16, sign-off `power` |
-| cell area | at most 1,150,000 um2 (sign-off goal) | 1,149,793 um2 (`make check-hold-area`), within about 200 um2 of the goal by sign-off's count; open | R16 |
-| func setup | at least +0.40 ns (sign-off goal) | +0.444 ns; shift +1.097, capture +18.201 ns | R16, sign-off `slack` |
-| hold, fast corner | slack >= 0 in every mode | +0.114 ns func, +0.119 ns shift and capture | R16, sign-off `slack` |
-| outline | 52% at 1.6:1, fixed at RTL freeze | core 2,339.04 x 1,462.86 um, 51.94%; die area a sign-off goal | R16, `make check-floorplan` |
-| static IR drop | 1.6% at 1x power | 0.41% VDD, 0.45% VSS at 45.0 mW | R16, sign-off `ir` |
-| clock insertion and skew | 3.0 ns, 0.6 ns | 2.59 ns, 0.223 ns | R16, sign-off `clocks` |
+| level-0 workload power | at most 80 mW (sign-off goal) | 44.4 mW: SRAMs 13.1, clock tree 8.9, flops 14.6, logic 7.7 (release 1.2 125.6 mW) | R16, sign-off `power`, `goals` |
+| cell area | at most 1,150,000 um2 (sign-off goal) | 1,138,480 um2 (release 1.2 1,262,496); the first pass, commit 29ffb30, missed by 152 um2 | R16, sign-off `goals` |
+| func setup | at least +0.40 ns (sign-off goal) | +0.534 ns; shift +1.068, capture +17.267 ns | R16, sign-off `slack`, `goals` |
+| hold, fast corner | slack >= 0 in every mode | +0.101 ns func, +0.121 ns shift and capture | R16, sign-off `slack` |
+| outline | 52% at 1.6:1, fixed at RTL freeze | core 2,339.04 x 1,462.86 um, 51.94%; die 3,504,686 um2, a sign-off goal | R16, `make check-floorplan`, sign-off `goals` |
+| static IR drop | 1.6% at 1x power | 0.44% VDD, 0.43% VSS at 44.4 mW | R16, sign-off `ir` |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 2.54 ns, 0.289 ns | R16, sign-off `clocks` |
+| scan enable changes | 9 ns stated in the integration notes | 8.221 ns needed slow, 6.550 ns fast; capture at 9 ns passes at both corners | R16, `make check-scan-en`, `scan-sim-final` |
 | function | release 1.2's at every port in every cycle | locked bench 12/12; `make lockstep` 0 differences over 12 bench runs and 8 random seeds; `make equiv-gating` EQUIVALENT for the gating step; `make unit` 10/10 | R16 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; survivors 12, 92 and 110 proved (`make proof-mutants`) | R16 |
 | global routing | no overflow before detailed routing | 5 gcell edges over by one track each, with free tracks; detailed route 0 violations; open | R16 |
 | spare cells | 1 to 2%, every register within 120 um, a constant-1 source | 721 cells (1.04%) in 83 clusters with a tie-high each, 111.4 um at most (`make check-spares`) | R16 |
 
-Not run on release 2.0 yet: the full sign-off, the steep-pose, shift and
-capture power cases, the hand-off views and the record and release runs.
+The whole sign-off (not a release) of the first pass, commit 29ffb30, passed
+28 checks, DRC, LVS, equiv, rtl and gatesim among them, and failed the
+cell-area goal by 152 um2 and the record of older figures (R16).
+
+Not run on release 2.0 yet: a whole sign-off of this layout, the steep-pose,
+shift and capture power cases, the hand-off views and the record and release
+runs.
 
 ### What changed since release 1.1
 
@@ -148,21 +155,16 @@ release 1.1's, vtt release 1.0's).
 Release 2.0 (run R16):
 
 - Global routing ends a few gcell edges over the adjusted capacity (5 on
-  commit 29ffb30's layout, between 4 and 13 over the closure steps), each by
+  commit 1d83e43's layout, between 4 and 13 over the closure steps), each by
   one track with free tracks left, at the corners of lane 0's channel mouths
   and above the columns' tops, where a gcell straddles an SRAM edge. The
   requirement is no overflow before detailed routing. Widening channel 2-3
   to 130 um and keeping rail stacks off the columns' edges brought it from
   13 to 4 or 5; detailed routing ends with 0 violations.
-- Cell area (1,149,793 um2 by `make check-hold-area`) and func setup (+0.444
-  ns) sit close to their goals of 1,150,000 um2 and +0.40 ns. A lower setup
-  repair margin gave 1,145,984 um2 but was not signed off.
-- `make check-scan-en` passes at the slow corner (7.99 ns needed against the
-  9 ns stated) but its fast-corner run did not finish on the new layout
-  within 20 minutes.
-- Not run yet: the full sign-off with its faults, the steep-pose, shift and
-  capture power cases, the hand-off views, the SRAM enables by bank for the
-  power report, and the record and release runs.
+- Not run yet on commit 1d83e43's layout: the whole sign-off with its
+  faults, the steep-pose, shift and capture power cases, the hand-off views,
+  the SRAM enables by bank for the power report, and the record and release
+  runs.
 - Bench runs take longer with 395 clock gates in Verilator: sign-off's twelve
   runs take about 37 s together (10 s before the gating), against the 40 s
   that sign-off asks for, and a lockstep random seed 80 to 100 s.
