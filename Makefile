@@ -243,6 +243,10 @@ SHIFT_POWER := -D power_mode=shift -D "power_run=test=shift,seed=2,cases=cases +
 # check runs the bench at the mode's period, which sets the functional parts to 40 ns too.
 CAPTURE_POWER := -D power_mode=capture -D "power_run=test=shift,seed=2,cases=cases +period_ns=40" \
   -D power_from=capture_start_ns -D power_to=capture_end_ns
+# The steep-pose level-0 case: a frame whose samples need a new window word at every sample,
+# from a case set of its own, for the block's level-0 maximum
+STEEP_POWER := -D power_mode=func -D "power_run=+test=workload +seed=1 +cases=tests/cases/steep" \
+  -D power_from=level0_start_ns -D power_to=level0_end_ns
 # A release run compares its figures with runs/signoff.csv. After a change that moves
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
@@ -264,6 +268,7 @@ signoff: releases
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-shift $(SHIFT_POWER) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-capture $(CAPTURE_POWER) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/vtt-steep $(STEEP_POWER) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement

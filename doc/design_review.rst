@@ -331,8 +331,9 @@ come, the row says so.
        word at every sample (``tests/cases/steep``, 2.26 bank reads a sample
        against 0.36), run through sign-off's ``power`` and ``ir``. Its power is
        the block's level-0 maximum in the integration notes.
-     - the case set and the bench run ``bench-steep`` pass; sign-off's power
-       and static drop on it are to come with the release run
+     - sign-off ``power`` and ``ir`` on the steep case (``STEEP_POWER`` in
+       the Makefile): 74.7 mW, 0.57% ``VDD`` and 0.54% ``VSS`` on commit
+       1d83e43's layout (run R16), against 44.4 mW for the workload
    * - G3
      - high
      - A fresh flat synthesis of release 2.0 against release 1.2's patched

@@ -672,8 +672,8 @@ Release 2.0
 -----------
 
 Release 2.0 is not signed off yet. This section gives the values fixed at its
-RTL freeze and the figures of its latest layout (commit 1d83e43, run R16). The hand-off views, the capture charge and the steep-pose power case
-will be given with the release run.
+RTL freeze and the figures of its latest layout (commit 1d83e43, run R16).
+The hand-off views and the capture charge will be given with the release run.
 
 The function, the ports and the registers are release 1.2's, ID
 0x5654_0003 included. Port timing is unchanged at every port in every
@@ -713,6 +713,10 @@ around them at the slow corner and 6.550 ns at the fast one, within the 9 ns
 that Scan enable changes states. Level-0 power now follows the pose, since a bank
 is read only for a word it does not hold: a steep rotation (case set
 ``tests/cases/steep``) needs 2.26 bank reads a sample against 0.36 in the
-workload frame. That case's power is the block's level-0 maximum and is to
-be measured with the release run.
+workload frame. Its level-0 window (bench run ``+test=workload +seed=1
++cases=tests/cases/steep``, 321,042 to 349,841 ns) takes 74.7 mW, of which
+40.8 mW in the SRAMs, 9.5 mW in the clock tree, 16.3 mW in the flops and
+8.1 mW in other logic, with a static drop of 0.57% on ``VDD`` and 0.54% on
+``VSS``. That is the block's level-0 maximum; 44.4 mW is its typical level-0
+power.
 

@@ -206,6 +206,11 @@ leaves out the bench.
      - 3,504,686 um2
      - 3,742,900 um2
 
+The steep-pose power case on the same layout (``power`` and ``ir`` with the
+bench run ``+test=workload +seed=1 +cases=tests/cases/steep``, level 0 from
+321,042 to 349,841 ns) passes: 74.7 mW (SRAMs 40.8, clock tree 9.5, flops
+16.3, logic 8.1), static drop 0.57% VDD and 0.54% VSS against 1.6%.
+
 Own checks on commit 1d83e43's layout: ``check-floorplan`` 43/43 and 54/54,
 ``check-spares`` all pass (721 cells, 9,712.5 um2), ``check-hold-area``
 0.98%, ``check-scan-en`` 8.221 ns slow and 6.550 ns fast against the 9 ns
@@ -225,6 +230,6 @@ Open
   mouths where a gcell straddles the SRAM edge and above the columns' tops.
   The requirement is no overflow. Detailed routing ends with 0 violations.
 * Not run on release 2.0 yet: the whole sign-off on commit 1d83e43's layout
-  and its faults, the steep-pose, shift and capture power cases, the
+  and its faults, the shift and capture power cases, the
   hand-off views, the SRAM enables by bank for the power report, and the
   record and release runs.

@@ -80,9 +80,12 @@ The whole sign-off (not a release) of the first pass, commit 29ffb30, passed
 28 checks, DRC, LVS, equiv, rtl and gatesim among them, and failed the
 cell-area goal by 152 um2 and the record of older figures (R16).
 
-Not run on release 2.0 yet: a whole sign-off of this layout, the steep-pose,
-shift and capture power cases, the hand-off views and the record and release
-runs.
+The steep-pose level-0 case (`tests/cases/steep`, a new window word at every
+sample) takes 74.7 mW on this layout, the block's level-0 maximum, with a
+static drop of 0.57% VDD and 0.54% VSS (sign-off `power` and `ir`, R16).
+
+Not run on release 2.0 yet: a whole sign-off of this layout, the shift and
+capture power cases, the hand-off views and the record and release runs.
 
 ### What changed since release 1.1
 
@@ -162,7 +165,7 @@ Release 2.0 (run R16):
   to 130 um and keeping rail stacks off the columns' edges brought it from
   13 to 4 or 5; detailed routing ends with 0 violations.
 - Not run yet on commit 1d83e43's layout: the whole sign-off with its
-  faults, the steep-pose, shift and capture power cases, the hand-off views,
+  faults, the shift and capture power cases, the hand-off views,
   the SRAM enables by bank for the power report, and the record and release
   runs.
 - Bench runs take longer with 395 clock gates in Verilator: sign-off's twelve
@@ -261,8 +264,8 @@ Outside CI, `make signoff` first runs `make releases` (releases 1.0 to 1.2
 rebuilt from commit a9062c6 and held to their DEFs), then builds the main
 line's layout to GDS, runs the project's own checks and the hand-off, the
 sign-off of signoff/vtt.toml as a release run, which plants its release
-faults, and its shift and capture power cases. It has not been run on release
-2.0. `make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
+faults, and its shift, capture and steep-pose power cases. It has not been
+run on release 2.0. `make signoff SIGNOFF_RUN=--record` runs the sign-off without the release
 bars and writes runs/signoff.csv anew. `make proof-mutants` runs the proofs
 of the surviving mutants, and `make lockstep` the whole lockstep comparison
 (about 12 minutes).
