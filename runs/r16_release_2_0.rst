@@ -229,6 +229,10 @@ Open
   track each, with free tracks left, at the corners of lane 0's channel
   mouths where a gcell straddles the SRAM edge and above the columns' tops.
   The requirement is no overflow. Detailed routing ends with 0 violations.
+  The gcells are 7.2 um from the die's origin, and the west column's east
+  edge (794.56 um) and the east column's west edge (1,564.64 um) fall inside
+  gcells, which leaves 11 to 13 vertical tracks there where a free gcell has
+  about 22. Columns moved onto gcell edges are the next attempt.
 * Not run on release 2.0 yet: the whole sign-off on commit 1d83e43's layout
   and its faults, the shift and capture power cases, the
   hand-off views, the SRAM enables by bank for the power report, and the
