@@ -206,6 +206,13 @@ leaves out the bench.
      - 3,504,686 um2
      - 3,742,900 um2
 
+The whole sign-off (not a release) of commit 1d83e43's layout passed 29
+checks, all six goals among them (iteration overhead 64 cycles, die area,
+power 44.4 mW, cell area 1,138,480 um2, setup +0.534 ns), DRC (35 min), LVS,
+equiv, rtl, gatesim, crossings and antenna, and failed only the record,
+whose figures in runs/signoff.csv are still release 1.0's (a ``--record`` run
+writes release 2.0's).
+
 The steep-pose power case on the same layout (``power`` and ``ir`` with the
 bench run ``+test=workload +seed=1 +cases=tests/cases/steep``, level 0 from
 321,042 to 349,841 ns) passes: 74.7 mW (SRAMs 40.8, clock tree 9.5, flops
@@ -233,7 +240,7 @@ Open
   edge (794.56 um) and the east column's west edge (1,564.64 um) fall inside
   gcells, which leaves 11 to 13 vertical tracks there where a free gcell has
   about 22. Columns moved onto gcell edges are the next attempt.
-* Not run on release 2.0 yet: the whole sign-off on commit 1d83e43's layout
-  and its faults, the shift and capture power cases, the
+* Not run on release 2.0 yet: the release faults, the shift and capture
+  power cases, the
   hand-off views, the SRAM enables by bank for the power report, and the
   record and release runs.

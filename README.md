@@ -84,8 +84,11 @@ The steep-pose level-0 case (`tests/cases/steep`, a new window word at every
 sample) takes 74.7 mW on this layout, the block's level-0 maximum, with a
 static drop of 0.57% VDD and 0.54% VSS (sign-off `power` and `ir`, R16).
 
-Not run on release 2.0 yet: a whole sign-off of this layout, the shift and
-capture power cases, the hand-off views and the record and release runs.
+The whole sign-off (not a release) of this layout passed 29 checks, its six
+goals, DRC, LVS, equiv, rtl and gatesim among them, and failed only the
+record, whose figures are still release 1.0's (R16). Not run on release 2.0
+yet: the release faults, the shift and capture power cases, the hand-off
+views and the record and release runs.
 
 ### What changed since release 1.1
 
@@ -164,8 +167,8 @@ Release 2.0 (run R16):
   requirement is no overflow before detailed routing. Widening channel 2-3
   to 130 um and keeping rail stacks off the columns' edges brought it from
   13 to 4 or 5; detailed routing ends with 0 violations.
-- Not run yet on commit 1d83e43's layout: the whole sign-off with its
-  faults, the shift and capture power cases, the hand-off views,
+- Not run yet on commit 1d83e43's layout: the release faults, the shift and
+  capture power cases, the hand-off views,
   the SRAM enables by bank for the power report, and the record and release
   runs.
 - Bench runs take longer with 395 clock gates in Verilator: sign-off's twelve
