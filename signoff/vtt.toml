@@ -184,3 +184,11 @@ min = 0.40
 [[goal]]
 figure = "die_area_um2"
 max = 3504687
+
+# The lockstep comparison with release 1.2's RTL, seen failing on a planted difference in one
+# record bit, over one bench run that reaches it
+[[fault]]
+patch = "tests/cases/faults/lockstep_difference.patch"
+command = "make lockstep-bench-edges"
+says = "BENCH FAIL lockstep"
+release = true
