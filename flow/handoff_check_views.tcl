@@ -78,7 +78,7 @@ proc figures {corner} {
         continue
       }
       lassign $times early_rise early_fall late_rise late_fall
-      dict set found output $name [list [expr {min($early_rise, $early_fall)}] [expr {max($late_rise, $late_fall)}]]
+      dict set found output $name [list [expr {min($early_rise, $early_fall)}] [expr {max($late_rise, $late_fall)}] {*}$times]
     } elseif {$direction eq "input" && $name ni $::clocks} {
       set setup_slack [get_property $pin slack_max]
       set hold_slack [get_property $pin slack_min]
@@ -135,8 +135,10 @@ set fast [figures fast]
 summary fast $fast
 
 # SLOW AGAINST FAST
-# Every early and late clock-to-output and every minimum period must be shorter in the
-# fast view. A view written with both corners loaded takes some of them from the slow one.
+# Every early and late clock-to-output, rising and falling, and every minimum period must
+# be shorter in the fast view. A view written with both corners loaded takes some of them
+# from the slow one. Rise and fall are compared on their own, since a slow falling arc
+# can hide behind a faster rising one in the earliest figure.
 set outputs [dict keys [dict get $slow output]]
 if {[lsort $outputs] ne [lsort [dict keys [dict get $fast output]]]} {
   puts "FAIL $mode: the views time different outputs"
@@ -147,7 +149,7 @@ foreach name $outputs {
   if {![dict exists $fast output $name]} {
     continue
   }
-  foreach index {0 1} side {early late} {
+  foreach index {2 3 4 5} side {"early rise" "early fall" "late rise" "late fall"} {
     set slow_time [lindex [dict get $slow output $name] $index]
     set fast_time [lindex [dict get $fast output $name] $index]
     if {$fast_time >= $slow_time} {
@@ -159,7 +161,7 @@ if {[llength $slower] > 0} {
   puts "FAIL $mode: fast clock-to-output not below slow at [llength $slower] arcs, [lrange $slower 0 4]"
   incr failed
 } else {
-  puts "PASS $mode: fast clock-to-output below slow at all [llength $outputs] outputs, early and late"
+  puts "PASS $mode: fast clock-to-output below slow at all [llength $outputs] outputs, early and late, rise and fall"
 }
 
 set periods [dict get $slow period]
