@@ -320,7 +320,7 @@ BOUNDARY_VIEWS ?= $(HANDOFF_DIR)
 
 # The views read up to 15 ps optimistic at input hold, because the driver at the top sees
 # a view pin's capacitance, port wire included, as one lumped load, which the wire's
-# resistance shields in flat timing. Outputs agree within 2 ps.
+# resistance shields in flat timing. Outputs agree within 3 ps.
 BOUNDARY_TOLERANCE ?= 0.020
 BOUNDARY_CORNERS := slow fast
 BOUNDARY_ENV = BOUNDARY_WORK=$(BOUNDARY_DIR) BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner
