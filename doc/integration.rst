@@ -3,32 +3,101 @@ Integration notes
 
 These notes list what the chip must provide to Mudbank-VTT and what the
 block hands over. The block's function and timing are in the specification
-and the interface specification. They describe release 1.0, commit c2589eb,
-whose clean-checkout sign-off is run R13. Its layout is the one of run R12,
-rebuilt to the same DEF, so the figures named after R12 below hold for it
-and were measured again in R13.
+and the interface specification. They describe release 2.0, a new layout of
+release 1.2's function with clock gating and skipped SRAM reads. The ports,
+the registers (ID 0x5654_0003 included) and the port timing in every
+functional cycle are release 1.2's (lockstep comparison with release 1.2,
+testbench notes). The outline, the pin places and the supply taps are new,
+so release 2.0 is not a drop-in for release 1.2's footprint.
 
-Release 1.1 changes the block only where the host reads it. Word 0 of the
-result record gains the ending bits FEW_SAMPLES (bit 2) and ITER_LIMIT
-(bit 3), and the ID register reads 0x5654_0002 in place of 0x5654_0001, so
-host software can tell the releases apart (interface specification, Result
-record and Registers). The ports, pins, outline, taps and clock tree are
-those of release 1.0. The sections below give release 1.0's figures, and
-Release 1.1 at the end lists what the ECO changed in the layout, the figures
-that moved, and the spare cells.
+Release 2.0 is not signed off yet. Its figures were measured on the layout
+of commit 1d83e43 and belong to run R16, and each is marked so below. The
+release run will replace them with the figures of the final layout. The
+outline and the supply taps were fixed at the RTL freeze and do not change
+with it. Releases 1.0 to 1.2 at the end gives what differs for a chip built
+around their footprint.
 
-Release 1.2 adds the interrupt bit NOT_CONVERGED (IRQ_STATUS bit 2, with its
-enable in IRQ_ENABLE bit 2), set with DONE when the record sent was not
-converged, and the ID register reads 0x5654_0003 (interface specification,
-Registers). It was made in metal only on release 1.1's spare cells: every
-cell of release 1.1, fillers and spares included, stays in its place, and
-only the metal and via masks listed in Release 1.2 change.
+Outline and pins
+----------------
 
-Release 2.0, in progress, is a new layout of release 1.2's function with
-clock gating and skipped SRAM reads. It has its own outline, pins and taps,
-so it is not a drop-in for release 1.2's footprint. Release 2.0 at the end
-gives what is known of it so far. The sections in between describe release
-1.0's layout.
+The die is 2,359.20 x 1,485.54 um with its origin at the southwest corner,
+and the core runs from 10.08, 11.34 to 2,349.12, 1,474.20 um. Both were
+fixed at release 2.0's RTL freeze (specification, RTL freeze). The 249
+signal pins stand on three edges. Each is 0.2 um wide and 0.72 um deep on
+the die edge. The table gives their pin centres as the final DEF of commit
+1d83e43 places them (R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - pin centres
+   * - west
+     - Metal5
+     - ``pix_tdata[63:0]``, ``pix_tvalid``, ``pix_tready``, ``pix_tlast``
+     - 67
+     - y 264.18 to 319.62 um
+   * - north
+     - Metal4
+     - the AXI4-Lite ports ``cfg_*``, ``res_tdata[31:0]``, ``res_tvalid``,
+       ``res_tready``, ``res_tlast`` and ``irq``
+     - 144
+     - x 795.36 to 1,564.32 um
+   * - south
+     - Metal4
+     - ``rst_core_n``, ``rst_cfg_n``, ``clk_core``, ``clk_cfg``
+     - 4
+     - x 96.48, 97.44, 98.40 and 99.36 um
+   * - south
+     - Metal4
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
+     - 34
+     - x 795.36 to 1,564.32 um
+
+The pixel pins are fixed by the floorplan at a pitch of 0.84 um over lane
+0's two lowest banks. The pin placer puts the others within their ranges,
+the north pins and the scan pins over the spine between the two SRAM
+columns, and interleaves the interfaces along each edge. Those places can
+still move in the release layout, so the chip must take every pin's place
+from the abstract of the release's hand-off, which the hand-off check holds
+to the DEF.
+
+Release 2.0 keeps release 1.2's edges for every interface, but nothing
+else of its footprint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.2
+   * - die
+     - 2,359.20 x 1,485.54 um
+     - 2,438.88 x 1,534.68 um
+   * - core
+     - 10.08, 11.34 to 2,349.12, 1,474.20 um
+     - 10.08, 11.34 to 2,428.80, 1,523.34 um
+   * - ``pix_`` pins, west edge (y)
+     - 264.18 to 319.62 um
+     - 279.30 to 334.74 um
+   * - north pins (x)
+     - 795.36 to 1,564.32 um
+     - 795.36 to 1,644.00 um, in another order
+   * - scan pins, south edge (x)
+     - 795.36 to 1,564.32 um
+     - 795.36 to 1,644.00 um, in another order
+   * - clock and reset pins, south edge (x)
+     - 96.48 to 99.36 um
+     - the same
+   * - ``VDD`` taps, north / south (x of centre)
+     - 363.88, 1,195.48, 1,951.48 / 590.68, 1,800.28 um
+     - 439.48, 1,195.48, 2,027.08 / 590.68, 1,800.28 um
+   * - ``VSS`` taps, north / south (x of centre)
+     - 401.68, 1,157.68, 1,989.28 / 552.88, 1,762.48 um
+     - 401.68, 1,233.28, 2,064.88 / 628.48, 1,838.08 um
 
 Clocks
 ------
@@ -44,10 +113,12 @@ Clocks
 * In shift and capture, ``clk_cfg`` is not used. The cfg tree runs from
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
 * The block's trees of both clocks are balanced together, SRAM clock pins
-  included. On the run R12 layout the insertion delay from the clock port is
-  at most 2.371 ns at the slow corner and 1.060 ns at the fast corner, with
-  at most 0.165 ns of skew, in every mode (``make check-clock``). The chip's
-  tree sees the block's clock ports as sinks with that latency.
+  included, with the group gates and the functional clock gates inside
+  them. On commit 1d83e43's layout (R16) the insertion delay from the clock
+  port is at most 2.646 ns at the slow corner and 1.133 ns at the fast
+  corner in every mode, with at most 0.359 ns of skew at the slow corner and
+  0.185 ns at the fast one (``make check-clock``). The chip's tree sees the
+  block's clock ports as sinks with that latency.
 
 Resets
 ------
@@ -102,33 +173,32 @@ Test
   capture period of 40 ns, the period to which capture is timed. The ring does
   not move on the capture edge, so the unload continues the rotation where the
   load left it.
-* Capture clocks every flop on one edge. Sign-off's power check, run in the
-  capture mode on the routed netlist over one 40 ns capture period of bench
-  run ``test=shift`` (the capture edge after 4,000 shift edges with random
-  scan data), gives 27.8 mW over the period, or 1.113 nJ. Leakage is 0.8 pJ
-  of it, so the capture edge draws 1.112 nJ, 0.93 nC from the 1.2 V supply of
-  the check's typical corner. A shift edge draws 0.373 nJ (37.3 mW at
-  100 MHz), so a capture edge is 3.0 shift edges, not the 4 that the flop
-  count alone suggests. Against a shift edge, the flops draw 2.6 times, the
-  logic 2.1 times, the clock tree 3.7 times and the SRAMs 12.6 times as
-  much. Averaged over the capture period the current is 23 mA, against
-  31 mA in shift. The static IR drop of the capture period is
-  0.323% on ``VDD`` and 0.266% on ``VSS``.
-* The capture edge's charge depends on the pattern. On release 1.2 the same
-  check reads 29.2 mW, or 1.168 nJ (run R15): the patched bench spends
-  133 ns more on register accesses before the shift and draws random idle
-  values on the AXI channels in every cycle, so it loads another random
-  pattern, whose capture edge enables four SRAMs (about 2 mW each over the
-  period) where the pattern above enabled two. The SRAMs' share rises from
-  4.4 to 8.6 mW while the flops' falls from 13.1 to 10.9 mW. Its static IR
-  drop is 0.25% on each rail.
+* Below the group gates stand 377 functional clock gates, each the kit's
+  latch-based ``sg13g2_slgcp_1`` with its test enable ``SCE`` on
+  ``scan_en``. In shift every functional gate is therefore open, and each
+  flop shifts with its group whatever its functional enable. In capture
+  ``scan_en`` is 0 and each gate follows its functional enable as it stands
+  at the capture edge, since the gate's latch is open while ``clk_core`` is
+  low. A flop whose gate is shut keeps its loaded value. The pattern
+  generator must model the gates from the netlist, each as a load enable of
+  the flops below it, or its expected captures will be wrong for those
+  flops.
 * The chain and group order is handed over as ``chains.txt`` with the
   netlist. Each chain line gives the chain, its group, its clock port, its
   length in flops, its lockup latches and its ``scan_in`` and ``scan_out``
   ports, and the ordered flops and lockup latches follow it from
   ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
-  ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The 16 chains
-  hold 544 or 545 flops each.
+  ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On commit
+  1d83e43's layout (R16) the 16 chains hold 546 or 547 flops each, 8,740 in
+  all, with 26 lockup latches.
+* Every register is on a chain except the ring, the four reset synchronizer
+  stages and the 83 spare flops. The two registers that release 1.2 put on
+  spare flops (``u_regs.irq_status[2]`` and ``u_regs.irq_enable[2]``) are
+  ordinary scan flops here, so the tester masks no capture.
+* The capture edge's charge has not been measured on release 2.0 yet.
+  ``make signoff`` runs sign-off's power check over one 40 ns capture period
+  of bench run ``test=shift`` (the capture edge after 4,000 shift edges with
+  random scan data), and the release run will give its figure here.
 
 Scan enable changes
 ~~~~~~~~~~~~~~~~~~~
@@ -138,25 +208,24 @@ are timed in capture alone, against the 40 ns period. The tester may move
 ``scan_en`` up to 5 ns after a ``clk_core`` edge (its input budget, counted
 like every port budget from the mean clock arrival at the block's
 registers) and may resume the 100 MHz shift clock 10 ns after the capture
-edge. A flop that sees the change only after the next edge shifts where it
-should capture or captures where it should shift. A late group gate lets
-every group pulse on the first shift edge after capture.
+edge. A flop or clock gate that sees the change only after the next edge
+shifts where it should capture or captures where it should shift. A late
+group gate lets every group pulse on the first shift edge after capture.
 
 The ``clk_core`` rising edges on either side of a ``scan_en`` change must
 therefore be at least 9 ns apart at the block's port. The time is what
 capture timing needs on every path from ``scan_en``: the tester's 5 ns after
 the mean clock arrival at the block's registers, the tree to the load, the
 load's setup and the 0.25 ns uncertainty, less the capture clock's arrival
-at the load. On the run R11 layout the latest load was the ``SCE`` of
-``u_regs.g_hinv[1].entry_word[422]``, 2.426 ns from the port, and the time
-came to 8.240 ns, which we rounded up to 9 ns. The bound binds at the
-rising change after the capture edge, where the tester's 10 ns shift period
-meets it. At the falling change the 40 ns capture period is longer.
+at the load. We set it at release 1.0, where the layout of run R11 needed
+8.240 ns, and rounded it up to 9 ns. The bound binds at the rising change
+after the capture edge, where the tester's 10 ns shift period meets it. At
+the falling change the 40 ns capture period is longer.
 
-On the signed-off layout (run R12) the tree has 2,989 buffers and inverters
-and 8,753 loads: the ``SCE`` pins of the 8,718 scan flops, 13 clock gate
-pins (three functional gates and the ten SRAM gates) and 22 logic inputs
-that form the group enables, the ring's next state and the SRAM enables.
+On commit 1d83e43's layout (R16) the tree has 1,323 buffers and inverters
+and 9,145 loads: the ``SCE`` pins of the 8,740 scan flops and of the 377
+functional clock gates, the ``GATE`` pins of the ten SRAM clock gates and
+18 logic inputs, the group enables and the ring's next state among them.
 
 .. list-table::
    :header-rows: 1
@@ -166,28 +235,31 @@ that form the group enables, the ring's next state and the SRAM enables.
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.176 ns, ``SCE`` of ``u_regs.g_hinv[0].entry_word[165]``
-     - 0.416 ns
-     - 8.115 ns, at ``A_MEN`` of lane 1's window bank 0 (0.600 ns setup)
+     - 2.008 ns, ``SCE`` of ``u_ncc.pixel[18]``
+     - 0.577 ns
+     - 8.221 ns, at ``GATE`` of group gate 3 of ``clk_core``
    * - fast
-     - 0.959 ns, same pin
-     - 0.184 ns
-     - 6.509 ns, at ``A_MEN`` of lane 1's window bank 1
+     - 1.045 ns, ``SCE`` of ``u_ncc.hold_sit[69]``
+     - 0.272 ns
+     - 6.550 ns, at ``SCE`` of ``u_ncc.hold_sit[66]``
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
 (9 ns). ``make scan-sim-final`` also loads every chain of the routed
 netlist, captures and unloads it with SDF at both corners. ``scan_en``
-moves at the end of the tester's budget, 7.232 ns (slow) and 5.993 ns
-(fast) after the edge at the port, and the first shift edge follows the
-capture edge by 9 ns. The expected unload comes from the same netlist at
-the slow corner with 40 ns on both sides of the capture edge, the timing
-that sign-off covers, and the fast corner gives the same unload under it.
-On run R12 all 8,078 compared bits matched at both corners. The other 640
-bits are the flops that capture SRAM read data, which is x because no SRAM
-word was written. ``make scan-sim-se-short`` cuts the time after the capture
-edge to 7.0 ns and passes only if the unload then differs. On run R12 it
-gave 2,138 mismatches.
+moves at the end of the tester's budget, 7.528 ns (slow) and 6.061 ns
+(fast) after the edge at the port on commit 1d83e43's layout, and the first
+shift edge follows the capture edge by 9 ns. The expected unload comes from
+the same netlist at the slow corner with 40 ns on both sides of the capture
+edge, the timing that sign-off covers, and the fast corner gives the same
+unload under it. On that layout (R16) the shift of all 16 chains compared
+17,480 bits without a mismatch at both corners, and the capture compared
+8,484 bits without a mismatch at both corners. The other 256 bits are x in
+the expected unload and are not compared. The routed shift counts the
+timing checks on the functional gates' ``GATE`` pins apart from the others
+(13 at the slow corner, 8 at the fast one), since ``SCE`` holds those gates
+open in shift. ``make scan-sim-se-short`` has not been run on release 2.0
+yet.
 
 Power
 -----
@@ -196,8 +268,8 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Supply enters
 at five TopMetal1 taps per rail, three on the north edge and two on the
 south. Each tap is 10 um wide and 5 um deep on the die edge and is the end of
 one of its rail's TopMetal1 straps. The abstract carries the taps as the
-block's supply pins. The positions were fixed at RTL freeze and are measured
-from the die's southwest corner.
+block's supply pins. The positions were fixed at release 2.0's RTL freeze and
+are measured from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -206,37 +278,52 @@ from the die's southwest corner.
      - north edge, tap centres (x)
      - south edge, tap centres (x)
    * - ``VDD``
-     - 439.48, 1,195.48, 2,027.08 um
+     - 363.88, 1,195.48, 1,951.48 um
      - 590.68, 1,800.28 um
    * - ``VSS``
-     - 401.68, 1,233.28, 2,064.88 um
-     - 628.48, 1,838.08 um
+     - 401.68, 1,157.68, 1,989.28 um
+     - 552.88, 1,762.48 um
 
 The chip lands on the taps from TopMetal2. TopMetal2 is the chip's, and the
 block draws nothing on it. ``make check-taps`` holds each tap to its frozen
-place and to the end of a strap.
+place and to the end of a strap. On commit 1d83e43's DEF every tap stands at
+its frozen centre (R16).
 
-Static IR drop was computed by sign-off with the taps as the only feed
-points, on the signed-off layout of run R12. The limit is 2% of the supply at
-1.25 times the power, which is 1.6% at the power below, since the drop is
-linear in current. The chip's own grid drop adds to these figures, so the
-chip's budget must leave room for them.
+Level-0 power follows the pose, since a bank is read only for a word that
+its capture flops do not hold. The workload frame needs 0.36 bank reads a
+sample, and a steep rotation (case set ``tests/cases/steep``) needs 2.26,
+a new window word at every sample. The workload's level-0 window is the
+block's typical power, and the steep case is its level-0 maximum. Both were
+measured by sign-off's power check on commit 1d83e43's layout (R16), with
+the static IR drop that sign-off's IR check computes at that power with the
+taps as the only feed points. The IR limit is 2% of the supply at 1.25 times
+the power, which is 1.6% at the power in the table, since the drop is linear
+in current. The chip's own grid drop adds to these figures, so the chip's
+budget must leave room for them.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - power
+     - SRAMs, clock tree, flops, logic
      - drop on ``VDD``
      - drop on ``VSS``
-   * - both lanes iterating at level 0 (bench run ``test=workload``)
-     - 125.5 mW
-     - 1.201%
-     - 1.023%
-   * - shift at 100 MHz with random scan data (bench run ``test=shift``)
-     - 37.3 mW
-     - 0.463%
-     - 0.369%
+   * - typical: both lanes iterating at level 0 (bench run ``test=workload``)
+     - 44.4 mW
+     - 13.1, 8.9, 14.6, 7.7 mW
+     - 0.44%
+     - 0.43%
+   * - maximum: steep pose at level 0 (bench run ``+test=workload +seed=1
+       +cases=tests/cases/steep``, 321,042 to 349,841 ns)
+     - 74.7 mW
+     - 40.8, 9.5, 16.3, 8.1 mW
+     - 0.57%
+     - 0.54%
+
+Release 1.2 took 125.6 mW in the workload's window. The shift case (bench
+run ``test=shift`` at 100 MHz with random scan data) and the capture edge
+have not been measured on release 2.0 yet.
 
 Hand-off views
 --------------
@@ -244,11 +331,13 @@ Hand-off views
 ``make handoff`` collects the views of the routed block in
 ``build/vtt/handoff/`` and checks them. It takes them from the layout
 flow's final database and ``build/vtt/final/``, so it first brings the
-layout, the extraction and the tap check up to date. On a routed layout the
-step itself takes about a minute. ``HANDOFF_ODB``, ``HANDOFF_FINAL`` (the
-folder of ``vtt.def``, ``vtt.v``, ``vtt.gds`` and ``parasitics/``),
-``HANDOFF_CHAINS`` and ``HANDOFF_DIR`` point it at another layout. The
-logs and check reports stand in ``work/`` below the hand-off folder.
+layout, the extraction and the tap check up to date. On commit 1d83e43's
+layout the step took 1 min 42 s from an empty folder, 80 s of it for the
+six timing views and 12 s for the checks. ``HANDOFF_ODB``,
+``HANDOFF_FINAL`` (the folder of ``vtt.def``, ``vtt.v``, ``vtt.gds`` and
+``parasitics/``), ``HANDOFF_CHAINS`` and ``HANDOFF_DIR`` point it at another
+layout. The logs and check reports stand in ``work/`` below the hand-off
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -313,24 +402,31 @@ Every view is read back and held to the layout:
   place and to the end of a TopMetal1 strap of its rail.
 * Each mode's SDC must read onto the netlist without a warning.
 
+On commit 1d83e43's layout (R16) every one of these checks passes: 249 of
+249 signal pins and the five taps of each rail agree between the DEF and
+the abstract, no GDS shape on Metal1 to TopMetal1 lies outside the abstract,
+the 249 abstract pins are the 249 Liberty pins, 16 of 16 chains agree with
+the netlist, and the three SDC files read without a warning.
+
 Timing views
 ~~~~~~~~~~~~
 
 Each view is written from the routed database with its corner's
 parasitics and propagated clocks, in a session that loads only that
-corner. With both corners loaded, the fast view took the slow corner's
-minimum period (9.54 ns for 3.65 ns on ``clk_cfg`` in func). Such a view
-can also carry the slow clock-to-output, which hides hold misses at the
-top. The views are written from a run-time copy of the constraints
-without ``set_driving_cell``, because the model would count the input
-driver into every arc. The source latency of ``clk_cfg`` is set to 0 for the
-views, since its 0 to 0.5 ns window lies outside the block and is the
-chip's to time.
+corner. With both corners loaded, the fast view takes the slow corner's
+minimum period. On commit 1d83e43's layout such a func view gave 8.878 ns
+for 3.326 ns on ``clk_cfg`` and 7.728 ns for 3.193 ns on ``clk_core``, and
+the check below fails on it. Such a view can also carry the slow
+clock-to-output, which hides hold misses at the top. The views are written
+from a run-time copy of the constraints without ``set_driving_cell``,
+because the model would count the input driver into every arc. The source
+latency of ``clk_cfg`` is set to 0 for the views, since its 0 to 0.5 ns
+window lies outside the block and is the chip's to time.
 
 Delay arcs carry no derate, so the chip's 5% cell derate gives back the
 block's own figures, as the boundary timing below shows. Setup and hold arcs
-already contain the block's derates. Early clock-to-output stands in a timing group of its own, which
-OpenSTA takes for hold.
+already contain the block's derates. Early clock-to-output stands in a
+timing group of its own, which OpenSTA takes for hold.
 
 The model cannot state an exception that ends on inner pins. In shift the
 constraints drop setup from the ``cfg_`` inputs to the scan flops' D pins,
@@ -342,11 +438,18 @@ constraints do.
 
 The target reads each mode's two views back into OpenSTA, as the one
 instance of a top with 20 fF on every output and both clocks propagated.
-Every output's early and late clock-to-output and every clock's minimum
-period must be shorter in the fast view than in the slow one. The views of
-the run R12 layout gave these figures. Setup and hold are the times that an
-input must be stable before and after the clock edge at the block's clock
-port.
+Every output's early and late clock-to-output, rising and falling, and every
+clock's minimum period must be shorter in the fast view than in the slow
+one. Rise and fall are compared apart, because a fast view with the slow
+falling arcs at one output keeps its earliest figure from the rising arc.
+A fast func view whose ``irq`` falls 3.100 ns after the clock, against
+3.096 ns in the slow view, fails the check, although its earliest and
+latest figures at ``irq`` lie below the slow view's.
+
+The views of commit 1d83e43's layout (R16) gave these figures. Setup and
+hold are the times that an input must be stable before and after the clock
+edge at the block's clock port. Clock-to-output covers 91 of the 93
+outputs, since ``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
 
 .. list-table::
    :header-rows: 1
@@ -357,29 +460,29 @@ port.
      - largest hold
      - minimum period
    * - func slow
-     - 2.793 to 3.963 ns
-     - 3.888 ns (``cfg_awvalid``)
-     - 1.636 ns (``pix_tlast``)
-     - 7.770 ns ``clk_core``, 7.622 ns ``clk_cfg``
+     - 3.096 to 3.812 ns
+     - 3.477 ns (``cfg_awvalid``)
+     - 1.748 ns (``pix_tdata[30]``)
+     - 7.728 ns ``clk_core``, 8.878 ns ``clk_cfg``
    * - func fast
-     - 1.193 to 1.560 ns
-     - 1.496 ns (``cfg_awvalid``)
-     - 0.714 ns (``pix_tdata[8]``)
-     - 3.081 ns ``clk_core``, 3.028 ns ``clk_cfg``
+     - 1.289 to 1.512 ns
+     - 1.390 ns (``cfg_awvalid``)
+     - 0.759 ns (``pix_tdata[13]``)
+     - 3.193 ns ``clk_core``, 3.326 ns ``clk_cfg``
    * - shift and capture slow
-     - 2.793 to 3.963 ns
-     - 5.286 ns (``rst_cfg_n``)
-     - 1.636 ns (``pix_tlast``)
-     - 7.622 ns (shift), 7.770 ns (capture) ``clk_core``
+     - 3.110 to 3.812 ns
+     - 4.645 ns (``rst_cfg_n``)
+     - 1.748 ns (``pix_tdata[30]``)
+     - 8.878 ns ``clk_core``
    * - shift and capture fast
-     - 1.193 to 1.560 ns
-     - 1.869 ns (``rst_cfg_n``)
-     - 0.714 ns (``pix_tdata[8]``)
-     - 3.081 ns ``clk_core``
+     - 1.289 to 1.512 ns
+     - 1.681 ns (``rst_cfg_n``)
+     - 0.759 ns (``pix_tdata[13]``)
+     - 3.326 ns ``clk_core``
 
-The hold figures follow from the tree's insertion delay of about 2 ns at the
-slow corner. An input must stay stable that long after the clock edge at
-the block's port, which the chip's own hold repair has to provide.
+The hold figures follow from the tree's insertion delay of about 2.6 ns at
+the slow corner. An input must stay stable that long after the clock edge
+at the block's port, which the chip's own hold repair has to provide.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -389,7 +492,7 @@ port registers. The SDC takes a register whose arrival is that mean as the
 reference pin of every input and output delay. A chip that times the block
 by its views must add these arrivals to the budgets at the block's ports.
 They include the 5% derates, and ``clk_cfg``'s exclude its 0 to 0.5 ns source
-window.
+window. The figures are those of commit 1d83e43's layout (R16).
 
 .. list-table::
    :header-rows: 1
@@ -398,16 +501,16 @@ window.
      - ``clk_core`` early, late
      - ``clk_cfg`` early, late
    * - func, slow
-     - 2.057, 2.273 ns
-     - 2.084, 2.305 ns
+     - 2.226, 2.461 ns
+     - 2.175, 2.405 ns
    * - func, fast
-     - 0.885, 0.978 ns
-     - 0.915, 1.012 ns
+     - 0.944, 1.044 ns
+     - 0.927, 1.025 ns
    * - shift and capture, slow
-     - 2.066, 2.284 ns
+     - 2.216, 2.449 ns
      - (on ``clk_core``)
    * - shift and capture, fast
-     - 0.894, 0.988 ns
+     - 0.942, 1.041 ns
      - (on ``clk_core``)
 
 Boundary timing against flat timing
@@ -421,12 +524,14 @@ the same clocks, ``clk_cfg`` window, uncertainty, derates, port budgets
 compares the worst setup and hold slack of each interface (``pix``,
 ``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
 the view is more than 20 ps optimistic, or where an interface is timed on
-one side only. The flat session reproduces sign-off's figures of run R12
-(setup +0.564 ns func, +1.317 ns shift, +18.41 ns capture, fast hold
-+0.11 ns func and +0.13 ns in test).
+one side only. On commit 1d83e43's layout (R16) it took about 5 min, and
+the flat sessions reproduce sign-off's figures of that layout: setup
++0.53 ns func, +1.07 ns shift and +17.27 ns capture, fast hold +0.10 ns func
+and +0.12 ns in test, against sign-off's +0.534, +1.068, +17.267, +0.101 and
++0.121 ns.
 
-On the R12 views all 120 comparisons pass. Outputs agree within 2 ps. Input
-setup is up to 14 ps pessimistic and input hold up to 15 ps optimistic in
+On those views all 120 comparisons pass. Outputs agree within 3 ps. Input
+setup is up to 23 ps pessimistic and input hold up to 14 ps optimistic in
 the view, because the top's driver sees a view pin's capacitance, port wire
 included, as one lumped load, which the wire's resistance shields in flat
 timing. The worst rows at the slow corner in func:
@@ -438,32 +543,34 @@ timing. The worst rows at the slow corner in func:
      - setup flat, view
      - hold flat, view
    * - ``pix`` in
-     - 1.643, 1.629 ns
-     - 0.491, 0.506 ns
+     - 1.370, 1.347 ns
+     - 0.576, 0.591 ns
    * - ``res`` in
-     - 1.453, 1.439 ns
-     - 0.520, 0.533 ns
+     - 1.982, 1.982 ns
+     - 0.650, 0.649 ns
    * - ``cfg`` in
-     - 2.231, 2.232 ns
-     - 1.153, 1.150 ns
+     - 2.558, 2.551 ns
+     - 1.199, 1.199 ns
    * - ``scan`` out
-     - 1.152, 1.151 ns
-     - 0.585, 0.586 ns
+     - 1.606, 1.606 ns
+     - 0.744, 0.742 ns
    * - ``res`` out
-     - 2.481, 2.480 ns
-     - 0.735, 0.736 ns
+     - 2.773, 2.770 ns
+     - 0.752, 0.754 ns
 
 We know of these limits of the views:
 
 * Per port, input hold can be more optimistic than the worst of its
-  interface shows. On ``pix_tdata[28]``, whose port wire is 0.238 pF, the
-  view read 70 ps optimistic at the slow corner and 36 ps at the fast one.
-  The chip should keep that margin on input hold into the block, or time the
-  ports flat.
+  interface shows. Timed port by port in func, the view reads 46 of the
+  ``pix_`` inputs more than 20 ps optimistic at input hold at the slow
+  corner and 30 at the fast one. The worst is ``pix_tdata[16]``, whose port
+  wire is 0.21 pF before the corner's scaling, at 58 ps (slow), and
+  ``pix_tdata[57]`` at 34 ps (fast). The chip should keep that margin on
+  input hold into the block, or time the ports flat.
 * The reset inputs must not be timed from the views. The view folds the
   clock's insertion delay into the recovery arcs, while the constraints bound
   each reset port by one core period from the port with the clock's latency
-  ignored, so the view reads 2.0 ns (slow) and 0.9 ns (fast) optimistic
+  ignored, so the view reads 2.2 ns (slow) and 0.9 ns (fast) optimistic
   there. The check reports these rows and does not judge them.
 * Every fast-corner figure rests on the scaled SPEF corner (the nominal
   extraction with 0.88 of its capacitance and the same resistance), and
@@ -473,250 +580,48 @@ We know of these limits of the views:
 * The SDC files are written by the layout tool, whose mean-arrival pick can
   differ from sign-off's by one register, 1 ps of arrival or less.
 
-Release 1.1
------------
-
-Release 1.1 was made as an ECO on release 1.0's routed database, not as a new
-layout: ``make`` rebuilds release 1.0 from its unchanged sources, checks its
-DEF against the release's, and then runs the ECO stages of ``eco/``. The
-hand-off of release 1.1 stands in ``build/eco1/handoff/`` and has the same
-files and checks as release 1.0's (``make eco-handoff``,
-``eco-handoff-boundary``). Sign-off's frozen check holds the patched layout to
-release 1.0's: no start cell moved or resized, pins, pin order, outline and
-clock tree as released.
-
-What changed in the layout:
-
-* The four changed registers' old input cones lost 45 cells, and 88 cells and
-  two tie cells of the new cones were placed in free sites. The registers
-  ``u_sequencer.few_samples`` and ``u_sequencer.limit_reached`` are new scan
-  flops on ``clk_core`` group 3, on leaves ``clknet_leaf_37__000643_`` and
-  ``clknet_leaf_34__000643_`` (each now 8 sinks), and follow
-  ``u_update.pose[190]`` and ``u_update.pose[177]`` in chain 14, which grows
-  to 547 flops. ``chains.txt`` of the hand-off gives the new order.
-* The timing ECO added 18 buffers and sized no release cell.
-* 296 Metal5 links of 2 um join neighbouring VDD TopMetal1 straps over the
-  logic column, where the grid had no Metal5 VDD strap. They lower the
-  workload's worst VDD drop from 1.201% to 0.98%.
-* 136 clusters of spare cells, below.
-
-Figures of release 1.1 that differ from release 1.0's by more than a
-rounding step (run R14):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.0
-     - release 1.1
-   * - func setup, slow corner
-     - +0.564 ns
-     - +0.559 ns (``u_sequencer.level[1]`` to ``u_update.y[14]``)
-   * - hold, fast corner
-     - +0.113 ns
-     - +0.112 ns
-   * - clock insertion, slow corner
-     - 2.371 ns
-     - 2.377 ns
-   * - clock skew, slow corner
-     - 0.165 ns
-     - 0.163 ns
-   * - static drop, workload
-     - 1.201% VDD, 1.023% VSS
-     - 0.98% VDD, 1.02% VSS
-   * - static drop, shift
-     - 0.463% VDD, 0.369% VSS
-     - 0.348% VDD, 0.369% VSS
-   * - static drop, capture edge
-     - 0.323% VDD, 0.266% VSS
-     - 0.252% VDD, 0.266% VSS (27.9 mW, 1.114 nJ over the 40 ns period)
-
 Spare cells
-~~~~~~~~~~~
-
-Each cluster holds the cells that a metal-only fix most often needs: flops
-with reset for a state bit, NAND2, NOR2 and inverters to build any function,
-a MUX2 for a select, a BUF_4 for a long net, and XOR2 and A21OI for parity and
-compare logic. The 54 clusters of the spine and the 32 of the north strip hold
-13 cells each (two ``sg13g2_dfrbp_1``, two each of ``nand2_1``, ``nor2_1`` and
-``inv_1``, and one each of ``mux2_1``, ``buf_4``, ``xor2_1``, ``a21oi_1`` and
-the tie). The 50 clusters in the SRAM channels hold 7 (one flop, ``mux2_1``,
-``buf_4``, ``nand2_1``, ``nor2_1``, ``inv_1`` and the tie), because the
-channels have room only in their capture rows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - clusters
-     - cells
-   * - spine
-     - 54
-     - 702
-   * - north strip
-     - 32
-     - 416
-   * - west and east south channels
-     - 5 each
-     - 35 each
-   * - west and east channels 0-1
-     - 10 each
-     - 70 each
-   * - west and east channels 2-3
-     - 10 each
-     - 70 each
-
-That is 1,468 cells, 1.79% of the placed cells. Every input of a cluster,
-the flops' ``D``, ``CLK`` and ``RESET_B`` included, is tied low through the
-cluster's one ``sg13g2_tielo`` (net ``spare_c<N>_lo``), and every output is
-open. The spare flops are therefore on no clock tree and in no chain, and the
-chain and clock checks list them as such. Every register lies within 120 um
-of a cluster centre (115.5 um at most, ``u_ncc.sum_it[56]`` in the north
-strip). The spares are FIXED in the DEF, and the floorplan picture of the
-README draws them. A fix that uses a spare disconnects its inputs from the tie
-net, and a spare flop then needs a clock from the nearest leaf of its domain.
-
-Release 1.2
 -----------
 
-Release 1.2 was made as a metal-only ECO on release 1.1's routed database.
-``make`` rebuilds release 1.0, checks its DEF, applies ECO 1 and checks
-release 1.1's DEF against its own MD5 before ECO 2 starts. ECO 2's patches,
-make file and scripts stand in ``eco/eco2/``. The hand-off stands in
-``build/eco2/handoff/`` with the same files and checks as before
-(``make eco2-handoff``, ``eco2-handoff-boundary``). Sign-off's frozen check
-holds the patched layout to release 1.1's base layers (the same cells in the
-same places, fill too), pins, pin order, outline and clock tree.
+83 clusters of spare cells stand in a grid over the spine (40), the north
+strip (17) and the middles of the SRAM channels (26: four in each south
+channel, four in each channel between window banks 0 and 1, five in each
+between banks 2 and 3), so that every register lies within 120 um of a
+cluster centre. Release 1.2's metal fix used flops, MUX2, XOR2, NAND2, NOR2
+and inverters and no buffer or AOI, so the clusters hold those. Each holds a
+``sg13g2_tielo``, a ``sg13g2_tiehi`` as a constant-1 source for a fix, one
+``sg13g2_dfrbpq_1`` (a flop with reset and Q alone), one each of
+``mux2_1``, ``nand2_1`` and ``nor2_1``, and two ``inv_1``, which also make a
+buffer. The 57 clusters of the spine and the north strip add an
+``xor2_1``. A channel fix is mostly one held or selected read bit in front
+of an SRAM pin, so the channels' clusters carry none.
 
-What changed in the layout:
+On commit 1d83e43's layout (R16, ``make check-spares``) that is 721 cells of
+9,712.5 um2, 1.07% of the design's cells, and the farthest register
+(``g_lane[1].u_lane.g_bank[0].captured[0]``) lies 111.1 um from its
+cluster's centre. Every input of a cluster, the flop's ``D``, ``CLK`` and
+``RESET_B`` included, is tied low through the cluster's tie-low (net
+``spare_c<N>_lo``), and every output, the tie-high's included, is open. The
+spare flops are therefore held in reset on no clock tree and in no chain,
+and the chain and clock checks list them as such. A fix that uses a spare
+disconnects its inputs from the tie net, and a spare flop then needs a clock
+from the nearest leaf of its domain.
 
-* 32 spare cells now carry logic: the two new registers
-  (``u_regs.irq_status[2]`` on ``spare_c63_dfrbp_0`` and
-  ``u_regs.irq_enable[2]`` on ``spare_c63_dfrbp_1``) and 30 gates. Each of
-  the three changed registers (``u_regs.irq``, ``u_cfg_axil.rdata[0]`` and
-  ``rdata[2]``) keeps its release cone and hold cells, which now reach its
-  D pin through one spare MUX2 that the new term switches to a constant 1.
-* ``spare_c63_dfrbp_0`` joins clk_cfg leaf ``clknet_leaf_28__000652_`` (now
-  7 sinks) and ``spare_c63_dfrbp_1`` leaf ``clknet_leaf_17__000646_`` (now
-  8). No clock-tree cell was added or moved. Their resets come from the
-  cfg reset tree, nets ``net15141`` (7 loads) and ``net22057`` (5 loads).
-* The new terms read ``converged`` of the sequencer through four spare
-  stages (XOR2, MUX2 and two inverters) that give the ``clk_core`` to
-  ``clk_cfg`` crossing its 0.55 ns hold requirement, and ``done_event``
-  after its two release hold cells.
-* 59 nets were touched and 88 rerouted (the router moved neighbours too).
-  The masks of the change are Metal1 to Metal5 and Via1 to Via4. No base
-  layer (wells, implants, active, poly, contact) changes, which
-  ``make eco2-masks`` shows by comparing the two GDS files layer by layer.
+Releases 1.0 to 1.2
+-------------------
 
-The two new registers are spare flops without scan and on no chain. In test
-they take ``rst_cfg_n`` like every cfg flop, and no chain reads them in
-shift. In capture, ``u_regs.irq`` and ``u_cfg_axil.rdata[2]`` read them, so
-the tester must mask the captures of those two scan flops. The chain check
-lists both with this reason, and the routed scan shift and capture
-simulations pass with them in the netlist.
+Releases 1.0 (commit c2589eb), 1.1 (f59810c) and 1.2 (a9062c6) share one
+layout: release 1.0's, with release 1.1 made as an ECO on it and release
+1.2 as a metal-only ECO on release 1.1's spare cells. Their outline, pins,
+taps and clock tree are release 1.0's, and the table under Outline and pins
+gives where release 2.0 differs, so a chip must place the block anew for
+release 2.0.
 
-Figures of release 1.2 against release 1.1 (run R15). No figure moved by more
-than 20 ps of slack or 2%:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.1
-     - release 1.2
-   * - func setup, slow corner
-     - +0.559 ns
-     - +0.555 ns (same path)
-   * - shift setup, slow corner
-     - +1.318 ns
-     - +1.307 ns (``reg_addr[4]`` to ``rdata[0]`` through its join)
-   * - hold, fast corner
-     - +0.112 ns
-     - +0.112 ns; new paths +0.271 ns at worst
-   * - capture setup, slow corner
-     - +18.414 ns
-     - +18.413 ns
-   * - clock insertion and skew, slow corner
-     - 2.377 ns, 0.163 ns
-     - 2.377 ns, 0.163 ns; new sinks at 2.306 and 2.340 ns
-   * - static drop, workload
-     - 0.98% VDD, 1.02% VSS
-     - 0.98% VDD, 1.02% VSS at 125.6 mW
-
-Spares left
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - used
-     - left
-   * - spine
-     - 9
-     - 693 of 702
-   * - north strip
-     - 23
-     - 393 of 416
-   * - SRAM channels
-     - 0
-     - 350 of 350
-
-The used cells are two flops, six MUX2, one XOR2, eight NAND2, five NOR2
-and ten inverters (``build/eco2/patch/report.txt`` gives each with its
-cluster and distance). The floorplan picture of the README draws them in
-white.
-
-Release 2.0
------------
-
-Release 2.0 is not signed off yet. This section gives the values fixed at its
-RTL freeze and the figures of its latest layout (commit 1d83e43, run R16).
-The hand-off views and the capture charge will be given with the release run.
-
-The function, the ports and the registers are release 1.2's, ID
-0x5654_0003 included. Port timing is unchanged at every port in every
-functional cycle (lockstep comparison with release 1.2, testbench notes).
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 2.0
-     - release 1.2
-   * - die
-     - 2,359.20 x 1,485.54 um
-     - 2,438.88 x 1,534.68 um
-   * - core
-     - 10.08, 11.34 to 2,349.12, 1,474.20 um
-     - 10.08, 11.34 to 2,428.80, 1,523.34 um
-   * - ``VDD`` taps, north / south (x of centre)
-     - 363.88, 1,195.48, 1,951.48 / 590.68, 1,800.28 um
-     - 439.48, 1,195.48, 2,027.08 / 590.68, 1,800.28 um
-   * - ``VSS`` taps, north / south (x of centre)
-     - 401.68, 1,157.68, 1,989.28 / 552.88, 1,762.48 um
-     - 401.68, 1,233.28, 2,064.88 / 628.48, 1,838.08 um
-
-Pins keep their edges: the pixel stream on the west, AXI4-Lite, results and
-the interrupt on the north, the test ports on the south, clocks and resets
-within 100 um of the southwest corner, where the clock spine enters. Their
-places along the edges follow the new outline and are given by the abstract
-of the release.
-
-Power of the level-0 workload on that layout (sign-off ``power`` on the bench
-run ``test=workload``, the window of release 1.2's 125.6 mW): 44.4 mW, of
-which 13.1 mW in the SRAMs, 8.9 mW in the clock tree, 14.6 mW in the flops
-and 7.7 mW in other logic. Static drop at that power 0.44% on ``VDD`` and
-0.43% on ``VSS``. ``scan_en`` changes need 8.221 ns between the clock edges
-around them at the slow corner and 6.550 ns at the fast one, within the 9 ns
-that Scan enable changes states. Level-0 power now follows the pose, since a bank
-is read only for a word it does not hold: a steep rotation (case set
-``tests/cases/steep``) needs 2.26 bank reads a sample against 0.36 in the
-workload frame. Its level-0 window (bench run ``+test=workload +seed=1
-+cases=tests/cases/steep``, 321,042 to 349,841 ns) takes 74.7 mW, of which
-40.8 mW in the SRAMs, 9.5 mW in the clock tree, 16.3 mW in the flops and
-8.1 mW in other logic, with a static drop of 0.57% on ``VDD`` and 0.54% on
-``VSS``. That is the block's level-0 maximum; 44.4 mW is its typical level-0
-power.
-
+The integration notes of release 1.2 (commit a9062c6) give that layout's
+figures, among them its hand-off views, clock and scan enable timing, the
+capture charge, the static IR drop and the ECOs' spare cells. The target
+``make releases`` rebuilds the three releases from commit a9062c6 and checks
+each final DEF against the released one. Release 1.1 added the ending bits
+FEW_SAMPLES and ITER_LIMIT to record word 0 and read 0x5654_0002 from the ID
+register. Release 1.2 added the interrupt bit NOT_CONVERGED and reads
+0x5654_0003, which release 2.0 keeps (interface specification, Registers).
