@@ -215,4 +215,12 @@ scan-sim-se-short: $(SCAN_CAPTURE_INPUTS)
 	else echo "FAIL short gap of $${gap:-?} ns at the slow corner: exit $$(cat $(SCAN_CAPTURE_DIR)/slow-short/status), \
 	$${mismatches:-no} mismatches reported"; false; fi
 
+# BENCH RUN FROM A FILE LIST
+# $(1) file list, $(2) log, $(3) plusargs, whose +seed gives the seed
+define four_state_run
+seed=$$(echo '$(3)' | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+TMPDIR=/tmp $(POPPY) sim -f $(1) --top $(BENCH_TOP) -DFUNCTIONAL --timescale 1ns/1ps \
+  --threads 3 --build-threads 3 --cache $(dir $(2))cache --seed $${seed:-1} $(3) $(BENCH_PERIOD) > $(2) 2>&1
+endef
+
 endif
