@@ -9,7 +9,7 @@ else
 include $(wildcard tools/sim.mk)
 endif
 include releases.mk
-include tests/lockstep/lockstep.mk tests/unit/unit.mk
+include tests/lockstep/lockstep.mk tests/unit/unit.mk tests/power/enables.mk
 include tools/gating.mk
 
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
