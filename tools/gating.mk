@@ -12,6 +12,11 @@ GATING_DIR ?= $(VTT_BUILD)/eqcheck-gating
 GATING_BUDGET_S ?= 1800
 GATING_THREADS ?= 3
 
+# With GATING_CARRY_EDITS set, uncommitted changes to rtl/ are applied to the step's tree
+# too, so that a release fault planted in rtl/ reaches the proof. They must touch only
+# files that later steps left as the gating commit had them.
+GATING_CARRY_EDITS ?=
+
 # A register's cell name ends in its kind of flip-flop, which changes where an enable
 # moves into a clock gate, so the kind is cut from the names on both sides
 GATING_NAMES := -E 's/([^\\ ])\$$_[A-Z]+_([A-Z0-9]+_)* /\1$$reg /g'
@@ -30,6 +35,8 @@ equiv-gating:
 	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base $(GATING_DIR)/step
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
 	git archive $(GATING_STEP) rtl | tar -x -C $(GATING_DIR)/step
+	$(if $(GATING_CARRY_EDITS),git diff --no-color --no-ext-diff HEAD -- rtl > $(GATING_DIR)/edits.patch)
+	$(if $(GATING_CARRY_EDITS),patch -s -p1 --batch --forward -d $(GATING_DIR)/step -i $(GATING_DIR)/edits.patch)
 	cp $(SLOW_LIBS) $(GATING_DIR)/in/
 	$(call gating_gates,base,$(GATING_DIR)/base/rtl/vtt_pkg.sv $$(ls $(GATING_DIR)/base/rtl/*.sv | grep -v /vtt_pkg.sv))
 	$(call gating_gates,rtl,$(GATING_DIR)/step/rtl/vtt_pkg.sv $$(ls $(GATING_DIR)/step/rtl/*.sv | grep -v /vtt_pkg.sv))
