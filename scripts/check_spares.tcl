@@ -131,8 +131,8 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {$registers > 0 && [llength $centres] > 0 && [llength $beyond] == 0}] \
-  [format "%d of %d registers within %.0f um of a cluster centre%s" \
-    [expr {$registers - [llength $beyond]}] $registers $reach \
+  [format "registers within %.0f um of a cluster centre: %d of %d%s" \
+    $reach [expr {$registers - [llength $beyond]}] $registers \
     [expr {[llength $centres] > 0 ? [format ", farthest %.1f um (%s)" $farthest $farthest_name] : ""}]]
 foreach text [lrange $beyond 0 4] {
   puts "  $text"

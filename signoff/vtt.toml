@@ -86,9 +86,9 @@ to_ns = "$power_to"
 # FAULTS
 # Each of the project's own checks that the requirements name is shown failing once at a release, on a copy of the
 # routed build with one real bad input planted. The chain and scan faults edit a netlist, the layout faults a DEF,
-# the extracted parasitics or the GDS, and two patches change the flow's settings and the RTL. The clock fault gives
-# the trunk's second segment forty times its resistance and four times its capacitance, as a trunk routed on thin
-# metal with a detour would have.
+# the extracted parasitics or the GDS, and patches change the flow's settings and the RTL.
+
+# Flop 201 of chain 5 takes flop 200's scan input, so one bit is shifted twice
 [[fault]]
 name = "scan_shift_repeated_bit"
 build = "python3 tests/cases/faults/scan_link.py build/scan/sim-final/vtt.v build/vtt/scan/chains.txt --chain 5 --at 200 --repeat"
@@ -98,6 +98,7 @@ needs = ["build/vtt/final/vtt.v", "build/scan/sim-final/vtt.v", "build/scan/sim-
   "build/scan/sim-final/parasitics/*.spef"]
 release = true
 
+# A window SRAM of lane 1 with its enable tied high, so it is enabled in shift
 [[fault]]
 name = "sram_enabled_in_shift"
 build = "python3 tests/cases/faults/sram_enable.py build/scan/sim-final/vtt.v 'g_lane[1].u_lane.g_bank[2].u_sram.u_mem'"
@@ -107,6 +108,7 @@ needs = ["build/vtt/final/vtt.v", "build/scan/sim-final/vtt.v", "build/scan/sim-
   "build/scan/sim-final/parasitics/*.spef"]
 release = true
 
+# Thirty flops of chain 6 cut out after its hundredth, closed on themselves
 [[fault]]
 name = "chain_cut_short"
 build = "python3 tests/cases/faults/scan_link.py build/vtt/final/vtt.v build/vtt/scan/chains.txt --chain 6 --at 100 --cut 30"
@@ -115,6 +117,8 @@ says = "FAIL chain lengths"
 needs = ["build/vtt/final/vtt.v"]
 release = true
 
+# The trunk's second segment with forty times its resistance and four times its capacitance, as a trunk
+# routed on thin metal with a detour would have
 [[fault]]
 name = "clock_trunk_thin_wire"
 build = "python3 tests/cases/faults/spef_fault.py build/vtt/final/parasitics/nominal.spef --net clk_core_trunk_1 --res 40 --cap 4"
@@ -123,6 +127,7 @@ says = "FAIL func slow: insertion delay"
 needs = ["build/vtt/final/parasitics/*.spef"]
 release = true
 
+# 9,000 delay cells named as hold repair names them
 [[fault]]
 name = "hold_cells_over_limit"
 build = "python3 tests/cases/faults/def_fault.py build/vtt/final/vtt.def hold 9000"
@@ -130,6 +135,7 @@ command = "make check-hold-area"
 says = "FAIL hold-buffer area"
 release = true
 
+# The centre north VDD tap moved 40 um east of its frozen place
 [[fault]]
 name = "supply_tap_moved"
 build = "python3 tests/cases/faults/def_fault.py build/vtt/final/vtt.def tap VDD 1 40"
@@ -137,6 +143,7 @@ command = "make check-taps"
 says = "FAIL VDD north tap centred"
 release = true
 
+# Lane 0's first window SRAM turned from FS to N in the placed DEF
 [[fault]]
 name = "sram_flipped"
 build = "python3 tests/cases/faults/def_fault.py build/vtt/place/vtt.def orient 'g_lane[0].u_lane.g_bank[0].u_sram.u_mem' N"
@@ -145,23 +152,59 @@ says = "FAIL west slot 1"
 needs = ["build/vtt/floorplan/vtt.def", "build/vtt/place/vtt.def"]
 release = true
 
+# Signals routed up to TopMetal1, which carries the supply grid
 [[fault]]
 patch = "tests/cases/faults/routing_layer.patch"
 command = "make check-floorplan"
 says = "FAIL flow routes signals"
 release = true
 
+# Interrupt status and enable registers without their reset
 [[fault]]
 patch = "tests/cases/faults/irq_no_reset.patch"
 command = "make xcheck"
 says = "FAIL xcheck"
 release = true
 
+# A TopMetal2 strap over the middle of the die
 [[fault]]
 name = "topmetal2_strap"
 build = "${PYTHON_EXE:-python3} tests/cases/faults/gds_topmetal2.py build/vtt/final/vtt.gds vtt"
 command = "make check-gds"
 says = "FAIL 1 shapes on TopMetal2"
+release = true
+
+# The lockstep comparison with release 1.2's RTL, seen failing on a planted difference in one
+# record bit, over one bench run that reaches it
+[[fault]]
+patch = "tests/cases/faults/lockstep_difference.patch"
+command = "make lockstep-bench-edges"
+says = "BENCH FAIL lockstep"
+release = true
+
+# Spare cluster 41, at the west end of the north strip, taken out with its tie net. The registers it
+# served are then up to 204 um from a cluster.
+[[fault]]
+name = "spare_cluster_missing"
+build = "python3 tests/cases/faults/def_fault.py build/vtt/final/vtt.def spares 41"
+command = "make check-spares"
+says = "FAIL registers within 120 um of a cluster centre"
+release = true
+
+# The lanes' held bits without their clear while the lane is idle. The bench target prints only the
+# bench's own failures, so the assertion's line is taken from the run's log.
+[[fault]]
+patch = "tests/cases/faults/held_word_no_clear.patch"
+command = "make bench-tracking || { grep -m 1 a_held_word build/bench/tracking.log; false; }"
+says = "a_held_word: 'assert' failed"
+release = true
+
+# The sequencer's field gate without the update_start term of its enable, carried into the gating
+# step's tree for the proof against release 1.2's RTL
+[[fault]]
+patch = "tests/cases/faults/gating_enable_term.patch"
+command = "make equiv-gating GATING_CARRY_EDITS=1"
+says = "Verdict: NOT-EQUIVALENT"
 release = true
 
 # RELEASE 2.0 TARGETS
@@ -184,11 +227,3 @@ min = 0.40
 [[goal]]
 figure = "die_area_um2"
 max = 3504687
-
-# The lockstep comparison with release 1.2's RTL, seen failing on a planted difference in one
-# record bit, over one bench run that reaches it
-[[fault]]
-patch = "tests/cases/faults/lockstep_difference.patch"
-command = "make lockstep-bench-edges"
-says = "BENCH FAIL lockstep"
-release = true

@@ -29,6 +29,8 @@ def main():
     hold = actions.add_parser("hold", help="add delay cells named as hold repair names them")
     hold.add_argument("count", type=int)
     hold.add_argument("--cell", default="sg13g2_dlygate4sd3_1")
+    spares = actions.add_parser("spares", help="take one spare cluster's cells and tie nets out")
+    spares.add_argument("cluster", type=int)
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as stream:
@@ -70,6 +72,36 @@ def main():
         count = int(header.group(1)) + arguments.count
         text = text[:header.start()] + f"COMPONENTS {count} ;" + text[header.end():]
         print(f"{arguments.count} cells {arguments.cell} added, {count} components")
+
+    elif arguments.action == "spares":
+        prefix = f"spare_c{arguments.cluster}_"
+        start = text.index("\nCOMPONENTS ")
+        end = text.index("END COMPONENTS")
+        cells = re.findall(r"^    - " + prefix + r"\S+ .*?;\n", text[start:end], re.M)
+        if not cells:
+            sys.exit(f"no cluster {arguments.cluster}")
+        section = re.sub(r"^    - " + prefix + r"\S+ .*?;\n", "", text[start:end], flags=re.M)
+        section = re.sub(r"^COMPONENTS (\d+) ;$", lambda count: f"COMPONENTS {int(count.group(1)) - len(cells)} ;",
+                         section, count=1, flags=re.M)
+        text = text[:start] + section + text[end:]
+
+        # The cluster's tie nets go with it, and no other net may reach its cells
+        start = text.index("\nNETS ")
+        end = text.index("END NETS")
+        section = text[start:end]
+        dropped = []
+        for net in re.findall(r"^    - \S+ .*?;\n", section, re.M | re.S):
+            inside = [name.startswith(prefix) for name in re.findall(r"\( (\S+) \S+ \)", net.split(" + ")[0])]
+            if any(inside) and not all(inside):
+                sys.exit(f"net {net.split()[1]} leaves cluster {arguments.cluster}")
+            if any(inside):
+                dropped.append(net)
+        for net in dropped:
+            section = section.replace(net, "", 1)
+        section = re.sub(r"^NETS (\d+) ;$", lambda count: f"NETS {int(count.group(1)) - len(dropped)} ;",
+                         section, count=1, flags=re.M)
+        text = text[:start] + section + text[end:]
+        print(f"cluster {arguments.cluster}: {len(cells)} cells and {len(dropped)} nets taken out")
 
     with open(arguments.def_file, "w") as stream:
         stream.write(text)
