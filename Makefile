@@ -251,7 +251,7 @@ STEEP_POWER := -D power_mode=func -D "power_run=+test=workload +seed=1 +cases=te
 # them, SIGNOFF_RUN=--record writes that file anew in a run without the release bars.
 SIGNOFF_RUN ?= --release
 OWN_CHECKS := check-clock check-scan-en check-hold-area check-gds check-taps check-spares check-floorplan xcheck scan-sim-final \
-  scan-sim-se-short equiv-place equiv-final handoff handoff-boundary
+  scan-sim-se-short equiv-place equiv-final handoff handoff-boundary sram-enables
 .PHONY: signoff own-checks
 own-checks: $(FINAL_DIR)/vtt.def
 	status=0; \
