@@ -15,8 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Supply enters at five taps a rail, so the current spreads along the TopMetal1 straps
 # and across the Metal5 ones. At 2.2 and 1.6 um they dropped 3.3% of VDD, and at 10 and
-# 4.8 um 1.15%. The stacks from the rails up to TopMetal1 keep to eight cuts across,
-# because full-width stacks closed Metal2 to Metal5 under the straps to signals.
+# 4.8 um 1.15%, at release 1.0's power. Release 2.0 draws about a third of that, so its
+# Metal5 straps are 2.4 um, which leaves more Metal5 tracks to the nets that turn round
+# the columns' tops (run R16). The stacks from the rails up to TopMetal1 keep to eight
+# cuts across, because full-width stacks closed Metal2 to Metal5 under the straps to
+# signals.
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 
@@ -40,7 +43,7 @@ pdngen
 # so every strap lies on a rail of its own net. The rails alternate row by row, so
 # the pitch is 14 rows with VSS 7 rows above VDD, and the first VDD strap lies on
 # the lowest VDD rail.
-set strap_width 4.8
+set strap_width 2.4
 set strap_pitch 52.92
 set strap_apart 26.46
 
@@ -141,7 +144,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set core_box [$block getCoreArea]
-  if {[$box xMin] == [$core_box xMin]} {
+  if {[$box xMin] + [$box xMax] < [$core_box xMin] + [$core_box xMax]} {
     lappend bands [list [$box xMax] [expr {[$box xMax] + round($stack_reach * $dbu)}]]
   } else {
     lappend bands [list [expr {[$box xMin] - round($stack_reach * $dbu)}] [$box xMin]]
