@@ -23,6 +23,12 @@ set upper_channel 130.0
 set back_gap 1.8
 set pin_keepout 1.0
 set capture_rows 18.0
+# The router's gcells are 7.2 um squares from the die's origin. A gcell that a column's
+# spine-side edge cuts keeps 11 to 13 of its 22 vertical tracks, and global routing
+# ended over there at lane 0's channel mouths (run R16). Each column therefore stands
+# off its die edge by less than a gcell, so that that edge lies on a gcell edge, and
+# the strip left at the die edge is a hard placement blockage.
+set gcell 7.2
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +86,13 @@ dict for {lane slots} $banks {
     set top $y
     set width_here [expr {$gap ne "channel" ? $back_gap : ($slot eq "window3" ? $upper_channel : ($slot eq "template" ? $south_channel : $channel))}]
     set y [row_ceiling [expr {$y + $width_here}] $core_y0 $row_height]
-    set x [expr {$lane == 0 ? $core_x0 : $core_x1 - $width}]
+    if {$lane == 0} {
+      set x [expr {ceil(($core_x0 + $width) / $gcell - 1e-6) * $gcell - $width}]
+      set strip [list $core_x0 $x]
+    } else {
+      set x [expr {floor(($core_x1 - $width) / $gcell + 1e-6) * $gcell}]
+      set strip [list [expr {$x + $width}] $core_x1]
+    }
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -90,6 +102,11 @@ dict for {lane slots} $banks {
     # A strip along the pin edge keeps the pins reachable, and the gap between two
     # backs takes no cells.
     set box [$inst getBBox]
+    lassign $strip strip_x0 strip_x1
+    if {$strip_x1 - $strip_x0 > 0.001} {
+      odb::dbBlockage_create $block [expr {round($strip_x0 * $dbu)}] [expr {round($top * $dbu)}] \
+        [expr {round($strip_x1 * $dbu)}] [expr {[$box yMax] + ($orient eq "R0" ? 0 : $keepout)}]
+    }
     if {$gap eq "back"} {
       odb::dbBlockage_create $block [$box xMin] [expr {round($top * $dbu)}] [$box xMax] [$box yMin]
     }

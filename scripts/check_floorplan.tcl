@@ -14,6 +14,9 @@ set channel_range {80.0 140.0}
 set back_gap_range {1.8 6.0}
 # Release 2.0's 52% outline leaves 171.5 um above the columns for the register unit and the north pins
 set north_strip_min 160.0
+# A column stands against its die edge, off it by less than one of the router's 7.2 um
+# gcells so that its spine-side edge lies on a gcell edge
+set gcell 7.2
 set corner_reach 100.0
 # Every region keeps room for the clock tree, hold buffers and later repair. The placed
 # database already holds the scan enable tree (about 19,000 um2, 1.3 points of the spine
@@ -96,9 +99,9 @@ check [expr {[llength $macros] == 10}] "[llength $macros] SRAMs"
 set columns [dict create]
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  if {abs($x0 - $core_x0) < 0.5} {
+  if {$x0 - $core_x0 > -0.001 && $x0 - $core_x0 < $gcell} {
     dict lappend columns west $inst
-  } elseif {abs($x1 - $core_x1) < 0.5} {
+  } elseif {$core_x1 - $x1 > -0.001 && $core_x1 - $x1 < $gcell} {
     dict lappend columns east $inst
   } else {
     check 0 "[plain_name $inst] stands against neither the west nor the east edge"
