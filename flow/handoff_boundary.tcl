@@ -17,6 +17,9 @@ proc interfaces {} {
     if {$name in $clock_ports || [string match clk_* $name] || $direction ni {input output}} {
       continue
     }
+    if {$name in $::constant_ports} {
+      continue
+    }
     regexp {^([a-z]+)} $name -> prefix
     set direction [dict get {input in output out} $direction]
     dict lappend found "$prefix $direction" $port
@@ -49,6 +52,21 @@ proc figures {} {
     dict set found $interface [list setup [worst $ports [lindex $interface 1] max] \
       hold [worst $ports [lindex $interface 1] min]]
   }
+  return $found
+}
+
+# Ports held by case analysis in the mode have no timed path, and a path search from
+# scan_mode, which selects clocks, did not end at the fast corner in shift mode, so they
+# are left out of the interfaces
+proc constant_ports {sdc} {
+  set found {}
+  set in [open $sdc]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_case_analysis \S+ \[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} {
+      lappend found {*}$names
+    }
+  }
+  close $in
   return $found
 }
 
@@ -92,6 +110,8 @@ if {$step eq "flat"} {
   # A load set by the SDC is timed only once the parasitics are read again
   read_spef $::env(BOUNDARY_SPEF)
 
+  write_sdc -digits 6 $work/flat_$name.sdc
+  set ::constant_ports [constant_ports $work/flat_$name.sdc]
   set slacks [figures]
   set references {}
   foreach clock [all_clocks] {
@@ -99,7 +119,6 @@ if {$step eq "flat"} {
     dict set references [get_full_name $pin] \
       [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
-  write_sdc -digits 6 $work/flat_$name.sdc
   write_figures $work/flat_$name.txt [list references $references slacks $slacks]
   dict for {pin times} $references {
     puts [format "reference %s: %.4f to %.4f ns" $pin {*}$times]
@@ -201,6 +220,7 @@ if {$step eq "model"} {
   }
   puts "commands on inner objects dropped: [llength $dropped] [lsort -unique $dropped]"
 
+  set ::constant_ports [constant_ports $work/flat_$name.sdc]
   write_figures $work/model_$name.txt [list slacks [figures]]
   exit
 }
