@@ -719,9 +719,13 @@ so its outline is made anew at its RTL freeze: a core of 2,339.04 x 1,462.86
 um (51.94% by ``make check-floorplan``) in a die of 2,359.20 x 1,485.54 um.
 Release 2.0 is not a drop-in for release 1.2's footprint.
 
-* Lane 0's five banks stand in a column against the west edge (x 10.08 to
-  794.56 um) and lane 1's against the east edge (x 1,564.64 to 2,349.12 um),
-  both pushed to the south. From the south, each column is the template bank
+* Lane 0's five banks stand in a column at the west edge (x 14.72 to
+  799.20 um) and lane 1's at the east edge (x 1,562.40 to 2,346.88 um), both
+  pushed to the south. Each column's spine-side edge lies on an edge of the
+  router's 7.2 um gcells, since a gcell that an SRAM edge cuts keeps only
+  about half its vertical tracks (run R16), so the columns stand 4.64 um and
+  2.24 um off the core's edges, and those strips are hard placement
+  blockages. From the south, each column is the template bank
   with its pins facing down into the south channel, then window banks 0 and
   1 facing each other across a channel, then window banks 2 and 3 the same.
   Banks that stand back to back are 5.22 um apart, which the kit's N-well
@@ -735,7 +739,7 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
   over at lane 0's mouth, against 7 with these widths (run R16). Each channel
   holds the rows of capture flops in front of the bank pins, and a soft
   blockage over its middle keeps other logic out.
-* The spine between the columns is 770.08 um wide and runs from the south
+* The spine between the columns is 763.20 um wide and runs from the south
   edge of the core to the tops of the columns. Above them a north strip
   171.5 um high spans the core. The units are not fenced, and the placer
   puts them by their wiring.
@@ -743,8 +747,7 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
   region on the placed database, against a limit of 75% that leaves room for
   the clock tree, hold buffers and repair. The placed database already holds
   the scan enable tree, which timing repair added after placement before
-  release 2.0. On the run R16 first-pass layout (placed utilization
-  56.2%):
+  release 2.0. On the layout of run R16 (placed utilization 56.7%):
 
   .. list-table::
      :header-rows: 1
@@ -753,20 +756,20 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
        - free area (um2)
        - cells
      * - spine
-       - 994,420
-       - 72.7%
+       - 985,535
+       - 73.6%
      * - north strip
        - 401,239
-       - 72.2%
+       - 73.4%
      * - south channels, west and east
        - 67,418 each
-       - 9.9%, 9.8%
+       - 10.3%, 10.2%
      * - channels 0-1, west and east
        - 79,625 each
-       - 16.5%, 16.4%
+       - 17.3%, 16.7%
      * - channels 2-3, west and east
        - 103,347 each
-       - 13.6%, 13.0%
+       - 14.2%, 13.2%
 
 * ``pix_`` pins are on the west edge, routed east over lane 0's banks on
   Metal5. ``cfg_``, ``res_`` and ``irq`` are on the north edge over the spine,
@@ -775,7 +778,7 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
 * Signals route on Metal1 to Metal5. The power grid is Metal1 followpins,
   Metal5 horizontal straps and TopMetal1 vertical straps (10 um at a pitch of
   75.6 um), with Metal5 straps over every SRAM to reach its Metal4 supply
-  pins. The Metal5 straps are 4.8 um wide at a pitch of 52.92 um (14 rows),
+  pins. The Metal5 straps are 2.4 um wide at a pitch of 52.92 um (14 rows),
   and each one lies on a rail of its own net. The first VDD strap is on the
   lowest VDD rail of the core, and each VSS strap is 26.46 um (7 rows) above
   a VDD strap. Over the spine and the north strip every TopMetal1 strap is
@@ -794,8 +797,8 @@ Release 2.0 is not a drop-in for release 1.2's footprint.
   about 4,000 buffers on the net. ``make check-scan-en`` holds the tree to the
   gap that the integration notes state.
 * 83 spare clusters stand at a grid in the spine, the north strip and the
-  channels' middles, every register within 120 um of one (111.4 um at most):
-  721 cells, 1.04% of the cells, 10,014 um2 (``make check-spares``). Each
+  channels' middles, every register within 120 um of one (110.4 um at most):
+  721 cells, 1.07% of the cells, 9,712.5 um2 (``make check-spares``). Each
   holds a tie-low, a tie-high as a constant-1 source, a flop without scan,
   a mux, NAND, NOR and two inverters, and in the spine and north strip an
   XOR. Inputs are tied and outputs open; the flop's clock is tied, so it is
