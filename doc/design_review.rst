@@ -320,8 +320,9 @@ come, the row says so.
      - The outline is made anew at 1.6:1 and 52% for release 2.0's netlist
        and fixed at its RTL freeze with the supply taps, pins on the same
        edges (specification, RTL freeze). Die area is a sign-off goal.
-     - ``make check-floorplan`` (51.94%), ``make check-taps``, sign-off goal
-       ``die_area_um2`` (run R16; the release run is to come)
+     - ``make check-floorplan`` (51.94%), ``make check-taps`` (10 of 10 at
+       their frozen places), sign-off goal ``die_area_um2`` (3,504,686 um2,
+       run R16)
    * - G2
      - high
      - With reads skipped, SRAM power follows the pose, and a steep rotation
@@ -332,8 +333,9 @@ come, the row says so.
        against 0.36), run through sign-off's ``power`` and ``ir``. Its power is
        the block's level-0 maximum in the integration notes.
      - sign-off ``power`` and ``ir`` on the steep case (``STEEP_POWER`` in
-       the Makefile): 74.7 mW, 0.57% ``VDD`` and 0.54% ``VSS`` on commit
-       1d83e43's layout (run R16), against 44.4 mW for the workload
+       the Makefile): 74.1 mW, 0.67% ``VDD`` and 0.62% ``VSS`` on the final
+       layout (run R16), against 43.7 mW for the workload; release 1.2 takes
+       128.2 mW on the same case
    * - G3
      - high
      - A fresh flat synthesis of release 2.0 against release 1.2's patched
@@ -353,8 +355,9 @@ come, the row says so.
        capture flops take a clock gate enabled by a read, by the lane or the
        NCC search, in the cycle before (specification, Window banks, with the
        kit's statements of the macro's output hold).
-     - sign-off ``slack`` (func setup +0.534 ns at the slow corner on commit
-       1d83e43's layout, run R16); the locked bench's ncc run and
+     - sign-off ``slack`` (func setup +0.575 ns at the slow corner on the
+       final layout, run R16; one of the five worst func setup paths is an
+       SRAM read, at +0.673 ns); the locked bench's ncc run and
        ``make lockstep``
    * - G5
      - medium
@@ -364,6 +367,7 @@ come, the row says so.
      - Held words are cleared by one term, the lane not busy. The mutants
        check runs on the first RTL of the change; each survivor is proved or
        caught by a unit bench, with bench and draw unchanged.
-     - sign-off ``mutants`` on the gating commit (29/30, 17/20) and on the
-       lanes' commit (29/30, 18/20); survivors and their proofs in the
-       testbench notes, Mutants
+     - sign-off ``mutants`` on the gating commit (29/30, 17/20), on the
+       lanes' commit and at the record run (29/30, 18/20); survivors and
+       their proofs in the testbench notes, Mutants; the held-word
+       assertion's release fault
