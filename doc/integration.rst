@@ -11,11 +11,14 @@ testbench notes). The outline, the pin places and the supply taps are new,
 so release 2.0 is not a drop-in for release 1.2's footprint.
 
 Release 2.0 is not signed off yet. Its figures were measured on the layout
-of commit 1d83e43 and belong to run R16, and each is marked so below. The
-release run will replace them with the figures of the final layout. The
-outline and the supply taps were fixed at the RTL freeze and do not change
-with it. Releases 1.0 to 1.2 at the end gives what differs for a chip built
-around their footprint.
+of commit 57a36ba, which is meant to be the release's, and belong to run
+R16, and each is marked so below. The release run repeats every check
+behind them on the release commit and will confirm the pin places, the
+clock and scan enable timing, the chains and their simulation, the hand-off
+views and the boundary comparison, the spare cells, and the power and IR
+drop of the four power cases. The outline and the supply taps were fixed at
+the RTL freeze and do not change with the layout. Releases 1.0 to 1.2 at
+the end gives what differs for a chip built around their footprint.
 
 Outline and pins
 ----------------
@@ -25,7 +28,7 @@ and the core runs from 10.08, 11.34 to 2,349.12, 1,474.20 um. Both were
 fixed at release 2.0's RTL freeze (specification, RTL freeze). The 249
 signal pins stand on three edges. Each is 0.2 um wide and 0.72 um deep on
 the die edge. The table gives their pin centres as the final DEF of commit
-1d83e43 places them (R16).
+57a36ba places them (R16).
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,7 @@ the die edge. The table gives their pin centres as the final DEF of commit
      - the AXI4-Lite ports ``cfg_*``, ``res_tdata[31:0]``, ``res_tvalid``,
        ``res_tready``, ``res_tlast`` and ``irq``
      - 144
-     - x 795.36 to 1,564.32 um
+     - x 800.16 to 1,562.40 um
    * - south
      - Metal4
      - ``rst_core_n``, ``rst_cfg_n``, ``clk_core``, ``clk_cfg``
@@ -55,15 +58,18 @@ the die edge. The table gives their pin centres as the final DEF of commit
      - Metal4
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - 34
-     - x 795.36 to 1,564.32 um
+     - x 799.20 to 1,561.44 um
 
 The pixel pins are fixed by the floorplan at a pitch of 0.84 um over lane
 0's two lowest banks. The pin placer puts the others within their ranges,
 the north pins and the scan pins over the spine between the two SRAM
-columns, and interleaves the interfaces along each edge. Those places can
-still move in the release layout, so the chip must take every pin's place
-from the abstract of the release's hand-off, which the hand-off check holds
-to the DEF.
+columns, and interleaves the interfaces along each edge. The west column
+spans x 14.72 to 799.20 um and the east one 1,562.40 to 2,346.88 um, so
+that each column's spine-side edge lies on a gcell edge of the router. They
+stand 4.64 um and 2.24 um off the core's west and east edges, and those
+strips hold no cells. A pin can still move if the release layout differs
+from this one, so the chip must take every pin's place from the abstract
+of the release's hand-off, which the hand-off check holds to the DEF.
 
 Release 2.0 keeps release 1.2's edges for every interface, but nothing
 else of its footprint:
@@ -84,10 +90,10 @@ else of its footprint:
      - 264.18 to 319.62 um
      - 279.30 to 334.74 um
    * - north pins (x)
-     - 795.36 to 1,564.32 um
+     - 800.16 to 1,562.40 um
      - 795.36 to 1,644.00 um, in another order
    * - scan pins, south edge (x)
-     - 795.36 to 1,564.32 um
+     - 799.20 to 1,561.44 um
      - 795.36 to 1,644.00 um, in another order
    * - clock and reset pins, south edge (x)
      - 96.48 to 99.36 um
@@ -114,10 +120,10 @@ Clocks
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
 * The block's trees of both clocks are balanced together, SRAM clock pins
   included, with the group gates and the functional clock gates inside
-  them. On commit 1d83e43's layout (R16) the insertion delay from the clock
-  port is at most 2.646 ns at the slow corner and 1.133 ns at the fast
-  corner in every mode, with at most 0.359 ns of skew at the slow corner and
-  0.185 ns at the fast one (``make check-clock``). The chip's tree sees the
+  them. On commit 57a36ba's layout (R16) the insertion delay from the clock
+  port is at most 2.458 ns at the slow corner and 1.063 ns at the fast
+  corner in every mode, with at most 0.213 ns of skew at the slow corner and
+  0.137 ns at the fast one (``make check-clock``). The chip's tree sees the
   block's clock ports as sinks with that latency.
 
 Resets
@@ -189,16 +195,21 @@ Test
   ports, and the ordered flops and lockup latches follow it from
   ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
   ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On commit
-  1d83e43's layout (R16) the 16 chains hold 546 or 547 flops each, 8,740 in
+  57a36ba's layout (R16) the 16 chains hold 546 or 547 flops each, 8,740 in
   all, with 26 lockup latches.
 * Every register is on a chain except the ring, the four reset synchronizer
   stages and the 83 spare flops. The two registers that release 1.2 put on
   spare flops (``u_regs.irq_status[2]`` and ``u_regs.irq_enable[2]``) are
   ordinary scan flops here, so the tester masks no capture.
-* The capture edge's charge has not been measured on release 2.0 yet.
-  ``make signoff`` runs sign-off's power check over one 40 ns capture period
-  of bench run ``test=shift`` (the capture edge after 4,000 shift edges with
-  random scan data), and the release run will give its figure here.
+* Sign-off's power check, run in the capture mode on the routed netlist over
+  one 40 ns capture period of bench run ``test=shift`` (the capture edge
+  after 4,000 shift edges with random scan data), gives 26.3 mW over the
+  period, or 1.053 nJ, on commit 57a36ba's layout (R16). Leakage is 0.8 pJ
+  of it, so the capture edge draws 1.052 nJ, 0.88 nC from the 1.2 V supply
+  of the check's typical corner. A shift edge draws 0.347 nJ (34.7 mW at
+  100 MHz), so a capture edge is 3.0 shift edges. Averaged over the capture
+  period the current is 22 mA, against 29 mA in shift. The charge depends
+  on the pattern, and Power below gives both cases with their IR drop.
 
 Scan enable changes
 ~~~~~~~~~~~~~~~~~~~
@@ -222,7 +233,7 @@ at the load. We set it at release 1.0, where the layout of run R11 needed
 after the capture edge, where the tester's 10 ns shift period meets it. At
 the falling change the 40 ns capture period is longer.
 
-On commit 1d83e43's layout (R16) the tree has 1,323 buffers and inverters
+On commit 57a36ba's layout (R16) the tree has 1,317 buffers and inverters
 and 9,145 loads: the ``SCE`` pins of the 8,740 scan flops and of the 377
 functional clock gates, the ``GATE`` pins of the ten SRAM clock gates and
 18 logic inputs, the group enables and the ring's next state among them.
@@ -235,31 +246,32 @@ functional clock gates, the ``GATE`` pins of the ten SRAM clock gates and
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.008 ns, ``SCE`` of ``u_ncc.pixel[18]``
-     - 0.577 ns
-     - 8.221 ns, at ``GATE`` of group gate 3 of ``clk_core``
+     - 2.146 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[37]``
+     - 0.524 ns
+     - 8.128 ns, at ``GATE`` of group gate 3 of ``clk_core``
    * - fast
-     - 1.045 ns, ``SCE`` of ``u_ncc.hold_sit[69]``
-     - 0.272 ns
-     - 6.550 ns, at ``SCE`` of ``u_ncc.hold_sit[66]``
+     - 1.084 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[37]``
+     - 0.241 ns
+     - 6.596 ns, at ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[45]``
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
 (9 ns). ``make scan-sim-final`` also loads every chain of the routed
 netlist, captures and unloads it with SDF at both corners. ``scan_en``
-moves at the end of the tester's budget, 7.528 ns (slow) and 6.061 ns
-(fast) after the edge at the port on commit 1d83e43's layout, and the first
+moves at the end of the tester's budget, 7.366 ns (slow) and 5.985 ns
+(fast) after the edge at the port on commit 57a36ba's layout, and the first
 shift edge follows the capture edge by 9 ns. The expected unload comes from
 the same netlist at the slow corner with 40 ns on both sides of the capture
 edge, the timing that sign-off covers, and the fast corner gives the same
 unload under it. On that layout (R16) the shift of all 16 chains compared
 17,480 bits without a mismatch at both corners, and the capture compared
-8,484 bits without a mismatch at both corners. The other 256 bits are x in
+8,228 bits without a mismatch at both corners. The other 512 bits are x in
 the expected unload and are not compared. The routed shift counts the
 timing checks on the functional gates' ``GATE`` pins apart from the others
-(13 at the slow corner, 8 at the fast one), since ``SCE`` holds those gates
-open in shift. ``make scan-sim-se-short`` has not been run on release 2.0
-yet.
+(22 at the slow corner, 6 at the fast one), since ``SCE`` holds those gates
+open in shift. ``make scan-sim-se-short`` repeats the capture at the slow
+corner with the first shift edge 7 ns after the capture edge and passes only
+if the unload then mismatches. On that layout 2,990 bits mismatch.
 
 Power
 -----
@@ -286,7 +298,7 @@ are measured from the die's southwest corner.
 
 The chip lands on the taps from TopMetal2. TopMetal2 is the chip's, and the
 block draws nothing on it. ``make check-taps`` holds each tap to its frozen
-place and to the end of a strap. On commit 1d83e43's DEF every tap stands at
+place and to the end of a strap. On commit 57a36ba's DEF every tap stands at
 its frozen centre (R16).
 
 Level-0 power follows the pose, since a bank is read only for a word that
@@ -294,12 +306,13 @@ its capture flops do not hold. The workload frame needs 0.36 bank reads a
 sample, and a steep rotation (case set ``tests/cases/steep``) needs 2.26,
 a new window word at every sample. The workload's level-0 window is the
 block's typical power, and the steep case is its level-0 maximum. Both were
-measured by sign-off's power check on commit 1d83e43's layout (R16), with
-the static IR drop that sign-off's IR check computes at that power with the
-taps as the only feed points. The IR limit is 2% of the supply at 1.25 times
-the power, which is 1.6% at the power in the table, since the drop is linear
-in current. The chip's own grid drop adds to these figures, so the chip's
-budget must leave room for them.
+measured by sign-off's power check on commit 57a36ba's layout (R16), as were
+the shift and capture cases of the Test section, with the static IR drop
+that sign-off's IR check computes at that power with the taps as the only
+feed points. The IR limit is 2% of the supply at 1.25 times the power, which
+is 1.6% at the power in the table, since the drop is linear in current. The
+chip's own grid drop adds to these figures, so the chip's budget must leave
+room for them.
 
 .. list-table::
    :header-rows: 1
@@ -310,20 +323,29 @@ budget must leave room for them.
      - drop on ``VDD``
      - drop on ``VSS``
    * - typical: both lanes iterating at level 0 (bench run ``test=workload``)
-     - 44.4 mW
-     - 13.1, 8.9, 14.6, 7.7 mW
-     - 0.44%
-     - 0.43%
+     - 43.7 mW
+     - 13.1, 8.5, 14.6, 7.5 mW
+     - 0.54%
+     - 0.50%
    * - maximum: steep pose at level 0 (bench run ``+test=workload +seed=1
        +cases=tests/cases/steep``, 321,042 to 349,841 ns)
-     - 74.7 mW
-     - 40.8, 9.5, 16.3, 8.1 mW
-     - 0.57%
-     - 0.54%
+     - 74.1 mW
+     - 40.8, 9.1, 16.3, 7.9 mW
+     - 0.67%
+     - 0.62%
+   * - shift: bench run ``test=shift`` at 100 MHz with random scan data
+     - 34.7 mW
+     - 1.3, 5.1, 19.3, 9.0 mW
+     - 0.38%
+     - 0.31%
+   * - capture: one 40 ns capture period of bench run ``test=shift`` at
+       25 MHz
+     - 26.3 mW
+     - 12.8, 2.4, 6.4, 4.7 mW
+     - 0.23%
+     - 0.20%
 
-Release 1.2 took 125.6 mW in the workload's window. The shift case (bench
-run ``test=shift`` at 100 MHz with random scan data) and the capture edge
-have not been measured on release 2.0 yet.
+Release 1.2 took 125.6 mW in the workload's window and 37.3 mW in shift.
 
 Hand-off views
 --------------
@@ -402,7 +424,7 @@ Every view is read back and held to the layout:
   place and to the end of a TopMetal1 strap of its rail.
 * Each mode's SDC must read onto the netlist without a warning.
 
-On commit 1d83e43's layout (R16) every one of these checks passes: 249 of
+On commit 57a36ba's layout (R16) every one of these checks passes: 249 of
 249 signal pins and the five taps of each rail agree between the DEF and
 the abstract, no GDS shape on Metal1 to TopMetal1 lies outside the abstract,
 the 249 abstract pins are the 249 Liberty pins, 16 of 16 chains agree with
@@ -442,11 +464,12 @@ Every output's early and late clock-to-output, rising and falling, and every
 clock's minimum period must be shorter in the fast view than in the slow
 one. Rise and fall are compared apart, because a fast view with the slow
 falling arcs at one output keeps its earliest figure from the rising arc.
-A fast func view whose ``irq`` falls 3.100 ns after the clock, against
-3.096 ns in the slow view, fails the check, although its earliest and
-latest figures at ``irq`` lie below the slow view's.
+On commit 1d83e43's layout a fast func view whose ``irq`` fell 3.100 ns
+after the clock, against 3.096 ns in the slow view, failed the check,
+although its earliest and latest figures at ``irq`` lay below the slow
+view's.
 
-The views of commit 1d83e43's layout (R16) gave these figures. Setup and
+The views of commit 57a36ba's layout (R16) gave these figures. Setup and
 hold are the times that an input must be stable before and after the clock
 edge at the block's clock port. Clock-to-output covers 91 of the 93
 outputs, since ``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
@@ -460,27 +483,27 @@ outputs, since ``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
      - largest hold
      - minimum period
    * - func slow
-     - 3.096 to 3.812 ns
-     - 3.477 ns (``cfg_awvalid``)
-     - 1.748 ns (``pix_tdata[30]``)
-     - 7.728 ns ``clk_core``, 8.878 ns ``clk_cfg``
+     - 2.913 to 3.842 ns
+     - 3.419 ns (``cfg_awvalid``)
+     - 1.687 ns (``scan_in[6]``)
+     - 7.694 ns ``clk_core``, 7.819 ns ``clk_cfg``
    * - func fast
-     - 1.289 to 1.512 ns
-     - 1.390 ns (``cfg_awvalid``)
-     - 0.759 ns (``pix_tdata[13]``)
-     - 3.193 ns ``clk_core``, 3.326 ns ``clk_cfg``
+     - 1.224 to 1.570 ns
+     - 1.394 ns (``cfg_awvalid``)
+     - 0.738 ns (``pix_tdata[11]``)
+     - 3.174 ns ``clk_core``, 3.102 ns ``clk_cfg``
    * - shift and capture slow
-     - 3.110 to 3.812 ns
-     - 4.645 ns (``rst_cfg_n``)
-     - 1.748 ns (``pix_tdata[30]``)
-     - 8.878 ns ``clk_core``
+     - 2.913 to 3.842 ns
+     - 5.777 ns (``rst_cfg_n``)
+     - 1.687 ns (``scan_in[6]``)
+     - 7.694 ns ``clk_core``
    * - shift and capture fast
-     - 1.289 to 1.512 ns
-     - 1.681 ns (``rst_cfg_n``)
-     - 0.759 ns (``pix_tdata[13]``)
-     - 3.326 ns ``clk_core``
+     - 1.224 to 1.570 ns
+     - 2.105 ns (``rst_cfg_n``)
+     - 0.738 ns (``pix_tdata[11]``)
+     - 3.174 ns ``clk_core``
 
-The hold figures follow from the tree's insertion delay of about 2.6 ns at
+The hold figures follow from the tree's insertion delay of about 2.5 ns at
 the slow corner. An input must stay stable that long after the clock edge
 at the block's port, which the chip's own hold repair has to provide.
 
@@ -492,7 +515,7 @@ port registers. The SDC takes a register whose arrival is that mean as the
 reference pin of every input and output delay. A chip that times the block
 by its views must add these arrivals to the budgets at the block's ports.
 They include the 5% derates, and ``clk_cfg``'s exclude its 0 to 0.5 ns source
-window. The figures are those of commit 1d83e43's layout (R16).
+window. The figures are those of commit 57a36ba's layout (R16).
 
 .. list-table::
    :header-rows: 1
@@ -501,16 +524,16 @@ window. The figures are those of commit 1d83e43's layout (R16).
      - ``clk_core`` early, late
      - ``clk_cfg`` early, late
    * - func, slow
-     - 2.226, 2.461 ns
-     - 2.175, 2.405 ns
+     - 2.135, 2.360 ns
+     - 2.139, 2.366 ns
    * - func, fast
-     - 0.944, 1.044 ns
-     - 0.927, 1.025 ns
+     - 0.916, 1.012 ns
+     - 0.913, 1.010 ns
    * - shift and capture, slow
-     - 2.216, 2.449 ns
+     - 2.139, 2.364 ns
      - (on ``clk_core``)
    * - shift and capture, fast
-     - 0.942, 1.041 ns
+     - 0.916, 1.013 ns
      - (on ``clk_core``)
 
 Boundary timing against flat timing
@@ -524,14 +547,14 @@ the same clocks, ``clk_cfg`` window, uncertainty, derates, port budgets
 compares the worst setup and hold slack of each interface (``pix``,
 ``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
 the view is more than 20 ps optimistic, or where an interface is timed on
-one side only. On commit 1d83e43's layout (R16) it took about 5 min, and
+one side only. On commit 57a36ba's layout (R16) it took about 4.5 min, and
 the flat sessions reproduce sign-off's figures of that layout: setup
-+0.53 ns func, +1.07 ns shift and +17.27 ns capture, fast hold +0.10 ns func
-and +0.12 ns in test, against sign-off's +0.534, +1.068, +17.267, +0.101 and
-+0.121 ns.
++0.58 ns func, +1.20 ns shift and +17.81 ns capture, fast hold +0.11 ns func
+and +0.12 ns in test, against sign-off's +0.575, +1.202, +17.806, +0.115 and
++0.124 ns.
 
 On those views all 120 comparisons pass. Outputs agree within 3 ps. Input
-setup is up to 23 ps pessimistic and input hold up to 14 ps optimistic in
+setup is up to 17 ps pessimistic and input hold up to 14 ps optimistic in
 the view, because the top's driver sees a view pin's capacitance, port wire
 included, as one lumped load, which the wire's resistance shields in flat
 timing. The worst rows at the slow corner in func:
@@ -543,34 +566,34 @@ timing. The worst rows at the slow corner in func:
      - setup flat, view
      - hold flat, view
    * - ``pix`` in
-     - 1.370, 1.347 ns
-     - 0.576, 0.591 ns
+     - 1.390, 1.373 ns
+     - 0.508, 0.522 ns
+   * - ``scan`` in
+     - 1.691, 1.689 ns
+     - 0.497, 0.504 ns
    * - ``res`` in
-     - 1.982, 1.982 ns
-     - 0.650, 0.649 ns
+     - 2.199, 2.197 ns
+     - 0.565, 0.567 ns
    * - ``cfg`` in
-     - 2.558, 2.551 ns
-     - 1.199, 1.199 ns
+     - 2.654, 2.647 ns
+     - 1.169, 1.170 ns
    * - ``scan`` out
-     - 1.606, 1.606 ns
-     - 0.744, 0.742 ns
-   * - ``res`` out
-     - 2.773, 2.770 ns
-     - 0.752, 0.754 ns
+     - 1.367, 1.365 ns
+     - 0.643, 0.644 ns
 
 We know of these limits of the views:
 
 * Per port, input hold can be more optimistic than the worst of its
-  interface shows. Timed port by port in func, the view reads 46 of the
+  interface shows. Timed port by port in func, the view reads 41 of the
   ``pix_`` inputs more than 20 ps optimistic at input hold at the slow
-  corner and 30 at the fast one. The worst is ``pix_tdata[16]``, whose port
-  wire is 0.21 pF before the corner's scaling, at 58 ps (slow), and
-  ``pix_tdata[57]`` at 34 ps (fast). The chip should keep that margin on
+  corner and 21 at the fast one, and no other data input. The worst is
+  ``pix_tdata[42]``, whose port wire is 0.20 pF before the corner's scaling,
+  at 62 ps (slow) and 35 ps (fast). The chip should keep that margin on
   input hold into the block, or time the ports flat.
 * The reset inputs must not be timed from the views. The view folds the
   clock's insertion delay into the recovery arcs, while the constraints bound
   each reset port by one core period from the port with the clock's latency
-  ignored, so the view reads 2.2 ns (slow) and 0.9 ns (fast) optimistic
+  ignored, so the view reads 2.1 ns (slow) and 0.9 ns (fast) optimistic
   there. The check reports these rows and does not judge them.
 * Every fast-corner figure rests on the scaled SPEF corner (the nominal
   extraction with 0.88 of its capacitance and the same resistance), and
@@ -578,7 +601,8 @@ We know of these limits of the views:
   views (the fast view is at -55 C against -40 C for the cells). Both are
   estimates of the silicon corners.
 * The SDC files are written by the layout tool, whose mean-arrival pick can
-  differ from sign-off's by one register, 1 ps of arrival or less.
+  differ from sign-off's by one register. On commit 57a36ba's layout (R16)
+  it does so in every mode at the slow corner, by 2 ps of arrival or less.
 
 Spare cells
 -----------
@@ -596,11 +620,11 @@ buffer. The 57 clusters of the spine and the north strip add an
 ``xor2_1``. A channel fix is mostly one held or selected read bit in front
 of an SRAM pin, so the channels' clusters carry none.
 
-On commit 1d83e43's layout (R16, ``make check-spares``) that is 721 cells of
-9,712.5 um2, 1.07% of the design's cells, and the farthest register
-(``g_lane[1].u_lane.g_bank[0].captured[0]``) lies 111.1 um from its
-cluster's centre. Every input of a cluster, the flop's ``D``, ``CLK`` and
-``RESET_B`` included, is tied low through the cluster's tie-low (net
+On commit 57a36ba's layout (R16, ``make check-spares``) that is 721 cells of
+9,712.5 um2, 1.08% of the design's cells, and the farthest register
+(``u_pyramid.level0_data[22]``) lies 110.4 um from its cluster's centre.
+Every input of a cluster, the flop's ``D``, ``CLK`` and ``RESET_B``
+included, is tied low through the cluster's tie-low (net
 ``spare_c<N>_lo``), and every output, the tie-high's included, is open. The
 spare flops are therefore held in reset on no clock tree and in no chain,
 and the chain and clock checks list them as such. A fix that uses a spare

@@ -361,7 +361,7 @@ shift at 10 ns (``test=shift``, four groups a quarter period apart, as in
 release 1.2), and the capture case is one 40 ns period after the last shift
 edge, with the SRAMs that the random pattern enables. Own checks on the same
 layout: ``check-floorplan`` 43/43 and 54/54 (spine 73.6%, north strip 73.4%
-of their free area), ``check-spares`` (721 cells in 83 clusters, 1.07%,
+of their free area), ``check-spares`` (721 cells in 83 clusters, 1.08%,
 every register within 110.4 um), ``check-hold-area`` 1.01%,
 ``check-scan-en`` 8.128 ns slow and 6.596 ns fast against 9 ns,
 ``scan-sim-final`` (shift at both corners, capture at 9 ns at both corners),
