@@ -14,8 +14,8 @@ F5 come from the review of the plan for the second change (the NOT_CONVERGED
 interrupt and ID 0x5654_0003, made in metal only on release 1.1's spare
 cells), and are covered by release 1.2. Rows G1 to G5 come from the review of
 the plan for release 2.0 (release 1.2's function with clock gating and
-skipped SRAM reads on a new layout). Where a G row's coverage is still to
-come, the row says so.
+skipped SRAM reads on a new layout), and are covered by release 2.0 (run
+R16).
 
 .. list-table::
    :header-rows: 1

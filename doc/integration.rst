@@ -10,15 +10,13 @@ functional cycle are release 1.2's (lockstep comparison with release 1.2,
 testbench notes). The outline, the pin places and the supply taps are new,
 so release 2.0 is not a drop-in for release 1.2's footprint.
 
-Release 2.0 is not signed off yet. Its figures were measured on the layout
-of commit 57a36ba, which is meant to be the release's, and belong to run
-R16, and each is marked so below. The release run repeats every check
-behind them on the release commit and will confirm the pin places, the
-clock and scan enable timing, the chains and their simulation, the hand-off
-views and the boundary comparison, the spare cells, and the power and IR
-drop of the four power cases. The outline and the supply taps were fixed at
-the RTL freeze and do not change with the layout. Releases 1.0 to 1.2 at
-the end gives what differs for a chip built around their footprint.
+Release 2.0 is commit 2fb612b, signed off in run R16 (``SIGNOFF PASS vtt:
+31 passed``). Its figures below were measured on that commit's layout (final
+DEF d3d93ce80b9384c7dd38c794e4b2eb3b), first set in the layout of commit
+57a36ba, and the release run repeated every check behind them with the same
+figures. The outline and the supply taps were fixed at the RTL freeze.
+Releases 1.0 to 1.2 at the end gives what differs for a chip built around
+their footprint.
 
 Outline and pins
 ----------------

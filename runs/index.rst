@@ -141,12 +141,12 @@ cells at the start of placement over the core less the SRAMs.
      - 4 (release 1.0's route), none left by the ECO's
      - 0
      - 2,418.7 x 1,512.0 um, 51.6%
-   * - R16, release 2.0 so far (``r16_release_2_0.rst``)
-     - sign-off, partial (slack, power, ir, clocks, routing, goals)
-     - +0.534
+   * - R16, release 2.0 (``r16_release_2_0.rst``)
+     - sign-off, release
+     - +0.575
      - 0
-     - +0.101
-     - 5
+     - +0.115
+     - 4
      - 0
      - 2,339.0 x 1,462.9 um, 51.9%
 
@@ -167,8 +167,8 @@ and hold at the fast one, in func for R07 and over all modes for R08 to R13.
 Their overflow is the global route's last count over the reduced capacity,
 on gcell edges that still had free tracks, and DRC is the detailed router's
 count, except in R10, where it is sign-off's DRC count, which the router
-does not see. runs/signoff.csv holds the figures of the last recorded whole
-sign-off (R12), as the sign-off command wrote them with ``--record``, with
+does not see. Until release 2.0, runs/signoff.csv held the figures of R12's
+whole sign-off, as the sign-off command wrote them with ``--record``, with
 the bench figures renewed for R13. R13 rebuilt the R12 layout to the same
 DEF and ran the sign-off as a release.
 R14 is ECO 1 on the routed database of R13 (release 1.1): its overflow is
@@ -178,8 +178,9 @@ figures stand in runs/signoff.csv under the name vtt-eco1, written by a
 R15 is ECO 2, a metal-only change on the routed database of R14 (release
 1.2), read the same way; its figures stand in runs/signoff.csv under the name
 vtt-eco2.
-R16 is release 2.0's layout on its own outline, commit 1d83e43, read by
-sign-off's slack, power, ir, clocks, routing and goals checks; its overflow
-is the global route's last count, its DRC the detailed router's. A whole
-sign-off of the first pass, commit 29ffb30, is in the record.
-The record and release runs of release 2.0 are still to come.
+R16 is release 2.0 on its own outline: the record run of commit 18be749 and
+the release run of commit 2fb612b, on the same layout. Its overflow is the
+global route's last count before detailed routing, its DRC the sign-off's.
+The record also holds the layout trials on the way, each read by sign-off's
+own checks, and runs/signoff.csv holds release 2.0's figures under the name
+vtt.

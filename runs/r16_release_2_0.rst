@@ -541,6 +541,48 @@ corner, the fast view's clock-to-output held below the slow view's at each
 of early and late, rise and fall. A view written with both corners loaded
 failed that check (its minimum periods came from the slow corner).
 
+Release run
+-----------
+
+``make signoff`` ran twice from clean clones of commit 2fb612b. The first
+clone stood where the locked files were out of reach, so its ``lock`` read
+N/A (``SIGNOFF PASS vtt: 30 passed; not applicable: lock, frozen, rebuilt,
+levels``, exit 0, 53 minutes). The second stood beside them and is the
+release run: it rebuilt releases 1.0, 1.1 and 1.2 to their DEFs (``PASS base
+DEF 64d647bb...``, ``PASS release 1.1 DEF dc6d9fb9...``, ``PASS release 1.2
+DEF dd56bb50...``), synthesized and laid out release 2.0 to the record run's
+DEF (d3d93ce8...), passed every own check and the hand-off, boundary timing
+included, and ran the sign-off as a release, then its shift, capture and
+steep-pose power cases, all passing. Exit 0.
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 41 s
+    PASS  slack        57 of 57 items passed, 157 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 185 s
+    PASS  gatesim      24 of 24 items passed, 442 s
+    PASS  power        4 of 4 items passed, 474 s
+    PASS  mutants      2 of 2 items passed, 520 s
+    PASS  ir           2 of 2 items passed, 549 s
+    PASS  routing      6 of 6 items passed, 679 s
+    PASS  lvs          10 of 10 items passed, 706 s
+    PASS  rtl          7 of 7 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 758 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 366 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vtt: 31 passed; not applicable: frozen, rebuilt, levels
+
+The other checks (design, size, placement, structure, antenna, grid,
+macros, parasitics, electrical, corners, crossings, exceptions, clocks, sdc,
+constrained) passed too. Every figure equals the record run's. At a release
+the DRC leaves out the kit's extra rules on a design of this size; they ran
+and passed in the record run. The faults' copies lack the build's files of
+over 1 MB that a fault does not name (sign-off's note), and each fault
+names what it needs.
+
 Open
 ----
 
