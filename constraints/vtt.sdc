@@ -6,7 +6,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set sdc_mode flow
 }
-set core_period [dict get {func 8.333 flow 8.333 shift 10.0 capture 40.0} $sdc_mode]
+
+# PERIODS
+# The functional period is design.json's, which the bench, the power window and sign-off's clock entry also take. The
+# flow runs elsewhere and names the file in VTT_DESIGN_JSON. Shift and capture run at the test controller's periods.
+set design_file design.json
+if {[info exists ::env(VTT_DESIGN_JSON)]} {
+  set design_file $::env(VTT_DESIGN_JSON)
+}
+set design_channel [open $design_file]
+set design_text [read $design_channel]
+close $design_channel
+if {![regexp {"port": "clk_core",\s*"period_ns": ([0-9.]+)} $design_text -> func_period]} {
+  error "no clk_core period in $design_file"
+}
+set core_period [dict get [list func $func_period flow $func_period shift 10.0 capture 40.0] $sdc_mode]
 set test_mode [expr {$sdc_mode in {shift capture}}]
 
 # CLOCKS
@@ -105,14 +119,19 @@ if {$sdc_mode eq "shift"} {
 # Nor does it repair scan_en's paths to the scan enables of flops and clock gates for setup. scan_en changes only in
 # capture, whose 40 ns period leaves over 30 ns, while this mode times it at the functional period. The flow builds
 # that tree by location and holds it dont_touch (scan_en_tree.tcl), sign-off's capture mode times it, and make
-# check-scan-en holds its latency to the gap that the integration notes state. The logic loads of scan_en stay timed:
-# left out as well, the logic behind them went unrepaired and the group gates' enables needed a 10.5 ns gap (run R16).
+# check-scan-en holds its latency to the gap that the integration notes state.
+#
+# scan_en's logic loads (the group gates' enables, the SRAM enables, the ring) are bounded by that same 9 ns gap
+# between the clk_core edges on either side of a scan_en change, not by the functional period, which no scan_en change
+# meets. Left out, the logic behind them went unrepaired and needed a 10.5 ns gap (run R16). Timed at 7.5 ns, repair
+# would chase about 0.6 ns on paths that only capture uses. The bound counts the port's 5 ns budget as the gap does.
 if {$sdc_mode eq "flow"} {
   set scan_enable_pins [get_pins -quiet -of_objects [get_cells -hierarchical \
     -filter "ref_name =~ sg13g2_sdfrbpq_* || ref_name =~ sg13g2_slgcp_*" *] -filter "lib_pin_name == SCE"]
   if {[llength $scan_enable_pins] > 0} {
     set_false_path -setup -from [get_ports scan_en] -to $scan_enable_pins
   }
+  set_max_delay 9.0 -from [get_ports scan_en]
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups] > 0} {
     set_false_path -hold -from $lockups

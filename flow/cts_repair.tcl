@@ -64,6 +64,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VTT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 
 # SETUP AND HOLD
 # Hold is repaired at both corners with HOLD_SLACK_MARGIN, because the SRAM data inputs need

@@ -1,6 +1,8 @@
 BENCH_DIR     ?= build/bench
 BENCH_TOP     := vtt_tb
-BENCH_PERIOD  := +period_ns=8.333
+# The functional period is design.json's, as sign-off gives it to the bench
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"][0])')
+BENCH_PERIOD  := +period_ns=$(CORE_PERIOD_NS)
 # The locked bench names release 1.2's build copy as its case folder
 BENCH_CASES   := +cases=tests/cases
 BENCH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
