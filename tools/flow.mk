@@ -19,7 +19,7 @@ FLOW_SDC ?= $(firstword $(wildcard constraints/vtt_flow.sdc) build/flow-scratch/
 SYNTH_DIR := $(VTT_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/vtt.v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) design.json
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -36,11 +36,12 @@ SCAN_CHAINS := $(VTT_BUILD)/scan/chains.txt
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
-  VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC)) VTT_SCAN_CHAINS=$(SCAN_CHAINS)
+  VTT_NETLIST=$(SYNTH_NETLIST) VTT_SDC=$(abspath $(FLOW_SDC)) VTT_DESIGN_JSON=$(abspath design.json) \
+  VTT_SCAN_CHAINS=$(SCAN_CHAINS)
 
 FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl
 
-$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC)
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC) design.json
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -81,7 +82,8 @@ $(ORFS_RESULTS)/3_4_place_resized.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/pre
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_4_place_resized.odb flow/place_report.tcl
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/pre_cts.tcl flow/sram_ties.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/pre_cts.tcl flow/sram_ties.tcl flow/clock_trunk.tcl flow/cts_repair.tcl \
+    flow/sram_clock.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/route.tcl

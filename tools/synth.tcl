@@ -31,8 +31,8 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top vtt -include rtl {*}$rtl_files
-# The constraints source the sign-off procedures for their port budgets
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints source the sign-off procedures for their port budgets and read the period from design.json
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 # Kit cells that the RTL places on clock paths stay as written, an always-open one included
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_*"]
