@@ -149,6 +149,14 @@ cells at the start of placement over the core less the SRAMs.
      - 4
      - 0
      - 2,339.0 x 1,462.9 um, 51.9%
+   * - R17, trial of release 2.0's RTL at 7.5 ns (``r17_speed_grade.rst``)
+     - routed, sign-off timing
+     - +0.026
+     - 0
+     - +0.057
+     - 14
+     - 0
+     - 2,339.0 x 1,462.9 um, 52.5%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -184,3 +192,6 @@ global route's last count before detailed routing, its DRC the sign-off's.
 The record also holds the layout trials on the way, each read by sign-off's
 own checks, and runs/signoff.csv holds release 2.0's figures under the name
 vtt.
+R17 is release 3.0 at 7.5 ns in release 2.0's footprint. Its first row is the
+trial of release 2.0's RTL at the new period, read by sign-off's timing
+checks, with the router's DRC count.

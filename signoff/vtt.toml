@@ -174,7 +174,7 @@ command = "make check-gds"
 says = "FAIL 1 shapes on TopMetal2"
 release = true
 
-# The lockstep comparison with release 1.2's RTL, seen failing on a planted difference in one
+# The lockstep comparison with release 2.0's RTL, seen failing on a planted difference in one
 # record bit, over one bench run that reaches it
 [[fault]]
 patch = "tests/cases/faults/lockstep_difference.patch"
@@ -207,23 +207,35 @@ command = "make equiv-gating GATING_CARRY_EDITS=1"
 says = "Verdict: NOT-EQUIVALENT"
 release = true
 
-# RELEASE 2.0 TARGETS
-# Power of the level-0 workload, in the same bench run and window as release 1.2's 125.6 mW
+# RELEASE 3.0 TARGETS
+# The 133 MHz grade: clk_core at 7.5 ns and clk_cfg, still clk_core divided by 2 at chip level, at 15 ns,
+# both set in design.json
+[[goal]]
+figure = "period_ns"
+max = 7.5
+
+[[goal]]
+figure = "period_clk_cfg_ns"
+max = 15.0
+
+# Power of the level-0 workload at 133 MHz, against release 2.0's 43.7 mW at 120 MHz (48.6 mW scaled)
 [[goal]]
 figure = "power_mw"
-max = 80
+max = 56
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1150000
+max = 1170000
 
-# Setup slack kept above the power work's floor, so that the margin is not spent on power
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.40
-
-# Outline fixed at release 2.0's RTL freeze: a die of 2,359.20 x 1,485.54 um, from 52% starting
-# utilization at 1.6:1 on its netlist (specification, RTL freeze)
+# Release 2.0's outline: a die of 2,359.20 x 1,485.54 um, from 52% starting utilization at 1.6:1 on
+# its netlist (specification, RTL freeze)
 [[goal]]
 figure = "die_area_um2"
 max = 3504687
+
+# RELEASE 2.0'S FOOTPRINT
+# Release 3.0 is a drop-in for release 2.0's die and pins. The start is release 2.0's final DEF as
+# make releases rebuilds it from its commit; the supply taps are held by make check-taps.
+[frozen]
+start = "build/releases/2.0/build/vtt/final/vtt.def"
+keep = ["pins", "pin_order", "outline"]
