@@ -95,6 +95,21 @@ port_budget $cfg_outside 4.2 {} {irq}
 # Scan
 port_budget $core_outside 5.0 {scan_mode scan_en scan_in[*]} {scan_out[*]}
 
+# POSE REGISTERS
+# In func the pose words reach the NCC search's position arithmetic over two clk_core cycles. Config writes are refused
+# while the core is busy, so the pose holds still from before a search starts to its end, which the RTL asserts
+# (a_pose_still). Only rst_cfg_n can move it during a search, and that run ends without a record. In shift scan_en holds
+# every flop on its scan input, so these D paths are never captured there, and they keep the same two cycles. Capture
+# times them in its single 40 ns cycle.
+if {$sdc_mode in {func flow shift}} {
+  set pose_registers [get_cells -quiet u_regs.group0_word*]
+  set ncc_registers [get_cells -quiet u_ncc.*]
+  if {[llength $pose_registers] > 0 && [llength $ncc_registers] > 0} {
+    set_multicycle_path 2 -setup -end -from $pose_registers -to $ncc_registers
+    set_multicycle_path 1 -hold -end -from $pose_registers -to $ncc_registers
+  }
+}
+
 # In shift every scan flop takes SCD, because scan_en is held high, so a cfg input's path to a scan flop's D pin is
 # never captured. Likewise every functional clock gate takes scan_en on SCE and stays open, so a cfg input's path to
 # a gate's GATE pin decides no edge. The setup checks of both against the 10 ns shift period are dropped and their

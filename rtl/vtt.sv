@@ -268,6 +268,26 @@ module vtt
     .peak_var       (ncc_var)
   );
 
+  // The pose reaches the search's position registers on two-cycle paths (constraints). Config
+  // writes are refused while the core is busy, so the pose holds still from two cycles before
+  // the start to the end of a search. Only rst_cfg_n can move it then, and that run ends
+  // without a record.
+  logic ncc_searching;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ncc_searching <= 1'b0;
+    end else if (ncc_start) begin
+      ncc_searching <= 1'b1;
+    end else if (ncc_done) begin
+      ncc_searching <= 1'b0;
+    end
+  end
+
+  a_pose_still: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    (ncc_start || ncc_searching) && cfg_rst_n && $past(cfg_rst_n) && $past(cfg_rst_n, 2)
+      |-> $stable(cfg_pose) && $past($stable(cfg_pose)));
+
   // LK LANES
   logic [1:0]             level;
   logic                   lk_start;

@@ -57,12 +57,16 @@ module vtt_update
   localparam logic [HESSIAN_PRODUCTS-1:0][4:0] HINV_ORDER = hinv_order();
 
   // STEP COUNTER
+  // The operand selects are registers of their own, loaded from the next step with the
+  // counter, so that no decode of step stands ahead of the multiplier's inputs.
   logic       active;
   logic [5:0] step;
+  logic [5:0] step_next;
   logic       working;
   logic       control_clk;
 
   assign working = start || active;
+  assign step_next = !active ? 6'd1 : step == 6'(LAST_STEP) ? '0 : step + 6'd1;
 
   vtt_clock_gate u_control_gate (
     .clk         (clk),
@@ -71,49 +75,62 @@ module vtt_update
     .gated_clk   (control_clk)
   );
 
+  // OPERAND SELECTS
+  // Row by row in H*b, pair by pair in the composition. A step's select is a function of
+  // the step alone; selects of the other phase are not used.
+  // a and b serve AD11, AD12, Ad1; c and d serve AD21, AD22, Ad2
+  function automatic logic [13:0] operand_select(logic [5:0] at);
+    logic [3:0] pair_term;
+    logic [2:0] pair;
+    logic [1:0] pose_select;
+    logic [2:0] increment_select;
+    logic [4:0] hinv_select;
+    pair_term = 4'(at - 6'(HESSIAN_PRODUCTS));
+    pair = pair_term[3:1];
+    pose_select = {pair == 3'd2 || pair == 3'd3 || pair == 3'd5, pair_term[0]};
+    increment_select = pair >= 3'd4 ? {2'b10, pair_term[0]} : {1'b0, pair_term[0], pair[0]};
+    hinv_select = at < 6'(HESSIAN_PRODUCTS) ? HINV_ORDER[at] : '0;
+    return {at >= 6'(HESSIAN_PRODUCTS), 3'(int'(at) % 6), hinv_select, at < 6'(HESSIAN_PRODUCTS) ? 2'b00 : pose_select,
+            at < 6'(HESSIAN_PRODUCTS) ? 3'b000 : increment_select};
+  endfunction
+
+  logic       compose_step;      // step >= HESSIAN_PRODUCTS
+  logic [2:0] term_column;       // step % 6
+  logic [4:0] hinv_select;
+  logic [1:0] pose_select;
+  logic [2:0] increment_select;
+
   // Start stays a load condition. Scan shift holds the gate open, and the counter must
   // not start there.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
-    end else if (active) begin
-      active <= step != 6'(LAST_STEP);
-      step <= step == 6'(LAST_STEP) ? '0 : step + 6'd1;
-    end else if (start) begin
-      active <= 1'b1;
-      step <= 6'd1;
+      {compose_step, term_column, hinv_select, pose_select, increment_select} <= operand_select('0);
+    end else if (active || start) begin
+      active <= !active || step != 6'(LAST_STEP);
+      step <= step_next;
+      {compose_step, term_column, hinv_select, pose_select, increment_select} <= operand_select(step_next);
     end
   end
 
-  // OPERAND SELECT
+  a_operand_select: assert property (@(posedge clk) disable iff (!rst_n)
+    {compose_step, term_column, hinv_select, pose_select, increment_select} == operand_select(step));
+
   logic signed [31:0] increment [6];
-  logic [2:0]         term_column;
-  logic [3:0]         pair_term;
-  logic [2:0]         pair;
-  logic [1:0]         pose_select;
-  logic [2:0]         increment_select;
   logic signed [40:0] lane_total;
   logic signed [40:0] x_next;
   logic signed [31:0] y_next;
 
   always_comb begin
-    term_column = 3'(int'(step) % 6);
-    pair_term = 4'(step - 6'(HESSIAN_PRODUCTS));
-    pair = pair_term[3:1];
-
-    // a and b serve AD11, AD12, Ad1; c and d serve AD21, AD22, Ad2
-    pose_select = {pair == 3'd2 || pair == 3'd3 || pair == 3'd5, pair_term[0]};
-    increment_select = pair >= 3'd4 ? {2'b10, pair_term[0]} : {1'b0, pair_term[0], pair[0]};
-
     lane_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_total = lane_total + 41'($signed(lane_sums[lane][term_column]));
     end
 
-    if (step < 6'(HESSIAN_PRODUCTS)) begin
+    if (!compose_step) begin
       x_next = lane_total;
-      y_next = $signed(hinv[level][HINV_ORDER[step]]);
+      y_next = $signed(hinv[level][hinv_select]);
     end else begin
       x_next = 41'(increment[increment_select]);
       y_next = $signed(pose[pose_select]);

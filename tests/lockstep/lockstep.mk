@@ -1,8 +1,8 @@
 # LOCKSTEP COMPARISON
-# Release 1.2's RTL and rtl/, renamed apart, in the pair module that the locked bench and
+# Release 2.0's RTL and rtl/, renamed apart, in the pair module that the locked bench and
 # the random testbench drive
 LOCKSTEP_DIR       ?= build/lockstep
-LOCKSTEP_COMMIT    ?= 789e257
+LOCKSTEP_COMMIT    ?= 2fb612b
 LOCKSTEP_RTL       ?= rtl
 LOCKSTEP_TIMEOUT   ?= 600
 LOCKSTEP_SEEDS     ?= 1 2 3 4 5 6 7 8
@@ -10,7 +10,7 @@ LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference-$(LOCKSTEP_COMMIT)
 LOCKSTEP_CURRENT   := $(LOCKSTEP_DIR)/current
 LOCKSTEP_RENAME    := tests/lockstep/rename_rtl.py
 
-# The bench imports the package under its own name, so it gets release 1.2's copy, the
+# The bench imports the package under its own name, so it gets release 2.0's copy, the
 # one it was signed off with
 LOCKSTEP_SOURCES := $(LOCKSTEP_REFERENCE)/rtl/vtt_pkg.sv -f $(LOCKSTEP_REFERENCE)/files.f \
                     -f $(LOCKSTEP_CURRENT)/files.f tests/lockstep/vtt_pair.sv
@@ -26,7 +26,7 @@ $(LOCKSTEP_REFERENCE)/files.f: $(LOCKSTEP_RENAME)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(LOCKSTEP_COMMIT) rtl | tar -x -C $(@D)
-	python3 $(LOCKSTEP_RENAME) --prefix release12_ --out $(@D)/renamed --list $@ $(@D)/rtl/*.sv
+	python3 $(LOCKSTEP_RENAME) --prefix release20_ --out $(@D)/renamed --list $@ $(@D)/rtl/*.sv
 
 # The current copy is renamed on every call, and a file is written only when its text
 # changes, so the simulations are rebuilt only after a change in rtl/
@@ -83,7 +83,7 @@ lockstep-bench: lockstep-rename
 
 # RANDOM STIMULUS
 $(addprefix lockstep-random-,$(LOCKSTEP_SEEDS)): lockstep-random-%: $(LOCKSTEP_DIR)/random/Vvtt_random_tb
-	$(call lockstep_run,$(LOCKSTEP_DIR)/random/seed_$*.log,lockstep-random-$*,$< +seed=$* +lockstep_report)
+	$(call lockstep_run,$(LOCKSTEP_DIR)/random/seed_$*.log,lockstep-random-$*,$< +seed=$* $(BENCH_PERIOD) +lockstep_report)
 	@grep '^reached:' $(LOCKSTEP_DIR)/random/seed_$*.log
 
 lockstep-random: lockstep-rename

@@ -1,4 +1,4 @@
-// Release 1.2 and the current RTL side by side, with every output compared on both clocks.
+// Release 2.0 and the current RTL side by side, with every output compared on both clocks.
 module vtt (
   input  logic        clk_core,
   input  logic        clk_cfg,
@@ -38,59 +38,59 @@ module vtt (
   output logic [15:0] scan_out
 );
 
-  // RELEASE 1.2
-  logic        release12_pix_tready;
-  logic        release12_cfg_awready;
-  logic        release12_cfg_wready;
-  logic        release12_cfg_bvalid;
-  logic [1:0]  release12_cfg_bresp;
-  logic        release12_cfg_arready;
-  logic        release12_cfg_rvalid;
-  logic [31:0] release12_cfg_rdata;
-  logic [1:0]  release12_cfg_rresp;
-  logic        release12_res_tvalid;
-  logic [31:0] release12_res_tdata;
-  logic        release12_res_tlast;
-  logic        release12_irq;
-  logic [15:0] release12_scan_out;
+  // RELEASE 2.0
+  logic        release20_pix_tready;
+  logic        release20_cfg_awready;
+  logic        release20_cfg_wready;
+  logic        release20_cfg_bvalid;
+  logic [1:0]  release20_cfg_bresp;
+  logic        release20_cfg_arready;
+  logic        release20_cfg_rvalid;
+  logic [31:0] release20_cfg_rdata;
+  logic [1:0]  release20_cfg_rresp;
+  logic        release20_res_tvalid;
+  logic [31:0] release20_res_tdata;
+  logic        release20_res_tlast;
+  logic        release20_irq;
+  logic [15:0] release20_scan_out;
 
-  release12_vtt u_release12 (
+  release20_vtt u_release20 (
     .clk_core    (clk_core),
     .clk_cfg     (clk_cfg),
     .rst_core_n  (rst_core_n),
     .rst_cfg_n   (rst_cfg_n),
     .pix_tvalid  (pix_tvalid),
-    .pix_tready  (release12_pix_tready),
+    .pix_tready  (release20_pix_tready),
     .pix_tdata   (pix_tdata),
     .pix_tlast   (pix_tlast),
     .cfg_awvalid (cfg_awvalid),
-    .cfg_awready (release12_cfg_awready),
+    .cfg_awready (release20_cfg_awready),
     .cfg_awaddr  (cfg_awaddr),
     .cfg_awprot  (cfg_awprot),
     .cfg_wvalid  (cfg_wvalid),
-    .cfg_wready  (release12_cfg_wready),
+    .cfg_wready  (release20_cfg_wready),
     .cfg_wdata   (cfg_wdata),
     .cfg_wstrb   (cfg_wstrb),
-    .cfg_bvalid  (release12_cfg_bvalid),
+    .cfg_bvalid  (release20_cfg_bvalid),
     .cfg_bready  (cfg_bready),
-    .cfg_bresp   (release12_cfg_bresp),
+    .cfg_bresp   (release20_cfg_bresp),
     .cfg_arvalid (cfg_arvalid),
-    .cfg_arready (release12_cfg_arready),
+    .cfg_arready (release20_cfg_arready),
     .cfg_araddr  (cfg_araddr),
     .cfg_arprot  (cfg_arprot),
-    .cfg_rvalid  (release12_cfg_rvalid),
+    .cfg_rvalid  (release20_cfg_rvalid),
     .cfg_rready  (cfg_rready),
-    .cfg_rdata   (release12_cfg_rdata),
-    .cfg_rresp   (release12_cfg_rresp),
-    .res_tvalid  (release12_res_tvalid),
+    .cfg_rdata   (release20_cfg_rdata),
+    .cfg_rresp   (release20_cfg_rresp),
+    .res_tvalid  (release20_res_tvalid),
     .res_tready  (res_tready),
-    .res_tdata   (release12_res_tdata),
-    .res_tlast   (release12_res_tlast),
-    .irq         (release12_irq),
+    .res_tdata   (release20_res_tdata),
+    .res_tlast   (release20_res_tlast),
+    .irq         (release20_irq),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
-    .scan_out    (release12_scan_out)
+    .scan_out    (release20_scan_out)
   );
 
   // CURRENT RTL
@@ -148,7 +148,7 @@ module vtt (
     if (current !== reference) begin
       differences++;
       if (differences <= PRINT_LIMIT) begin
-        $display("BENCH FAIL lockstep %s at %0.3f ns (%s cycle %0d): current %0h, release 1.2 %0h",
+        $display("BENCH FAIL lockstep %s at %0.3f ns (%s cycle %0d): current %0h, release 2.0 %0h",
                  name, $realtime, clock, cycle, current, reference);
       end
       if (differences == PRINT_LIMIT) $display("BENCH FAIL lockstep (further differences are counted, not printed)");
@@ -156,23 +156,20 @@ module vtt (
   endfunction
 
   function automatic void compare_outputs(string clock, longint cycle);
-    compare_port("pix_tready", pix_tready, release12_pix_tready, clock, cycle);
-    compare_port("cfg_awready", cfg_awready, release12_cfg_awready, clock, cycle);
-    compare_port("cfg_wready", cfg_wready, release12_cfg_wready, clock, cycle);
-    compare_port("cfg_bvalid", cfg_bvalid, release12_cfg_bvalid, clock, cycle);
-    compare_port("cfg_bresp", cfg_bresp, release12_cfg_bresp, clock, cycle);
-    compare_port("cfg_arready", cfg_arready, release12_cfg_arready, clock, cycle);
-    compare_port("cfg_rvalid", cfg_rvalid, release12_cfg_rvalid, clock, cycle);
-    // In test mode the RTL holds no chains, and release 2.0's functional gates open with
-    // scan_en where release 1.2's registers held, so the data buses are compared in
-    // functional mode alone. Handshakes and the interrupt are compared in every cycle.
-    if (!scan_mode) compare_port("cfg_rdata", cfg_rdata, release12_cfg_rdata, clock, cycle);
-    compare_port("cfg_rresp", cfg_rresp, release12_cfg_rresp, clock, cycle);
-    compare_port("res_tvalid", res_tvalid, release12_res_tvalid, clock, cycle);
-    if (!scan_mode) compare_port("res_tdata", res_tdata, release12_res_tdata, clock, cycle);
-    compare_port("res_tlast", res_tlast, release12_res_tlast, clock, cycle);
-    compare_port("irq", irq, release12_irq, clock, cycle);
-    compare_port("scan_out", scan_out, release12_scan_out, clock, cycle);
+    compare_port("pix_tready", pix_tready, release20_pix_tready, clock, cycle);
+    compare_port("cfg_awready", cfg_awready, release20_cfg_awready, clock, cycle);
+    compare_port("cfg_wready", cfg_wready, release20_cfg_wready, clock, cycle);
+    compare_port("cfg_bvalid", cfg_bvalid, release20_cfg_bvalid, clock, cycle);
+    compare_port("cfg_bresp", cfg_bresp, release20_cfg_bresp, clock, cycle);
+    compare_port("cfg_arready", cfg_arready, release20_cfg_arready, clock, cycle);
+    compare_port("cfg_rvalid", cfg_rvalid, release20_cfg_rvalid, clock, cycle);
+    compare_port("cfg_rdata", cfg_rdata, release20_cfg_rdata, clock, cycle);
+    compare_port("cfg_rresp", cfg_rresp, release20_cfg_rresp, clock, cycle);
+    compare_port("res_tvalid", res_tvalid, release20_res_tvalid, clock, cycle);
+    compare_port("res_tdata", res_tdata, release20_res_tdata, clock, cycle);
+    compare_port("res_tlast", res_tlast, release20_res_tlast, clock, cycle);
+    compare_port("irq", irq, release20_irq, clock, cycle);
+    compare_port("scan_out", scan_out, release20_scan_out, clock, cycle);
   endfunction
 
   always @(posedge clk_core) begin

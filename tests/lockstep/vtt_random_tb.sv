@@ -81,7 +81,6 @@ module vtt_random_tb;
   );
 
   // CONSTANTS
-  localparam int PERIOD_PS = 8333;
   localparam int DRIVE_PS = 1200;          // inputs change this long after the clk_core edge
   localparam int SAMPLE_PS = 250;          // outputs are read this long before the next edge
   localparam logic [1:0] OKAY = 2'b00;
@@ -95,6 +94,8 @@ module vtt_random_tb;
   int     seed = 1;
   longint run_cycles = 1500000;
   int     skew_ps = 0;
+  int     period_ps = 7500;
+  real    period_ns = 7.5;
 
   // RANDOM
   longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
@@ -153,9 +154,9 @@ module vtt_random_tb;
       #((DRIVE_PS - skew_ps) / 1000.0);
       ->core_drive;
       if (cfg_rise) ->cfg_drive;
-      #((PERIOD_PS / 2 - DRIVE_PS) / 1000.0);
+      #((period_ps / 2 - DRIVE_PS) / 1000.0);
       clk_core = 1'b0;
-      #((PERIOD_PS - PERIOD_PS / 2 - SAMPLE_PS) / 1000.0);
+      #((period_ps - period_ps / 2 - SAMPLE_PS) / 1000.0);
       ->core_sample;
       if (!clk_cfg) ->cfg_sample;
       #(SAMPLE_PS / 1000.0);
@@ -178,8 +179,8 @@ module vtt_random_tb;
   // Delay from the drive point, at least 100 ps away from the falling edge of clk_core
   function automatic real reset_delay_ns();
     int delay;
-    delay = random_range(0, PERIOD_PS - DRIVE_PS - SAMPLE_PS - 500);
-    if (delay > PERIOD_PS / 2 - DRIVE_PS - 100 && delay < PERIOD_PS / 2 - DRIVE_PS + 100) delay += 200;
+    delay = random_range(0, period_ps - DRIVE_PS - SAMPLE_PS - 500);
+    if (delay > period_ps / 2 - DRIVE_PS - 100 && delay < period_ps / 2 - DRIVE_PS + 100) delay += 200;
     return delay / 1000.0;
   endfunction
 
@@ -706,6 +707,8 @@ module vtt_random_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
     rng_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     repeat (8) void'(random32());
     skew_ps = chance(30) ? 0 : random_range(1, 500);
