@@ -63,9 +63,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # The pre hook ties the SRAMs' constant pins in place and builds the clock trunks and the
 # hub. The tree builder grows the rest at IHP's fanout limit of 8. Its own skew estimate
 # came out 0.1 to 0.2 ns under the extracted one, so -max_skew is 0.15 ns against the
-# planned 0.4. Timing is repaired in the post hook, after the constraints are read again.
+# planned 0.4. Size 1 and 2 cells drove the cfg branch's long leaf wires, which came out
+# 0.13 ns later routed than estimated (run R17), so the tree is built from size 4 up.
+# Timing is repaired in the post hook, after the constraints are read again.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 

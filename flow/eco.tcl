@@ -8,32 +8,6 @@
 set eco_setup_margin {func 0.45 capture 18.6 shift 1.3}
 set ::eco_hold_margin 0.1
 
-# PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set nominal $::env(RESULTS_DIR)/5_2_eco_nominal.spef
-write_spef $nominal
-set channel [open $nominal]
-set spef [read $channel]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set scaled $spef
-  regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled
-  set channel [open $::env(RESULTS_DIR)/5_2_eco_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
-}
-unset spef scaled
-
-# Where every cell stood, to find the nets whose pins change
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-
 # REPAIRS BY MODE
 # Each mode's constraints are read over the last, after the case analysis and the
 # exceptions of the one before are taken back: the flow's own lockup hold exceptions and
@@ -59,96 +33,128 @@ proc repair_hold {} {
   }
 }
 
-# Hold comes first and once more at the end. Flow-mode hold, with func clocks and
-# scan_en free, padded the scan paths out of lockup latches, which in shift and capture
-# hold by half a period and in func are cut off by scan_en; setup repair in capture may
-# take that padding back.
-repair_hold
-foreach mode {func capture shift} {
-  read_mode $mode
-  repair_timing -setup -setup_margin [dict get $eco_setup_margin $mode] -skip_pin_swap
-}
-repair_hold
+# ROUNDS
+# The touched nets are routed anew, and a rerouted wire can come out longer than its estimate
+# (a detour put 1.2 ns on one sequencer path in run R17), so the whole repair runs twice, the
+# second time on the extraction of the first round's route.
+foreach round {1 2} {
+  # PARASITICS
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/5_2_eco_nominal.spef
+  write_spef $nominal
+  set channel [open $nominal]
+  set spef [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $spef
+    regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled
+    set channel [open $::env(RESULTS_DIR)/5_2_eco_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+  }
+  unset spef scaled
 
-# LOCKUP LATCH PADDING
-# Hold repair pads the scan paths out of the lockup latches with large delay cells. These
-# half-period paths set capture setup, and a delay cell costs about 2.4 times at the slow
-# corner what it gives at the fast one, so each pad becomes the smallest cell with which
-# hold keeps the margin in every mode.
-set pad_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set pads {}
-foreach inst [get_cells -quiet hold*] {
-  set input [get_pins -quiet [get_full_name $inst]/A]
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
-    if {[string match scan_lockup_* [get_full_name $driver]]} {
-      lappend pads [get_full_name $inst]
+  # Where every cell stood, to find the nets whose pins change
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  global_route -start_incremental
+
+  # Hold comes first and once more at the end. Flow-mode hold, with func clocks and
+  # scan_en free, padded the scan paths out of lockup latches, which in shift and capture
+  # hold by half a period and in func are cut off by scan_en; setup repair in capture may
+  # take that padding back.
+  repair_hold
+  foreach mode {func capture shift} {
+    read_mode $mode
+    repair_timing -setup -setup_margin [dict get $eco_setup_margin $mode] -skip_pin_swap
+  }
+  repair_hold
+
+  # LOCKUP LATCH PADDING
+  # Hold repair pads the scan paths out of the lockup latches with large delay cells. These
+  # half-period paths set capture setup, and a delay cell costs about 2.4 times at the slow
+  # corner what it gives at the fast one, so each pad becomes the smallest cell with which
+  # hold keeps the margin in every mode.
+  set pad_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set pads {}
+  foreach inst [get_cells -quiet hold*] {
+    set input [get_pins -quiet [get_full_name $inst]/A]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+      if {[string match scan_lockup_* [get_full_name $driver]]} {
+        lappend pads [get_full_name $inst]
+      }
     }
   }
-}
-set pad_slack [dict create]
-foreach mode {func capture shift} {
-  read_mode $mode
+  set pad_slack [dict create]
+  foreach mode {func capture shift} {
+    read_mode $mode
+    foreach pad $pads {
+      set original [get_property [get_cells $pad] ref_name]
+      foreach master $pad_masters {
+        replace_cell [get_cells $pad] [lindex [get_lib_cells */$master] 0]
+        set worst 1e9
+        foreach corner {fast slow} {
+          set ends [find_timing_paths -through [get_pins $pad/X] -path_delay min -corner $corner]
+          if {[llength $ends] > 0} {
+            set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}]
+          }
+        }
+        if {![dict exists $pad_slack $pad $master] || $worst < [dict get $pad_slack $pad $master]} {
+          dict set pad_slack $pad $master $worst
+        }
+      }
+      replace_cell [get_cells $pad] [lindex [get_lib_cells */$original] 0]
+    }
+  }
+  set shrunk 0
   foreach pad $pads {
     set original [get_property [get_cells $pad] ref_name]
     foreach master $pad_masters {
-      replace_cell [get_cells $pad] [lindex [get_lib_cells */$master] 0]
-      set worst 1e9
-      foreach corner {fast slow} {
-        set ends [find_timing_paths -through [get_pins $pad/X] -path_delay min -corner $corner]
-        if {[llength $ends] > 0} {
-          set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}]
+      if {[dict get $pad_slack $pad $master] >= $::eco_hold_margin} {
+        if {$master ne $original} {
+          replace_cell [get_cells $pad] [lindex [get_lib_cells */$master] 0]
+          incr shrunk
         }
-      }
-      if {![dict exists $pad_slack $pad $master] || $worst < [dict get $pad_slack $pad $master]} {
-        dict set pad_slack $pad $master $worst
+        break
       }
     }
-    replace_cell [get_cells $pad] [lindex [get_lib_cells */$original] 0]
   }
-}
-set shrunk 0
-foreach pad $pads {
-  set original [get_property [get_cells $pad] ref_name]
-  foreach master $pad_masters {
-    if {[dict get $pad_slack $pad $master] >= $::eco_hold_margin} {
-      if {$master ne $original} {
-        replace_cell [get_cells $pad] [lindex [get_lib_cells */$master] 0]
-        incr shrunk
+  utl::info FLW 951 "Timing ECO round $round: $shrunk of [llength $pads] lockup latch pads made smaller."
+  unset ::env(SIGNOFF_MODE)
+
+  detailed_placement
+  check_placement -verbose
+
+  # ROUTING OF THE TOUCHED NETS
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
-      break
     }
   }
-}
-utl::info FLW 951 "Timing ECO: $shrunk of [llength $pads] lockup latch pads made smaller."
-unset ::env(SIGNOFF_MODE)
-
-detailed_placement
-check_placement -verbose
-
-# ROUTING OF THE TOUCHED NETS
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set cleared 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-}
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-utl::info FLW 950 "Timing ECO: [dict size $touched] nets touched, $cleared wires cleared."
+  utl::info FLW 950 "Timing ECO round $round: [dict size $touched] nets touched, $cleared wires cleared."
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+}

@@ -38,3 +38,7 @@ foreach {inst twin} $swaps {
 }
 
 utl::info FLW 902 "Scan swap: [expr {[llength $swaps] / 2}] flops replaced by their scan twins."
+
+# The swap made new instances, so exceptions that name registers lost them. The constraints
+# are read again for the stages up to the tree.
+read_sdc $::env(VTT_SDC)
