@@ -297,3 +297,11 @@ ci:
 # README picture, a reduced copy of the placed layout's picture
 doc/vtt_place.png: $(VTT_BUILD)/place/vtt.png
 	convert $< -resize 900x -colors 64 $@
+
+# RELEASE 2.0'S PINS
+# The table that the pin placement reads, written anew from release 2.0's final DEF
+.PHONY: pin-table
+pin-table: $(RELEASE_2_0_DIR)/release-2.0.txt scripts/pin_table.py
+	python3 scripts/pin_table.py $(RELEASE_2_0_DEF) \
+	  --source "release 2.0's final DEF (commit $(RELEASE_2_0_COMMIT), MD5 $(RELEASE_2_0_DEF_MD5))" \
+	  > flow/pins_release_2_0.txt
