@@ -70,7 +70,7 @@ from_database = $(if $(wildcard $(2))$(if $(wildcard $(1)),,missing),$(2))
 $(SCAN_CHAINS): $(call from_database,$(SCAN_CHAINS),$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb)
 	test -f $@ && touch $@
 
-$(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
+$(ORFS_RESULTS)/3_2_place_iop.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl flow/pins_release_2_0.txt
 	$(ORFS) do-3_2_place_iop
 
 $(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/3_2_place_iop.odb
