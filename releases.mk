@@ -11,6 +11,13 @@ RELEASE_DIR := $(abspath build/releases/1.2)
 # The old tree names its targets by physical path, with build/ links resolved
 RELEASE_MAKE = cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u VTT_BUILD make --no-print-directory
 
+# Release 2.0's layout, the start of release 3.0's frozen footprint
+RELEASE_2_0_COMMIT := 2fb612b
+RELEASE_2_0_DEF_MD5 := d3d93ce80b9384c7dd38c794e4b2eb3b
+RELEASE_2_0_DIR := $(abspath build/releases/2.0)
+RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/vtt/final/vtt.def
+RELEASE_2_0_MAKE = cd $(RELEASE_2_0_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u VTT_BUILD make --no-print-directory
+
 .PHONY: releases
 releases: $(RELEASE_DIR)/release-1.2.txt $(RELEASE_2_0_DIR)/release-2.0.txt
 
@@ -31,12 +38,6 @@ $(RELEASE_DIR)/release-1.2.txt: $(RELEASE_DIR)/Makefile
 	  echo "PASS release 1.2 DEF $(RELEASE_1_2_DEF_MD5)"; } > $@
 	cat $@
 
-# Release 2.0's layout, the start of release 3.0's frozen footprint
-RELEASE_2_0_COMMIT := 2fb612b
-RELEASE_2_0_DEF_MD5 := d3d93ce80b9384c7dd38c794e4b2eb3b
-RELEASE_2_0_DIR := $(abspath build/releases/2.0)
-RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/vtt/final/vtt.def
-RELEASE_2_0_MAKE = cd $(RELEASE_2_0_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u VTT_BUILD make --no-print-directory
 
 $(RELEASE_2_0_DIR)/Makefile:
 	rm -rf $(RELEASE_2_0_DIR)
