@@ -22,8 +22,8 @@ Clocks and modes
      - ``scan_mode``
      - ``scan_en``
    * - func
-     - 8.333 ns
-     - 16.666 ns, source latency 0 to 0.5 ns
+     - 7.5 ns
+     - 15 ns, source latency 0 to 0.5 ns
      - 0
      - 0
    * - shift
@@ -37,10 +37,21 @@ Clocks and modes
      - 1
      - timed as an input
    * - flow
-     - 8.333 ns
-     - 16.666 ns, source latency 0 to 0.5 ns
+     - 7.5 ns
+     - 15 ns, source latency 0 to 0.5 ns
      - 0
      - free, timed as an input
+
+The functional period is set once, in design.json (``period_ns`` of
+``clk_core``), and the PERIODS section of the SDC reads it there for func and
+the flow. The flow runs in folders of its own, so it passes the file's path in
+``VTT_DESIGN_JSON``. ``clk_cfg`` is declared at twice that period, which is
+design.json's 15 ns entry for it. The testbench takes the same period as
+``+period_ns`` (``tb/bench.mk`` reads design.json, and sign-off passes the
+period of the first clock), and the level-0 power window follows from the
+bench's cycle count. Shift and capture keep the test controller's 10 ns and
+40 ns. Release 3.0 runs at 7.5 ns (133.3 MHz). Releases up to 2.0 ran at
+8.333 ns (120 MHz).
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in every
 mode. Cell and net delays are derated by 5% early and late. With
@@ -76,13 +87,13 @@ reconvergence pessimism.
      - setup window
      - hold requirement
    * - ``clk_core`` to ``clk_cfg``
-     - 8.333 - 0.25 = 8.08 ns
+     - 7.5 - 0.25 = 7.25 ns
      - 0.5 + 0.05 = 0.55 ns
    * - ``clk_cfg`` to ``clk_core``
-     - 8.333 - 0.5 - 0.25 = 7.58 ns
+     - 7.5 - 0.5 - 0.25 = 6.75 ns
      - 0.05 ns
    * - inside ``clk_cfg``
-     - 16.666 - 0.25 = 16.42 ns
+     - 15 - 0.25 = 14.75 ns
      - 0.05 ns
 
 Note that OpenSTA lists the 2,391 cfg flops as clocked by both clocks in
@@ -144,7 +155,10 @@ drops its setup check (see Exceptions). Its hold check and the output budgets
 stay.
 
 The time left inside the block is the period less the budget and the setup
-uncertainty. Derates and the library setup time come on top.
+uncertainty. Derates and the library setup time come on top. The budgets
+are kept in nanoseconds from release 2.0, so the shorter period comes out of
+the inside of each path. A result path, for example, now has 7.5 - 4.2 =
+3.3 ns less the uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -154,25 +168,29 @@ uncertainty. Derates and the library setup time come on top.
      - shift
      - capture
    * - ``pix_``
-     - 4.78 ns
+     - 3.95 ns
      - 6.45 ns
      - 36.45 ns
    * - ``res_``
-     - 3.88 ns
+     - 3.05 ns
      - 5.55 ns
      - 35.55 ns
    * - ``irq``
-     - 12.22 ns
+     - 10.55 ns
      - 5.55 ns
      - 35.55 ns
    * - ``cfg_``
-     - 8.92 ns, less up to 0.5 ns of edge window
+     - 7.25 ns, less up to 0.5 ns of edge window
      - 2.25 ns
      - 32.25 ns
    * - ``scan_``
-     - 3.08 ns (flow only)
+     - 2.25 ns (flow only)
      - 4.75 ns
      - 34.75 ns
+
+In the flow's own mode the paths from ``scan_en`` to its logic loads are not
+held to the period but to a 9.0 ns bound (see Exceptions). The port's 5.0 ns
+input delay counts against that bound, as it does against the tester's gap.
 
 Exceptions
 ----------
@@ -201,7 +219,7 @@ it.
      - Both resets are asserted asynchronously. In func each reaches the
        first stages of its synchronizer, and in shift and capture every clear
        of its domain, so the path is bounded to one ``clk_core`` period of
-       the mode (8.333, 10 and 40 ns).
+       the mode (7.5, 10 and 40 ns).
    * - ``set_false_path -hold`` from the same ports
      - all
      - The release is resynchronized in func and set by the tester in shift
@@ -229,8 +247,32 @@ it.
        buffers on it. The flow builds that tree by location and holds it
        dont_touch. Sign-off's capture mode times every path from it, and
        ``make check-scan-en`` holds its latency to the gap that the
-       integration notes state. The logic loads stay timed, so that repair
-       keeps the logic behind them fast.
+       integration notes state. The logic loads stay timed, under the bound
+       of the next row.
+   * - ``set_max_delay 9.0`` from ``scan_en``
+     - the flow only
+     - This bounds the paths to the logic loads of ``scan_en`` (the group
+       gates' enables, the SRAM enables and the ring) by the 9 ns gap
+       between the ``clk_core`` edges on either side of a ``scan_en``
+       change, which the integration notes give the tester. No ``scan_en``
+       change has to meet the functional period. Left untimed, the logic
+       behind these loads went unrepaired and needed a 10.5 ns gap (run
+       R16). Timed at 7.5 ns, repair would chase about 0.6 ns on paths that
+       only capture uses. The false path of the row above still wins on the
+       scan enables, and ``make check-scan-en`` stays the gate on the gap.
+   * - ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end`` from
+       ``u_regs.group0_word*`` to ``u_ncc.*``
+     - func, shift, the flow
+     - The pose words reach the NCC search's position registers over two
+       ``clk_core`` cycles. Configuration writes are refused while the core
+       is busy, so the pose holds still from before a search starts to its
+       end. The RTL asserts this (``a_pose_still`` in ``rtl/vtt.sv``): from
+       the cycle of the search's start to its done, with no cfg reset seen
+       in the last three core cycles, the pose has not changed in the last
+       two cycles. Only ``rst_cfg_n`` can move the pose during a search, and
+       that run ends without a record. In shift ``scan_en`` holds every flop
+       on its scan input, so these ``D`` paths are never captured there.
+       Capture times them in its single 40 ns cycle.
    * - ``set_false_path -hold`` from and to the lockup latches
        (``scan_lockup_*``)
      - the flow only

@@ -21,13 +21,14 @@ Ports
      - 1
      -
      - southwest
-     - core clock, 120 MHz (100 MHz in shift, 25 MHz in capture)
+     - core clock, 133.3 MHz (100 MHz in shift, 25 MHz in capture); 120 MHz
+       up to release 2.0
    * - ``clk_cfg``
      - in
      - 1
      -
      - southwest
-     - register clock, ``clk_core`` divided by 2 at chip level
+     - register clock, 66.7 MHz, ``clk_core`` divided by 2 at chip level
    * - ``rst_core_n``
      - in
      - 1

@@ -10,11 +10,14 @@ inverse-compositional Lucas-Kanade (LK) at levels 2, 1 and 0, and sends a
 result record with an interrupt.
 
 It is one flat block in IHP SG13G2 with ten 512x64 single-port SRAMs, clocked
-at 120 MHz and signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and
-for hold at the fast corner as well. The ports, registers, packets and the
-result record are given in the interface specification (doc/interface.rst).
-This document gives the function, the arithmetic, the pipelines, the memories,
-clocks, resets and test, and the floorplan.
+at 133.3 MHz (7.5 ns) in release 3.0 and signed off at the slow corner
+(1.08 V, 125 C) with 5% OCV, and for hold at the fast corner as well.
+Releases up to 2.0 ran at 120 MHz. Release 3.0 has release 2.0's function
+and is laid out anew in release 2.0's die, pins and supply taps. The ports,
+registers, packets and the result record are given in the interface
+specification (doc/interface.rst). This document gives the function, the
+arithmetic, the pipelines, the memories, clocks, resets and test, and the
+floorplan.
 
 Normal operation
 ----------------
@@ -53,7 +56,8 @@ Sizes and names
    * - SRAM
      - RM_IHPSG13_1P_512x64_c2_bm_bist, five per lane
    * - clocks
-     - ``clk_core`` 120 MHz, ``clk_cfg`` 60 MHz (divided by 2 at chip level)
+     - ``clk_core`` 133.3 MHz, ``clk_cfg`` 66.7 MHz (divided by 2 at chip
+       level); 120 and 60 MHz up to release 2.0
 
 Arithmetic
 ----------
@@ -479,11 +483,20 @@ word's handshake.
 Clocks
 ------
 
-``clk_core`` runs at 120 MHz (8.333 ns). ``clk_cfg`` is ``clk_core`` divided by
-2 at chip level, with its rising edge up to 0.5 ns after the matching
+``clk_core`` runs at 133.3 MHz (7.5 ns) in release 3.0. Releases up to 2.0
+ran at 120 MHz (8.333 ns). The period is set once, in design.json, and the
+constraints, the testbench and the power window take it from there (timing
+constraints, Clocks and modes). ``clk_cfg`` is ``clk_core`` divided by 2 at
+chip level (15 ns), with its rising edge up to 0.5 ns after the matching
 ``clk_core`` edge. Paths between the domains are timed as synchronous, with
 ``clk_cfg`` given a source latency of 0 to 0.5 ns so that both directions are
 timed across that window.
+
+One group of paths has two ``clk_core`` cycles: the pose registers of the
+register unit into the NCC search's position registers. The pose holds
+still through a search, because configuration writes are refused while the
+core is busy, and an RTL assertion checks it (timing constraints,
+Exceptions).
 
 Timing alone does not carry events, because ``clk_cfg`` samples only every
 second ``clk_core`` edge:
@@ -493,6 +506,31 @@ second ``clk_core`` edge:
 * A cfg command for the core (start, template load, abort) is a toggle. The
   core compares it with its own copy and acts once on a difference.
 * Configuration values are levels, written only while the core is idle.
+
+SRAM clocks ahead
+~~~~~~~~~~~~~~~~~
+
+At 7.5 ns an SRAM read leaves almost no time for wire. The macro's
+clock-to-output is 6.74 to 6.99 ns at the slow corner with the late derate,
+and the capture flop's setup (about 0.32 ns) and the 0.25 ns uncertainty come
+on top. We therefore clock each SRAM ahead of its 64 capture flops. The
+paths into the SRAM pins (addresses, write data and enables) give up that
+time. They had over 1.3 ns to spare at 7.5 ns.
+
+The SRAM clocks are moved in the layout, and the SDC sets no clock latency for
+them. After the tree is built and before timing repair, the clock script
+(``flow/sram_clock.tcl``) moves each SRAM's own clock gate from its leaf net
+to an earlier net of its branch, one tree level at a time (in pairs where the
+levels invert), until the read into its capture flops has 0.2 ns of slack at
+the slow corner on the placement estimate. No SRAM clock may come more than
+0.45 ns before the latest register clock, so every sink stays inside the 0.6
+ns skew with room for what routing adds. A driver weaker than ``sg13g2_buf_8``
+on the chosen net is raised to it, because it now also drives the wire to the
+gate, and tree buffers left without a load are removed.
+
+The read data nets, from ``A_DOUT`` to the capture flop, are kept from
+repair (dont_touch), since repair had put one or two size 1 buffers on them.
+The SRAM clock arrivals and read slacks of the layout are given in run R17.
 
 Resets
 ------
@@ -554,6 +592,13 @@ Release 2.0 keeps release 1.2's function at every port in every functional
 cycle and cuts the power of the level-0 workload. In release 1.2 only the
 lanes, the NCC search and the SRAMs had clock gates, and most registers held
 through a feedback multiplexer, clocked in every cycle.
+
+Release 3.0 keeps release 2.0's gates and the lanes' read rule unchanged. At
+7.5 ns it makes the same SRAM reads in the level-0 window as release 2.0's
+RTL (commit 2fb612b) makes at 8.333 ns, bank by bank
+(``make sram-enables``). The ten SRAMs read 5,300 times in the workload run
+and 16,948 times in the steep-pose run, and each lane's template bank 1,536
+times in both.
 
 Clock gates
 ~~~~~~~~~~~
@@ -635,10 +680,12 @@ Each gating step is clock gating alone. ``make equiv-gating`` proves the RTL
 equal to release 1.2's, register by register, with the gates read as
 enables and ``scan_en`` and ``scan_mode`` at 0. In the RTL a gate opened by
 ``scan_en`` lets its registers load in shift where release 1.2's held them,
-so the lockstep comparison with release 1.2 (testbench notes, Lockstep
-comparison) compares the data buses ``cfg_rdata`` and ``res_tdata`` in
-functional mode alone. In a netlist every flop holds scan data in shift, and
-the bench resets both domains after a scan test.
+so release 2.0's lockstep comparison with release 1.2 compared the data
+buses ``cfg_rdata`` and ``res_tdata`` in functional mode alone. Release 3.0
+is compared with release 2.0, whose gates open alike, on every output in
+every cycle (testbench notes, Lockstep comparison). In a netlist every flop
+holds scan data in shift, and the bench resets both domains after a scan
+test.
 
 The lanes' read rule (Window banks) changes the SRAMs' pins, so it is not
 clock gating alone and the proof does not cover it. The lockstep comparison
@@ -660,7 +707,7 @@ Modes
    * - func
      - 0
      - 0
-     - ``clk_core`` 120 MHz, ``clk_cfg`` 60 MHz
+     - ``clk_core`` 133.3 MHz, ``clk_cfg`` 66.7 MHz
    * - shift
      - 1
      - 1
@@ -717,7 +764,9 @@ um. Release 2.0's clock gates remove most enable multiplexers, and its
 netlist enters placement with 1.00 mm2 of cells (synthesis buffers removed),
 so its outline is made anew at its RTL freeze: a core of 2,339.04 x 1,462.86
 um (51.94% by ``make check-floorplan``) in a die of 2,359.20 x 1,485.54 um.
-Release 2.0 is not a drop-in for release 1.2's footprint.
+Release 2.0 is not a drop-in for release 1.2's footprint. Release 3.0 is a
+drop-in for release 2.0's: it keeps the die, the pins and their order and
+the supply taps (RTL freeze), and the floorplan below.
 
 * Lane 0's five banks stand in a column at the west edge (x 14.72 to
   799.20 um) and lane 1's at the east edge (x 1,562.40 to 2,346.88 um), both
@@ -819,6 +868,14 @@ centre (0.8 ns), then the mux and two gate levels (0.7 ns), then the tree
 (1.2 ns): 2.7 ns with derate against the 3.0 ns limit. Skew is planned at 0.4
 ns over all sinks of both domains, SRAM clock pins included, against 0.6 ns.
 
+In release 3.0 the tree is built from cells of size 4 and up (buffers and
+inverters of sizes 4, 8 and 16), because size 1 and 2 cells on the cfg
+branch's long leaf wires came out later routed than estimated (see run R17).
+The clock script then moves the SRAM clock gates up their branches (Clocks,
+SRAM clocks ahead), so that each SRAM clock pin comes ahead of its capture
+flops while the skew over every sink, SRAM clock pins included, stays within
+the 0.6 ns limit.
+
 Budgets
 -------
 
@@ -829,8 +886,9 @@ Budgets
      - limit
      - plan
    * - ``clk_core`` period, func
-     - 8.333 ns
-     - SRAM read to capture about 7.4 ns with derate and uncertainty
+     - 7.5 ns (8.333 ns up to release 2.0)
+     - SRAM read to capture with derate and uncertainty near the period,
+       met with each SRAM clock ahead of its capture flops (Clocks)
    * - setup, hold uncertainty
      - 0.25, 0.05 ns in every mode
      - in every mode's SDC
@@ -943,4 +1001,20 @@ sign-off holds the die to its area.
 The taps keep release 1.0's rule: each is the end of its rail's TopMetal1
 strap nearest a sixth, a half and five sixths of the die's width on the north
 edge and a quarter and three quarters on the south.
+
+Release 3.0 keeps release 2.0's ``LANES``, die, core and taps. Its footprint
+is release 2.0's final layout: sign-off holds the pins, their order and the
+outline to release 2.0's final DEF, ``make check-taps`` holds the taps, and
+sign-off holds the die to the same area. ``make releases`` rebuilds release
+2.0 from commit 2fb612b and stops unless the MD5 of its final DEF is
+d3d93ce80b9384c7dd38c794e4b2eb3b. Release 3.0 changes the RTL only for timing,
+and no port moves:
+
+* The update unit's operand selects are registers loaded with the step
+  counter from the next step (unit interfaces, Update unit), so that no
+  decode of the step stands ahead of the multiplier's inputs. Its schedule
+  is unchanged.
+* The top asserts that the pose holds still through an NCC search
+  (``a_pose_still``), which the two-cycle paths from the pose registers
+  rest on (Clocks).
 

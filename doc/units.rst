@@ -121,6 +121,15 @@ from ``tpl_write``. It pulses ``done`` when the peak is known; ``peak_valid``,
 ``peak_dx``, ``peak_dy``, ``peak_num`` and ``peak_var`` then hold until the
 next ``start`` (all zero with no valid peak).
 
+The pose words reach the search's registers on two-cycle paths, which the
+constraints declare from ``u_regs.group0_word*`` to ``u_ncc.*``. They rest on
+the pose holding still from before ``start`` to ``done``: configuration
+writes are refused while the core is busy, and only ``rst_cfg_n`` can move
+the pose during a search, in a run that then ends without a record. The top
+asserts it (``a_pose_still``). From the cycle of ``start`` to ``done``, with no
+cfg reset in the last three core cycles, the pose has not changed in the
+last two cycles.
+
 LK lanes
 --------
 
@@ -141,6 +150,20 @@ the increment with ``hinv`` of ``level``, tests convergence against
 ``thresh_a`` and ``thresh_t``, composes the new pose and pulses ``done`` with
 ``converged``. ``pose`` is the current pose at all times and changes only in
 the cycle of ``done`` or ``pose_load``.
+
+The unit counts steps from 0, the cycle of ``start``, to ``LAST_STEP`` (52),
+and pulses ``done`` in the cycle after step 52. It issues one product a step
+on the shared multiplier in steps 0 to 47: the 36 products of ``H*b`` row by
+row, then the 12 of the composition pair by pair. A product issued in step
+``s`` is in the accumulator at the end of step ``s + 4``. The multiplier's
+operand selects (the term column ``step % 6``, the compose phase
+``step >= 36``, the Hessian word ``HINV_ORDER[step]``, the pose select and the
+increment select) are registers that load with the step counter from the next
+step. No decode of the step stands ahead of the multiplier's ``x`` and ``y``
+registers, which keeps that path short at 7.5 ns. The assertion
+``a_operand_select`` checks in every cycle that the registers equal their
+decode of ``step``. This moved no latency, and the schedule and every port
+relation are as before.
 
 Sequencer
 ---------
