@@ -158,3 +158,34 @@ foreach round {1 2} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
+
+# OPENS SEEN BY EXTRACTION
+# On one route the sign-off extraction could not join one pin of a net to the rest of its
+# wire, where the router's own check found nothing (run R17). The route is extracted as
+# sign-off extracts it, and a net left open there loses its wire and is routed again.
+set project [file dirname $::env(FLOW_SCRIPTS)]
+set opens_def $::env(RESULTS_DIR)/5_2_opens.def
+set opens_spef $::env(RESULTS_DIR)/5_2_opens.spef
+for {set pass 1} {$pass <= 2} {incr pass} {
+  write_def $opens_def
+  set ::env(EXTRACT_LEFS) [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+  set ::env(EXTRACT_DEF) $opens_def
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  set ::env(EXTRACT_SPEF) $opens_spef
+  exec openroad -exit -no_init $project/scripts/extract.tcl > $::env(RESULTS_DIR)/5_2_opens.log 2>@1
+  set opens [exec python3 $project/scripts/spef_opens.py $opens_spef 2>@1]
+  set names [lrange [split [string trim $opens] \n] 0 end-1]
+  utl::info FLW 952 "Extraction check $pass: [llength $names] open nets [lrange $names 0 9]"
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_opens_drc.rpt -verbose 1
+}

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 set channel_y0 [tcl::mathfunc::min {*}[lmap box $lane0 {$box yMax}]]
 set channel_y1 [tcl::mathfunc::max {*}[lmap box $lane0 {$box yMin}]]
 set buffer_y [expr {($channel_y0 + $channel_y1) / 2}]
-set buffer_x [expr {[$core xMin] + round(10.0 * $dbu)}]
+# East of the spare cluster that serves the banks' capture flops at the channel's west end
+set buffer_x [expr {[$core xMin] + round(180.0 * $dbu)}]
 set moved 0
 foreach port [$block getBTerms] {
   if {![string match pix_* [$port getName]] || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {

@@ -5,14 +5,15 @@
 # an earlier net of its own branch, one tree level at a time from the nearest, until the
 # read into its capture flops has sram_read_slack at the slow corner. No SRAM clock may come
 # earlier than sram_clock_span before the latest register clock, so that every sink stays
-# inside the 0.6 ns skew with room for what routing adds (0.1 to 0.15 ns in run R17).
+# inside the 0.6 ns skew with room for what routing adds to the latest register clock
+# (0.10 to 0.23 ns in run R17).
 # Only buffer levels that the tree builder made are skipped, in pairs where they invert, and
 # a driver weaker than sg13g2_buf_8 on the chosen net is raised to it, because it now also
 # drives the wire to the gate. The paths into the SRAM pins (addresses, write data, enables)
 # give up the lead; they had over 1.3 ns to spare in the trial at 7.5 ns. Buffers left
 # without a load are removed.
 set sram_read_slack 0.20
-set sram_clock_span 0.45
+set sram_clock_span 0.32
 
 set block [ord::get_db_block]
 
