@@ -15,7 +15,9 @@ interrupt and ID 0x5654_0003, made in metal only on release 1.1's spare
 cells), and are covered by release 1.2. Rows G1 to G5 come from the review of
 the plan for release 2.0 (release 1.2's function with clock gating and
 skipped SRAM reads on a new layout), and are covered by release 2.0 (run
-R16).
+R16). Rows H1 to H5 come from the review of the plan for release 3.0
+(release 2.0's function at 7.5 ns in release 2.0's footprint), and are
+covered by release 3.0 (run R17).
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +373,70 @@ R16).
        lanes' commit and at the record run (29/30, 18/20); survivors and
        their proofs in the testbench notes, Mutants; the held-word
        assertion's release fault
+   * - H1
+     - high
+     - The flow's own mode takes its period from the same setting and times
+       ``scan_en``'s logic loads (group gate enables, SRAM enables, the ring)
+       at the functional period. They need about 8.1 ns after a ``scan_en``
+       change, so at 7.5 ns repair chases paths that only capture times, and
+       left out the gap grows past the 9 ns given to the tester (10.5 ns in
+       R16).
+     - In the flow's own mode those paths are bounded by the 9 ns gap with a
+       written reason (``set_max_delay 9.0`` from ``scan_en``), not by the
+       period. ``make check-scan-en`` stays the gate.
+     - ``make check-scan-en``: 8.634 ns needed at the slow corner and
+       6.839 ns at the fast one, against 9 ns (run R17)
+   * - H2
+     - medium
+     - A new tree on a new placement moves the boundary that a chip was timed
+       on (insertion, port-register arrivals, input hold, clock-to-output),
+       and supply current rises with the clock. Die, pins and taps alone do
+       not make the block unchanged for the chip.
+     - The claim is the footprint alone. The integration notes give each
+       boundary figure and the supply current at 1.25x beside release 2.0's
+       at both corners, and what a chip re-times.
+     - ``make handoff`` and ``handoff-boundary`` (120 comparisons within
+       20 ps of flat timing); integration notes, Release 3.0 against release
+       2.0 (run R17)
+   * - H3
+     - high
+     - The spine and the north strip stood at 73.6% and 73.4% of their free
+       area against the floorplan check's 75%, while the plan allowed more
+       cells at placement. Growth for timing could break the floorplan check
+       unseen.
+     - The whole floorplan check, region limits included, bounds the growth.
+       The first 7.5 ns placement gives the room, and the RTL's timing changes
+       are budgeted against it. The cell-area goal is 1,170,000 um2.
+     - ``make check-floorplan`` on the placed database: 52.40% at entry,
+       spine 74.5% and north strip 74.1% (trial 74.9% and 73.2%); sign-off
+       goal ``cell_area_um2``; a corner-density trial that raised the spine
+       to 75.4% was not kept (run R17)
+   * - H4
+     - high
+     - The locked bench checks port relations to the exact cycle: a command
+       acts three core cycles after its write address, DONE and ``irq`` on a
+       planned ``clk_cfg`` edge, aborts and resets at fixed offsets. A
+       register added on a crossing between the clocks fails it.
+     - Those relations are fixed. Latency may move only inside spans that the
+       bench measures as spans, named in the specification and aligned in
+       the lockstep comparison. Release 3.0 moves none: the pose reaches the
+       NCC search on asserted two-cycle paths, and the update unit's selects
+       are registers loaded from the next step.
+     - locked bench (twelve runs and the steep-pose run) at 7.5 ns;
+       ``make lockstep`` against release 2.0's RTL on every output in every
+       cycle; ``a_pose_still`` and ``a_operand_select`` in every bench run
+   * - H5
+     - high
+     - The SRAM's derated clock-to-output (6.74 to 6.99 ns), the capture
+       flop's setup (about 0.32 ns) and 0.25 ns uncertainty take 7.31 to
+       7.56 ns, and release 2.0's layout gives a 7.694 ns minimum period.
+       7.5 ns needs the SRAM clocks ahead, which raises skew and costs the
+       paths into the SRAM pins.
+     - A trial of release 2.0's RTL at 7.5 ns with the SRAM clocks ahead,
+       before any RTL change. The clock script moves each SRAM's clock gate
+       up its branch until the read has 0.2 ns at the estimate, within
+       0.32 ns of the latest register clock. No setup goal beyond the
+       requirements' margins.
+     - trial in run R17 (func setup +0.026 ns, every mode passing, grade kept
+       at 7.5 ns); sign-off ``slack`` on the release layout; ``make
+       check-clock`` skew over every sink, SRAM clock pins included

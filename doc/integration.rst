@@ -3,20 +3,23 @@ Integration notes
 
 These notes list what the chip must provide to Mudbank-VTT and what the
 block hands over. The block's function and timing are in the specification
-and the interface specification. They describe release 2.0, a new layout of
-release 1.2's function with clock gating and skipped SRAM reads. The ports,
+and the interface specification. They describe release 3.0, which is release
+2.0's function with ``clk_core`` at 7.5 ns (133.3 MHz) and ``clk_cfg`` at
+15 ns (66.7 MHz), laid out anew inside release 2.0's footprint. The ports,
 the registers (ID 0x5654_0003 included) and the port timing in every
-functional cycle are release 1.2's (lockstep comparison with release 1.2,
-testbench notes). The outline, the pin places and the supply taps are new,
-so release 2.0 is not a drop-in for release 1.2's footprint.
+functional cycle are release 2.0's (lockstep comparison with release 2.0,
+testbench notes).
 
-Release 2.0 is commit 2fb612b, signed off in run R16 (``SIGNOFF PASS vtt:
-31 passed``). Its figures below were measured on that commit's layout (final
-DEF d3d93ce80b9384c7dd38c794e4b2eb3b), first set in the layout of commit
-57a36ba, and the release run repeated every check behind them with the same
-figures. The outline and the supply taps were fixed at the RTL freeze.
-Releases 1.0 to 1.2 at the end gives what differs for a chip built around
-their footprint.
+Release 3.0 is a drop-in for release 2.0's footprint: the same die, the same
+249 signal pins at the same places and in the same order, and the same ten
+supply taps. The claim is the footprint alone. The clock tree, the timing
+views and the supply current are new, and a chip built around release 2.0
+re-times the block's boundary from the figures of this release. The
+section Release 3.0 against release 2.0 sets them side by side.
+
+The figures below were measured on release 3.0's record layout (run R17),
+on which sign-off's record run passes. Releases 1.0 to 1.2 at the end gives
+what differs for a chip built around their footprint.
 
 Outline and pins
 ----------------
@@ -25,8 +28,7 @@ The die is 2,359.20 x 1,485.54 um with its origin at the southwest corner,
 and the core runs from 10.08, 11.34 to 2,349.12, 1,474.20 um. Both were
 fixed at release 2.0's RTL freeze (specification, RTL freeze). The 249
 signal pins stand on three edges. Each is 0.2 um wide and 0.72 um deep on
-the die edge. The table gives their pin centres as the final DEF of commit
-57a36ba places them (R16).
+the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -58,25 +60,30 @@ the die edge. The table gives their pin centres as the final DEF of commit
      - 34
      - x 799.20 to 1,561.44 um
 
-The pixel pins are fixed by the floorplan at a pitch of 0.84 um over lane
-0's two lowest banks. The pin placer puts the others within their ranges,
-the north pins and the scan pins over the spine between the two SRAM
-columns, and interleaves the interfaces along each edge. The west column
-spans x 14.72 to 799.20 um and the east one 1,562.40 to 2,346.88 um, so
-that each column's spine-side edge lies on a gcell edge of the router. They
-stand 4.64 um and 2.24 um off the core's west and east edges, and those
-strips hold no cells. A pin can still move if the release layout differs
-from this one, so the chip must take every pin's place from the abstract
-of the release's hand-off, which the hand-off check holds to the DEF.
+The layout flow places every signal pin from a table written from release
+2.0's final DEF (``flow/pins_release_2_0.txt``, made by ``make pin-table``),
+with its layer, centre and size. The pixel pins stand at a pitch of 0.84 um
+over lane 0's two lowest banks, and the north pins and the scan pins over
+the spine between the two SRAM columns, with the interfaces interleaved
+along each edge as release 2.0 has them. Sign-off's frozen check holds the
+pins, their order and the outline to release 2.0's final DEF, and on the
+record layout it finds no change in any of the three. The hand-off check
+holds the abstract's pins to the DEF, so the chip can take every pin's place
+from either release's abstract.
 
-Release 2.0 keeps release 1.2's edges for every interface, but nothing
-else of its footprint:
+The west column spans x 14.72 to 799.20 um and the east one 1,562.40 to
+2,346.88 um, so that each column's spine-side edge lies on a gcell edge of
+the router. They stand 4.64 um and 2.24 um off the core's west and east
+edges, and those strips hold no cells.
+
+Releases 2.0 and 3.0 keep release 1.2's edges for every interface, but
+nothing else of its footprint:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 2.0
+     - releases 2.0 and 3.0
      - release 1.2
    * - die
      - 2,359.20 x 1,485.54 um
@@ -107,22 +114,105 @@ Clocks
 ------
 
 * ``clk_core`` comes from the chip's clock spine at the southwest corner of
-  the block, 120 MHz in functional mode, 100 MHz in shift and 25 MHz in
-  capture.
-* ``clk_cfg`` must be ``clk_core`` divided by 2 and in phase with it. Its
-  rising edge must reach the block's port no earlier than the matching
-  ``clk_core`` edge and at most 0.5 ns after it. The block's constraints time
-  both crossing directions across this window, so a chip divider outside it
-  breaks hold or setup between the domains.
+  the block, 133.3 MHz (7.5 ns) in functional mode, 100 MHz in shift and
+  25 MHz in capture.
+* ``clk_cfg`` must be ``clk_core`` divided by 2 (66.7 MHz, 15 ns) and in
+  phase with it. Its rising edge must reach the block's port no earlier than
+  the matching ``clk_core`` edge and at most 0.5 ns after it. The block's
+  constraints time both crossing directions across this window, so a chip
+  divider outside it breaks hold or setup between the domains.
 * In shift and capture, ``clk_cfg`` is not used. The cfg tree runs from
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
-* The block's trees of both clocks are balanced together, SRAM clock pins
-  included, with the group gates and the functional clock gates inside
-  them. On commit 57a36ba's layout (R16) the insertion delay from the clock
-  port is at most 2.458 ns at the slow corner and 1.063 ns at the fast
-  corner in every mode, with at most 0.213 ns of skew at the slow corner and
-  0.137 ns at the fast one (``make check-clock``). The chip's tree sees the
+* The block's trees of both clocks are built together, with the group gates
+  and the functional clock gates inside them. The insertion delay from the
+  clock port is at most 2.547 ns at the slow corner and 1.114 ns at the fast
+  corner in every mode (``make check-clock``). The chip's tree sees the
   block's clock ports as sinks with that latency.
+
+Each SRAM is clocked ahead of its 64 capture flops, since at 7.5 ns the
+macro's clock-to-output leaves almost no time for the read wire
+(specification, SRAM clocks ahead). The clock script moves each SRAM's clock
+gate up its branch after the tree is built. At the tree stage, on placement
+parasitics, each SRAM clock came this far ahead of the mean clock arrival at
+its capture flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - lane 0 slow
+     - lane 0 fast
+     - lane 1 slow
+     - lane 1 fast
+   * - template
+     - 0.227 ns
+     - 0.079 ns
+     - 0.221 ns
+     - 0.087 ns
+   * - window 0
+     - 0.106 ns
+     - 0.067 ns
+     - 0.234 ns
+     - 0.108 ns
+   * - window 1
+     - 0.127 ns
+     - 0.061 ns
+     - 0.265 ns
+     - 0.099 ns
+   * - window 2
+     - 0.121 ns
+     - 0.077 ns
+     - 0.232 ns
+     - 0.105 ns
+   * - window 3
+     - 0.124 ns
+     - 0.076 ns
+     - 0.267 ns
+     - 0.109 ns
+
+The SRAM clock pins are therefore the earliest sinks of the routed tree, and
+the skew over every sink, SRAM clock pins included, is larger than it would
+be for the registers alone. Sign-off's clock skew over the registers is
+0.269 ns. The chip sees none of this beyond the insertion delay at the
+ports. The routed tree of the record layout gives these arrivals
+(``make check-clock``, 83 spare flops with tied clocks left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``clk_core`` sinks
+     - ``clk_cfg`` sinks
+     - skew over every sink
+   * - func, slow
+     - 6,379 from 2.071 to 2.485 ns
+     - 2,393 from 2.293 to 2.534 ns
+     - 0.464 ns
+   * - func, fast
+     - 6,379 from 0.865 to 1.047 ns
+     - 2,393 from 0.973 to 1.112 ns
+     - 0.248 ns
+   * - shift, slow
+     - 8,762 from 2.264 to 2.547 ns
+     - (on ``clk_core``)
+     - 0.283 ns
+   * - shift, fast
+     - 8,762 from 0.951 to 1.114 ns
+     - (on ``clk_core``)
+     - 0.164 ns
+   * - capture, slow
+     - 8,772 from 2.071 to 2.547 ns
+     - (on ``clk_core``)
+     - 0.476 ns
+   * - capture, fast
+     - 8,772 from 0.865 to 1.114 ns
+     - (on ``clk_core``)
+     - 0.250 ns
+
+In shift the ten SRAM clock pins carry no clock. The earliest sink in func
+and capture is the clock pin of lane 1's window bank 1, and the latest is a
+flop of the inverse Hessian registers in every mode. The limits are 3.0 ns
+of insertion delay and 0.6 ns of skew.
 
 Resets
 ------
@@ -192,22 +282,22 @@ Test
   length in flops, its lockup latches and its ``scan_in`` and ``scan_out``
   ports, and the ordered flops and lockup latches follow it from
   ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
-  ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On commit
-  57a36ba's layout (R16) the 16 chains hold 546 or 547 flops each, 8,740 in
-  all, with 26 lockup latches.
+  ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On the record
+  layout the 16 chains hold 547 or 548 flops each, 8,754 in all, with 28
+  lockup latches (``make check-chains``).
 * Every register is on a chain except the ring, the four reset synchronizer
   stages and the 83 spare flops. The two registers that release 1.2 put on
   spare flops (``u_regs.irq_status[2]`` and ``u_regs.irq_enable[2]``) are
   ordinary scan flops here, so the tester masks no capture.
 * Sign-off's power check, run in the capture mode on the routed netlist over
   one 40 ns capture period of bench run ``test=shift`` (the capture edge
-  after 4,000 shift edges with random scan data), gives 26.3 mW over the
-  period, or 1.053 nJ, on commit 57a36ba's layout (R16). Leakage is 0.8 pJ
-  of it, so the capture edge draws 1.052 nJ, 0.88 nC from the 1.2 V supply
-  of the check's typical corner. A shift edge draws 0.347 nJ (34.7 mW at
-  100 MHz), so a capture edge is 3.0 shift edges. Averaged over the capture
-  period the current is 22 mA, against 29 mA in shift. The charge depends
-  on the pattern, and Power below gives both cases with their IR drop.
+  after 4,000 shift edges with random scan data), gives 27.1 mW over the
+  period, or 1.083 nJ. Leakage is 0.8 pJ of it, so the capture edge draws
+  1.082 nJ, 0.90 nC from the 1.2 V supply of the check's typical corner. A
+  shift edge draws 0.363 nJ (36.3 mW at 100 MHz), so a capture edge is 3.0
+  shift edges. Averaged over the capture period the current is 23 mA, against
+  30 mA in shift. The charge depends on the pattern, and Power below gives
+  both cases with their IR drop.
 
 Scan enable changes
 ~~~~~~~~~~~~~~~~~~~
@@ -229,12 +319,14 @@ load's setup and the 0.25 ns uncertainty, less the capture clock's arrival
 at the load. We set it at release 1.0, where the layout of run R11 needed
 8.240 ns, and rounded it up to 9 ns. The bound binds at the rising change
 after the capture edge, where the tester's 10 ns shift period meets it. At
-the falling change the 40 ns capture period is longer.
+the falling change the 40 ns capture period is longer. Release 3.0 keeps the
+bound, and the layout flow now times the logic loads of ``scan_en`` against
+it instead of the functional period (timing constraints, Exceptions).
 
-On commit 57a36ba's layout (R16) the tree has 1,317 buffers and inverters
-and 9,145 loads: the ``SCE`` pins of the 8,740 scan flops and of the 377
-functional clock gates, the ``GATE`` pins of the ten SRAM clock gates and
-18 logic inputs, the group enables and the ring's next state among them.
+On the record layout the tree has 1,322 buffers and inverters and 9,159
+loads: the ``SCE`` pins of the 8,754 scan flops and of the 377 functional
+clock gates, the ``GATE`` pins of the ten SRAM clock gates and 18 logic
+inputs, the group enables and the ring's next state among them.
 
 .. list-table::
    :header-rows: 1
@@ -244,32 +336,35 @@ functional clock gates, the ``GATE`` pins of the ten SRAM clock gates and
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.146 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[37]``
-     - 0.524 ns
-     - 8.128 ns, at ``GATE`` of group gate 3 of ``clk_core``
+     - 2.415 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[38]``
+     - 0.549 ns
+     - 8.634 ns, at ``SCE`` of the clock gate
+       ``u_regs.g_hinv[2].g_load[15].g_byte[2].u_clock_gate``
    * - fast
-     - 1.084 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[37]``
-     - 0.241 ns
-     - 6.596 ns, at ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[45]``
+     - 1.241 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[38]``
+     - 0.251 ns
+     - 6.839 ns, at ``SCE`` of the clock gate
+       ``u_regs.g_hinv[1].g_load[17].g_byte[2].u_clock_gate``
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
-(9 ns). ``make scan-sim-final`` also loads every chain of the routed
-netlist, captures and unloads it with SDF at both corners. ``scan_en``
-moves at the end of the tester's budget, 7.366 ns (slow) and 5.985 ns
-(fast) after the edge at the port on commit 57a36ba's layout, and the first
-shift edge follows the capture edge by 9 ns. The expected unload comes from
-the same netlist at the slow corner with 40 ns on both sides of the capture
-edge, the timing that sign-off covers, and the fast corner gives the same
-unload under it. On that layout (R16) the shift of all 16 chains compared
-17,480 bits without a mismatch at both corners, and the capture compared
-8,228 bits without a mismatch at both corners. The other 512 bits are x in
-the expected unload and are not compared. The routed shift counts the
-timing checks on the functional gates' ``GATE`` pins apart from the others
-(22 at the slow corner, 6 at the fast one), since ``SCE`` holds those gates
-open in shift. ``make scan-sim-se-short`` repeats the capture at the slow
-corner with the first shift edge 7 ns after the capture edge and passes only
-if the unload then mismatches. On that layout 2,990 bits mismatch.
+(9 ns). The tester's budget ends 7.353 ns (slow) and 6.002 ns (fast) after
+the ``clk_core`` edge at the port, which is where ``scan_en`` reaches it at
+the latest.
+
+``make scan-sim-final`` also loads every chain of the routed netlist,
+captures and unloads it with SDF at both corners. ``scan_en`` moves at the
+end of the tester's budget as the check above finds it, and the first shift
+edge follows the capture edge by 9 ns. The expected unload comes from the
+same netlist at the slow corner with 40 ns on both sides of the capture
+edge, the timing that sign-off covers, and the fast corner must give the
+same unload under it. Bits that are x in the expected unload (the SRAM read
+data, since no SRAM word is written) are not compared. The routed shift
+counts the timing checks on the functional gates' ``GATE`` pins apart from
+the others, since ``SCE`` holds those gates open in shift. ``make
+scan-sim-se-short`` repeats the capture at the slow corner with the first
+shift edge earlier by half the tree's latest load (7.4 ns after the capture
+edge on the record layout) and passes only if the unload then mismatches.
 
 Power
 -----
@@ -278,8 +373,9 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Supply enters
 at five TopMetal1 taps per rail, three on the north edge and two on the
 south. Each tap is 10 um wide and 5 um deep on the die edge and is the end of
 one of its rail's TopMetal1 straps. The abstract carries the taps as the
-block's supply pins. The positions were fixed at release 2.0's RTL freeze and
-are measured from the die's southwest corner.
+block's supply pins. The positions were fixed at release 2.0's RTL freeze,
+release 3.0 keeps them, and they are measured from the die's southwest
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +392,15 @@ are measured from the die's southwest corner.
 
 The chip lands on the taps from TopMetal2. TopMetal2 is the chip's, and the
 block draws nothing on it. ``make check-taps`` holds each tap to its frozen
-place and to the end of a strap. On commit 57a36ba's DEF every tap stands at
-its frozen centre (R16).
+place and to the end of a strap. On the record layout every tap stands at
+its frozen centre.
 
 Level-0 power follows the pose, since a bank is read only for a word that
 its capture flops do not hold. The workload frame needs 0.36 bank reads a
 sample, and a steep rotation (case set ``tests/cases/steep``) needs 2.26,
 a new window word at every sample. The workload's level-0 window is the
 block's typical power, and the steep case is its level-0 maximum. Both were
-measured by sign-off's power check on commit 57a36ba's layout (R16), as were
+measured by sign-off's power check on the record layout at 7.5 ns, as were
 the shift and capture cases of the Test section, with the static IR drop
 that sign-off's IR check computes at that power with the taps as the only
 feed points. The IR limit is 2% of the supply at 1.25 times the power, which
@@ -321,27 +417,27 @@ room for them.
      - drop on ``VDD``
      - drop on ``VSS``
    * - typical: both lanes iterating at level 0 (bench run ``test=workload``)
-     - 43.7 mW
-     - 13.1, 8.5, 14.6, 7.5 mW
-     - 0.54%
-     - 0.50%
+     - 50.1 mW
+     - 14.6, 10.1, 16.3, 9.2 mW
+     - 0.51%
+     - 0.53%
    * - maximum: steep pose at level 0 (bench run ``+test=workload +seed=1
-       +cases=tests/cases/steep``, 321,042 to 349,841 ns)
-     - 74.1 mW
-     - 40.8, 9.1, 16.3, 7.9 mW
+       +cases=tests/cases/steep``, 288,950 to 314,870 ns)
+     - 83.8 mW
+     - 45.4, 10.8, 18.2, 9.5 mW
+     - 0.66%
      - 0.67%
-     - 0.62%
    * - shift: bench run ``test=shift`` at 100 MHz with random scan data
-     - 34.7 mW
-     - 1.3, 5.1, 19.3, 9.0 mW
-     - 0.38%
-     - 0.31%
+     - 36.3 mW
+     - 1.3, 6.2, 19.4, 9.4 mW
+     - 0.40%
+     - 0.32%
    * - capture: one 40 ns capture period of bench run ``test=shift`` at
        25 MHz
-     - 26.3 mW
-     - 12.8, 2.4, 6.4, 4.7 mW
-     - 0.23%
-     - 0.20%
+     - 27.1 mW
+     - 9.0, 3.0, 8.4, 6.6 mW
+     - 0.24%
+     - 0.24%
 
 Release 1.2 took 125.6 mW in the workload's window and 37.3 mW in shift.
 
@@ -351,9 +447,7 @@ Hand-off views
 ``make handoff`` collects the views of the routed block in
 ``build/vtt/handoff/`` and checks them. It takes them from the layout
 flow's final database and ``build/vtt/final/``, so it first brings the
-layout, the extraction and the tap check up to date. On commit 1d83e43's
-layout the step took 1 min 42 s from an empty folder, 80 s of it for the
-six timing views and 12 s for the checks. ``HANDOFF_ODB``,
+layout, the extraction and the tap check up to date. ``HANDOFF_ODB``,
 ``HANDOFF_FINAL`` (the folder of ``vtt.def``, ``vtt.v``, ``vtt.gds`` and
 ``parasitics/``), ``HANDOFF_CHAINS`` and ``HANDOFF_DIR`` point it at another
 layout. The logs and check reports stand in ``work/`` below the hand-off
@@ -422,11 +516,11 @@ Every view is read back and held to the layout:
   place and to the end of a TopMetal1 strap of its rail.
 * Each mode's SDC must read onto the netlist without a warning.
 
-On commit 57a36ba's layout (R16) every one of these checks passes: 249 of
-249 signal pins and the five taps of each rail agree between the DEF and
-the abstract, no GDS shape on Metal1 to TopMetal1 lies outside the abstract,
-the 249 abstract pins are the 249 Liberty pins, 16 of 16 chains agree with
-the netlist, and the three SDC files read without a warning.
+On the record layout every one of these checks passes: 249 of 249 signal
+pins and the five taps of each rail agree between the DEF and the abstract,
+no GDS shape on Metal1 to TopMetal1 lies outside the abstract, the 249
+abstract pins are the 249 Liberty pins, 16 of 16 chains agree with the
+netlist, and the three SDC files read without a warning.
 
 Timing views
 ~~~~~~~~~~~~
@@ -434,14 +528,13 @@ Timing views
 Each view is written from the routed database with its corner's
 parasitics and propagated clocks, in a session that loads only that
 corner. With both corners loaded, the fast view takes the slow corner's
-minimum period. On commit 1d83e43's layout such a func view gave 8.878 ns
-for 3.326 ns on ``clk_cfg`` and 7.728 ns for 3.193 ns on ``clk_core``, and
-the check below fails on it. Such a view can also carry the slow
-clock-to-output, which hides hold misses at the top. The views are written
-from a run-time copy of the constraints without ``set_driving_cell``,
-because the model would count the input driver into every arc. The source
-latency of ``clk_cfg`` is set to 0 for the views, since its 0 to 0.5 ns
-window lies outside the block and is the chip's to time.
+minimum period, and the check below fails on such a view. Such a view can
+also carry the slow clock-to-output, which hides hold misses at the top. The
+views are written from a run-time copy of the constraints without
+``set_driving_cell``, because the model would count the input driver into
+every arc. The source latency of ``clk_cfg`` is set to 0 for the views,
+since its 0 to 0.5 ns window lies outside the block and is the chip's to
+time.
 
 Delay arcs carry no derate, so the chip's 5% cell derate gives back the
 block's own figures, as the boundary timing below shows. Setup and hold arcs
@@ -461,16 +554,15 @@ instance of a top with 20 fF on every output and both clocks propagated.
 Every output's early and late clock-to-output, rising and falling, and every
 clock's minimum period must be shorter in the fast view than in the slow
 one. Rise and fall are compared apart, because a fast view with the slow
-falling arcs at one output keeps its earliest figure from the rising arc.
-On commit 1d83e43's layout a fast func view whose ``irq`` fell 3.100 ns
-after the clock, against 3.096 ns in the slow view, failed the check,
-although its earliest and latest figures at ``irq`` lay below the slow
-view's.
+falling arcs at one output keeps its earliest figure from the rising arc. A
+fast func view of a release 2.0 trial layout, whose ``irq`` fell later than
+in the slow view while its earliest and latest figures at ``irq`` lay below
+the slow view's, failed the check.
 
-The views of commit 57a36ba's layout (R16) gave these figures. Setup and
-hold are the times that an input must be stable before and after the clock
-edge at the block's clock port. Clock-to-output covers 91 of the 93
-outputs, since ``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
+The views of the record layout gave these figures. Setup and hold are the
+times that an input must be stable before and after the clock edge at the
+block's clock port. Clock-to-output covers 91 of the 93 outputs, since
+``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
 
 .. list-table::
    :header-rows: 1
@@ -481,25 +573,35 @@ outputs, since ``cfg_bresp[0]`` and ``cfg_rresp[0]`` are constant.
      - largest hold
      - minimum period
    * - func slow
-     - 2.913 to 3.842 ns
-     - 3.419 ns (``cfg_awvalid``)
-     - 1.687 ns (``scan_in[6]``)
-     - 7.694 ns ``clk_core``, 7.819 ns ``clk_cfg``
+     - 2.947 to 3.518 ns
+     - 3.318 ns (``cfg_awvalid``)
+     - 1.680 ns (``scan_in[10]``)
+     - 7.394 ns ``clk_core``, 8.839 ns ``clk_cfg``
    * - func fast
-     - 1.224 to 1.570 ns
-     - 1.394 ns (``cfg_awvalid``)
-     - 0.738 ns (``pix_tdata[11]``)
-     - 3.174 ns ``clk_core``, 3.102 ns ``clk_cfg``
-   * - shift and capture slow
-     - 2.913 to 3.842 ns
-     - 5.777 ns (``rst_cfg_n``)
-     - 1.687 ns (``scan_in[6]``)
-     - 7.694 ns ``clk_core``
-   * - shift and capture fast
-     - 1.224 to 1.570 ns
-     - 2.105 ns (``rst_cfg_n``)
-     - 0.738 ns (``pix_tdata[11]``)
-     - 3.174 ns ``clk_core``
+     - 1.233 to 1.409 ns
+     - 1.337 ns (``cfg_awvalid``)
+     - 0.706 ns (``scan_in[10]``)
+     - 3.111 ns ``clk_core``, 3.375 ns ``clk_cfg``
+   * - shift slow
+     - 2.947 to 3.517 ns
+     - 6.628 ns (``rst_cfg_n``)
+     - 1.680 ns (``scan_in[10]``)
+     - 8.839 ns ``clk_core``
+   * - shift fast
+     - 1.233 to 1.409 ns
+     - 2.370 ns (``rst_cfg_n``)
+     - 0.706 ns (``scan_in[10]``)
+     - 3.375 ns ``clk_core``
+   * - capture slow
+     - 2.947 to 3.518 ns
+     - 6.628 ns (``rst_cfg_n``)
+     - 1.680 ns (``scan_in[10]``)
+     - 11.508 ns ``clk_core``
+   * - capture fast
+     - 1.233 to 1.409 ns
+     - 2.370 ns (``rst_cfg_n``)
+     - 0.706 ns (``scan_in[10]``)
+     - 4.722 ns ``clk_core``
 
 The hold figures follow from the tree's insertion delay of about 2.5 ns at
 the slow corner. An input must stay stable that long after the clock edge
@@ -509,11 +611,14 @@ Port budgets
 ~~~~~~~~~~~~
 
 The specification's port budgets count from the mean clock arrival at the
-port registers. The SDC takes a register whose arrival is that mean as the
-reference pin of every input and output delay. A chip that times the block
-by its views must add these arrivals to the budgets at the block's ports.
-They include the 5% derates, and ``clk_cfg``'s exclude its 0 to 0.5 ns source
-window. The figures are those of commit 57a36ba's layout (R16).
+port registers. The budgets are release 2.0's in nanoseconds (timing
+constraints, Port budgets), so the chip's side of each port path keeps its
+time, and the shorter period comes out of the block's side. The SDC takes a
+register whose arrival is that mean as the reference pin of every input and
+output delay. A chip that times the block by its views must add these
+arrivals to the budgets at the block's ports. They include the 5% derates,
+and ``clk_cfg``'s exclude its 0 to 0.5 ns source window. The figures are
+those of the boundary check's flat sessions on the record layout.
 
 .. list-table::
    :header-rows: 1
@@ -522,17 +627,21 @@ window. The figures are those of commit 57a36ba's layout (R16).
      - ``clk_core`` early, late
      - ``clk_cfg`` early, late
    * - func, slow
-     - 2.135, 2.360 ns
-     - 2.139, 2.366 ns
+     - 2.145, 2.371 ns
+     - 2.163, 2.392 ns
    * - func, fast
-     - 0.916, 1.012 ns
-     - 0.913, 1.010 ns
+     - 0.908, 1.004 ns
+     - 0.929, 1.028 ns
    * - shift and capture, slow
-     - 2.139, 2.364 ns
+     - 2.153, 2.380 ns
      - (on ``clk_core``)
    * - shift and capture, fast
-     - 0.916, 1.013 ns
+     - 0.915, 1.011 ns
      - (on ``clk_core``)
+
+Sign-off reports the mean of each pair with the window included. In func at
+the slow corner that is 2.258 ns on ``clk_core`` and 2.527 ns on
+``clk_cfg``.
 
 Boundary timing against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,17 +654,18 @@ the same clocks, ``clk_cfg`` window, uncertainty, derates, port budgets
 compares the worst setup and hold slack of each interface (``pix``,
 ``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
 the view is more than 20 ps optimistic, or where an interface is timed on
-one side only. On commit 57a36ba's layout (R16) it took about 4.5 min, and
-the flat sessions reproduce sign-off's figures of that layout: setup
-+0.58 ns func, +1.20 ns shift and +17.81 ns capture, fast hold +0.11 ns func
-and +0.12 ns in test, against sign-off's +0.575, +1.202, +17.806, +0.115 and
-+0.124 ns.
+one side only. On the record layout the flat sessions reproduce sign-off's
+figures: setup +0.11 ns func, +1.16 ns shift and +18.28 ns capture, and
+fast hold +0.13 ns in every mode, against sign-off's +0.109, +1.162,
++18.282 and +0.128 ns.
 
-On those views all 120 comparisons pass. Outputs agree within 3 ps. Input
-setup is up to 17 ps pessimistic and input hold up to 14 ps optimistic in
-the view, because the top's driver sees a view pin's capacitance, port wire
-included, as one lumped load, which the wire's resistance shields in flat
-timing. The worst rows at the slow corner in func:
+All 120 comparisons pass. Outputs agree within 3.1 ps. Input setup is up to
+9.2 ps pessimistic and input hold up to 8.7 ps optimistic in the view,
+because the top's driver sees a view pin's capacitance, port wire included,
+as one lumped load, which the wire's resistance shields in flat timing.
+Release 3.0 places the pixel input buffers in the channel between lane 0's
+first two window banks, the rows nearest the pixel pins, which keeps those
+port wires short. The worst rows at the slow corner in func:
 
 .. list-table::
    :header-rows: 1
@@ -564,43 +674,41 @@ timing. The worst rows at the slow corner in func:
      - setup flat, view
      - hold flat, view
    * - ``pix`` in
-     - 1.390, 1.373 ns
-     - 0.508, 0.522 ns
+     - 0.904, 0.895 ns
+     - 0.614, 0.623 ns
    * - ``scan`` in
-     - 1.691, 1.689 ns
-     - 0.497, 0.504 ns
+     - 0.757, 0.750 ns
+     - 0.480, 0.483 ns
    * - ``res`` in
-     - 2.199, 2.197 ns
-     - 0.565, 0.567 ns
+     - 1.340, 1.338 ns
+     - 0.521, 0.522 ns
    * - ``cfg`` in
-     - 2.654, 2.647 ns
-     - 1.169, 1.170 ns
+     - 1.061, 1.055 ns
+     - 1.207, 1.207 ns
    * - ``scan`` out
-     - 1.367, 1.365 ns
-     - 0.643, 0.644 ns
+     - 0.886, 0.883 ns
+     - 0.646, 0.645 ns
 
 We know of these limits of the views:
 
 * Per port, input hold can be more optimistic than the worst of its
-  interface shows. Timed port by port in func, the view reads 41 of the
-  ``pix_`` inputs more than 20 ps optimistic at input hold at the slow
-  corner and 21 at the fast one, and no other data input. The worst is
-  ``pix_tdata[42]``, whose port wire is 0.20 pF before the corner's scaling,
-  at 62 ps (slow) and 35 ps (fast). The chip should keep that margin on
-  input hold into the block, or time the ports flat.
+  interface shows, since the check compares the worst port of each side,
+  and the error grows with the port wire's capacitance. The check does not
+  measure it port by port, so the chip should keep a margin on input hold
+  into the block, or time the ports flat.
 * The reset inputs must not be timed from the views. The view folds the
   clock's insertion delay into the recovery arcs, while the constraints bound
   each reset port by one core period from the port with the clock's latency
-  ignored, so the view reads 2.1 ns (slow) and 0.9 ns (fast) optimistic
-  there. The check reports these rows and does not judge them.
+  ignored, so the view reads 2.1 to 2.2 ns (slow) and 0.9 ns (fast)
+  optimistic there. The check reports these rows and does not judge them.
 * Every fast-corner figure rests on the scaled SPEF corner (the nominal
   extraction with 0.88 of its capacitance and the same resistance), and
   every figure on a path through an SRAM rests on the SRAM's own Liberty
   views (the fast view is at -55 C against -40 C for the cells). Both are
   estimates of the silicon corners.
 * The SDC files are written by the layout tool, whose mean-arrival pick can
-  differ from sign-off's by one register. On commit 57a36ba's layout (R16)
-  it does so in every mode at the slow corner, by 2 ps of arrival or less.
+  differ from sign-off's by one register. On the record layout it does so in
+  every mode at the slow corner.
 
 Spare cells
 -----------
@@ -618,16 +726,209 @@ buffer. The 57 clusters of the spine and the north strip add an
 ``xor2_1``. A channel fix is mostly one held or selected read bit in front
 of an SRAM pin, so the channels' clusters carry none.
 
-On commit 57a36ba's layout (R16, ``make check-spares``) that is 721 cells of
-9,712.5 um2, 1.08% of the design's cells, and the farthest register
-(``u_pyramid.level0_data[22]``) lies 110.4 um from its cluster's centre.
-Every input of a cluster, the flop's ``D``, ``CLK`` and ``RESET_B``
-included, is tied low through the cluster's tie-low (net
+On the record layout (``make check-spares``) that is 721 cells of
+9,712.5 um2, 1.07% of the design's 67,118 cells, and the farthest register
+(``g_lane[0].u_lane.g_bank[0].captured[17]``) lies 114.7 um from its
+cluster's centre. Every input of a cluster, the flop's ``D``, ``CLK`` and
+``RESET_B`` included, is tied low through the cluster's tie-low (net
 ``spare_c<N>_lo``), and every output, the tie-high's included, is open. The
 spare flops are therefore held in reset on no clock tree and in no chain,
 and the chain and clock checks list them as such. A fix that uses a spare
 disconnects its inputs from the tie net, and a spare flop then needs a clock
 from the nearest leaf of its domain.
+
+Release 3.0 against release 2.0
+-------------------------------
+
+Release 2.0 is commit 2fb612b, signed off in run R16. Its figures below are
+those of its integration notes. The footprint is the same in both releases:
+sign-off's frozen check finds no change in the pins, their order or the
+outline against release 2.0's final DEF, and ``make check-taps`` finds every
+tap at release 2.0's centre. A chip built around release 2.0 therefore keeps
+its floorplan, its pin connections and its supply landing, and re-times the
+rest. Every figure below moves, and the last column says what the chip
+redoes for it.
+
+.. list-table:: Clocks (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0, slow / fast
+     - release 2.0, slow / fast
+     - at the chip
+   * - functional period of ``clk_core``, ``clk_cfg``
+     - 7.5, 15
+     - 8.333, 16.666
+     - the clock source, the divider and the chip's own paths in both
+       domains. The ``clk_cfg`` window stays 0 to 0.5 ns.
+   * - largest insertion delay from the clock port, every mode
+     - 2.547 / 1.114
+     - 2.458 / 1.063
+     - the sink latency of the block's clock ports in the chip's tree
+   * - skew over every sink, SRAM clock pins included
+     - 0.476 / 0.250
+     - 0.213 / 0.137
+     - nothing. The SRAM clocks come ahead of their capture flops inside
+       the block.
+
+.. list-table:: Mean clock arrival at the port registers, early and late (ns)
+   :header-rows: 1
+
+   * - mode, clock
+     - release 3.0, slow / fast
+     - release 2.0, slow / fast
+     - at the chip
+   * - func, ``clk_core``
+     - 2.145, 2.371 / 0.908, 1.004
+     - 2.135, 2.360 / 0.916, 1.012
+     - the reference arrivals added to the port budgets, or the release's
+       own SDC files
+   * - func, ``clk_cfg``
+     - 2.163, 2.392 / 0.929, 1.028
+     - 2.139, 2.366 / 0.913, 1.010
+     - as above
+   * - shift and capture, ``clk_core``
+     - 2.153, 2.380 / 0.915, 1.011
+     - 2.139, 2.364 / 0.916, 1.013
+     - as above
+
+.. list-table:: Timing views (ns)
+   :header-rows: 1
+
+   * - view
+     - release
+     - clock-to-output
+     - largest setup
+     - largest hold
+     - minimum period
+   * - func slow
+     - 3.0
+     - 2.947 to 3.518
+     - 3.318 (``cfg_awvalid``)
+     - 1.680 (``scan_in[10]``)
+     - 7.394 ``clk_core``, 8.839 ``clk_cfg``
+   * - func slow
+     - 2.0
+     - 2.913 to 3.842
+     - 3.419 (``cfg_awvalid``)
+     - 1.687 (``scan_in[6]``)
+     - 7.694 ``clk_core``, 7.819 ``clk_cfg``
+   * - func fast
+     - 3.0
+     - 1.233 to 1.409
+     - 1.337 (``cfg_awvalid``)
+     - 0.706 (``scan_in[10]``)
+     - 3.111 ``clk_core``, 3.375 ``clk_cfg``
+   * - func fast
+     - 2.0
+     - 1.224 to 1.570
+     - 1.394 (``cfg_awvalid``)
+     - 0.738 (``pix_tdata[11]``)
+     - 3.174 ``clk_core``, 3.102 ``clk_cfg``
+   * - shift slow
+     - 3.0
+     - 2.947 to 3.517
+     - 6.628 (``rst_cfg_n``)
+     - 1.680 (``scan_in[10]``)
+     - 8.839 ``clk_core``
+   * - capture slow
+     - 3.0
+     - 2.947 to 3.518
+     - 6.628 (``rst_cfg_n``)
+     - 1.680 (``scan_in[10]``)
+     - 11.508 ``clk_core``
+   * - shift and capture slow
+     - 2.0
+     - 2.913 to 3.842
+     - 5.777 (``rst_cfg_n``)
+     - 1.687 (``scan_in[6]``)
+     - 7.694 ``clk_core``
+   * - shift fast
+     - 3.0
+     - 1.233 to 1.409
+     - 2.370 (``rst_cfg_n``)
+     - 0.706 (``scan_in[10]``)
+     - 3.375 ``clk_core``
+   * - capture fast
+     - 3.0
+     - 1.233 to 1.409
+     - 2.370 (``rst_cfg_n``)
+     - 0.706 (``scan_in[10]``)
+     - 4.722 ``clk_core``
+   * - shift and capture fast
+     - 2.0
+     - 1.224 to 1.570
+     - 2.105 (``rst_cfg_n``)
+     - 0.738 (``pix_tdata[11]``)
+     - 3.174 ``clk_core``
+
+The chip reads release 3.0's views in place of release 2.0's and times
+every port path again. The largest input hold falls by 7 ps at the slow
+corner and 32 ps at the fast one, but it now sits on other ports, so the
+chip's hold repair into the block is checked port by port. The
+clock-to-output range narrows at both ends, so the chip's setup and hold
+after the block's outputs both gain. The largest setup in shift and capture
+is on ``rst_cfg_n``, which the chip does not time from the views (Boundary
+timing against flat timing). Every minimum period stays below its mode's
+period.
+
+.. list-table:: Supply and capture
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 2.0
+     - at the chip
+   * - supply current at 1.25 times the typical power (level-0 workload)
+     - 52.2 mA (50.1 mW)
+     - 45.5 mA (43.7 mW)
+     - the supply grid and its drop budget
+   * - supply current at 1.25 times the steep-pose maximum
+     - 87.3 mA (83.8 mW)
+     - 77.2 mA (74.1 mW)
+     - the supply grid and its drop budget
+   * - capture charge from the 1.2 V supply
+     - 1.082 nJ, 0.90 nC
+     - 1.052 nJ, 0.88 nC
+     - the tester's supply and decoupling at the capture edge
+
+The currents are 1.25 times the power over the 1.2 V supply, the load at
+which the block's IR limit is set. Power is at the typical corner, as
+sign-off's power check gives it.
+
+.. list-table:: Scan enable
+   :header-rows: 1
+
+   * - figure
+     - release 3.0, slow / fast
+     - release 2.0, slow / fast
+     - at the chip
+   * - least time between ``clk_core`` edges around a ``scan_en`` change
+       (``make check-scan-en``)
+     - 8.634 / 6.839 ns
+     - 8.128 / 6.596 ns
+     - nothing. The tester keeps 9 ns.
+   * - latest ``scan_en`` load
+     - 2.415 / 1.241 ns
+     - 2.146 / 1.084 ns
+     - nothing
+   * - earliest ``scan_en`` load
+     - 0.549 / 0.251 ns
+     - 0.524 / 0.241 ns
+     - nothing
+   * - end of the tester's budget after the edge at the port
+     - 7.353 / 6.002 ns
+     - 7.366 / 5.985 ns
+     - nothing. The budget stays 5 ns from the mean arrival.
+   * - tree
+     - 1,322 buffers and inverters, 9,159 loads
+     - 1,317 buffers and inverters, 9,145 loads
+     - nothing
+
+The 9 ns gap still holds, with 0.366 ns to spare at the slow corner against
+0.872 ns in release 2.0. The test protocol is unchanged. The patterns must
+be generated again from release 3.0's netlist and chain file, whose chains
+hold 14 more flops and two more lockup latches.
 
 Releases 1.0 to 1.2
 -------------------

@@ -157,6 +157,14 @@ cells at the start of placement over the core less the SRAMs.
      - 14
      - 0
      - 2,339.0 x 1,462.9 um, 52.5%
+   * - R17, release 3.0 record layout (``r17_speed_grade.rst``)
+     - sign-off, record
+     - +0.109
+     - 0
+     - +0.128
+     - 26
+     - 0
+     - 2,339.0 x 1,462.9 um, 52.4%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -194,4 +202,6 @@ own checks, and runs/signoff.csv holds release 2.0's figures under the name
 vtt.
 R17 is release 3.0 at 7.5 ns in release 2.0's footprint. Its first row is the
 trial of release 2.0's RTL at the new period, read by sign-off's timing
-checks, with the router's DRC count.
+checks, with the router's DRC count. Its second is the record run of commit
+57191f7, with sign-off's DRC count; runs/signoff.csv holds its figures under
+the name vtt.

@@ -147,3 +147,233 @@ to -0.48 ns) and the update unit's step into the multiplier's operand
 
 The SRAM reads meet 7.5 ns with the lead inside the 0.6 ns skew target, so
 the grade stays at 7.5 ns.
+
+RTL changes
+-----------
+
+The placement of the trial showed two long paths in the RTL, and both were
+fixed at their cause (commit 3d7e7df):
+
+* The NCC search's position registers (``start_x``, ``start_y``, ``pos_x``,
+  ``pos_y``, ``row_x``) add the pose words from the register unit, which
+  launch on ``clk_cfg`` up to 0.5 ns late from the north strip. Config writes
+  are refused while the core is busy, so the pose holds still from before a
+  search starts to its end. The path from ``u_regs.group0_word`` to
+  ``u_ncc`` is a two-cycle path in func, in shift (where ``scan_en`` holds
+  every flop on its scan input) and in the flow's own mode, and the RTL
+  asserts the pose still from the start of a search to its end
+  (``a_pose_still``), except within three cycles of ``rst_cfg_n``, after
+  which the run ends without a record. No cell was added for it.
+* The update unit decoded its step counter (``step % 6``, the phase, the
+  Hessian word ``HINV_ORDER[step]``, the pose and increment selects) in front
+  of the multiplier's operand registers. These selects are now registers of
+  their own, loaded from the next step with the counter, and
+  ``a_operand_select`` asserts them equal to their decode of ``step`` in
+  every cycle. The schedule is unchanged.
+
+No latency moved, so the lockstep comparison needs no alignment. The
+equivalence tool was not used on the update change: the selects are new
+registers, which a register-by-register proof cannot pair. Its assertion runs
+in every bench run.
+
+.. list-table:: Checks of the RTL change
+   :header-rows: 1
+
+   * - check
+     - result
+   * - locked bench, twelve runs and the steep-pose run, at 7.5 ns
+     - all BENCH PASS; sign-off's ``bench``: 16 of 16 items, 23 s for the
+       twelve runs
+   * - unit benches (``make unit``)
+     - ten of ten pass
+   * - ``make lockstep-bench`` against release 2.0's RTL (2fb612b)
+     - twelve of twelve, no difference on any output in any cycle
+   * - ``make lockstep-random-1`` and ``-2`` (1.5 million cycles each)
+     - no difference
+   * - sign-off ``mutants``
+     - 29 of 30 and 18 of 20 caught; survivors 12, 92 and 110, as before, are
+       proved by ``make proof-mutants``
+   * - iteration (``bench_iteration_cycles``)
+     - 576 cycles, 64 over 1,024 / 2 (at most 96)
+   * - SRAM reads in the level-0 window (``make sram-enables``)
+     - 5,300 (workload) and 16,948 (steep), the same as release 2.0's at
+       8.333 ns, bank by bank
+
+After the change, placement at the slow corner with ideal clocks gave func
+setup -0.137 ns (within 5% of the period), from -0.762 ns in the trial. The
+netlist entered placement at 52.40%, and the placed spine and north strip
+stood at 74.6% and 74.0% of their free area.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - func setup, slow (sign-off)
+     - skew, every sink (``make check-clock``)
+     - note
+   * - r3
+     - RTL change, SRAM lead 0.30 to 0.42 ns at the estimate
+     - +0.001 ns
+     - 0.706 ns
+     - shift setup -1.725 ns: the pose paths had only one cycle there
+   * - r4
+     - tree built from size 4 cells up, two-cycle pose paths in shift
+     - reads +0.004 to +0.265 ns (own timing script, not sign-off)
+     - 0.645 ns
+     - cfg branch's latest clock 2.795 to 2.648 ns; SRAM leads up to 0.50 ns
+   * - r5
+     - SRAM moves judged by read slack and by the latest register clock
+     - -0.093 ns
+     - 0.520 ns
+     - reads behind two size 1 buffers; a rerouted sequencer net
+   * - r6
+     - read nets kept from repair, timing ECO in two rounds
+     - +0.164 ns
+     - 0.550 ns
+     - sign-off's timing passes in every mode (commit 0497aa7)
+   * - r7
+     - release 2.0's pins from a table, pixel input buffers in lane 0's
+       channel at its west end
+     - not run
+     - 0.674 ns
+     - a spare cluster moved 44 um east, five capture flops 135 um from a
+       centre
+   * - r8
+     - pixel buffers east of that cluster, SRAM clocks within 0.37 ns of the
+       latest register clock
+     - not run
+     - 0.606 ns (capture), 0.591 ns (func)
+     - routing added 0.17 ns to the latest register clock
+   * - r9, r10
+     - SRAM clocks within 0.32 ns of the latest register clock
+     - +0.109 ns
+     - 0.464 ns (func), 0.476 ns (capture)
+     - sign-off's ``parasitics`` found one net open that the router's check
+       did not
+   * - r11
+     - nets left open by the sign-off extraction routed again in the ECO
+     - +0.109 ns
+     - 0.464 ns, 0.476 ns
+     - the record layout (commit 57191f7)
+
+In r3 the SRAM moves aimed at a lead measured late at both ends. The setup
+check takes the capture clock early and loses reconvergence credit where the
+SRAM branch leaves the tree higher up, so a late lead of 0.28 ns gave as
+little as +0.004 ns. From r5 the clock script judges each move by the read's
+own slack (0.2 ns at the estimate) and keeps every SRAM clock within 0.45 ns
+of the latest register clock. In r5 the worst read came through two size 1
+buffers (0.22 ns) that repair had put on the one-load net from ``A_DOUT`` to
+its capture flop; in r6 those nets are kept from repair. The timing ECO now
+runs twice, the second time on the extraction of the first round's route,
+because a rerouted net took a detour (a size 1 NOR driving 74 fF, 1.16 ns)
+into the sequencer's ``busy`` flop.
+
+The first full sign-off of r6 passed every check but ``frozen`` and
+``record``. DRC passed after 1,895 s. ``frozen`` found 159 pins moved: the
+IO placer had put the north and south pins by the placement. From commit
+c15ad02 every signal pin is placed from a table written from release 2.0's
+final DEF.
+
+Global routing, a fourth attempt
+--------------------------------
+
+R16 left global routing 4 gcell edges over, after three attempts on the
+channels, the rails and the column edges. On the 7.5 ns layouts it ended 11
+to 14 edges over (one track each, all with free tracks), most of them above
+the west column's inner top corner, where the north strip's NCC nets turn
+down past the column into the spine. The fourth attempt held cells within
+60 um of each column's inner top corner to half density (a partial placement
+blockage). Global routing then ended 8 and 9 edges over, but the displaced
+cells went into the spine, which rose to 75.4% of its free area against the
+floorplan check's 75%, so it was not kept. The record layout, with the pixel
+buffers in lane 0's channel, ends 26 gcell edges over by 28 tracks, all with
+free tracks, and detailed routing ends with no violation.
+
+Boundary views and the pixel pins
+---------------------------------
+
+The own checks of r6's layout failed one item: ``make handoff-boundary``
+found ``pix_tvalid``'s input hold at the slow corner 21.1 ps better in the
+timing view than in flat timing (0.5275 against 0.5064 ns), over the 20 ps
+that the check allows. The port's buffer stood about 1 mm from its pin,
+beside the pixel input's logic in the spine, so the chip's driver saw the
+whole Metal5 wire over lane 0's banks, which the view lumps into the pin.
+From commit d776cd7 the placement stage moves the 66 pixel input buffers
+into the channel between lane 0's first two window banks, the nearest rows
+to the pins, and the long wire lies behind them. On the record layout all
+120 comparisons agree within 20 ps, and the pixel inputs within 5 ps.
+
+In r9 sign-off's ``parasitics`` check found net ``_004286_`` with one pin
+apart from the rest of its extracted wire, in all three corners, and the
+project's own extraction (``scripts/extract.tcl``) gave the same, while the
+router's wiring check found no fault. From commit 57191f7 the timing ECO ends
+by extracting the route as sign-off does, listing every net whose resistors
+do not join all its pins (``scripts/spef_opens.py``, which listed exactly
+this net on r9's extraction), and routing those nets again, twice at most.
+On r11 it found the one net, routed it again, and found none after.
+
+Record run
+----------
+
+``signoff run signoff/vtt.toml --record`` on r11 (commit 57191f7):
+``SIGNOFF PASS vtt: 30 passed; not applicable: rebuilt, levels, faults,
+record``, DRC passing after 1,828 s. Its figures are in runs/signoff.csv.
+Every own check of ``make own-checks`` passed on the same layout, and the
+fourteen release faults, planted on copies of it from a copy of the
+configuration without the release bar, were each caught (14 of 14, 400 s).
+
+.. list-table:: Release 3.0's record layout against release 2.0 (sign-off's figures)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (R17)
+     - release 2.0 (R16)
+   * - ``clk_core`` period
+     - 7.5 ns
+     - 8.333 ns
+   * - func setup, slow corner
+     - +0.109 ns
+     - +0.575 ns
+   * - hold, fast corner
+     - +0.128 ns
+     - +0.115 ns
+   * - level-0 workload power
+     - 50.1 mW (goal at most 56)
+     - 43.7 mW
+   * - steep-pose power
+     - 83.8 mW
+     - 74.1 mW
+   * - shift power
+     - 36.3 mW
+     - 34.7 mW
+   * - capture period energy
+     - 1.083 nJ (27.1 mW)
+     - 1.053 nJ (26.3 mW)
+   * - static drop, workload / steep / shift / capture, VDD and VSS
+     - 0.51/0.53, 0.66/0.67, 0.40/0.32, 0.24/0.24 %
+     - 0.54/0.50, 0.67/0.62, 0.38/0.31, 0.23/0.20 %
+   * - cell area
+     - 1,149,200 um2 (goal at most 1,170,000)
+     - 1,135,735 um2
+   * - clock insertion and skew, every sink (``make check-clock``)
+     - 2.547 / 0.476 ns slow, 1.114 / 0.250 ns fast
+     - 2.458 / 0.213 ns slow, 1.063 / 0.137 ns fast
+   * - ``scan_en`` gap (``make check-scan-en``)
+     - 8.634 ns slow, 6.839 ns fast
+     - 8.128 ns slow, 6.596 ns fast
+   * - hold buffers
+     - 1.00%
+     - 1.01%
+   * - chains
+     - 547 to 548 flops
+     - 546 to 547 flops
+   * - spare cells
+     - 721 (1.07%), 114.7 um at most
+     - 721 (1.08%), 110.4 um at most
+   * - placed regions (spine, north strip)
+     - 74.5%, 74.1%
+     - 73.6%, 73.4%
