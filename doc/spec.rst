@@ -846,8 +846,9 @@ the supply taps (RTL freeze), and the floorplan below.
   about 4,000 buffers on the net. ``make check-scan-en`` holds the tree to the
   gap that the integration notes state.
 * 83 spare clusters stand at a grid in the spine, the north strip and the
-  channels' middles, every register within 120 um of one (110.4 um at most):
-  721 cells, 1.08% of the cells, 9,712.5 um2 (``make check-spares``). Each
+  channels' middles, every register within 120 um of one (114.7 um at most
+  on release 3.0's record layout): 721 cells, 1.07% of the cells, 9,712.5
+  um2 (``make check-spares``). Each
   holds a tie-low, a tie-high as a constant-1 source, a flop without scan,
   a mux, NAND, NOR and two inverters, and in the spine and north strip an
   XOR. Inputs are tied and outputs open; the flop's clock is tied, so it is
