@@ -17,9 +17,11 @@ views and the supply current are new, and a chip built around release 2.0
 re-times the block's boundary from the figures of this release. The
 section Release 3.0 against release 2.0 sets them side by side.
 
-The figures below were measured on release 3.0's record layout (run R17),
-on which sign-off's record run passes. Releases 1.0 to 1.2 at the end gives
-what differs for a chip built around their footprint.
+Release 3.0 is commit f59916b, signed off in run R17 (``SIGNOFF PASS vtt:
+32 passed``). The figures below were measured on its record layout (final
+DEF 8be4f502ed465b7c6278014550f2222a), which the release run rebuilt from a
+clean checkout to the same DEF. Releases 1.0 to 1.2 at the end gives what
+differs for a chip built around their footprint.
 
 Outline and pins
 ----------------

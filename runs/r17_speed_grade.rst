@@ -377,3 +377,32 @@ configuration without the release bar, were each caught (14 of 14, 400 s).
    * - placed regions (spine, north strip)
      - 74.5%, 74.1%
      - 73.6%, 73.4%
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit f59916b, beside the
+project's locked files: ``make releases`` rebuilt releases 1.0, 1.1, 1.2 and
+2.0 to their DEFs (64d647bb..., dc6d9fb9..., dd56bb50..., d3d93ce8...),
+release 3.0 was built from its RTL to the record run's final DEF
+(8be4f502ed465b7c6278014550f2222a), every own check and the hand-off passed
+with no FAIL line, and ``signoff run signoff/vtt.toml --release`` gave:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  drc          3 of 3 items passed, 732 s
+    PASS  frozen       3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       14 of 14 items passed, 393 s
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS vtt: 32 passed; not applicable: rebuilt, levels
+
+The shift, capture and steep-pose power cases passed ``power`` and ``ir``.
+CI (``.ci/run`` on a clean checkout, empty home) passed on the same commit.
+
+What stays open: global routing ends 26 gcell edges over the adjusted
+capacity (four attempts in R16 and R17); the SRAM lead is set on estimated
+wires, so the read and skew margins are this route's; the update unit's
+registered selects rest on their assertion and the lockstep comparison,
+not on the equivalence tool.
