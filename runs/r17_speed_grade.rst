@@ -378,6 +378,55 @@ configuration without the release bar, were each caught (14 of 14, 400 s).
      - 74.5%, 74.1%
      - 73.6%, 73.4%
 
+Worst paths
+-----------
+
+Five worst paths of each mode in the release run's sign-off reports (setup
+at the slow corner, hold at the fast corner), beside release 2.0's at
+8.333 ns (R16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - release 3.0 at 7.5 ns: slack (ns), from, to
+     - release 2.0 at 8.333 ns (R16)
+   * - func setup
+     - +0.108, +0.114, +0.116, +0.116, +0.116: SRAM reads of lane 0's banks 1
+       and 0 into ``captured[63]``, ``[10]``, ``[21]``, ``[8]``, ``[15]``
+     - +0.575 to +0.673: the pose words into ``u_ncc.start_y``, the update
+       unit's step into ``u_update.y``, one SRAM read
+   * - func hold
+     - +0.128, +0.132, +0.133, +0.136, +0.136: ``last_addr[8]`` of lane 0's
+       read address to ``u_pixel_in.window``, ``b0_dy[3]`` to
+       ``u_ncc.template[113]``, ``g_hinv[0].entry_word[204]`` to a lockup
+       latch, the multiplier's ``middle_sum[9]`` to ``product[20]``,
+       ``valid[6]`` to ``u_pixel_in.row[5]``
+     - +0.115 to +0.132, into and out of lockup latches
+   * - shift setup
+     - +1.162, +1.171, +1.173, +1.174, +1.174: ``reg_addr[3]`` to
+       ``rdata[14]`` in the AXI4-Lite slave, then ``rst_cfg_n`` to
+       ``g_hinv[0]`` words
+     - +1.202 to +1.273, the cfg read data to its ports
+   * - shift hold
+     - as func hold
+     - +0.124 to +0.137, lockup paths and the multiplier
+   * - capture setup
+     - +18.282, +18.289, +18.324, +18.347, +18.348: lockup latches to
+       ``u_update.pose[166]``, ``low_sum[47]``, ``res_tdata[13]``,
+       ``u_update.x[24]`` and ``right_side[59]``
+     - +17.806 to +18.374, lockup latches to capture flops and NCC
+       registers
+   * - capture hold
+     - as func hold
+     - as shift
+
+At 7.5 ns every one of the five worst func setup paths is an SRAM read
+(release 2.0: one of five), as the plan expected: the grade is set by the
+macro's clock-to-output, and the SRAM clock lead is what leaves them +0.108
+to +0.116 ns. The NCC start and update paths that set release 2.0's margin
+are no longer among them.
+
 Release run
 -----------
 
