@@ -378,6 +378,79 @@ configuration without the release bar, were each caught (14 of 14, 400 s).
      - 74.5%, 74.1%
      - 73.6%, 73.4%
 
+Power by group and SRAM reads
+-----------------------------
+
+``make sram-enables`` runs the locked bench's level-0 workload and the
+steep-pose set for release 2.0's RTL (commit 2fb612b) at 8.333 ns and for
+``rtl/`` at 7.5 ns, from the same bench run. Both make the same reads, bank
+by bank, in the six level-0 iterations of the window (3,456 cycles: 28.8 us
+at 120 MHz, 25.9 us at 133 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM reads
+     - workload, 2.0 and 3.0
+     - steep, 2.0 and 3.0
+   * - template bank, each lane
+     - 1,536
+     - 1,536
+   * - lane 0 window banks 0 / 1 / 2 / 3
+     - 314 / 245 / 323 / 242
+     - 1,741 / 1,732 / 1,741 / 1,732
+   * - lane 1 window banks 0 / 1 / 2 / 3
+     - 343 / 209 / 342 / 210
+     - 1,740 / 1,725 / 1,740 / 1,725
+   * - all ten
+     - 5,300
+     - 16,948
+
+``make sram-enables-fault`` still fails the count on the template-read fault
+(3,072 reads a lane), as it must.
+
+Power by group from sign-off's ``power`` (typical corner, func, the same
+bench run and window in both releases; release 2.0's from R16, release 3.0's
+from the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - workload, 2.0 at 120 MHz
+     - workload, 3.0 at 133 MHz
+     - steep, 2.0
+     - steep, 3.0
+   * - SRAMs
+     - 13.10
+     - 14.56
+     - 40.84
+     - 45.37
+   * - clock tree
+     - 8.51
+     - 10.09
+     - 9.06
+     - 10.75
+   * - flops
+     - 14.58
+     - 16.32
+     - 16.28
+     - 18.16
+   * - logic
+     - 7.53
+     - 9.18
+     - 7.88
+     - 9.52
+   * - total
+     - 43.72
+     - 50.15
+     - 74.07
+     - 83.80
+
+The SRAMs scale with the clock (the same reads in 10% less time). The clock
+tree grows by 19%, more than the clock's 11%, since it is built of size 4
+cells and up, and the logic by 22% with the timing repair at 7.5 ns.
+
 Worst paths
 -----------
 
