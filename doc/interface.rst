@@ -145,8 +145,9 @@ template load command (a template packet), after an accepted start command
 until a good window packet has been taken (a window packet), and while the
 rest of a discarded packet is dropped. It is low in core reset.
 
-``pix_tready`` falls in the cycle after the last beat of a good packet. The
-packet's kind is taken from the mode at its first beat.
+``pix_tready`` falls in the cycle after the last beat of a good packet or of
+a discarded template packet. The packet's kind is taken from the mode at its
+first beat.
 
 A packet is good when its ``pix_tlast`` comes on exactly its last beat. A
 packet whose ``pix_tlast`` comes early, or that runs past its length, is

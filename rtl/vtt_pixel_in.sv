@@ -43,7 +43,7 @@ module vtt_pixel_in
   logic        in_packet;
   logic        window;          // kind of the packet in progress
   logic        dropping;
-  logic        hold;            // good packet taken, waiting for mode to return to none
+  logic        hold;            // packet end taken, waiting for mode to return to none
   logic [10:0] count;
   logic [6:0]  row;
   logic [3:0]  word;
@@ -55,6 +55,7 @@ module vtt_pixel_in
   logic        in_length;
   logic        discard;
   logic        good_last;
+  logic        template_last;
   logic        dropping_next;
   logic        hold_next;
   logic        packet_step;     // beat taken or drop
@@ -84,7 +85,10 @@ module vtt_pixel_in
     end
   end
 
-  assign hold_next = good_last || (hold && (mode != PIX_NONE));
+  // A discarded template packet also ends the load, so ready falls with it as with a good one.
+  // A discarded window packet keeps ready, since the run still waits for its window.
+  assign template_last = accept && !discard && pix_tlast && !kind_window;
+  assign hold_next = good_last || template_last || (hold && (mode != PIX_NONE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -223,9 +223,14 @@ module vtt_pixel_in_tb;
       check_ready_low(4, {name, ": ready after a good packet while mode is still set"});
       mode = PIX_NONE;
       check_ready_low(4, {name, ": ready with mode none"});
+    end else if (kind == PIX_TEMPLATE) begin
+      check_ready_low(4, {name, ": ready after a discarded template packet while mode is still set"});
+      @(negedge clk);
+      mode = PIX_NONE;
+      check_ready_low(4, {name, ": ready with mode none"});
     end else begin
       @(posedge clk);
-      check(pix_tready, {name, ": ready low after a bad packet"});
+      check(pix_tready, {name, ": ready low after a discarded window packet"});
       @(negedge clk);
       mode = PIX_NONE;
       repeat (2) @(negedge clk);
@@ -247,6 +252,83 @@ module vtt_pixel_in_tb;
     check(accepted == n, {name, ": rest of the packet not taken"});
     check_ready_low(4, {name, ": ready after the dropped packet"});
     $display("%s: dropped after beat %0d of %0d", name, drop_after, n);
+  endtask
+
+  // SEQUENCER TIMING
+  // The sequencer leaves its TEMPLATE state at the edge that takes pkt_done, so the mode falls
+  // to none two edges after the one that takes the packet's pix_tlast.
+  bit sequencer_timing = 1'b0;
+
+  always @(posedge clk) begin
+    if (sequencer_timing && pkt_done && mode == PIX_TEMPLATE) begin
+      #1 mode = PIX_NONE;
+    end
+  end
+
+  task automatic present(input logic [63:0] data, input bit last);
+    @(negedge clk);
+    pix_tvalid = 1'b1;
+    pix_tdata = data;
+    pix_tlast = last;
+  endtask
+
+  // A discarded template packet with the host's next template packet right behind it, valid
+  // held high. The next packet waits until the next load and is then taken whole.
+  task automatic queued_case(input int bad_beats, input string name);
+    logic [63:0] waiting[$];
+    int next;
+    clear_seen();
+    sequencer_timing = 1'b1;
+    @(negedge clk);
+    mode = PIX_TEMPLATE;
+
+    for (int i = 0; i < bad_beats; i++) begin
+      present({$urandom, $urandom}, i == bad_beats - 1);
+      do begin
+        @(posedge clk);
+      end while (!pix_tready);
+    end
+
+    for (int i = 0; i < TPL_BEATS; i++) begin
+      waiting.push_back({$urandom, $urandom});
+    end
+    next = 0;
+    present(waiting[0], 1'b0);
+    for (int cycle = 1; cycle <= 30; cycle++) begin
+      @(posedge clk);
+      if (pix_tready) begin
+        check(1'b0, $sformatf("%s: beat %0d of the waiting packet taken in cycle %0d after the bad packet", name, next, cycle));
+        next++;
+        present(waiting[next], next == TPL_BEATS - 1);
+      end
+    end
+    check(mode == PIX_NONE, {name, ": mode still set after the discarded packet"});
+    check_done(1, 1'b0);
+
+    // Next load
+    clear_seen();
+    @(negedge clk);
+    mode = PIX_TEMPLATE;
+    while (next < TPL_BEATS) begin
+      do begin
+        @(posedge clk);
+      end while (!pix_tready);
+      next++;
+      if (next < TPL_BEATS) begin
+        present(waiting[next], next == TPL_BEATS - 1);
+      end
+    end
+    @(negedge clk);
+    pix_tvalid = 1'b0;
+    pix_tlast = 1'b0;
+    repeat (3) @(negedge clk);
+    sent = waiting;
+    check_template(TPL_BEATS);
+    check_done(1, 1'b1);
+    check(mode == PIX_NONE, {name, ": mode still set after the waiting packet"});
+    check_ready_low(4, {name, ": ready after the waiting packet"});
+    sequencer_timing = 1'b0;
+    $display("%s: waiting packet taken whole at the next load", name);
   endtask
 
   initial begin
@@ -297,6 +379,13 @@ module vtt_pixel_in_tb;
     mode = PIX_NONE;
     repeat (3) @(negedge clk);
     $display("window after a bad window: good");
+
+    // Packets queued behind a discarded template packet, early and late
+    queued_case(1, "template ended on beat 0, next packet queued");
+    queued_case(2, "template ended on beat 1, next packet queued");
+    queued_case(3, "template ended on beat 2, next packet queued");
+    queued_case(4, "template ended on beat 3, next packet queued");
+    queued_case(TPL_BEATS + 2, "template ended on beat 673, next packet queued");
 
     drop_case(PIX_WINDOW, WIN_BEATS, 100, "window dropped");
     drop_case(PIX_TEMPLATE, TPL_BEATS, 650, "template dropped");
