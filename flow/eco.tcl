@@ -9,9 +9,11 @@ set eco_setup_margin {func 0.45 capture 18.6 shift 1.3}
 set ::eco_hold_margin 0.1
 
 # REPAIRS BY MODE
-# Each mode's constraints are read over the last, after the case analysis and the
-# exceptions of the one before are taken back: the flow's own lockup hold exceptions and
-# shift's setup exception from the cfg inputs.
+# Each mode's constraints are read over the last, after everything that only some modes
+# give is taken back: the case analysis on scan_mode and scan_en, the exceptions from the
+# inputs (shift's cfg setup exception, flow's scan_en bound), those of the lockup latches,
+# the two-cycle pose paths into the NCC search (func, flow and shift) and clk_cfg, which
+# the test modes do not have. Clocks, delays and derates are replaced by the new reading.
 proc read_mode {mode} {
   catch {unset_case_analysis [get_ports {scan_mode scan_en}]}
   unset_path_exceptions -from [all_inputs]
@@ -20,10 +22,43 @@ proc read_mode {mode} {
     unset_path_exceptions -from $lockups
     unset_path_exceptions -to $lockups
   }
+  set pose [get_cells -quiet u_regs.group0_word*]
+  set search [get_cells -quiet u_ncc.*]
+  if {[llength $pose] > 0 && [llength $search] > 0} {
+    unset_path_exceptions -setup -from $pose -to $search
+    unset_path_exceptions -hold -from $pose -to $search
+  }
+  if {[llength [get_clocks -quiet clk_cfg]] > 0} {
+    delete_clock [get_clocks clk_cfg]
+  }
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(VTT_SDC)
   set_propagated_clock [all_clocks]
+  check_mode $mode $pose $search
+}
+
+# The worst pose path into the search shows how many clk_core cycles the mode gives it:
+# two in func and shift, one in capture. A leftover exception or clock stops the ECO.
+proc check_mode {mode pose search} {
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  set expected [expr {$mode eq "func" ? {clk_cfg clk_core} : {clk_core}}]
+  if {$clocks ne $expected} {
+    utl::error FLW 953 "Timing ECO, $mode: clocks $clocks, the mode gives $expected."
+  }
+  set paths [find_timing_paths -from $pose -to $search -path_delay max -corner slow]
+  if {[llength $paths] == 0} {
+    utl::error FLW 954 "Timing ECO, $mode: no timed path from the pose registers into the NCC search."
+  }
+  set period [get_property [get_clocks clk_core] period]
+  set required [get_property [lindex $paths 0] required]
+  set cycles [expr {round($required / $period)}]
+  set given [expr {$mode eq "capture" ? 1 : 2}]
+  utl::info FLW 955 "Timing ECO, $mode: pose to NCC search required at [format %.2f $required] ns,\
+    $cycles cycles of [format %.1f $period] ns."
+  if {$cycles != $given} {
+    utl::error FLW 956 "Timing ECO, $mode: pose paths timed over $cycles cycles, the mode gives $given."
+  }
 }
 
 proc repair_hold {} {
