@@ -143,7 +143,8 @@ high.
 ``pix_tready`` is high only while a packet is expected: after an accepted
 template load command (a template packet), after an accepted start command
 until a good window packet has been taken (a window packet), and while the
-rest of a discarded packet is dropped. It is low in core reset.
+rest of a packet is dropped after ABORT or ``rst_cfg_n``. It is low in core
+reset.
 
 ``pix_tready`` falls in the cycle after the last beat of a good packet or of
 a discarded template packet. The packet's kind is taken from the mode at its
@@ -154,7 +155,12 @@ packet whose ``pix_tlast`` comes early, or that runs past its length, is
 discarded through its ``pix_tlast``. A discarded template packet leaves
 template-valid clear, ends the template load (TPL_WAIT clears, so the host
 issues TPL_LOAD again) and sets IRQ_STATUS.PKT_ERR. A discarded window packet
-sets PKT_ERR, and the run waits for the next window packet.
+sets PKT_ERR, and the run waits for the next window packet. PKT_ERR is set,
+and for a template packet TPL_WAIT clears, only after the discarded packet's
+``pix_tlast`` has been taken, also for a packet that runs past its length.
+
+The rest of a packet that is dropped after ABORT or ``rst_cfg_n`` is not a
+discarded packet and sets no PKT_ERR.
 
 Registers
 ---------
@@ -188,7 +194,9 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
      - RO
      -
      - [0] BUSY, [1] TPL_VALID, [2] CORE_RESET (core not ready), [3] TPL_WAIT
-       (template load accepted, packet not yet complete)
+       (template load accepted, packet not yet complete). BUSY reads 1 in
+       every read taken after START's OKAY response until the run ends (word
+       10 taken, or an ABORT or reset that ends it).
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -227,14 +235,16 @@ nothing. Unmapped addresses answer SLVERR, and reads of them return 0.
      - inverse Hessian of level ``l``, upper triangle row by row
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and low while
-``rst_cfg_n`` is low.
+``rst_cfg_n`` is low. It is a register loaded together with IRQ_STATUS and
+IRQ_ENABLE, and changes at the same ``clk_cfg`` edge as they do. A register
+write takes effect at the ``clk_cfg`` edge after its handshake.
 
 NOT_CONVERGED is set in the same ``clk_cfg`` cycle as DONE when word 0 of the
 record just sent has CONVERGED (bit 0) at 0: a run that ended with
-FEW_SAMPLES, with ITER_LIMIT, or with no iteration. It takes the value that
-the record carried. A START, TPL_LOAD or ABORT written at the first
-opportunity after the interrupt reaches the core after that edge, so it
-cannot change the bit. Like DONE, the bit is set when a record ends in the
+FEW_SAMPLES, with ITER_LIMIT, or with no iteration. Only a W1C or
+``rst_cfg_n`` clears it, so a converged record leaves it set. A START,
+TPL_LOAD or ABORT written at the first opportunity after the interrupt
+reaches the core after that edge, so it cannot change the bit. Like DONE, the bit is set when a record ends in the
 cycle in which software writes 1 to clear it. ``rst_cfg_n`` clears the bit
 and its enable, ``rst_core_n`` alone leaves both.
 
@@ -253,7 +263,42 @@ Write rules
   on its way. It clears template-valid.
 * ABORT answers SLVERR only while the core is not ready. When idle it has no
   effect.
-* IRQ_STATUS and IRQ_ENABLE can be written at any time.
+* IRQ_STATUS and IRQ_ENABLE can be written at any time. A write to
+  IRQ_STATUS clears the bits written as 1 only when ``cfg_wstrb[0]`` is set.
+
+Port timing
+~~~~~~~~~~~
+
+A write or read is taken at the ``clk_cfg`` edge of its handshake
+(``cfg_wvalid`` and ``cfg_wready``, or ``cfg_arvalid`` and ``cfg_arready``).
+The times below count from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - timing
+   * - register read
+     - returns the value at the ``clk_cfg`` edge after the one that takes it
+   * - START, TPL_LOAD, ABORT
+     - reach the core at the ``clk_cfg`` edge after the one that takes the
+       write, and the core acts on them at the next ``clk_core`` edge. After
+       a START, ``pix_tready`` rises one ``clk_core`` edge later.
+   * - ABORT and the record
+     - an ABORT that reaches the core at the edge at which the core enters
+       the record, or later, leaves the record whole
+   * - DONE, with NOT_CONVERGED
+     - set at the first ``clk_cfg`` edge after the ``clk_core`` edge that
+       takes word 10
+   * - PKT_ERR
+     - set at the first ``clk_cfg`` edge after the ``clk_core`` edge that
+       follows the one taking the discarded packet's ``pix_tlast``
+   * - CORE_RESET
+     - reads 0 at most 8 ``clk_core`` cycles after the later of the two
+       reset releases
+   * - NCC search
+     - at most 5,886 ``clk_core`` cycles from its start to its end, when all
+       289 candidates lie inside level 2 (specification, NCC)
 
 Result record
 -------------
@@ -347,13 +392,18 @@ Where requests meet
      - SLVERR
    * - a template packet while tracking, or any packet while idle
      - ``pix_tready`` stays low, the packet waits
+   * - ABORT or ``rst_cfg_n`` during a template load
+     - the load ends, TPL_WAIT clears, template-valid stays clear and PKT_ERR
+       is not set. The rest of a packet in progress is dropped up to
+       ``pix_tlast``, and a packet not yet begun waits.
    * - ABORT while a window loads
      - the run ends with no record, the rest of the packet is dropped up to
        ``pix_tlast``
    * - ABORT or ``rst_cfg_n`` during the NCC search, an LK iteration or an
        update
      - the unit in progress finishes first, then the run ends with no record.
-       BUSY can stay high for up to about 6,000 cycles (a whole NCC search)
+       BUSY can stay high for a whole NCC search, at most 5,886 cycles (Port
+       timing)
    * - START, TPL_LOAD and ABORT toggled in the same core cycle
      - cannot happen, since the register file takes one command a write, and
        the core takes commands in that order, one a cycle

@@ -470,8 +470,12 @@ for ``dy`` from -8 to 8 and for first offsets ``dx`` of -8, -4, 0, 4 and 8, so
 85 passes. In the last pass of each row the columns for ``dx`` of 9, 10 and 11
 are masked. A point outside level 2 issues no read and marks its column's
 candidate invalid. The peak picker compares each pass's four candidates in
-order with its own sequential multiplier while the next pass runs. The search
-takes about 85 x 70 cycles.
+order with its own sequential multiplier while the next pass runs. It takes
+17 cycles a candidate and one to start, so a pass of four candidates inside
+level 2 holds the sums for 69 cycles, five more than a pass's 64 reads. The
+search therefore takes at most 5,886 cycles from start to done, when all 289
+candidates lie inside level 2, and 5,449 when none does. The NCC unit bench
+measures both bounds (``make unit-ncc``).
 
 Sequencer
 ~~~~~~~~~
@@ -523,8 +527,9 @@ them. After the tree is built and before timing repair, the clock script
 to an earlier net of its branch, one tree level at a time (in pairs where the
 levels invert), until the read into its capture flops has 0.2 ns of slack at
 the slow corner on the placement estimate. No SRAM clock may come more than
-0.45 ns before the latest register clock, so every sink stays inside the 0.6
-ns skew with room for what routing adds. A driver weaker than ``sg13g2_buf_8``
+0.32 ns before the latest register clock, because routing adds up to 0.23 ns
+to the latest register clock (run R17), and a lead of 0.45 ns would then leave
+0.68 ns of skew against the 0.6 ns limit. A driver weaker than ``sg13g2_buf_8``
 on the chosen net is raised to it, because it now also drives the wire to the
 gate, and tree buffers left without a load are removed.
 
