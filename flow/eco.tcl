@@ -55,7 +55,7 @@ proc check_mode {mode pose search} {
   set cycles [expr {round($required / $period)}]
   set given [expr {$mode eq "capture" ? 1 : 2}]
   utl::info FLW 955 "Timing ECO, $mode: pose to NCC search required at [format %.2f $required] ns,\
-    $cycles cycles of [format %.1f $period] ns."
+    $cycles period(s) of [format %.1f $period] ns."
   if {$cycles != $given} {
     utl::error FLW 956 "Timing ECO, $mode: pose paths timed over $cycles cycles, the mode gives $given."
   }
