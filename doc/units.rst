@@ -82,8 +82,11 @@ The sequencer sets ``mode`` (``PIX_TEMPLATE`` or ``PIX_WINDOW``) while it
 expects a packet and holds ``drop`` for one cycle to discard the rest of the
 packet in progress (abort, cfg reset). ``vtt_pixel_in`` drives ``pix_tready``
 while ``mode`` is not ``PIX_NONE`` or while it drops a packet; it is low in
-reset. At each packet's ``pix_tlast`` it pulses ``pkt_done`` with ``pkt_good``
-(exact length). A packet dropped by ``drop`` gives no ``pkt_done``.
+reset. After the last beat of a good packet, or of any template packet that
+is not being dropped, it holds ``pix_tready`` low until ``mode`` returns to
+``PIX_NONE``. A discarded window packet keeps it high. At each packet's
+``pix_tlast`` it pulses ``pkt_done`` with ``pkt_good`` (exact length). A
+packet dropped by ``drop`` gives no ``pkt_done``.
 
 For a window beat it pulses ``win_beat`` with ``win_row``, ``win_word`` and
 ``win_data`` (``win_first`` on beat 0). For a template beat it pulses
