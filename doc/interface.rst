@@ -395,7 +395,10 @@ Where requests meet
    * - ABORT or ``rst_cfg_n`` during a template load
      - the load ends, TPL_WAIT clears, template-valid stays clear and PKT_ERR
        is not set. The rest of a packet in progress is dropped up to
-       ``pix_tlast``, and a packet not yet begun waits.
+       ``pix_tlast``, and a packet not yet begun waits. ``pix_tready`` falls
+       one ``clk_core`` cycle after the core takes the ABORT or sees the cfg
+       reset, so a packet whose first beat is taken in that cycle is dropped
+       whole.
    * - ABORT while a window loads
      - the run ends with no record, the rest of the packet is dropped up to
        ``pix_tlast``
