@@ -165,6 +165,14 @@ cells at the start of placement over the core less the SRAMs.
      - 26
      - 0
      - 2,339.0 x 1,462.9 um, 52.4%
+   * - R18, release 3.1 record layout (``r18_ready_repair.rst``)
+     - sign-off, record
+     - +0.085
+     - 0
+     - +0.113
+     - 99
+     - 0
+     - 2,339.0 x 1,462.9 um, 52.4%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -198,10 +206,16 @@ R16 is release 2.0 on its own outline: the record run of commit 18be749 and
 the release run of commit 2fb612b, on the same layout. Its overflow is the
 global route's last count before detailed routing, its DRC the sign-off's.
 The record also holds the layout trials on the way, each read by sign-off's
-own checks, and runs/signoff.csv holds release 2.0's figures under the name
-vtt.
+own checks, and runs/signoff.csv held release 2.0's figures under the name
+vtt until R17.
+
 R17 is release 3.0 at 7.5 ns in release 2.0's footprint. Its first row is the
 trial of release 2.0's RTL at the new period, read by sign-off's timing
 checks, with the router's DRC count. Its second is the record run of commit
-57191f7, with sign-off's DRC count; runs/signoff.csv holds its figures under
-the name vtt.
+57191f7, with sign-off's DRC count; runs/signoff.csv held its figures under
+the name vtt until R18.
+
+R18 is release 3.1, release 3.0 with the ready repair of the pixel input
+and the timing ECO's constraints by mode, laid out anew. Its row is the
+record run of commit cdb776b, with sign-off's DRC count; runs/signoff.csv
+holds its figures under the name vtt.
