@@ -3,25 +3,29 @@ Integration notes
 
 These notes list what the chip must provide to Mudbank-VTT and what the
 block hands over. The block's function and timing are in the specification
-and the interface specification. They describe release 3.0, which is release
-2.0's function with ``clk_core`` at 7.5 ns (133.3 MHz) and ``clk_cfg`` at
-15 ns (66.7 MHz), laid out anew inside release 2.0's footprint. The ports,
-the registers (ID 0x5654_0003 included) and the port timing in every
-functional cycle are release 2.0's (lockstep comparison with release 2.0,
-testbench notes).
+and the interface specification. They describe release 3.1, which is release
+3.0's function and timing grade with one repair to ``pix_tready``, laid out
+anew inside release 2.0's footprint. ``clk_core`` runs at 7.5 ns (133.3 MHz)
+and ``clk_cfg`` at 15 ns (66.7 MHz). The ports, the registers (ID 0x5654_0003
+included) and the port timing in every functional cycle are release 2.0's,
+except that ``pix_tready`` also falls in the cycle after the last beat of a
+discarded template packet (interface specification, Packets on ``pix_``).
+The lockstep comparison with release 2.0 applies the same repair to release
+2.0's copy and compares every output in every cycle (testbench notes,
+Lockstep comparison).
 
-Release 3.0 is a drop-in for release 2.0's footprint: the same die, the same
+Release 3.1 is a drop-in for release 2.0's footprint: the same die, the same
 249 signal pins at the same places and in the same order, and the same ten
 supply taps. The claim is the footprint alone. The clock tree, the timing
 views and the supply current are new, and a chip built around release 2.0
 re-times the block's boundary from the figures of this release. The
-section Release 3.0 against release 2.0 sets them side by side.
+section Release 3.1 against release 2.0 sets them side by side.
 
-Release 3.0 is commit f59916b, signed off in run R17 (``SIGNOFF PASS vtt:
+Release 3.1 is commit 70eff10, signed off in run R18 (``SIGNOFF PASS vtt:
 32 passed``). The figures below were measured on its record layout (final
-DEF 8be4f502ed465b7c6278014550f2222a), which the release run rebuilt from a
-clean checkout to the same DEF. Releases 1.0 to 1.2 at the end gives what
-differs for a chip built around their footprint.
+DEF 7371a26027d45321cc323f6d112bea20), which the release run rebuilt from a
+clean checkout to the same DEF. Releases 1.0 to 1.2 at the end
+gives what differs for a chip built around their footprint.
 
 Outline and pins
 ----------------
@@ -78,14 +82,14 @@ The west column spans x 14.72 to 799.20 um and the east one 1,562.40 to
 the router. They stand 4.64 um and 2.24 um off the core's west and east
 edges, and those strips hold no cells.
 
-Releases 2.0 and 3.0 keep release 1.2's edges for every interface, but
+Releases 2.0, 3.0 and 3.1 keep release 1.2's edges for every interface, but
 nothing else of its footprint:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - releases 2.0 and 3.0
+     - releases 2.0, 3.0 and 3.1
      - release 1.2
    * - die
      - 2,359.20 x 1,485.54 um
@@ -127,16 +131,17 @@ Clocks
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
 * The block's trees of both clocks are built together, with the group gates
   and the functional clock gates inside them. The insertion delay from the
-  clock port is at most 2.547 ns at the slow corner and 1.114 ns at the fast
+  clock port is at most 2.499 ns at the slow corner and 1.083 ns at the fast
   corner in every mode (``make check-clock``). The chip's tree sees the
   block's clock ports as sinks with that latency.
 
 Each SRAM is clocked ahead of its 64 capture flops, since at 7.5 ns the
 macro's clock-to-output leaves almost no time for the read wire
-(specification, SRAM clocks ahead). The clock script moves each SRAM's clock
-gate up its branch after the tree is built. At the tree stage, on placement
-parasitics, each SRAM clock came this far ahead of the mean clock arrival at
-its capture flops:
+(specification, SRAM clocks ahead). The clock script moves an SRAM's clock
+gate up its branch after the tree is built. On the record layout it moved
+eight of the ten, and the clock gates of lane 1's window banks 2 and 3 stay
+on their leaf nets. At the tree stage, on placement parasitics, each SRAM
+clock came this far ahead of the mean clock arrival at its capture flops:
 
 .. list-table::
    :header-rows: 1
@@ -147,35 +152,35 @@ its capture flops:
      - lane 1 slow
      - lane 1 fast
    * - template
-     - 0.227 ns
-     - 0.079 ns
-     - 0.221 ns
-     - 0.087 ns
-   * - window 0
-     - 0.106 ns
-     - 0.067 ns
-     - 0.234 ns
-     - 0.108 ns
-   * - window 1
-     - 0.127 ns
-     - 0.061 ns
-     - 0.265 ns
-     - 0.099 ns
-   * - window 2
-     - 0.121 ns
-     - 0.077 ns
-     - 0.232 ns
+     - 0.180 ns
+     - 0.100 ns
+     - 0.269 ns
      - 0.105 ns
+   * - window 0
+     - 0.206 ns
+     - 0.097 ns
+     - 0.186 ns
+     - 0.092 ns
+   * - window 1
+     - 0.173 ns
+     - 0.092 ns
+     - 0.233 ns
+     - 0.123 ns
+   * - window 2
+     - 0.218 ns
+     - 0.095 ns
+     - 0.096 ns
+     - 0.059 ns
    * - window 3
-     - 0.124 ns
-     - 0.076 ns
-     - 0.267 ns
-     - 0.109 ns
+     - 0.202 ns
+     - 0.107 ns
+     - 0.094 ns
+     - 0.033 ns
 
 The SRAM clock pins are therefore the earliest sinks of the routed tree, and
 the skew over every sink, SRAM clock pins included, is larger than it would
 be for the registers alone. Sign-off's clock skew over the registers is
-0.269 ns. The chip sees none of this beyond the insertion delay at the
+0.228 ns. The chip sees none of this beyond the insertion delay at the
 ports. The routed tree of the record layout gives these arrivals
 (``make check-clock``, 83 spare flops with tied clocks left out):
 
@@ -187,34 +192,34 @@ ports. The routed tree of the record layout gives these arrivals
      - ``clk_cfg`` sinks
      - skew over every sink
    * - func, slow
-     - 6,379 from 2.071 to 2.485 ns
-     - 2,393 from 2.293 to 2.534 ns
-     - 0.464 ns
+     - 6,379 from 2.089 to 2.499 ns
+     - 2,393 from 2.257 to 2.452 ns
+     - 0.410 ns
    * - func, fast
-     - 6,379 from 0.865 to 1.047 ns
-     - 2,393 from 0.973 to 1.112 ns
-     - 0.248 ns
+     - 6,379 from 0.870 to 1.083 ns
+     - 2,393 from 0.946 to 1.027 ns
+     - 0.213 ns
    * - shift, slow
-     - 8,762 from 2.264 to 2.547 ns
+     - 8,762 from 2.260 to 2.499 ns
      - (on ``clk_core``)
-     - 0.283 ns
+     - 0.240 ns
    * - shift, fast
-     - 8,762 from 0.951 to 1.114 ns
+     - 8,762 from 0.947 to 1.083 ns
      - (on ``clk_core``)
-     - 0.164 ns
+     - 0.136 ns
    * - capture, slow
-     - 8,772 from 2.071 to 2.547 ns
+     - 8,772 from 2.089 to 2.499 ns
      - (on ``clk_core``)
-     - 0.476 ns
+     - 0.410 ns
    * - capture, fast
-     - 8,772 from 0.865 to 1.114 ns
+     - 8,772 from 0.870 to 1.083 ns
      - (on ``clk_core``)
-     - 0.250 ns
+     - 0.213 ns
 
 In shift the ten SRAM clock pins carry no clock. The earliest sink in func
-and capture is the clock pin of lane 1's window bank 1, and the latest is a
-flop of the inverse Hessian registers in every mode. The limits are 3.0 ns
-of insertion delay and 0.6 ns of skew.
+and capture is the clock pin of lane 1's template bank, and the latest is a
+flop of the update unit in every mode. The limits are 3.0 ns of insertion
+delay and 0.6 ns of skew.
 
 Resets
 ------
@@ -285,7 +290,7 @@ Test
   ports, and the ordered flops and lockup latches follow it from
   ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
   ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On the record
-  layout the 16 chains hold 547 or 548 flops each, 8,754 in all, with 28
+  layout the 16 chains hold 547 or 548 flops each, 8,754 in all, with 22
   lockup latches (``make check-chains``).
 * Every register is on a chain except the ring, the four reset synchronizer
   stages and the 83 spare flops. The two registers that release 1.2 put on
@@ -293,11 +298,11 @@ Test
   ordinary scan flops here, so the tester masks no capture.
 * Sign-off's power check, run in the capture mode on the routed netlist over
   one 40 ns capture period of bench run ``test=shift`` (the capture edge
-  after 4,000 shift edges with random scan data), gives 27.1 mW over the
-  period, or 1.083 nJ. Leakage is 0.8 pJ of it, so the capture edge draws
-  1.082 nJ, 0.90 nC from the 1.2 V supply of the check's typical corner. A
-  shift edge draws 0.363 nJ (36.3 mW at 100 MHz), so a capture edge is 3.0
-  shift edges. Averaged over the capture period the current is 23 mA, against
+  after 4,000 shift edges with random scan data), gives 25.9 mW over the
+  period, or 1.035 nJ. Leakage is 0.8 pJ of it, so the capture edge draws
+  1.035 nJ, 0.86 nC from the 1.2 V supply of the check's typical corner. A
+  shift edge draws 0.364 nJ (36.4 mW at 100 MHz), so a capture edge is 2.8
+  shift edges. Averaged over the capture period the current is 22 mA, against
   30 mA in shift. The charge depends on the pattern, and Power below gives
   both cases with their IR drop.
 
@@ -321,11 +326,11 @@ load's setup and the 0.25 ns uncertainty, less the capture clock's arrival
 at the load. We set it at release 1.0, where the layout of run R11 needed
 8.240 ns, and rounded it up to 9 ns. The bound binds at the rising change
 after the capture edge, where the tester's 10 ns shift period meets it. At
-the falling change the 40 ns capture period is longer. Release 3.0 keeps the
-bound, and the layout flow now times the logic loads of ``scan_en`` against
-it instead of the functional period (timing constraints, Exceptions).
+the falling change the 40 ns capture period is longer. Release 3.1 keeps the
+bound, and the layout flow times the logic loads of ``scan_en`` against it
+instead of the functional period (timing constraints, Exceptions).
 
-On the record layout the tree has 1,322 buffers and inverters and 9,159
+On the record layout the tree has 1,327 buffers and inverters and 9,159
 loads: the ``SCE`` pins of the 8,754 scan flops and of the 377 functional
 clock gates, the ``GATE`` pins of the ten SRAM clock gates and 18 logic
 inputs, the group enables and the ring's next state among them.
@@ -338,19 +343,18 @@ inputs, the group enables and the ring's next state among them.
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.415 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[38]``
-     - 0.549 ns
-     - 8.634 ns, at ``SCE`` of the clock gate
-       ``u_regs.g_hinv[2].g_load[15].g_byte[2].u_clock_gate``
+     - 2.492 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[32]``
+     - 0.655 ns
+     - 8.539 ns, at ``GATE`` of the group gate
+       ``u_scan_groups.g_group[1].u_core_gate``
    * - fast
-     - 1.241 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[38]``
-     - 0.251 ns
-     - 6.839 ns, at ``SCE`` of the clock gate
-       ``u_regs.g_hinv[1].g_load[17].g_byte[2].u_clock_gate``
+     - 1.269 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[32]``
+     - 0.310 ns
+     - 6.768 ns, at ``SCE`` of the same flop
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
-(9 ns). The tester's budget ends 7.353 ns (slow) and 6.002 ns (fast) after
+(9 ns). The tester's budget ends 7.382 ns (slow) and 5.992 ns (fast) after
 the ``clk_core`` edge at the port, which is where ``scan_en`` reaches it at
 the latest.
 
@@ -365,7 +369,7 @@ data, since no SRAM word is written) are not compared. The routed shift
 counts the timing checks on the functional gates' ``GATE`` pins apart from
 the others, since ``SCE`` holds those gates open in shift. ``make
 scan-sim-se-short`` repeats the capture at the slow corner with the first
-shift edge earlier by half the tree's latest load (7.4 ns after the capture
+shift edge earlier by half the tree's latest load (7.2 ns after the capture
 edge on the record layout) and passes only if the unload then mismatches.
 
 Power
@@ -376,8 +380,8 @@ at five TopMetal1 taps per rail, three on the north edge and two on the
 south. Each tap is 10 um wide and 5 um deep on the die edge and is the end of
 one of its rail's TopMetal1 straps. The abstract carries the taps as the
 block's supply pins. The positions were fixed at release 2.0's RTL freeze,
-release 3.0 keeps them, and they are measured from the die's southwest
-corner.
+releases 3.0 and 3.1 keep them, and they are measured from the die's
+southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -419,27 +423,27 @@ room for them.
      - drop on ``VDD``
      - drop on ``VSS``
    * - typical: both lanes iterating at level 0 (bench run ``test=workload``)
-     - 50.1 mW
-     - 14.6, 10.1, 16.3, 9.2 mW
-     - 0.51%
-     - 0.53%
+     - 50.7 mW
+     - 14.6, 10.6, 16.4, 9.2 mW
+     - 0.50%
+     - 0.60%
    * - maximum: steep pose at level 0 (bench run ``+test=workload +seed=1
        +cases=tests/cases/steep``, 288,950 to 314,870 ns)
-     - 83.8 mW
-     - 45.4, 10.8, 18.2, 9.5 mW
-     - 0.66%
-     - 0.67%
+     - 84.3 mW
+     - 45.4, 11.2, 18.2, 9.4 mW
+     - 0.65%
+     - 0.74%
    * - shift: bench run ``test=shift`` at 100 MHz with random scan data
-     - 36.3 mW
-     - 1.3, 6.2, 19.4, 9.4 mW
-     - 0.40%
-     - 0.32%
+     - 36.4 mW
+     - 1.4, 6.0, 19.5, 9.5 mW
+     - 0.36%
+     - 0.34%
    * - capture: one 40 ns capture period of bench run ``test=shift`` at
        25 MHz
-     - 27.1 mW
-     - 9.0, 3.0, 8.4, 6.6 mW
+     - 25.9 mW
+     - 9.2, 2.9, 7.5, 6.3 mW
      - 0.24%
-     - 0.24%
+     - 0.23%
 
 Release 1.2 took 125.6 mW in the workload's window and 37.3 mW in shift.
 
@@ -496,9 +500,11 @@ folder.
 
 The SPEF corners scale capacitance only, since the extraction has a single
 nominal corner. Resistance is the same in both files. The written SDC files
-are self-contained. Their port budgets take the reference pin that
-sign-off's mean-arrival rule picks at the slow corner, which can differ from
-the fast corner's pick by a few picoseconds of clock arrival.
+are self-contained. Their port budgets take as reference pin the register
+that the layout tool finds at the mean clock arrival at the slow corner. The
+pick can differ from sign-off's by one register (Boundary timing against
+flat timing) and from the fast corner's by a few picoseconds of clock
+arrival.
 
 TopMetal1 is obstructed over the whole die, taps included, because the
 block's straps cover it. The chip joins the taps from TopMetal2 and routes
@@ -575,35 +581,35 @@ block's clock port. Clock-to-output covers 91 of the 93 outputs, since
      - largest hold
      - minimum period
    * - func slow
-     - 2.947 to 3.518 ns
-     - 3.318 ns (``cfg_awvalid``)
-     - 1.680 ns (``scan_in[10]``)
-     - 7.394 ns ``clk_core``, 8.839 ns ``clk_cfg``
+     - 2.942 to 3.740 ns
+     - 3.529 ns (``cfg_awvalid``)
+     - 1.665 ns (``scan_in[10]``)
+     - 7.419 ns ``clk_core``, 8.101 ns ``clk_cfg``
    * - func fast
-     - 1.233 to 1.409 ns
-     - 1.337 ns (``cfg_awvalid``)
-     - 0.706 ns (``scan_in[10]``)
-     - 3.111 ns ``clk_core``, 3.375 ns ``clk_cfg``
+     - 1.212 to 1.472 ns
+     - 1.317 ns (``cfg_awvalid``)
+     - 0.710 ns (``res_tready``)
+     - 3.153 ns ``clk_core``, 3.046 ns ``clk_cfg``
    * - shift slow
-     - 2.947 to 3.517 ns
-     - 6.628 ns (``rst_cfg_n``)
-     - 1.680 ns (``scan_in[10]``)
-     - 8.839 ns ``clk_core``
+     - 2.951 to 3.740 ns
+     - 5.655 ns (``rst_cfg_n``)
+     - 1.665 ns (``scan_in[10]``)
+     - 8.101 ns ``clk_core``
    * - shift fast
-     - 1.233 to 1.409 ns
-     - 2.370 ns (``rst_cfg_n``)
-     - 0.706 ns (``scan_in[10]``)
-     - 3.375 ns ``clk_core``
+     - 1.214 to 1.473 ns
+     - 2.127 ns (``rst_cfg_n``)
+     - 0.710 ns (``res_tready``)
+     - 3.153 ns ``clk_core``
    * - capture slow
-     - 2.947 to 3.518 ns
-     - 6.628 ns (``rst_cfg_n``)
-     - 1.680 ns (``scan_in[10]``)
-     - 11.508 ns ``clk_core``
+     - 2.951 to 3.740 ns
+     - 5.655 ns (``rst_cfg_n``)
+     - 1.665 ns (``scan_in[10]``)
+     - 11.078 ns ``clk_core``
    * - capture fast
-     - 1.233 to 1.409 ns
-     - 2.370 ns (``rst_cfg_n``)
-     - 0.706 ns (``scan_in[10]``)
-     - 4.722 ns ``clk_core``
+     - 1.214 to 1.473 ns
+     - 2.127 ns (``rst_cfg_n``)
+     - 0.710 ns (``res_tready``)
+     - 4.633 ns ``clk_core``
 
 The hold figures follow from the tree's insertion delay of about 2.5 ns at
 the slow corner. An input must stay stable that long after the clock edge
@@ -629,20 +635,20 @@ those of the boundary check's flat sessions on the record layout.
      - ``clk_core`` early, late
      - ``clk_cfg`` early, late
    * - func, slow
-     - 2.145, 2.371 ns
-     - 2.163, 2.392 ns
+     - 2.130, 2.354 ns
+     - 2.145, 2.373 ns
    * - func, fast
-     - 0.908, 1.004 ns
-     - 0.929, 1.028 ns
+     - 0.908, 1.003 ns
+     - 0.905, 1.001 ns
    * - shift and capture, slow
-     - 2.153, 2.380 ns
+     - 2.136, 2.362 ns
      - (on ``clk_core``)
    * - shift and capture, fast
-     - 0.915, 1.011 ns
+     - 0.907, 1.003 ns
      - (on ``clk_core``)
 
 Sign-off reports the mean of each pair with the window included. In func at
-the slow corner that is 2.258 ns on ``clk_core`` and 2.527 ns on
+the slow corner that is 2.242 ns on ``clk_core`` and 2.509 ns on
 ``clk_cfg``.
 
 Boundary timing against flat timing
@@ -657,15 +663,15 @@ compares the worst setup and hold slack of each interface (``pix``,
 ``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
 the view is more than 20 ps optimistic, or where an interface is timed on
 one side only. On the record layout the flat sessions reproduce sign-off's
-figures: setup +0.11 ns func, +1.16 ns shift and +18.28 ns capture, and
-fast hold +0.13 ns in every mode, against sign-off's +0.109, +1.162,
-+18.282 and +0.128 ns.
+figures: setup +0.08 ns func, +1.24 ns shift and +17.74 ns capture, and fast
+hold +0.11 ns func and +0.14 ns shift and capture, against sign-off's
++0.085, +1.244, +17.736, +0.113 and +0.136 ns.
 
 All 120 comparisons pass. Outputs agree within 3.1 ps. Input setup is up to
-9.2 ps pessimistic and input hold up to 8.7 ps optimistic in the view,
+13.1 ps pessimistic and input hold up to 12.6 ps optimistic in the view,
 because the top's driver sees a view pin's capacitance, port wire included,
 as one lumped load, which the wire's resistance shields in flat timing.
-Release 3.0 places the pixel input buffers in the channel between lane 0's
+Release 3.1 places the pixel input buffers in the channel between lane 0's
 first two window banks, the rows nearest the pixel pins, which keeps those
 port wires short. The worst rows at the slow corner in func:
 
@@ -676,20 +682,20 @@ port wires short. The worst rows at the slow corner in func:
      - setup flat, view
      - hold flat, view
    * - ``pix`` in
-     - 0.904, 0.895 ns
-     - 0.614, 0.623 ns
+     - 0.776, 0.763 ns
+     - 0.657, 0.670 ns
    * - ``scan`` in
-     - 0.757, 0.750 ns
-     - 0.480, 0.483 ns
+     - 0.801, 0.802 ns
+     - 0.491, 0.492 ns
    * - ``res`` in
-     - 1.340, 1.338 ns
-     - 0.521, 0.522 ns
+     - 1.371, 1.365 ns
+     - 0.529, 0.535 ns
    * - ``cfg`` in
-     - 1.061, 1.055 ns
-     - 1.207, 1.207 ns
+     - 0.873, 0.869 ns
+     - 1.173, 1.173 ns
    * - ``scan`` out
-     - 0.886, 0.883 ns
-     - 0.646, 0.645 ns
+     - 0.635, 0.633 ns
+     - 0.760, 0.760 ns
 
 We know of these limits of the views:
 
@@ -701,7 +707,7 @@ We know of these limits of the views:
 * The reset inputs must not be timed from the views. The view folds the
   clock's insertion delay into the recovery arcs, while the constraints bound
   each reset port by one core period from the port with the clock's latency
-  ignored, so the view reads 2.1 to 2.2 ns (slow) and 0.9 ns (fast)
+  ignored, so the view reads 2.0 to 2.1 ns (slow) and 0.8 to 0.9 ns (fast)
   optimistic there. The check reports these rows and does not judge them.
 * Every fast-corner figure rests on the scaled SPEF corner (the nominal
   extraction with 0.88 of its capacitance and the same resistance), and
@@ -729,8 +735,8 @@ buffer. The 57 clusters of the spine and the north strip add an
 of an SRAM pin, so the channels' clusters carry none.
 
 On the record layout (``make check-spares``) that is 721 cells of
-9,712.5 um2, 1.07% of the design's 67,118 cells, and the farthest register
-(``g_lane[0].u_lane.g_bank[0].captured[17]``) lies 114.7 um from its
+9,712.5 um2, 1.07% of the design's 67,293 cells, and the farthest register
+(``g_lane[1].u_lane.g_bank[0].captured[1]``) lies 111.0 um from its
 cluster's centre. Every input of a cluster, the flop's ``D``, ``CLK`` and
 ``RESET_B`` included, is tied low through the cluster's tie-low (net
 ``spare_c<N>_lo``), and every output, the tie-high's included, is open. The
@@ -739,7 +745,20 @@ and the chain and clock checks list them as such. A fix that uses a spare
 disconnects its inputs from the tie net, and a spare flop then needs a clock
 from the nearest leaf of its domain.
 
-Release 3.0 against release 2.0
+Release 3.1 against release 3.0
+-------------------------------
+
+Release 3.1 differs from release 3.0 (commit f59916b) in one function.
+``pix_tready`` falls in the cycle after the last beat of a discarded template
+packet as well, where release 3.0 keeps it high for two more cycles and takes
+two beats of a template packet queued right behind. A discarded window packet
+keeps ``pix_tready`` high in both. The footprint is the same. The clock tree,
+the timing views and the supply current are those of the new layout, so a
+chip built around release 3.0 re-times the boundary from the figures of these
+notes, and its test patterns come from release 3.1's netlist and chain file.
+Release 3.0's figures stay in run R17.
+
+Release 3.1 against release 2.0
 -------------------------------
 
 Release 2.0 is commit 2fb612b, signed off in run R16. Its figures below are
@@ -755,7 +774,7 @@ redoes for it.
    :header-rows: 1
 
    * - figure
-     - release 3.0, slow / fast
+     - release 3.1, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - functional period of ``clk_core``, ``clk_cfg``
@@ -764,11 +783,11 @@ redoes for it.
      - the clock source, the divider and the chip's own paths in both
        domains. The ``clk_cfg`` window stays 0 to 0.5 ns.
    * - largest insertion delay from the clock port, every mode
-     - 2.547 / 1.114
+     - 2.499 / 1.083
      - 2.458 / 1.063
      - the sink latency of the block's clock ports in the chip's tree
    * - skew over every sink, SRAM clock pins included
-     - 0.476 / 0.250
+     - 0.410 / 0.213
      - 0.213 / 0.137
      - nothing. The SRAM clocks come ahead of their capture flops inside
        the block.
@@ -777,20 +796,20 @@ redoes for it.
    :header-rows: 1
 
    * - mode, clock
-     - release 3.0, slow / fast
+     - release 3.1, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - func, ``clk_core``
-     - 2.145, 2.371 / 0.908, 1.004
+     - 2.130, 2.354 / 0.908, 1.003
      - 2.135, 2.360 / 0.916, 1.012
      - the reference arrivals added to the port budgets, or the release's
        own SDC files
    * - func, ``clk_cfg``
-     - 2.163, 2.392 / 0.929, 1.028
+     - 2.145, 2.373 / 0.905, 1.001
      - 2.139, 2.366 / 0.913, 1.010
      - as above
    * - shift and capture, ``clk_core``
-     - 2.153, 2.380 / 0.915, 1.011
+     - 2.136, 2.362 / 0.907, 1.003
      - 2.139, 2.364 / 0.916, 1.013
      - as above
 
@@ -804,11 +823,11 @@ redoes for it.
      - largest hold
      - minimum period
    * - func slow
-     - 3.0
-     - 2.947 to 3.518
-     - 3.318 (``cfg_awvalid``)
-     - 1.680 (``scan_in[10]``)
-     - 7.394 ``clk_core``, 8.839 ``clk_cfg``
+     - 3.1
+     - 2.942 to 3.740
+     - 3.529 (``cfg_awvalid``)
+     - 1.665 (``scan_in[10]``)
+     - 7.419 ``clk_core``, 8.101 ``clk_cfg``
    * - func slow
      - 2.0
      - 2.913 to 3.842
@@ -816,11 +835,11 @@ redoes for it.
      - 1.687 (``scan_in[6]``)
      - 7.694 ``clk_core``, 7.819 ``clk_cfg``
    * - func fast
-     - 3.0
-     - 1.233 to 1.409
-     - 1.337 (``cfg_awvalid``)
-     - 0.706 (``scan_in[10]``)
-     - 3.111 ``clk_core``, 3.375 ``clk_cfg``
+     - 3.1
+     - 1.212 to 1.472
+     - 1.317 (``cfg_awvalid``)
+     - 0.710 (``res_tready``)
+     - 3.153 ``clk_core``, 3.046 ``clk_cfg``
    * - func fast
      - 2.0
      - 1.224 to 1.570
@@ -828,17 +847,17 @@ redoes for it.
      - 0.738 (``pix_tdata[11]``)
      - 3.174 ``clk_core``, 3.102 ``clk_cfg``
    * - shift slow
-     - 3.0
-     - 2.947 to 3.517
-     - 6.628 (``rst_cfg_n``)
-     - 1.680 (``scan_in[10]``)
-     - 8.839 ``clk_core``
+     - 3.1
+     - 2.951 to 3.740
+     - 5.655 (``rst_cfg_n``)
+     - 1.665 (``scan_in[10]``)
+     - 8.101 ``clk_core``
    * - capture slow
-     - 3.0
-     - 2.947 to 3.518
-     - 6.628 (``rst_cfg_n``)
-     - 1.680 (``scan_in[10]``)
-     - 11.508 ``clk_core``
+     - 3.1
+     - 2.951 to 3.740
+     - 5.655 (``rst_cfg_n``)
+     - 1.665 (``scan_in[10]``)
+     - 11.078 ``clk_core``
    * - shift and capture slow
      - 2.0
      - 2.913 to 3.842
@@ -846,17 +865,17 @@ redoes for it.
      - 1.687 (``scan_in[6]``)
      - 7.694 ``clk_core``
    * - shift fast
-     - 3.0
-     - 1.233 to 1.409
-     - 2.370 (``rst_cfg_n``)
-     - 0.706 (``scan_in[10]``)
-     - 3.375 ``clk_core``
+     - 3.1
+     - 1.214 to 1.473
+     - 2.127 (``rst_cfg_n``)
+     - 0.710 (``res_tready``)
+     - 3.153 ``clk_core``
    * - capture fast
-     - 3.0
-     - 1.233 to 1.409
-     - 2.370 (``rst_cfg_n``)
-     - 0.706 (``scan_in[10]``)
-     - 4.722 ``clk_core``
+     - 3.1
+     - 1.214 to 1.473
+     - 2.127 (``rst_cfg_n``)
+     - 0.710 (``res_tready``)
+     - 4.633 ``clk_core``
    * - shift and capture fast
      - 2.0
      - 1.224 to 1.570
@@ -864,33 +883,35 @@ redoes for it.
      - 0.738 (``pix_tdata[11]``)
      - 3.174 ``clk_core``
 
-The chip reads release 3.0's views in place of release 2.0's and times
-every port path again. The largest input hold falls by 7 ps at the slow
-corner and 32 ps at the fast one, but it now sits on other ports, so the
-chip's hold repair into the block is checked port by port. The
-clock-to-output range narrows at both ends, so the chip's setup and hold
-after the block's outputs both gain. The largest setup in shift and capture
-is on ``rst_cfg_n``, which the chip does not time from the views (Boundary
-timing against flat timing). Every minimum period stays below its mode's
-period.
+The chip reads release 3.1's views in place of release 2.0's and times
+every port path again. The largest input hold falls by 22 ps at the slow
+corner and 28 ps at the fast one, but it now sits on other ports, so the
+chip's hold repair into the block is checked port by port. The latest
+clock-to-output comes earlier at both corners, so the chip's setup after the
+block's outputs gains. The earliest comes later at the slow corner but earlier
+at the fast one (1.212 against 1.224 ns in func), so the chip's hold after
+the block's outputs loses up to 12 ps at the fast corner. The largest setup
+in shift and capture is on ``rst_cfg_n``, which the chip does not time from
+the views (Boundary timing against flat timing). Every minimum period stays
+below its mode's period.
 
 .. list-table:: Supply and capture
    :header-rows: 1
 
    * - figure
-     - release 3.0
+     - release 3.1
      - release 2.0
      - at the chip
    * - supply current at 1.25 times the typical power (level-0 workload)
-     - 52.2 mA (50.1 mW)
+     - 52.8 mA (50.7 mW)
      - 45.5 mA (43.7 mW)
      - the supply grid and its drop budget
    * - supply current at 1.25 times the steep-pose maximum
-     - 87.3 mA (83.8 mW)
+     - 87.8 mA (84.3 mW)
      - 77.2 mA (74.1 mW)
      - the supply grid and its drop budget
    * - capture charge from the 1.2 V supply
-     - 1.082 nJ, 0.90 nC
+     - 1.035 nJ, 0.86 nC
      - 1.052 nJ, 0.88 nC
      - the tester's supply and decoupling at the capture edge
 
@@ -902,35 +923,35 @@ sign-off's power check gives it.
    :header-rows: 1
 
    * - figure
-     - release 3.0, slow / fast
+     - release 3.1, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - least time between ``clk_core`` edges around a ``scan_en`` change
        (``make check-scan-en``)
-     - 8.634 / 6.839 ns
+     - 8.539 / 6.768 ns
      - 8.128 / 6.596 ns
      - nothing. The tester keeps 9 ns.
    * - latest ``scan_en`` load
-     - 2.415 / 1.241 ns
+     - 2.492 / 1.269 ns
      - 2.146 / 1.084 ns
      - nothing
    * - earliest ``scan_en`` load
-     - 0.549 / 0.251 ns
+     - 0.655 / 0.310 ns
      - 0.524 / 0.241 ns
      - nothing
    * - end of the tester's budget after the edge at the port
-     - 7.353 / 6.002 ns
+     - 7.382 / 5.992 ns
      - 7.366 / 5.985 ns
      - nothing. The budget stays 5 ns from the mean arrival.
    * - tree
-     - 1,322 buffers and inverters, 9,159 loads
+     - 1,327 buffers and inverters, 9,159 loads
      - 1,317 buffers and inverters, 9,145 loads
      - nothing
 
-The 9 ns gap still holds, with 0.366 ns to spare at the slow corner against
+The 9 ns gap still holds, with 0.461 ns to spare at the slow corner against
 0.872 ns in release 2.0. The test protocol is unchanged. The patterns must
-be generated again from release 3.0's netlist and chain file, whose chains
-hold 14 more flops and two more lockup latches.
+be generated again from release 3.1's netlist and chain file, whose chains
+hold 14 more flops and four fewer lockup latches.
 
 Releases 1.0 to 1.2
 -------------------

@@ -535,7 +535,8 @@ gate, and tree buffers left without a load are removed.
 
 The read data nets, from ``A_DOUT`` to the capture flop, are kept from
 repair (dont_touch), since repair had put one or two size 1 buffers on them.
-The SRAM clock arrivals and read slacks of the layout are given in run R17.
+The SRAM clock leads of the layout are given in the integration notes (Clocks),
+and the read slacks in run R18.
 
 Resets
 ------
@@ -851,8 +852,8 @@ the supply taps (RTL freeze), and the floorplan below.
   about 4,000 buffers on the net. ``make check-scan-en`` holds the tree to the
   gap that the integration notes state.
 * 83 spare clusters stand at a grid in the spine, the north strip and the
-  channels' middles, every register within 120 um of one (114.7 um at most
-  on release 3.0's record layout): 721 cells, 1.07% of the cells, 9,712.5
+  channels' middles, every register within 120 um of one (111.0 um at most
+  on release 3.1's record layout): 721 cells, 1.07% of the cells, 9,712.5
   um2 (``make check-spares``). Each
   holds a tie-low, a tie-high as a constant-1 source, a flop without scan,
   a mux, NAND, NOR and two inverters, and in the spine and north strip an

@@ -204,8 +204,9 @@ hand-off passed with no FAIL line, and ``signoff run signoff/vtt.toml
 
 The shift, capture and steep-pose power cases passed ``power`` and ``ir``
 with the record run's figures (36.351, 25.886 and 84.253 mW), and the run
-ended with status 0 after 76 min. CI (``.ci/run`` on a clean checkout, empty home) passed on commit
-817d9fa, which differs from 70eff10 only in documents (20 min).
+ended with status 0 after 76 min. CI (``.ci/run`` on a clean checkout,
+empty home) passed on commit 817d9fa, which differs from 70eff10 only in
+documents (20 min).
 
 What stays open: global routing ends 99 gcell edges over the adjusted
 capacity; the SRAM lead is set on estimated wires, so the read and skew
