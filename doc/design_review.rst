@@ -55,7 +55,8 @@ covered by release 3.0 (run R17).
      - ``rst_cfg_n`` alone during an update clears the inverse Hessian
        asynchronously while core flops capture it. ``rst_core_n`` alone
        clears ``busy`` asynchronously into the write-accept logic.
-     - Cross-domain flops reset synchronously. A cfg reset aborts the run and
+     - Cross-domain flops reset synchronously, but for the DONE and PKT_ERR
+       event flops, which keep a begun event through a core reset. A cfg reset aborts the run and
        drops the rest of a packet. A core-ready bit makes the cfg side refuse
        commands.
      - bench run ``test=resets``: each reset alone and both, at their

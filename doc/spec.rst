@@ -545,6 +545,11 @@ Resets
 has its own two-stage synchronizer in its own domain. Flops whose outputs
 cross into the other domain take their reset synchronously from their own
 domain's synchronized reset, so that they change only on a clock edge.
+The two core events that cross to ``clk_cfg``, DONE and PKT_ERR, are held
+for two ``clk_core`` cycles so that one ``clk_cfg`` edge sees each. Their
+flops have no reset, so that an event that has begun keeps its second cycle
+through a core reset, and none begins in reset, where the result output and
+the sequencer are idle.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,10 @@ Between the domains
 -------------------
 
 ``clk_cfg`` is ``clk_core`` divided by 2 and the paths are timed, so each side
-reads the other's flops directly. Every such flop resets synchronously. The
+reads the other's flops directly. Every such flop resets synchronously, but
+for the two event flops below, which have no reset. An event that has begun
+keeps its second cycle through a core reset, so that the ``clk_cfg`` edge in
+that cycle still sees it, and none begins in reset. The
 configuration registers' clock gates read ``core_busy`` and ``cmd_seen`` in
 their enables, so these crossings also end at gate enables.
 

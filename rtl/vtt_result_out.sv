@@ -99,14 +99,15 @@ module vtt_result_out
   assign begun = res_tvalid;
 
   // DONE EVENT
-  // The event crosses to the register clock, so it resets synchronously and is held for
-  // two cycles to span one edge of that clock
+  // The event crosses to the register clock, so it is held for two cycles to span one edge
+  // of that clock. It has no reset, so that one that has begun keeps its second cycle
+  // through a core reset and the register clock's edge in that cycle still sees it. None
+  // begins in reset, where res_tvalid is clear.
+  logic event_first;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_event <= 1'b0;
-    end else begin
-      done_event <= last_taken || done;
-    end
+    event_first <= last_taken;
+    done_event <= last_taken || event_first;
   end
 
 endmodule

@@ -261,15 +261,11 @@ module vtt_sequencer
   end
 
   // STATUS TO THE REGISTERS
-  logic event_first;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       tpl_valid <= 1'b0;
       tpl_wait <= 1'b0;
-      pkt_error_event <= 1'b0;
-      event_first <= 1'b0;
     end else begin
       busy <= state_next != IDLE && state_next != TEMPLATE;
       tpl_wait <= state_next == TEMPLATE;
@@ -278,9 +274,18 @@ module vtt_sequencer
       end else if (state == TEMPLATE && pkt_done) begin
         tpl_valid <= pkt_good;
       end
-      pkt_error_event <= packet_error || (pkt_error_event && event_first);
-      event_first <= packet_error;
     end
+  end
+
+  // The packet error crosses to the register clock, so it is held for two cycles to span
+  // one edge of that clock. It has no reset, so that one that has begun keeps its second
+  // cycle through a core reset and the register clock's edge in that cycle still sees it.
+  // None begins in reset, where the state is IDLE.
+  logic event_first;
+
+  always_ff @(posedge clk) begin
+    event_first <= packet_error;
+    pkt_error_event <= packet_error || event_first;
   end
 
   // RECORD FIELDS

@@ -9,7 +9,8 @@ LOCKSTEP_SEEDS     ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference-$(LOCKSTEP_COMMIT)
 LOCKSTEP_CURRENT   := $(LOCKSTEP_DIR)/current
 LOCKSTEP_RENAME    := tests/lockstep/rename_rtl.py
-LOCKSTEP_PATCH     := tests/lockstep/reference_template_ready.patch
+LOCKSTEP_READY     := tests/lockstep/reference_template_ready.patch
+LOCKSTEP_EVENTS    := tests/lockstep/reference_core_events.patch
 
 # The bench imports the package under its own name, so it gets release 2.0's copy, the
 # one it was signed off with
@@ -23,13 +24,17 @@ LOCKSTEP_FLAGS   := --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -Wno-fata
   $(addprefix lockstep-bench-,$(BENCH_RUNS)) $(addprefix lockstep-random-,$(LOCKSTEP_SEEDS))
 
 # RENAMED SOURCES
-# The reference gets the pixel input's ready repair, in which pix_tready also falls after a
-# discarded template packet. Release 2.0 differs from the current RTL only there.
-$(LOCKSTEP_REFERENCE)/files.f: $(LOCKSTEP_RENAME) $(LOCKSTEP_PATCH)
+# The reference gets the two repairs made since release 2.0, its only differences in function
+# from the current RTL. With the pixel input's, pix_tready also falls after a discarded
+# template packet. With the core events', a DONE or PKT_ERR pulse that has begun keeps its
+# second cycle through a core reset, so that the clk_cfg edge in that cycle still sets the
+# interrupt bit.
+$(LOCKSTEP_REFERENCE)/files.f: $(LOCKSTEP_RENAME) $(LOCKSTEP_READY) $(LOCKSTEP_EVENTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(LOCKSTEP_COMMIT) rtl | tar -x -C $(@D)
-	patch --quiet --forward -p1 -d $(@D) < $(LOCKSTEP_PATCH)
+	patch --quiet --forward -p1 -d $(@D) < $(LOCKSTEP_READY)
+	patch --quiet --forward -p1 -d $(@D) < $(LOCKSTEP_EVENTS)
 	python3 $(LOCKSTEP_RENAME) --prefix release20_ --out $(@D)/renamed --list $@ $(@D)/rtl/*.sv
 
 # The current copy is renamed on every call, and a file is written only when its text

@@ -1,6 +1,7 @@
 # UNIT BENCHES
 # Each bench in tests/unit builds on its own in Verilator with the package, the clock gate,
-# its unit's RTL files and the kit models of the top-level bench
+# its unit's RTL files and the kit models of the top-level bench. The result output and the
+# sequencer also take the register file, which samples their events on clk_cfg.
 UNIT_DIR     ?= build/unit
 UNIT_TIMEOUT ?= 600
 UNIT_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,9 +18,9 @@ UNIT_RTL_ncc         := vtt_ncc vtt_ncc_picker
 UNIT_RTL_pixel_in    := vtt_pixel_in
 UNIT_RTL_pyramid     := vtt_pyramid
 UNIT_RTL_regs        := vtt_regs
-UNIT_RTL_result_out  := vtt_result_out
+UNIT_RTL_result_out  := vtt_result_out vtt_regs
 UNIT_RTL_scan_groups := vtt_scan_groups
-UNIT_RTL_sequencer   := vtt_sequencer
+UNIT_RTL_sequencer   := vtt_sequencer vtt_regs
 UNIT_RTL_update      := vtt_update vtt_update_multiplier
 
 # UNIT_RTL_DIR points the benches at another copy of the RTL, with a UNIT_DIR of its own

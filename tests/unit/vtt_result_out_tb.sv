@@ -41,6 +41,50 @@ module vtt_result_out_tb;
     .res_tlast  (res_tlast)
   );
 
+  // REGISTER SIDE
+  // clk_cfg rises on every second clk edge, in the same time step, as the chip's divider gives.
+  // The register file takes the done event and the record's CONVERGED bit as in the chip.
+  logic        clk_cfg = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [9:0]  reg_addr = vtt_pkg::ADDR_IRQ_STATUS;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        irq;
+
+  always @(posedge clk) begin
+    clk_cfg = ~clk_cfg;
+  end
+
+  vtt_regs u_regs (
+    .clk_group        ({4{clk_cfg}}),
+    .rst_n            (cfg_rst_n),
+    .scan_en          (1'b0),
+    .reg_write        (reg_write),
+    .reg_read         (1'b0),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_wstrb        (4'hF),
+    .reg_error        (),
+    .reg_rdata        (reg_rdata),
+    .cmd_toggle       (),
+    .cfg_ready        (),
+    .pose             (),
+    .iter_limit       (),
+    .thresh_a         (),
+    .thresh_t         (),
+    .hinv             (),
+    .cmd_seen         (3'b000),
+    .core_ready       (1'b1),
+    .core_busy        (1'b0),
+    .tpl_valid        (1'b0),
+    .tpl_wait         (1'b0),
+    .done_event       (done_event),
+    .record_converged (status[0]),
+    .pkt_error_event  (1'b0),
+    .irq              (irq)
+  );
+
   int passes = 0;
   int errors = 0;
 
@@ -110,10 +154,13 @@ module vtt_result_out_tb;
 
   // STIMULUS
   int ready_percent = 100;
+  bit ready_manual = 1'b0;
 
   always @(posedge clk) begin
     #1;
-    res_tready <= $urandom_range(99) < ready_percent;
+    if (!ready_manual) begin
+      res_tready <= $urandom_range(99) < ready_percent;
+    end
   end
 
   task automatic cycles(input int count);
@@ -158,6 +205,141 @@ module vtt_result_out_tb;
     cycles(3);
   endtask
 
+  // CORE RESET AND THE DONE EVENT
+  // event_samples counts the clk_cfg edges that see the event, and status_time is the edge
+  // at which IRQ_STATUS first reads set after it was cleared
+  int  event_samples = 0;
+  time status_time = 0;
+
+  always @(posedge clk_cfg) begin
+    if (done_event) begin
+      event_samples++;
+    end
+    #1;
+    if (status_time == 0 && u_regs.irq_status != 3'b000) begin
+      status_time = $time - 1;
+    end
+  end
+
+  // A write is taken at the clk_cfg edge that follows the negedge it is raised at
+  task automatic register_write(input logic [9:0] address, input logic [31:0] data);
+    @(negedge clk);
+    while (clk_cfg) begin
+      @(negedge clk);
+    end
+    reg_addr = address;
+    reg_wdata = data;
+    reg_write = 1'b1;
+    @(negedge clk);
+    reg_write = 1'b0;
+    reg_addr = vtt_pkg::ADDR_IRQ_STATUS;
+  endtask
+
+  task automatic clear_interrupts(input logic [31:0] enable);
+    register_write(vtt_pkg::ADDR_IRQ_STATUS, 32'h7);
+    register_write(vtt_pkg::ADDR_IRQ_ENABLE, enable);
+    cycles(2);
+    check(reg_rdata[2:0] == 3'b000 && !irq, "IRQ_STATUS cleared");
+    event_samples = 0;
+    status_time = 0;
+  endtask
+
+  // Word 10 is taken at edge E, on a clk_cfg edge or between two, and the core reset is
+  // asserted 2.5 ns after edge E + reset_cycle and held for 8 cycles (none if negative)
+  task automatic done_case(input bit on_cfg_edge, input int reset_cycle, input bit converged);
+    string      what;
+    time        last_edge;
+    time        expected_time;
+    logic [2:0] expected_status;
+
+    what = $sformatf("word 10 %s a clk_cfg edge, %s, CONVERGED %0d",
+                     on_cfg_edge ? string'("on") : string'("off"),
+                     reset_cycle < 0 ? string'("no reset") : $sformatf("core reset in event cycle %0d", reset_cycle + 1),
+                     converged);
+    clear_interrupts(32'h1);
+    ready_manual = 1'b1;
+    @(negedge clk);
+    res_tready = 1'b1;
+    new_record();
+    status[0] = converged;
+    expected[0] = status;
+    start = 1'b1;
+    cycles(1);
+    start = 1'b0;
+
+    // Word 10 waits one cycle when the next edge has the other phase. At a negedge the next
+    // edge raises clk_cfg when clk_cfg is low.
+    forever begin
+      @(negedge clk);
+      if (res_tvalid && res_tlast && clk_cfg == !on_cfg_edge) break;
+      res_tready = !(res_tvalid && res_tlast);
+    end
+    res_tready = 1'b1;
+    @(posedge clk);
+    last_edge = $time;
+
+    fork
+      begin
+        #4;
+        check(done_event, $sformatf("%s: done_event low in its first cycle", what));
+        #8;
+        check(done_event, $sformatf("%s: done_event low in its second cycle", what));
+        #8;
+        check(!done_event, $sformatf("%s: done_event high after two cycles", what));
+      end
+      begin
+        if (reset_cycle >= 0) begin
+          repeat (reset_cycle) @(posedge clk);
+          #2.5;
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    cycles(4);
+
+    expected_status = {!converged, 1'b0, 1'b1};
+    expected_time = last_edge + (on_cfg_edge ? 16 : 8);
+    check(reg_rdata[2:0] == expected_status,
+          $sformatf("%s: IRQ_STATUS %b, expected %b", what, reg_rdata[2:0], expected_status));
+    check(irq, $sformatf("%s: irq low", what));
+    check(event_samples == 1, $sformatf("%s: clk_cfg saw the event at %0d edges", what, event_samples));
+    check(status_time == expected_time,
+          $sformatf("%s: IRQ_STATUS set at %0t, expected at %0t", what, status_time, expected_time));
+    clear_interrupts(32'h1);
+    cycles(8);
+    check(reg_rdata[2:0] == 3'b000 && !irq && event_samples == 0, $sformatf("%s: a second event", what));
+    ready_manual = 1'b0;
+  endtask
+
+  // Word 10 is shown with res_tready high when the core reset is asserted, before the edge
+  // that would take it, and res_tready stays high through the reset
+  task automatic done_in_reset();
+    clear_interrupts(32'h1);
+    ready_manual = 1'b1;
+    @(negedge clk);
+    res_tready = 1'b1;
+    new_record();
+    start = 1'b1;
+    cycles(1);
+    start = 1'b0;
+    @(negedge clk);
+    while (!(res_tvalid && res_tlast)) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    repeat (8) begin
+      @(negedge clk);
+      check(!done_event, "done_event in reset");
+    end
+    rst_n = 1'b1;
+    cycles(6);
+    check(reg_rdata[2:0] == 3'b000 && !irq && event_samples == 0, "an event began in reset");
+    ready_manual = 1'b0;
+  endtask
+
   initial begin
     $urandom(7);
 
@@ -165,6 +347,7 @@ module vtt_result_out_tb;
     cycles(3);
     check(!res_tvalid && !res_tlast && res_tdata == '0 && !begun && !done && !done_event, "outputs low in reset");
     rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
     cycles(2);
 
     // Full rate, then back-pressure
@@ -221,6 +404,17 @@ module vtt_result_out_tb;
     send(60);
 
     check(records_seen == 11, $sformatf("records sent %0d", records_seen));
+
+    // Core reset in the done event, on both phases of clk_cfg
+    for (int phase = 1; phase >= 0; phase--) begin
+      for (int reset_cycle = -1; reset_cycle <= 1; reset_cycle++) begin
+        done_case(1'(phase), reset_cycle, 1'b0);
+        done_case(1'(phase), reset_cycle, 1'b1);
+      end
+    end
+    done_in_reset();
+    check(records_seen == 23, $sformatf("records sent %0d", records_seen));
+
     $display("vtt_result_out_tb: %0d passed, %0d failed", passes, errors);
     if (errors != 0) begin
       $fatal(1, "vtt_result_out_tb FAIL");

@@ -167,15 +167,97 @@ module vtt_sequencer_tb;
     rst_n = 1'b1;
   endtask
 
+  // REGISTER SIDE
+  // The register file takes the interrupt events on clk_cfg, which rises at the clk edges at
+  // which the cfg model above moves. Its commands are left unused.
+  logic        clk_cfg = 1'b1;
+  logic        reg_write = 1'b0;
+  logic [9:0]  reg_addr = ADDR_IRQ_STATUS;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        irq;
+
+  always @(posedge clk) begin
+    clk_cfg = !clk_cfg;
+  end
+
+  vtt_regs u_regs (
+    .clk_group        ({4{clk_cfg}}),
+    .rst_n            (cfg_rst_n),
+    .scan_en          (1'b0),
+    .reg_write        (reg_write),
+    .reg_read         (1'b0),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_wstrb        (4'hF),
+    .reg_error        (),
+    .reg_rdata        (reg_rdata),
+    .cmd_toggle       (),
+    .cfg_ready        (),
+    .pose             (),
+    .iter_limit       (),
+    .thresh_a         (),
+    .thresh_t         (),
+    .hinv             (),
+    .cmd_seen         (cmd_seen),
+    .core_ready       (core_ready),
+    .core_busy        (busy),
+    .tpl_valid        (tpl_valid),
+    .tpl_wait         (tpl_wait),
+    .done_event       (1'b0),
+    .record_converged (record_status[0]),
+    .pkt_error_event  (pkt_error_event),
+    .irq              (irq)
+  );
+
+  // event_samples counts the clk_cfg edges that see the event, and status_time is the edge
+  // at which IRQ_STATUS first reads set after it was cleared
+  int  event_samples = 0;
+  time status_time = 0;
+
+  always @(posedge clk_cfg) begin
+    if (pkt_error_event) begin
+      event_samples++;
+    end
+    #1;
+    if (status_time == 0 && u_regs.irq_status != 3'b000) begin
+      status_time = $time - 1;
+    end
+  end
+
+  // A write is taken at the clk_cfg edge that follows the negedge it is raised at
+  task automatic register_write(logic [9:0] address, logic [31:0] data);
+    @(negedge clk);
+    while (clk_cfg) begin
+      @(negedge clk);
+    end
+    reg_addr = address;
+    reg_wdata = data;
+    reg_write = 1'b1;
+    @(negedge clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_IRQ_STATUS;
+  endtask
+
+  task automatic clear_interrupts(logic [31:0] enable);
+    register_write(ADDR_IRQ_STATUS, 32'h7);
+    register_write(ADDR_IRQ_ENABLE, enable);
+    repeat (2) @(negedge clk);
+    if (reg_rdata[2:0] != 3'b000 || irq) fail("IRQ_STATUS not cleared");
+    event_samples = 0;
+    status_time = 0;
+  endtask
+
   // EVENT LOG
   string events [$];
   logic  error_in_1 = 1'b0;
   logic  error_in_2 = 1'b0;
 
-  // A discarded packet holds pkt_error_event for the two cycles after pkt_done
+  // A discarded packet holds pkt_error_event for the two cycles after pkt_done, the second
+  // also through a core reset, and none begins in reset
   always @(posedge clk) begin
     error_in_1 <= rst_n && pkt_done && !pkt_good && pix_mode != PIX_NONE;
-    error_in_2 <= rst_n && error_in_1;
+    error_in_2 <= error_in_1;
   end
 
   always @(negedge clk) begin
@@ -187,7 +269,7 @@ module vtt_sequencer_tb;
     if (pix_drop) events.push_back("pix_drop");
     if (pkt_error_event && error_in_1) events.push_back("packet_error");
 
-    if (rst_n && pkt_error_event !== (error_in_1 || error_in_2)) begin
+    if (pkt_error_event !== (error_in_1 || error_in_2)) begin
       fail($sformatf("pkt_error_event %b, expected %b", pkt_error_event, error_in_1 || error_in_2));
     end
     if (busy === 1'bx || core_ready === 1'bx || tpl_valid === 1'bx || tpl_wait === 1'bx) begin
@@ -868,6 +950,106 @@ module vtt_sequencer_tb;
     if (cmd_toggle !== pattern || !tpl_valid) fail("toggles not set");
   endtask
 
+  // CORE RESET IN A PACKET ERROR
+  // A discarded packet ends in the cycle before edge S, which begins the event, on a clk_cfg
+  // edge or between two. The core reset is asserted 2 ns after edge S + reset_cycle and held
+  // for 8 cycles (none if negative). A window case needs the reset, which ends its run.
+  task automatic packet_error_case(pix_mode_t mode, logic on_cfg_edge, int reset_cycle);
+    string      what;
+    string      expected [$];
+    time        event_edge;
+    time        expected_time;
+
+    what = $sformatf("%s packet error begun %s a clk_cfg edge, %s",
+                     mode == PIX_TEMPLATE ? string'("template") : string'("window"),
+                     on_cfg_edge ? string'("on") : string'("off"),
+                     reset_cycle < 0 ? string'("no reset") : $sformatf("core reset in event cycle %0d", reset_cycle + 1));
+    if (mode == PIX_WINDOW && !tpl_valid) begin
+      load_template(1'b1);
+    end
+    clear_interrupts(32'h2);
+    command(mode == PIX_TEMPLATE ? CMD_TPL_LOAD : CMD_START);
+    wait_taken();
+
+    // At a negedge the next edge raises clk_cfg when clk_cfg is low
+    @(negedge clk);
+    while (clk_cfg != !on_cfg_edge) begin
+      @(negedge clk);
+    end
+    if (pix_mode != mode) fail($sformatf("%s: pix_mode %s", what, pix_mode.name()));
+    pkt_done = 1'b1;
+    pkt_good = 1'b0;
+    @(posedge clk);
+    event_edge = $time;
+
+    fork
+      begin
+        #5;
+        if (!pkt_error_event) fail($sformatf("%s: pkt_error_event low in its first cycle", what));
+        pkt_done = 1'b0;
+        #10;
+        if (!pkt_error_event) fail($sformatf("%s: pkt_error_event low in its second cycle", what));
+        #10;
+        if (pkt_error_event) fail($sformatf("%s: pkt_error_event high after two cycles", what));
+      end
+      begin
+        if (reset_cycle >= 0) begin
+          repeat (reset_cycle) @(posedge clk);
+          #2;
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+
+    if (reset_cycle >= 0) begin
+      check_ready_after_release(what);
+      record_number = 0;
+    end
+    repeat (4) @(negedge clk);
+    expected_time = event_edge + (on_cfg_edge ? 20 : 10);
+    if (reg_rdata[2:0] != 3'b010) fail($sformatf("%s: IRQ_STATUS %b, expected 010", what, reg_rdata[2:0]));
+    if (!irq) fail($sformatf("%s: irq low", what));
+    if (event_samples != 1) fail($sformatf("%s: clk_cfg saw the event at %0d edges", what, event_samples));
+    if (status_time != expected_time) begin
+      fail($sformatf("%s: IRQ_STATUS set at %0t, expected at %0t", what, status_time, expected_time));
+    end
+    expected.push_back("packet_error");
+    expect_events(expected, what);
+    if (busy || tpl_wait || tpl_valid) fail($sformatf("%s: not idle without a template", what));
+
+    clear_interrupts(32'h2);
+    repeat (8) @(negedge clk);
+    if (reg_rdata[2:0] != 3'b000 || irq || event_samples != 0) fail($sformatf("%s: a second event", what));
+  endtask
+
+  // The core reset is asserted 2 ns after pkt_done rises for a discarded template packet,
+  // before the edge that would begin the event, and pkt_done stays high through the reset
+  task automatic packet_error_in_reset();
+    string expected [$];
+    clear_interrupts(32'h2);
+    command(CMD_TPL_LOAD);
+    wait_taken();
+    @(negedge clk);
+    pkt_done = 1'b1;
+    pkt_good = 1'b0;
+    #2;
+    rst_n = 1'b0;
+    repeat (8) begin
+      @(negedge clk);
+      if (pkt_error_event) fail("pkt_error_event in reset");
+    end
+    pkt_done = 1'b0;
+    rst_n = 1'b1;
+    check_ready_after_release("packet error in reset");
+    record_number = 0;
+    repeat (6) @(negedge clk);
+    if (reg_rdata[2:0] != 3'b000 || irq || event_samples != 0) fail("an event began in reset");
+    expect_events(expected, "packet error in reset");
+  endtask
+
   initial begin
     string states [10];
     logic [2:0][7:0] limits;
@@ -1052,6 +1234,15 @@ module vtt_sequencer_tb;
     // A COMMAND RIGHT AFTER READY
     load_template(1'b1);
     tracking_run(24'h00_01_00, 0, "first run after the resets");
+
+    // CORE RESET IN A PACKET ERROR, ON BOTH PHASES OF CLK_CFG
+    for (int phase = 1; phase >= 0; phase--) begin
+      for (int reset_cycle = -1; reset_cycle <= 1; reset_cycle++) begin
+        packet_error_case(PIX_TEMPLATE, 1'(phase), reset_cycle);
+      end
+      packet_error_case(PIX_WINDOW, 1'(phase), 0);
+    end
+    packet_error_in_reset();
 
     foreach (endings[i]) begin
       if (endings[i] == 0) fail($sformatf("no run ended with ending %0d", i));
