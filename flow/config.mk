@@ -46,6 +46,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.64
+# The placer's routability pass swells cells until the routes it estimates reach this
+# share of capacity. At its default of 1.0 it stopped with the top 1% of the die at 1.16
+# of that, and global routing ended 60 gcell edges over by 83 tracks, most of them where
+# the register file crowded the strip above lane 1's column. At 0.9 it ended 42 by 57
+# on the same netlist (run R19).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # Timing-driven placement weights nets only, and keeps none of its trial repairs
 export GPL_KEEP_OVERFLOW = 0
 # scan_en gets a buffer tree by location before any repair, then the spare clusters go

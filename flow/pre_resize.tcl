@@ -23,37 +23,50 @@ utl::info FLW 945 "SRAM read data: $read_nets nets kept from repair"
 # The pixel pins enter on Metal5 over lane 0's two lowest banks, about 1 mm from the
 # pixel input's logic in the spine. Left to placement, each port buffer stood next to that
 # logic, so the chip's driver saw the whole wire, which the timing views lump into the
-# pin (input hold 21 ps optimistic at the slow corner, run R17). The buffers go to the
-# channel between lane 0's first two window banks, the nearest rows to the pins, and the
-# long wire lies behind them.
+# pin (input hold 21 ps optimistic at the slow corner, run R17). The buffers therefore
+# stand in the nearest rows to the pins, with the long wire behind them.
+# Over the banks a port net can turn only in the 14.7 um strip west of the column, which
+# has 47 vertical tracks. With all 66 buffers in the channel above window bank 0, 63 nets
+# climbed that strip and global routing ended 392 tracks over there (run R19). A pin over
+# the template bank therefore gets its buffer in the south channel, and a pin over window
+# bank 0 in the channel above it, so that each half of the strip carries about 33 nets.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set lane0 {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match {g_lane\\\[0\\\].u_lane.g_bank\\\[[01]\\\]*} [$inst getName]]} {
-    lappend lane0 [$inst getBBox]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  switch -glob -- [$inst getName] {
+    {g_lane\\\[0\\\].u_lane.u_template*} {set template [$inst getBBox]}
+    {g_lane\\\[0\\\].u_lane.g_bank\\\[0\\\]*} {set window0 [$inst getBBox]}
+    {g_lane\\\[0\\\].u_lane.g_bank\\\[1\\\]*} {set window1 [$inst getBBox]}
   }
 }
-set channel_y0 [tcl::mathfunc::min {*}[lmap box $lane0 {$box yMax}]]
-set channel_y1 [tcl::mathfunc::max {*}[lmap box $lane0 {$box yMin}]]
-set buffer_y [expr {($channel_y0 + $channel_y1) / 2}]
+set split_y [expr {([$template yMax] + [$window0 yMin]) / 2}]
+set south_y [expr {([$core yMin] + [$template yMin]) / 2}]
+set north_y [expr {([$window0 yMax] + [$window1 yMin]) / 2}]
 # East of the spare cluster that serves the banks' capture flops at the channel's west end
 set buffer_x [expr {[$core xMin] + round(180.0 * $dbu)}]
-set moved 0
+set placed [dict create south 0 north 0]
 foreach port [$block getBTerms] {
   if {![string match pix_* [$port getName]] || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
     continue
   }
+  set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+  set side [expr {$pin_y < $split_y ? "south" : "north"}]
+  set buffer_y [expr {$side eq "south" ? $south_y : $north_y}]
   foreach iterm [[$port getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      $inst setLocation [expr {$buffer_x + ($moved % 8) * round(4.8 * $dbu)}] \
-        [expr {$buffer_y + ($moved / 8 - 4) * round(3.78 * $dbu)}]
+      set index [dict get $placed $side]
+      $inst setLocation [expr {$buffer_x + ($index % 8) * round(4.8 * $dbu)}] \
+        [expr {$buffer_y + ($index / 8 - 2) * round(3.78 * $dbu)}]
       $inst setPlacementStatus PLACED
-      incr moved
+      dict incr placed $side
     }
   }
 }
-utl::info FLW 946 [format "Pixel input buffers: %d placed at (%.1f, %.1f) between lane 0's window banks 0 and 1" \
-  $moved [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]]
+utl::info FLW 946 [format "Pixel input buffers: %d in the south channel at y %.1f, %d between window banks 0 and 1 at y %.1f, from x %.1f" \
+  [dict get $placed south] [expr {double($south_y) / $dbu}] [dict get $placed north] [expr {double($north_y) / $dbu}] \
+  [expr {double($buffer_x) / $dbu}]]
