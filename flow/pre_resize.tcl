@@ -26,10 +26,10 @@ utl::info FLW 945 "SRAM read data: $read_nets nets kept from repair"
 # pin (input hold 21 ps optimistic at the slow corner, run R17). The buffers therefore
 # stand in the nearest rows to the pins, with the long wire behind them.
 # Over the banks a port net can turn only in the 14.7 um strip west of the column, which
-# has 47 vertical tracks. With all 66 buffers in the channel above window bank 0, 63 nets
-# climbed that strip and global routing ended 392 tracks over there (run R19). A pin over
-# the template bank therefore gets its buffer in the south channel, and a pin over window
-# bank 0 in the channel above it, so that each half of the strip carries about 33 nets.
+# has 47 vertical tracks, so the buffers are split by pin height: a pin over the template
+# bank gets its buffer in the south channel, and a pin over window bank 0 in the channel
+# above it. Each half of the strip then carries about 33 nets, where all 66 buffers above
+# window bank 0 had 63 climbing it (run R19).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
