@@ -3,28 +3,29 @@ Integration notes
 
 These notes list what the chip must provide to Mudbank-VTT and what the
 block hands over. The block's function and timing are in the specification
-and the interface specification. They describe release 3.1, which is release
-3.0's function and timing grade with one repair to ``pix_tready``, laid out
-anew inside release 2.0's footprint. ``clk_core`` runs at 7.5 ns (133.3 MHz)
-and ``clk_cfg`` at 15 ns (66.7 MHz). The ports, the registers (ID 0x5654_0003
+and the interface specification. They describe release 3.2, which is release
+3.1's function with one repair to the core events, laid out anew inside
+release 2.0's footprint. ``clk_core`` runs at 7.5 ns (133.3 MHz) and
+``clk_cfg`` at 15 ns (66.7 MHz). The ports, the registers (ID 0x5654_0003
 included) and the port timing in every functional cycle are release 2.0's,
-except that ``pix_tready`` also falls in the cycle after the last beat of a
-discarded template packet (interface specification, Packets on ``pix_``).
-The lockstep comparison with release 2.0 applies the same repair to release
-2.0's copy and compares every output in every cycle (testbench notes,
-Lockstep comparison).
+with two exceptions. ``pix_tready`` also falls in the cycle after the last
+beat of a discarded template packet (interface specification, Packets on
+``pix_``), and a DONE or PKT_ERR event that has begun keeps its second
+``clk_core`` cycle through a core reset, so that IRQ_STATUS still takes it
+(specification, Resets). The lockstep comparison with release 2.0 applies
+both repairs to release 2.0's copy and compares every output in every cycle
+(testbench notes, Lockstep comparison).
 
-Release 3.1 is a drop-in for release 2.0's footprint: the same die, the same
+Release 3.2 is a drop-in for release 2.0's footprint: the same die, the same
 249 signal pins at the same places and in the same order, and the same ten
 supply taps. The claim is the footprint alone. The clock tree, the timing
 views and the supply current are new, and a chip built around release 2.0
 re-times the block's boundary from the figures of this release. The
-section Release 3.1 against release 2.0 sets them side by side.
+section Release 3.2 against release 2.0 sets them side by side.
 
-Release 3.1 is commit 70eff10, signed off in run R18 (``SIGNOFF PASS vtt:
-32 passed``). The figures below were measured on its record layout (final
-DEF 7371a26027d45321cc323f6d112bea20), which the release run rebuilt from a
-clean checkout to the same DEF. Releases 1.0 to 1.2 at the end
+Release 3.2 is signed off in run R19 (``SIGNOFF PASS vtt: 30 passed``). The
+figures below were measured on its layout, the record layout of run R19
+(final DEF ad401299129e2f1c9d6baf65b4a7ee3e). Releases 1.0 to 1.2 at the end
 gives what differs for a chip built around their footprint.
 
 Outline and pins
@@ -82,14 +83,14 @@ The west column spans x 14.72 to 799.20 um and the east one 1,562.40 to
 the router. They stand 4.64 um and 2.24 um off the core's west and east
 edges, and those strips hold no cells.
 
-Releases 2.0, 3.0 and 3.1 keep release 1.2's edges for every interface, but
+Releases 2.0 and 3.0 to 3.2 keep release 1.2's edges for every interface, but
 nothing else of its footprint:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - releases 2.0, 3.0 and 3.1
+     - releases 2.0 and 3.0 to 3.2
      - release 1.2
    * - die
      - 2,359.20 x 1,485.54 um
@@ -131,7 +132,7 @@ Clocks
   ``clk_core`` through the block's clock mux while ``scan_mode`` is 1.
 * The block's trees of both clocks are built together, with the group gates
   and the functional clock gates inside them. The insertion delay from the
-  clock port is at most 2.499 ns at the slow corner and 1.083 ns at the fast
+  clock port is at most 2.611 ns at the slow corner and 1.132 ns at the fast
   corner in every mode (``make check-clock``). The chip's tree sees the
   block's clock ports as sinks with that latency.
 
@@ -139,9 +140,8 @@ Each SRAM is clocked ahead of its 64 capture flops, since at 7.5 ns the
 macro's clock-to-output leaves almost no time for the read wire
 (specification, SRAM clocks ahead). The clock script moves an SRAM's clock
 gate up its branch after the tree is built. On the record layout it moved
-eight of the ten, and the clock gates of lane 1's window banks 2 and 3 stay
-on their leaf nets. At the tree stage, on placement parasitics, each SRAM
-clock came this far ahead of the mean clock arrival at its capture flops:
+all ten. At the tree stage, on placement parasitics, each SRAM clock came
+this far ahead of the mean clock arrival at its capture flops:
 
 .. list-table::
    :header-rows: 1
@@ -152,35 +152,35 @@ clock came this far ahead of the mean clock arrival at its capture flops:
      - lane 1 slow
      - lane 1 fast
    * - template
-     - 0.180 ns
-     - 0.100 ns
-     - 0.269 ns
-     - 0.105 ns
+     - 0.192 ns
+     - 0.081 ns
+     - 0.192 ns
+     - 0.072 ns
    * - window 0
-     - 0.206 ns
-     - 0.097 ns
-     - 0.186 ns
-     - 0.092 ns
-   * - window 1
-     - 0.173 ns
-     - 0.092 ns
-     - 0.233 ns
-     - 0.123 ns
-   * - window 2
-     - 0.218 ns
+     - 0.190 ns
+     - 0.075 ns
+     - 0.214 ns
      - 0.095 ns
-     - 0.096 ns
+   * - window 1
+     - 0.131 ns
      - 0.059 ns
+     - 0.147 ns
+     - 0.042 ns
+   * - window 2
+     - 0.168 ns
+     - 0.069 ns
+     - 0.252 ns
+     - 0.092 ns
    * - window 3
-     - 0.202 ns
-     - 0.107 ns
-     - 0.094 ns
-     - 0.033 ns
+     - 0.184 ns
+     - 0.073 ns
+     - 0.256 ns
+     - 0.109 ns
 
 The SRAM clock pins are therefore the earliest sinks of the routed tree, and
 the skew over every sink, SRAM clock pins included, is larger than it would
 be for the registers alone. Sign-off's clock skew over the registers is
-0.228 ns. The chip sees none of this beyond the insertion delay at the
+0.272 ns. The chip sees none of this beyond the insertion delay at the
 ports. The routed tree of the record layout gives these arrivals
 (``make check-clock``, 83 spare flops with tied clocks left out):
 
@@ -192,34 +192,35 @@ ports. The routed tree of the record layout gives these arrivals
      - ``clk_cfg`` sinks
      - skew over every sink
    * - func, slow
-     - 6,379 from 2.089 to 2.499 ns
-     - 2,393 from 2.257 to 2.452 ns
-     - 0.410 ns
+     - 6,380 from 2.134 to 2.611 ns
+     - 2,393 from 2.408 to 2.554 ns
+     - 0.477 ns
    * - func, fast
-     - 6,379 from 0.870 to 1.083 ns
-     - 2,393 from 0.946 to 1.027 ns
-     - 0.213 ns
+     - 6,380 from 0.902 to 1.103 ns
+     - 2,393 from 1.043 to 1.132 ns
+     - 0.230 ns
    * - shift, slow
-     - 8,762 from 2.260 to 2.499 ns
+     - 8,763 from 2.325 to 2.611 ns
      - (on ``clk_core``)
-     - 0.240 ns
+     - 0.286 ns
    * - shift, fast
-     - 8,762 from 0.947 to 1.083 ns
+     - 8,763 from 0.986 to 1.103 ns
      - (on ``clk_core``)
-     - 0.136 ns
+     - 0.117 ns
    * - capture, slow
-     - 8,772 from 2.089 to 2.499 ns
+     - 8,773 from 2.134 to 2.611 ns
      - (on ``clk_core``)
-     - 0.410 ns
+     - 0.477 ns
    * - capture, fast
-     - 8,772 from 0.870 to 1.083 ns
+     - 8,773 from 0.902 to 1.103 ns
      - (on ``clk_core``)
-     - 0.213 ns
+     - 0.201 ns
 
 In shift the ten SRAM clock pins carry no clock. The earliest sink in func
-and capture is the clock pin of lane 1's template bank, and the latest is a
-flop of the update unit in every mode. The limits are 3.0 ns of insertion
-delay and 0.6 ns of skew.
+and capture is the clock pin of lane 1's window bank 2. The latest is a flop
+of the NCC search in every mode, except in func at the fast corner, where it
+is a flop of the inverse Hessian registers on ``clk_cfg``. The limits are
+3.0 ns of insertion delay and 0.6 ns of skew.
 
 Resets
 ------
@@ -240,8 +241,9 @@ that follows them.
      - 8 ``clk_core`` cycles
      - the core to idle, template-valid and the record counter cleared,
        ``pix_tready`` and ``res_tvalid`` low. The registers keep their values,
-       and the cfg side answers command writes with SLVERR until the core is
-       ready again.
+       a DONE or PKT_ERR event that has begun still sets IRQ_STATUS, and the
+       cfg side answers command writes with SLVERR until the core is ready
+       again.
    * - ``rst_cfg_n``
      - 8 ``clk_core`` cycles
      - the registers to their reset values and the AXI4-Lite ready signals
@@ -290,7 +292,7 @@ Test
   ports, and the ordered flops and lockup latches follow it from
   ``scan_in`` to ``scan_out``. Chains 4g to 4g+3 belong to group g, and
   ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. On the record
-  layout the 16 chains hold 547 or 548 flops each, 8,754 in all, with 22
+  layout the 16 chains hold 547 or 548 flops each, 8,755 in all, with 18
   lockup latches (``make check-chains``).
 * Every register is on a chain except the ring, the four reset synchronizer
   stages and the 83 spare flops. The two registers that release 1.2 put on
@@ -298,11 +300,11 @@ Test
   ordinary scan flops here, so the tester masks no capture.
 * Sign-off's power check, run in the capture mode on the routed netlist over
   one 40 ns capture period of bench run ``test=shift`` (the capture edge
-  after 4,000 shift edges with random scan data), gives 25.9 mW over the
-  period, or 1.035 nJ. Leakage is 0.8 pJ of it, so the capture edge draws
-  1.035 nJ, 0.86 nC from the 1.2 V supply of the check's typical corner. A
-  shift edge draws 0.364 nJ (36.4 mW at 100 MHz), so a capture edge is 2.8
-  shift edges. Averaged over the capture period the current is 22 mA, against
+  after 4,000 shift edges with random scan data), gives 19.1 mW over the
+  period, or 0.766 nJ. Leakage is 0.8 pJ of it, so the capture edge draws
+  0.766 nJ, 0.64 nC from the 1.2 V supply of the check's typical corner. A
+  shift edge draws 0.365 nJ (36.5 mW at 100 MHz), so a capture edge is 2.1
+  shift edges. Averaged over the capture period the current is 16 mA, against
   30 mA in shift. The charge depends on the pattern, and Power below gives
   both cases with their IR drop.
 
@@ -326,12 +328,12 @@ load's setup and the 0.25 ns uncertainty, less the capture clock's arrival
 at the load. We set it at release 1.0, where the layout of run R11 needed
 8.240 ns, and rounded it up to 9 ns. The bound binds at the rising change
 after the capture edge, where the tester's 10 ns shift period meets it. At
-the falling change the 40 ns capture period is longer. Release 3.1 keeps the
+the falling change the 40 ns capture period is longer. Release 3.2 keeps the
 bound, and the layout flow times the logic loads of ``scan_en`` against it
 instead of the functional period (timing constraints, Exceptions).
 
-On the record layout the tree has 1,327 buffers and inverters and 9,159
-loads: the ``SCE`` pins of the 8,754 scan flops and of the 377 functional
+On the record layout the tree has 1,321 buffers and inverters and 9,160
+loads: the ``SCE`` pins of the 8,755 scan flops and of the 377 functional
 clock gates, the ``GATE`` pins of the ten SRAM clock gates and 18 logic
 inputs, the group enables and the ring's next state among them.
 
@@ -343,18 +345,19 @@ inputs, the group enables and the ring's next state among them.
      - earliest load
      - least time between edges in capture timing
    * - slow
-     - 2.492 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[32]``
-     - 0.655 ns
-     - 8.539 ns, at ``GATE`` of the group gate
-       ``u_scan_groups.g_group[1].u_core_gate``
+     - 2.378 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[22]``
+     - 0.649 ns
+     - 8.639 ns, at ``GATE`` of the group gate
+       ``u_scan_groups.g_group[2].u_core_gate``
    * - fast
-     - 1.269 ns, ``SCE`` of ``g_lane[0].u_lane.g_bank[3].captured[32]``
-     - 0.310 ns
-     - 6.768 ns, at ``SCE`` of the same flop
+     - 1.179 ns, ``SCE`` of ``g_lane[1].u_lane.g_bank[0].captured[22]``
+     - 0.333 ns
+     - 6.760 ns, at ``SCE`` of the clock gate
+       ``u_ncc.u_accumulate_gate``
 
 ``make check-scan-en`` measures the tree of the routed layout at both
 corners and fails if capture timing needs more than ``SCAN_EN_GAP_NS``
-(9 ns). The tester's budget ends 7.382 ns (slow) and 5.992 ns (fast) after
+(9 ns). The tester's budget ends 7.457 ns (slow) and 6.022 ns (fast) after
 the ``clk_core`` edge at the port, which is where ``scan_en`` reaches it at
 the latest.
 
@@ -369,7 +372,7 @@ data, since no SRAM word is written) are not compared. The routed shift
 counts the timing checks on the functional gates' ``GATE`` pins apart from
 the others, since ``SCE`` holds those gates open in shift. ``make
 scan-sim-se-short`` repeats the capture at the slow corner with the first
-shift edge earlier by half the tree's latest load (7.2 ns after the capture
+shift edge earlier by half the tree's latest load (7.4 ns after the capture
 edge on the record layout) and passes only if the unload then mismatches.
 
 Power
@@ -380,7 +383,7 @@ at five TopMetal1 taps per rail, three on the north edge and two on the
 south. Each tap is 10 um wide and 5 um deep on the die edge and is the end of
 one of its rail's TopMetal1 straps. The abstract carries the taps as the
 block's supply pins. The positions were fixed at release 2.0's RTL freeze,
-releases 3.0 and 3.1 keep them, and they are measured from the die's
+releases 3.0 to 3.2 keep them, and they are measured from the die's
 southwest corner.
 
 .. list-table::
@@ -423,27 +426,27 @@ room for them.
      - drop on ``VDD``
      - drop on ``VSS``
    * - typical: both lanes iterating at level 0 (bench run ``test=workload``)
-     - 50.7 mW
-     - 14.6, 10.6, 16.4, 9.2 mW
-     - 0.50%
-     - 0.60%
+     - 50.2 mW
+     - 14.6, 10.4, 16.3, 9.0 mW
+     - 0.52%
+     - 0.55%
    * - maximum: steep pose at level 0 (bench run ``+test=workload +seed=1
        +cases=tests/cases/steep``, 288,950 to 314,870 ns)
-     - 84.3 mW
-     - 45.4, 11.2, 18.2, 9.4 mW
-     - 0.65%
-     - 0.74%
+     - 83.9 mW
+     - 45.4, 11.1, 18.1, 9.3 mW
+     - 0.67%
+     - 0.69%
    * - shift: bench run ``test=shift`` at 100 MHz with random scan data
-     - 36.4 mW
-     - 1.4, 6.0, 19.5, 9.5 mW
-     - 0.36%
-     - 0.34%
+     - 36.5 mW
+     - 1.4, 6.1, 19.3, 9.7 mW
+     - 0.35%
+     - 0.31%
    * - capture: one 40 ns capture period of bench run ``test=shift`` at
        25 MHz
-     - 25.9 mW
-     - 9.2, 2.9, 7.5, 6.3 mW
-     - 0.24%
-     - 0.23%
+     - 19.1 mW
+     - 8.6, 2.1, 4.2, 4.2 mW
+     - 0.16%
+     - 0.16%
 
 Release 1.2 took 125.6 mW in the workload's window and 37.3 mW in shift.
 
@@ -581,37 +584,37 @@ block's clock port. Clock-to-output covers 91 of the 93 outputs, since
      - largest hold
      - minimum period
    * - func slow
-     - 2.942 to 3.740 ns
-     - 3.529 ns (``cfg_awvalid``)
-     - 1.665 ns (``scan_in[10]``)
-     - 7.419 ns ``clk_core``, 8.101 ns ``clk_cfg``
+     - 2.900 to 3.580 ns
+     - 3.194 ns (``cfg_awvalid``)
+     - 1.792 ns (``scan_in[15]``)
+     - 7.408 ns ``clk_core``, 7.886 ns ``clk_cfg``
    * - func fast
-     - 1.212 to 1.472 ns
-     - 1.317 ns (``cfg_awvalid``)
-     - 0.710 ns (``res_tready``)
-     - 3.153 ns ``clk_core``, 3.046 ns ``clk_cfg``
+     - 1.232 to 1.446 ns
+     - 1.232 ns (``cfg_awvalid``)
+     - 0.752 ns (``scan_in[15]``)
+     - 3.009 ns ``clk_core``, 2.990 ns ``clk_cfg``
    * - shift slow
-     - 2.951 to 3.740 ns
-     - 5.655 ns (``rst_cfg_n``)
-     - 1.665 ns (``scan_in[10]``)
-     - 8.101 ns ``clk_core``
+     - 2.900 to 3.580 ns
+     - 6.248 ns (``rst_cfg_n``)
+     - 1.792 ns (``scan_in[15]``)
+     - 7.886 ns ``clk_core``
    * - shift fast
-     - 1.214 to 1.473 ns
-     - 2.127 ns (``rst_cfg_n``)
-     - 0.710 ns (``res_tready``)
-     - 3.153 ns ``clk_core``
+     - 1.232 to 1.446 ns
+     - 2.277 ns (``rst_cfg_n``)
+     - 0.752 ns (``scan_in[15]``)
+     - 3.009 ns ``clk_core``
    * - capture slow
-     - 2.951 to 3.740 ns
-     - 5.655 ns (``rst_cfg_n``)
-     - 1.665 ns (``scan_in[10]``)
-     - 11.078 ns ``clk_core``
+     - 2.900 to 3.580 ns
+     - 6.248 ns (``rst_cfg_n``)
+     - 1.792 ns (``scan_in[15]``)
+     - 11.842 ns ``clk_core``
    * - capture fast
-     - 1.214 to 1.473 ns
-     - 2.127 ns (``rst_cfg_n``)
-     - 0.710 ns (``res_tready``)
-     - 4.633 ns ``clk_core``
+     - 1.232 to 1.446 ns
+     - 2.277 ns (``rst_cfg_n``)
+     - 0.752 ns (``scan_in[15]``)
+     - 4.851 ns ``clk_core``
 
-The hold figures follow from the tree's insertion delay of about 2.5 ns at
+The hold figures follow from the tree's insertion delay of about 2.6 ns at
 the slow corner. An input must stay stable that long after the clock edge
 at the block's port, which the chip's own hold repair has to provide.
 
@@ -635,20 +638,20 @@ those of the boundary check's flat sessions on the record layout.
      - ``clk_core`` early, late
      - ``clk_cfg`` early, late
    * - func, slow
-     - 2.130, 2.354 ns
-     - 2.145, 2.373 ns
+     - 2.195, 2.426 ns
+     - 2.238, 2.475 ns
    * - func, fast
-     - 0.908, 1.003 ns
-     - 0.905, 1.001 ns
+     - 0.931, 1.029 ns
+     - 0.989, 1.093 ns
    * - shift and capture, slow
-     - 2.136, 2.362 ns
+     - 2.196, 2.428 ns
      - (on ``clk_core``)
    * - shift and capture, fast
-     - 0.907, 1.003 ns
+     - 0.936, 1.035 ns
      - (on ``clk_core``)
 
 Sign-off reports the mean of each pair with the window included. In func at
-the slow corner that is 2.242 ns on ``clk_core`` and 2.509 ns on
+the slow corner that is 2.310 ns on ``clk_core`` and 2.606 ns on
 ``clk_cfg``.
 
 Boundary timing against flat timing
@@ -663,17 +666,19 @@ compares the worst setup and hold slack of each interface (``pix``,
 ``res``, ``cfg``, ``irq`` and ``scan`` inputs and outputs) and fails where
 the view is more than 20 ps optimistic, or where an interface is timed on
 one side only. On the record layout the flat sessions reproduce sign-off's
-figures: setup +0.08 ns func, +1.24 ns shift and +17.74 ns capture, and fast
-hold +0.11 ns func and +0.14 ns shift and capture, against sign-off's
-+0.085, +1.244, +17.736, +0.113 and +0.136 ns.
+figures: setup +0.09 ns func, +1.19 ns shift and +17.80 ns capture, and fast
+hold +0.14 ns in every mode, against sign-off's +0.093, +1.187, +17.803 and
++0.136 ns.
 
-All 120 comparisons pass. Outputs agree within 3.1 ps. Input setup is up to
-13.1 ps pessimistic and input hold up to 12.6 ps optimistic in the view,
+All 120 comparisons pass. Outputs agree within 2.8 ps. Input setup is up to
+14.2 ps pessimistic and input hold up to 13.1 ps optimistic in the view,
 because the top's driver sees a view pin's capacitance, port wire included,
 as one lumped load, which the wire's resistance shields in flat timing.
-Release 3.1 places the pixel input buffers in the channel between lane 0's
-first two window banks, the rows nearest the pixel pins, which keeps those
-port wires short. The worst rows at the slow corner in func:
+Release 3.2 places each pixel input buffer in the rows nearest its pin,
+which keeps those port wires short. The pins over lane 0's template bank
+have their 34 buffers in the south channel below that bank, and the pins
+over window bank 0 their 32 in the channel between window banks 0 and 1.
+The worst rows at the slow corner in func:
 
 .. list-table::
    :header-rows: 1
@@ -682,20 +687,20 @@ port wires short. The worst rows at the slow corner in func:
      - setup flat, view
      - hold flat, view
    * - ``pix`` in
-     - 0.776, 0.763 ns
-     - 0.657, 0.670 ns
+     - 0.607, 0.597 ns
+     - 0.587, 0.591 ns
    * - ``scan`` in
-     - 0.801, 0.802 ns
-     - 0.491, 0.492 ns
+     - 0.779, 0.779 ns
+     - 0.479, 0.479 ns
    * - ``res`` in
-     - 1.371, 1.365 ns
-     - 0.529, 0.535 ns
+     - 1.483, 1.469 ns
+     - 0.539, 0.552 ns
    * - ``cfg`` in
-     - 0.873, 0.869 ns
-     - 1.173, 1.173 ns
+     - 1.104, 1.097 ns
+     - 1.167, 1.167 ns
    * - ``scan`` out
-     - 0.635, 0.633 ns
-     - 0.760, 0.760 ns
+     - 0.875, 0.873 ns
+     - 0.549, 0.551 ns
 
 We know of these limits of the views:
 
@@ -707,7 +712,7 @@ We know of these limits of the views:
 * The reset inputs must not be timed from the views. The view folds the
   clock's insertion delay into the recovery arcs, while the constraints bound
   each reset port by one core period from the port with the clock's latency
-  ignored, so the view reads 2.0 to 2.1 ns (slow) and 0.8 to 0.9 ns (fast)
+  ignored, so the view reads 2.2 ns (slow) and 0.9 to 1.0 ns (fast)
   optimistic there. The check reports these rows and does not judge them.
 * Every fast-corner figure rests on the scaled SPEF corner (the nominal
   extraction with 0.88 of its capacitance and the same resistance), and
@@ -735,30 +740,31 @@ buffer. The 57 clusters of the spine and the north strip add an
 of an SRAM pin, so the channels' clusters carry none.
 
 On the record layout (``make check-spares``) that is 721 cells of
-9,712.5 um2, 1.07% of the design's 67,293 cells, and the farthest register
-(``g_lane[1].u_lane.g_bank[0].captured[1]``) lies 111.0 um from its
-cluster's centre. Every input of a cluster, the flop's ``D``, ``CLK`` and
-``RESET_B`` included, is tied low through the cluster's tie-low (net
-``spare_c<N>_lo``), and every output, the tie-high's included, is open. The
-spare flops are therefore held in reset on no clock tree and in no chain,
-and the chain and clock checks list them as such. A fix that uses a spare
-disconnects its inputs from the tie net, and a spare flop then needs a clock
-from the nearest leaf of its domain.
+9,712.5 um2, 1.06% of the design's 68,273 cells, and the farthest register
+(``u_update.increment[0][11]``) lies 110.9 um from its cluster's centre.
+Every input of a cluster, the flop's ``D``, ``CLK`` and ``RESET_B``
+included, is tied low through the cluster's tie-low (net ``spare_c<N>_lo``),
+and every output, the tie-high's included, is open. The spare flops are
+therefore held in reset on no clock tree and in no chain, and the chain and
+clock checks list them as such. A fix that uses a spare disconnects its
+inputs from the tie net, and a spare flop then needs a clock from the
+nearest leaf of its domain.
 
-Release 3.1 against release 3.0
+Release 3.2 against release 3.1
 -------------------------------
 
-Release 3.1 differs from release 3.0 (commit f59916b) in one function.
-``pix_tready`` falls in the cycle after the last beat of a discarded template
-packet as well, where release 3.0 keeps it high for two more cycles and takes
-two beats of a template packet queued right behind. A discarded window packet
-keeps ``pix_tready`` high in both. The footprint is the same. The clock tree,
-the timing views and the supply current are those of the new layout, so a
-chip built around release 3.0 re-times the boundary from the figures of these
-notes, and its test patterns come from release 3.1's netlist and chain file.
-Release 3.0's figures stay in run R17.
+Release 3.2 differs from release 3.1 (commit 70eff10) in one function. A
+DONE or PKT_ERR event whose two-cycle ``clk_core`` pulse has begun keeps its
+second cycle through a core reset, so the event is set in IRQ_STATUS, and
+``irq`` rises where it is enabled, even when ``rst_core_n`` is asserted in
+the pulse's first cycle. Release 3.1 loses such an event when the pulse's
+one ``clk_cfg`` edge falls in its second cycle. The footprint is the same.
+The clock tree, the timing views and the supply current are those of the
+new layout, so a chip built around release 3.1 re-times the boundary from
+the figures of these notes, and its test patterns come from release 3.2's
+netlist and chain file. Release 3.1's figures stay in run R18.
 
-Release 3.1 against release 2.0
+Release 3.2 against release 2.0
 -------------------------------
 
 Release 2.0 is commit 2fb612b, signed off in run R16. Its figures below are
@@ -774,7 +780,7 @@ redoes for it.
    :header-rows: 1
 
    * - figure
-     - release 3.1, slow / fast
+     - release 3.2, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - functional period of ``clk_core``, ``clk_cfg``
@@ -783,11 +789,11 @@ redoes for it.
      - the clock source, the divider and the chip's own paths in both
        domains. The ``clk_cfg`` window stays 0 to 0.5 ns.
    * - largest insertion delay from the clock port, every mode
-     - 2.499 / 1.083
+     - 2.611 / 1.132
      - 2.458 / 1.063
      - the sink latency of the block's clock ports in the chip's tree
    * - skew over every sink, SRAM clock pins included
-     - 0.410 / 0.213
+     - 0.477 / 0.230
      - 0.213 / 0.137
      - nothing. The SRAM clocks come ahead of their capture flops inside
        the block.
@@ -796,20 +802,20 @@ redoes for it.
    :header-rows: 1
 
    * - mode, clock
-     - release 3.1, slow / fast
+     - release 3.2, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - func, ``clk_core``
-     - 2.130, 2.354 / 0.908, 1.003
+     - 2.195, 2.426 / 0.931, 1.029
      - 2.135, 2.360 / 0.916, 1.012
      - the reference arrivals added to the port budgets, or the release's
        own SDC files
    * - func, ``clk_cfg``
-     - 2.145, 2.373 / 0.905, 1.001
+     - 2.238, 2.475 / 0.989, 1.093
      - 2.139, 2.366 / 0.913, 1.010
      - as above
    * - shift and capture, ``clk_core``
-     - 2.136, 2.362 / 0.907, 1.003
+     - 2.196, 2.428 / 0.936, 1.035
      - 2.139, 2.364 / 0.916, 1.013
      - as above
 
@@ -823,11 +829,11 @@ redoes for it.
      - largest hold
      - minimum period
    * - func slow
-     - 3.1
-     - 2.942 to 3.740
-     - 3.529 (``cfg_awvalid``)
-     - 1.665 (``scan_in[10]``)
-     - 7.419 ``clk_core``, 8.101 ``clk_cfg``
+     - 3.2
+     - 2.900 to 3.580
+     - 3.194 (``cfg_awvalid``)
+     - 1.792 (``scan_in[15]``)
+     - 7.408 ``clk_core``, 7.886 ``clk_cfg``
    * - func slow
      - 2.0
      - 2.913 to 3.842
@@ -835,11 +841,11 @@ redoes for it.
      - 1.687 (``scan_in[6]``)
      - 7.694 ``clk_core``, 7.819 ``clk_cfg``
    * - func fast
-     - 3.1
-     - 1.212 to 1.472
-     - 1.317 (``cfg_awvalid``)
-     - 0.710 (``res_tready``)
-     - 3.153 ``clk_core``, 3.046 ``clk_cfg``
+     - 3.2
+     - 1.232 to 1.446
+     - 1.232 (``cfg_awvalid``)
+     - 0.752 (``scan_in[15]``)
+     - 3.009 ``clk_core``, 2.990 ``clk_cfg``
    * - func fast
      - 2.0
      - 1.224 to 1.570
@@ -847,17 +853,17 @@ redoes for it.
      - 0.738 (``pix_tdata[11]``)
      - 3.174 ``clk_core``, 3.102 ``clk_cfg``
    * - shift slow
-     - 3.1
-     - 2.951 to 3.740
-     - 5.655 (``rst_cfg_n``)
-     - 1.665 (``scan_in[10]``)
-     - 8.101 ``clk_core``
+     - 3.2
+     - 2.900 to 3.580
+     - 6.248 (``rst_cfg_n``)
+     - 1.792 (``scan_in[15]``)
+     - 7.886 ``clk_core``
    * - capture slow
-     - 3.1
-     - 2.951 to 3.740
-     - 5.655 (``rst_cfg_n``)
-     - 1.665 (``scan_in[10]``)
-     - 11.078 ``clk_core``
+     - 3.2
+     - 2.900 to 3.580
+     - 6.248 (``rst_cfg_n``)
+     - 1.792 (``scan_in[15]``)
+     - 11.842 ``clk_core``
    * - shift and capture slow
      - 2.0
      - 2.913 to 3.842
@@ -865,17 +871,17 @@ redoes for it.
      - 1.687 (``scan_in[6]``)
      - 7.694 ``clk_core``
    * - shift fast
-     - 3.1
-     - 1.214 to 1.473
-     - 2.127 (``rst_cfg_n``)
-     - 0.710 (``res_tready``)
-     - 3.153 ``clk_core``
+     - 3.2
+     - 1.232 to 1.446
+     - 2.277 (``rst_cfg_n``)
+     - 0.752 (``scan_in[15]``)
+     - 3.009 ``clk_core``
    * - capture fast
-     - 3.1
-     - 1.214 to 1.473
-     - 2.127 (``rst_cfg_n``)
-     - 0.710 (``res_tready``)
-     - 4.633 ``clk_core``
+     - 3.2
+     - 1.232 to 1.446
+     - 2.277 (``rst_cfg_n``)
+     - 0.752 (``scan_in[15]``)
+     - 4.851 ``clk_core``
    * - shift and capture fast
      - 2.0
      - 1.224 to 1.570
@@ -883,35 +889,36 @@ redoes for it.
      - 0.738 (``pix_tdata[11]``)
      - 3.174 ``clk_core``
 
-The chip reads release 3.1's views in place of release 2.0's and times
-every port path again. The largest input hold falls by 22 ps at the slow
-corner and 28 ps at the fast one, but it now sits on other ports, so the
-chip's hold repair into the block is checked port by port. The latest
-clock-to-output comes earlier at both corners, so the chip's setup after the
-block's outputs gains. The earliest comes later at the slow corner but earlier
-at the fast one (1.212 against 1.224 ns in func), so the chip's hold after
-the block's outputs loses up to 12 ps at the fast corner. The largest setup
-in shift and capture is on ``rst_cfg_n``, which the chip does not time from
-the views (Boundary timing against flat timing). Every minimum period stays
-below its mode's period.
+The chip reads release 3.2's views in place of release 2.0's and times
+every port path again. The largest input hold rises by 105 ps at the slow
+corner and 14 ps at the fast one, and it sits on another port
+(``scan_in[15]`` at both corners), so the chip's hold repair into the block
+is checked port by port. The latest clock-to-output comes earlier at both
+corners, so the chip's setup after the block's outputs gains. The earliest
+comes earlier at the slow corner (2.900 against 2.913 ns) and later at the
+fast one, so the chip's hold after the block's outputs loses 13 ps at the
+slow corner and gains 8 ps at the fast one. The largest setup in shift and
+capture is on ``rst_cfg_n``, which the chip does not time from the views
+(Boundary timing against flat timing). Every minimum period stays below its
+mode's period.
 
 .. list-table:: Supply and capture
    :header-rows: 1
 
    * - figure
-     - release 3.1
+     - release 3.2
      - release 2.0
      - at the chip
    * - supply current at 1.25 times the typical power (level-0 workload)
-     - 52.8 mA (50.7 mW)
+     - 52.3 mA (50.2 mW)
      - 45.5 mA (43.7 mW)
      - the supply grid and its drop budget
    * - supply current at 1.25 times the steep-pose maximum
-     - 87.8 mA (84.3 mW)
+     - 87.4 mA (83.9 mW)
      - 77.2 mA (74.1 mW)
      - the supply grid and its drop budget
    * - capture charge from the 1.2 V supply
-     - 1.035 nJ, 0.86 nC
+     - 0.766 nJ, 0.64 nC
      - 1.052 nJ, 0.88 nC
      - the tester's supply and decoupling at the capture edge
 
@@ -923,35 +930,35 @@ sign-off's power check gives it.
    :header-rows: 1
 
    * - figure
-     - release 3.1, slow / fast
+     - release 3.2, slow / fast
      - release 2.0, slow / fast
      - at the chip
    * - least time between ``clk_core`` edges around a ``scan_en`` change
        (``make check-scan-en``)
-     - 8.539 / 6.768 ns
+     - 8.639 / 6.760 ns
      - 8.128 / 6.596 ns
      - nothing. The tester keeps 9 ns.
    * - latest ``scan_en`` load
-     - 2.492 / 1.269 ns
+     - 2.378 / 1.179 ns
      - 2.146 / 1.084 ns
      - nothing
    * - earliest ``scan_en`` load
-     - 0.655 / 0.310 ns
+     - 0.649 / 0.333 ns
      - 0.524 / 0.241 ns
      - nothing
    * - end of the tester's budget after the edge at the port
-     - 7.382 / 5.992 ns
+     - 7.457 / 6.022 ns
      - 7.366 / 5.985 ns
      - nothing. The budget stays 5 ns from the mean arrival.
    * - tree
-     - 1,327 buffers and inverters, 9,159 loads
+     - 1,321 buffers and inverters, 9,160 loads
      - 1,317 buffers and inverters, 9,145 loads
      - nothing
 
-The 9 ns gap still holds, with 0.461 ns to spare at the slow corner against
+The 9 ns gap still holds, with 0.361 ns to spare at the slow corner against
 0.872 ns in release 2.0. The test protocol is unchanged. The patterns must
-be generated again from release 3.1's netlist and chain file, whose chains
-hold 14 more flops and four fewer lockup latches.
+be generated again from release 3.2's netlist and chain file, whose chains
+hold 15 more flops and eight fewer lockup latches.
 
 Releases 1.0 to 1.2
 -------------------

@@ -170,9 +170,17 @@ cells at the start of placement over the core less the SRAMs.
      - +0.085
      - 0
      - +0.113
-     - 99
+     - 110
      - 0
      - 2,339.0 x 1,462.9 um, 52.4%
+   * - R19, release 3.2 record layout (``r19_core_events.rst``)
+     - sign-off, record
+     - +0.093
+     - 0
+     - +0.136
+     - 8
+     - 0
+     - 2,339.0 x 1,462.9 um, 52.5%
 
 R01 was timed with ``scan_en`` free, under constraints that were not recorded
 (see its record). R02 and R03 used the project's flow constraints; in R02
@@ -218,4 +226,12 @@ the name vtt until R18.
 R18 is release 3.1, release 3.0 with the ready repair of the pixel input
 and the timing ECO's constraints by mode, laid out anew. Its row is the
 record run of commit cdb776b, with sign-off's DRC count; runs/signoff.csv
-holds its figures under the name vtt.
+held its figures under the name vtt until R19. Its overflow is the router's
+last count of global routing, 110 edges (first given as 99, the first
+route's report).
+
+R19 is release 3.2, release 3.1 with the core events kept through a core
+reset, the pixel input buffers split between two channels and the placer's
+routability target at 0.9, laid out anew. Its row is the record run of
+commit afa0b87, with sign-off's DRC count and the router's last count of
+global routing; runs/signoff.csv holds its figures under the name vtt.

@@ -89,12 +89,14 @@ SIGNOFF_RUN=--record`` rebuilt the same DEF from the committed scripts.
 Synthesis gives 57,780 cells (release 3.0: 57,942), and the routed wire is
 4.57 m (4.66 m).
 
-Global routing ends 99 gcell edges over the adjusted capacity by 111 tracks
-(release 3.0: 26 by 28), 73 of the tracks within the 200 um square at
+Global routing ends 110 gcell edges over the adjusted capacity by 118 tracks
+(release 3.0: 26 by 28), in the router's last count of the stage; the first
+route ended 108 by 111, and 73 of its tracks lay within the 200 um square at
 x 700 to 800 um, y 400 to 600 um, where the pixel input buffers in lane 0's
-channel meet the spine beside window bank 0's capture flops. Detailed
-routing and the ECO's routes end with no violation, and sign-off's DRC is
-clean. The overflow stays open as before.
+channel meet the spine beside window bank 0's capture flops. (This record
+first gave 99 by 111, counting the first route's congestion report; run R19
+corrected it.) Detailed routing and the ECO's routes end with no violation,
+and sign-off's DRC is clean. The overflow stays open as before.
 
 The clock script moved the clock gates of eight SRAMs. For lane 1's window
 banks 2 and 3 no net up the branch gave a better read without bringing the
@@ -169,7 +171,7 @@ and ``ir``. Static drop is the worst node's drop over 1.2 V.
      - 52.36%, 74.9%, 73.1%
      - 52.40%, 74.5%, 74.1%
    * - global routing overflow
-     - 99 edges, 111 tracks
+     - 110 edges, 118 tracks
      - 26 edges, 28 tracks
    * - hand-off boundary (``make handoff-boundary``)
      - 120 of 120 within 20 ps
@@ -208,7 +210,7 @@ ended with status 0 after 76 min. CI (``.ci/run`` on a clean checkout,
 empty home) passed on commit 817d9fa, which differs from 70eff10 only in
 documents (20 min).
 
-What stays open: global routing ends 99 gcell edges over the adjusted
+What stays open: global routing ends 110 gcell edges over the adjusted
 capacity; the SRAM lead is set on estimated wires, so the read and skew
 margins are this route's; the update unit's registered selects rest on
 their assertion and the lockstep comparison, not on the equivalence tool.

@@ -8,21 +8,21 @@ vtt,bench_level0_end_ns,322475
 vtt,bench_level0_start_ns,296555
 vtt,bench_shift_end_ns,103699
 vtt,bench_shift_start_ns,63688.7
-vtt,cell_area_um2,1.15062e+06
+vtt,cell_area_um2,1.1569e+06
 vtt,core_area_um2,3.42169e+06
 vtt,die_area_um2,3.50469e+06
-vtt,excepted_endpoints,12736
+vtt,excepted_endpoints,12724
 vtt,exceptions,8
-vtt,hold_slack_ns,0.112609
+vtt,hold_slack_ns,0.135739
 vtt,iteration_overhead_cycles,64
 vtt,max_delays_ns,57.5
 vtt,multicycles,3
 vtt,period_ns,7.5
-vtt,power_mw,50.7008
-vtt,setup_slack_ns,0.084881
-vtt,synth_cells,57780
-vtt,timed_endpoints,65077
-vtt,wire_length_um,4.57036e+06
+vtt,power_mw,50.186
+vtt,setup_slack_ns,0.093356
+vtt,synth_cells,57941
+vtt,timed_endpoints,65072
+vtt,wire_length_um,4.65014e+06
 vtt-eco1,bench_capture_end_ns,110717
 vtt-eco1,bench_capture_start_ns,110677
 vtt-eco1,bench_cycles,11006
