@@ -40,6 +40,16 @@ edge that would begin a pulse:
     unit-result_out 12 checks failed, unit-sequencer 16
     this RTL: make unit 10 of 10 pass
 
+The unit benches raise ``clk_cfg`` in the same time step as ``clk_core``.
+The chip lets ``clk_cfg`` lag by up to 0.5 ns, and with such a lag the
+``clk_cfg`` edge just after the event's first ``clk_core`` edge falls in the
+pulse's first cycle, so the failing parity is the other one; the benches do
+not run with a lag, and the random lockstep bench, which does, meets no
+reset in a pulse. The event flops start unknown until two ``clk_core``
+edges into a reset, which the 8-cycle minimum covers; the bench's run from
+unknown state in the four-state simulator (``make xcheck``, on the RTL)
+passed.
+
 A first form of the repair also gated the start of each pulse with the
 synchronized reset. That gate can never change an output, since the
 asynchronous reset already holds both events' sources low, and a bench run
