@@ -23,7 +23,9 @@ views and the supply current are new, and a chip built around release 2.0
 re-times the block's boundary from the figures of this release. The
 section Release 3.2 against release 2.0 sets them side by side.
 
-Release 3.2 is signed off in run R19 (``SIGNOFF PASS vtt: 30 passed``). The
+Release 3.2 is commit ae28bd7, signed off in run R19 (``SIGNOFF PASS vtt:
+32 passed`` in the release run, which rebuilt the layout from a clean
+checkout). The
 figures below were measured on its layout, the record layout of run R19
 (final DEF ad401299129e2f1c9d6baf65b4a7ee3e). Releases 1.0 to 1.2 at the end
 gives what differs for a chip built around their footprint.

@@ -234,4 +234,6 @@ R19 is release 3.2, release 3.1 with the core events kept through a core
 reset, the pixel input buffers split between two channels and the placer's
 routability target at 0.9, laid out anew. Its row is the record run of
 commit afa0b87, with sign-off's DRC count and the router's last count of
-global routing; runs/signoff.csv holds its figures under the name vtt.
+global routing; runs/signoff.csv holds its figures under the name vtt. The
+release run of commit ae28bd7 rebuilt the same layout and passed as a
+release.

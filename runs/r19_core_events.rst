@@ -230,6 +230,31 @@ copy, twelve bench runs and eight random seeds, no difference in any cycle
 110), which ``make proof-mutants`` proved again on this RTL. CI (``.ci/run``
 on a clean checkout, empty home) passed on commit 72e2a03 (20 min).
 
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit ae28bd7, beside the
+project's locked files: ``make releases`` rebuilt releases 1.0, 1.1, 1.2 and
+2.0 to their DEFs, release 3.2 was built from its RTL to the record run's
+final DEF (ad401299129e2f1c9d6baf65b4a7ee3e), every own check and the
+hand-off passed with no FAIL line, and ``signoff run signoff/vtt.toml
+--release`` gave:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  drc          3 of 3 items passed, 883 s
+    PASS  goals        7 of 7 items passed
+    PASS  faults       14 of 14 items passed, 524 s
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS vtt: 32 passed; not applicable: rebuilt, levels
+
+The shift, capture and steep-pose power cases passed ``power`` and ``ir``
+with the record run's figures (36.45, 19.144 and 83.869 mW), and the run
+ended with status 0 after 77 min. CI passed on commit ae28bd7 as well
+(20 min).
+
 What stays open: global routing ends 8 gcell edges over the adjusted
 capacity; the SRAM lead is set on estimated wires, so the read and skew
 margins are this route's; the update unit's registered selects rest on

@@ -24,14 +24,20 @@ layout.
 
 **Release 3.2: signed off.** Release 3.2 is release 3.1 with one RTL
 repair, laid out anew in release 2.0's footprint with two changes to the
-layout flow (run record R19, runs/r19_core_events.rst). The record run of
-commit afa0b87 (`make signoff SIGNOFF_RUN=--record`) built release 3.2's
-layout (final DEF ad401299129e2f1c9d6baf65b4a7ee3e), passed every own check
-and the hand-off views' checks, and ran the sign-off of signoff/vtt.toml
-with its shift, capture and steep-pose power cases:
+layout flow (run record R19, runs/r19_core_events.rst). Release 3.2 is
+commit ae28bd7. `make signoff` from a clean checkout rebuilt releases 1.0
+to 2.0 to their DEFs, built release 3.2's layout (final DEF
+ad401299129e2f1c9d6baf65b4a7ee3e, the same as the record run's), passed
+every own check and the hand-off views' checks, and ran the sign-off of
+signoff/vtt.toml as a release with its shift, capture and steep-pose power
+cases (run R19):
 
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
     PASS  goals        7 of 7 items passed
-    SIGNOFF PASS vtt: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  faults       14 of 14 items passed
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS vtt: 32 passed; not applicable: rebuilt, levels
 
 The goals are release 3.0's: `clk_core` at 7.5 ns and `clk_cfg` at 15 ns,
 level-0 power at most 56 mW, cell area at most 1,170,000 um2 and release
@@ -136,10 +142,10 @@ release 2.0's in R16 and in the integration notes.
 | mutants | 85% and 70% | 29 of 30, 18 of 20; survivors 12, 92 and 110 proved (`make proof-mutants`) | sign-off `mutants` |
 | bench time | sign-off's twelve runs under 40 s | 27 s | sign-off `bench` |
 | spare cells | 1 to 2%, every register within 120 um, a constant-1 source | 721 cells (1.06%) in 83 clusters with a tie-high each, 110.9 um at most | `make check-spares` |
-| DRC, LVS, equivalence | no violation; netlist equals the RTL | DRC 0 (2,169 s); LVS passes; sign-off `equiv` and `rtl`, `make equiv-place`, `equiv-final` pass | sign-off |
+| DRC, LVS, equivalence | no violation; netlist equals the RTL | DRC 0 (2,169 s in the record run, 883 s in the release run); LVS passes; sign-off `equiv` and `rtl`, `make equiv-place`, `equiv-final` pass | sign-off |
 | global routing | no overflow before detailed routing | 8 gcell edges over by 8 tracks at the end of global routing (release 3.1: 110 by 118); detailed routing 0 violations; open | R19, tools/logs/global_route_r19.txt |
 | hand-off views | GDS, netlist with chain and group order, abstract, timing views per mode and corner, SPEF, SDC, taps | written and checked against the layout; port timing within 20 ps of flat timing (120 comparisons) | `make handoff`, `handoff-boundary` |
-| release faults | each own check fails once on a planted fault | 14 of 14 in release 3.1's release run (R18); not yet run on release 3.2 | sign-off `faults` |
+| release faults | each own check fails once on a planted fault | 14 of 14 in the release run | sign-off `faults` |
 
 ## What is open
 
